@@ -1,0 +1,156 @@
+============================
+WARMINSTER-ACQ design review
+============================
+
+The plan was checked against concrete cases before design work started. Each
+row gives a case in which the plan failed, its severity, the fix that the
+specification now contains (or the reason for none) and the test or check
+that covers it. The requirements were not eased. Rows S1 to S4 are further
+cases that held for the same plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three grid pairs need 3 x (2 x 191.34 + 100) + 2 x 20 = 1,488 um in
+       R90, but the plan gave them 1,880 to 3,150 um, so they ended 148 um
+       outside a 3,180 um die.
+     - serious
+     - The grid block stands against the east edge from about 1,660 um, and
+       the array shrinks to about 540 to 1,620 um.
+     - floorplan script deriving every x from the macros' LEF sizes, and the
+       placed-design check of macro positions, halos and channels
+   * - R2
+     - At about 4,000 um2 a correlator, six lanes and the rest come to about
+       2.1 mm2 of cells, a core of (2.1 + 2.481) / 0.62 = 7.4 mm2, against a
+       ceiling of 1.86 mm2 of cells in 7 mm2.
+     - serious
+     - The ceiling is derived, and the first synthesis sets ``LANES``
+       (expected 4 or 5) within the outline.
+     - trial-synthesis run record with cells and area for each ``LANES``
+       tried, and the utilization and outline check on the placed design
+   * - R3
+     - With a toggle handshake, ``presetn`` alone returned the request toggle
+       to 0 while the acknowledge stayed 1, so the ``clk`` side ran the last
+       command again. ``rst_n`` alone left the ``pclk`` side waiting for an
+       acknowledge that never came.
+     - serious
+     - Four-phase handshake, both halves cleared by a reset, a ``pclk`` flag
+       for the ``clk`` reset that ends waiting transfers with an error and
+       drops the pending request, and a minimum reset length of 4 ``pclk``
+       periods.
+     - ``reset_clk`` and ``reset_apb`` runs, each reset alone in
+       mid-traffic, in each cycle of the handshake, at the minimum length,
+       with an access in the first cycle after release
+   * - R4
+     - A BIST started during a sweep, or scan shift toggling the memory
+       enables, changed ``A_BIST_EN`` next to an access, which the datasheet
+       forbids and no timing arc checks.
+     - serious
+     - BIST starts only when idle, the collars switch ``A_BIST_EN`` with both
+       enables low one cycle on each side, and ``test_mode`` holds the
+       enables low.
+     - ``A_BIST_EN`` assertion in every simulation, ``bist`` run with a
+       request during a sweep, BIST on the final netlist
+   * - R5
+     - With 5 lanes, group 7 holds bins 35 to 39. Lanes 1 to 4 were gated
+       but still read out, so a stale dump of the previous pass was summed
+       eight times and could be reported at bin 38.
+     - moderate
+     - Inactive lanes are skipped by the readout and left out of the grid
+       update.
+     - ``last_group`` run, partial pass of the ``workload`` run
+   * - R6
+     - A wiped sample reaches 3 x 2 + 3 x 1 = 9, and 9 x 4,092 = 36,828
+       wrapped a 16-bit accumulator. Eight saturated dumps need 19 bits in a
+       16-bit scratch entry.
+     - moderate
+     - 5-bit wiped samples, 17-bit accumulators, a saturating scratch add
+       with a sticky status bit, and a shifted, saturated 10-bit grid energy.
+     - ``full_scale`` run against the model, with scratch and grid saturation
+   * - R7
+     - The macros are single-port. An indirect grid read during a sweep
+       collided with the hypothesis read of that cycle, and a clear during a
+       job silently kept only the later groups.
+     - moderate
+     - While any operation runs, every command but ABORT and every indirect
+       access is refused with an error and no effect, and STATUS names the
+       busy unit.
+     - ``refusals`` run, each refused access and command in each operation
+   * - R8
+     - The peak list (1,368), read registers (768), phase and index pipeline
+       (about 800) and transport come to about 3,100 detector flops, not
+       2,000. With twelve modulo adders the 410 um middle band would have
+       been near 65% before the APB bridge.
+     - moderate
+     - Read, transport and phase registers, address registers and phase
+       generators move into the grid channels, and the flops are counted.
+     - placed-design density map, trial-synthesis flop count by unit
+   * - R9
+     - Data-input hold at the slow corner is 1.05 ns, not 0.85 ns, so a pin
+       register with 0.4 ns clock-to-output needs delay cells even with an
+       early SRAM clock.
+     - minor
+     - Delay cells are budgeted on the data inputs.
+     - hold slack at both corners in every mode at sign-off
+   * - R10
+     - A step of 2046.0 to 2047.9995 half chips fits 22 bits but leaves the
+       phase outside [0, 2046) after one subtraction. With every satellite
+       disabled no total entered the peak list.
+     - minor
+     - Such writes are refused, and peak entries carry a valid bit.
+     - ``refusals`` run for the steps, ``detector`` run with every satellite
+       disabled
+   * - R11
+     - Clock insertion counted into the west output path gave -0.1 to
+       -0.8 ns of slack.
+     - rejected
+     - Not a fault. Port budgets count from the mean clock arrival, and the
+       port registers stay within 300 ps of it (the sign-off bar is 500 ps
+       with macros), so insertion cancels and 2.45 ns remains for
+       clock-to-output, skew and route.
+     - port budget and port skew checks at sign-off
+   * - S1
+     - The ``rst_n`` flag changed the APB responses asynchronously to
+       ``pclk``. ``apb_pready`` and ``apb_pslverr`` could rise inside the
+       MCU's setup window through paths of different delay.
+     - serious
+     - Both the setting and the clearing of the flag pass two ``pclk`` flops
+       before any bridge logic or APB output uses it.
+     - ``reset_clk`` run with ``rst_n`` alone in mid-transfer, and the
+       clock-domain crossing check
+   * - S2
+     - A configuration write during an operation had no defined outcome. A
+       ``PRN`` or Doppler write during a job merged a second search into the
+       same grid, and a lane-mask write during a pass mixed correlators.
+     - moderate
+     - While any operation runs, every write except ABORT, ``IRQ_STATUS``,
+       ``IRQ_ENABLE`` and the ``STATUS`` clears is refused with an error and
+       no effect.
+     - ``refusals`` run
+   * - S3
+     - An asynchronous ``rst_n`` assertion inside a macro's setup or hold
+       window could write a mixed address and destroy a completed write, and
+       could drop ``A_BIST_EN`` next to an access.
+     - serious
+     - The assertion of ``rst_n`` is synchronized to ``clk``, and every
+       memory enable is held low one cycle before the registers that drive
+       the macros reset.
+     - ``reset_mem`` run, which resets during an indirect write and reads
+       every word back, and the ``A_BIST_EN`` assertion in every run
+   * - S4
+     - ``mbist_start`` during an operation was undefined. Dropped, it left a
+       tester waiting forever, and queued, BIST destroyed the burst and
+       grids.
+     - moderate
+     - The request is taken only when idle and never queued, and it is
+       refused visibly (``mbist_done`` and ``mbist_fail`` 1, STATUS
+       ``BIST_REFUSED``). An APB command or indirect access in the same
+       cycle wins.
+     - ``bist`` run

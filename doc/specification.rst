@@ -1,0 +1,1030 @@
+============================
+WARMINSTER-ACQ specification
+============================
+
+WARMINSTER-ACQ is the snapshot GPS acquisition correlator of an asset-tag
+chip. It captures a burst of up to 8 ms of 2-bit I and Q samples from the RF
+front end, replays the burst through ``LANES`` Doppler lanes of 64 complex
+correlators each, and keeps the best energy over Doppler for every code phase
+of up to twelve satellites. It then sweeps position and clock-bias hypotheses
+over all twelve grids at one hypothesis a cycle and keeps the best eight. The
+MCU reads code phases only and solves the coarse-time position itself.
+
+The block is hardened flat in IHP SG13G2 as the single level
+``warminster_acq``. It runs at 130.944 MHz, 32 times the sample rate of
+4.092 Msps, and holds about 105,000 cells and 17 SRAM macros. The MCU controls
+it over APB3. The ports, registers, commands and the outcome of every request
+that can meet another are given in *WARMINSTER-ACQ interface*.
+
+Parameters
+==========
+
+The constants below are set in the package ``acq_pkg``. Every module that
+needs them imports the package, and no instance overrides a parameter.
+``LANES`` is 6 at present. The first synthesis sets its final value, which is
+expected to be 4 or 5 (see `Sizing`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 3 to 6
+     - Doppler lanes, each searching one bin in a pass
+   * - ``NUM_BINS``
+     - 36
+     - Doppler bins of 500 Hz
+   * - ``NUM_GROUPS``
+     - ceil(36 / ``LANES``)
+     - Doppler groups (9 for 4 lanes, 8 for 5, 6 for 6)
+   * - ``NUM_CORR``
+     - 64
+     - correlators in a lane
+   * - ``NUM_SATS``
+     - 12
+     - satellite slots, one grid each
+   * - ``SAMPLES_PER_MS``
+     - 4,092
+     - samples in one coherent interval
+   * - ``MAX_MS``
+     - 8
+     - longest burst in milliseconds
+   * - ``CAP_WORDS``
+     - 2,048
+     - capture words, in four macros of 512
+   * - ``PHASE_MOD``
+     - 2046 x 2^11 = 4,190,208
+     - detector phase modulus, 22 bits with 11 fractional
+
+Operation
+=========
+
+A typical acquisition runs as follows. You load the capture and search
+configuration, start a CAPTURE and wait for capture done. For each satellite
+slot you set the PRN and slot and start a JOB, which runs every pass of that
+satellite and leaves the best energy and its bin for each of the 2,046 code
+phases in the slot's grid. You then load the detector's phase model for each
+satellite, start a SWEEP and read the eight best hypotheses from the peak list.
+Single passes (PASS), a clear of all grids (CLEAR) and ABORT are also
+available. Only one operation runs at a time, and memory BIST counts as an
+operation.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``acq_capture``
+     - front-end port registers, AGC loop, packing of 16 samples into a
+       64-bit word, capture SRAM writes
+   * - ``acq_replay``
+     - capture SRAM reads, unpacking, one sample a cycle to the lanes, stalls
+       for readout
+   * - ``acq_codegen``
+     - PRN tap table, G1 and G2 generators, slew to the start chip, tap line
+       of 127 stages with 64 taps at two-sample spacing
+   * - ``acq_lane`` (``LANES`` instances)
+     - carrier NCO and wipe-off, 64 ``acq_correlator``, pipelined 64:1
+       readout mux
+   * - ``acq_energy``
+     - lane and correlator select, I^2 + Q^2 with a programmed shift, scratch
+       accumulation
+   * - ``acq_gridupd``
+     - best energy over the active lanes for each code phase, grid
+       read-modify-write, grid clear
+   * - ``acq_detector``
+     - twelve ``acq_phasegen``, grid read pipeline, adder tree,
+       ``acq_peaklist``
+   * - ``acq_seq``
+     - command, job, abort and BIST sequencing, memory ownership, unit clock
+       enables
+   * - ``acq_regs``
+     - register file in the ``clk`` domain, indirect SRAM access, status and
+       interrupts
+   * - ``acq_apb``
+     - APB3 slave in the ``pclk`` domain, both halves of the bridge, ``irq``
+       register
+   * - ``acq_mbist``
+     - March sequencer, with one ``acq_mbist_collar`` at each macro
+   * - wrappers
+     - ``acq_sram_512x64``, ``acq_sram_512x32``, ``acq_clock_gate``,
+       ``acq_sync``, ``acq_reset_sync``
+
+Capture
+-------
+
+``acq_capture`` registers the front-end inputs in the first flop they meet.
+While a capture runs it takes each sample marked by ``fe_valid``, packs 16
+samples into a 64-bit word and writes the word into the capture memory. The
+front end delivers one sample in 32 cycles, so an 8 ms burst of 32,736 samples
+takes 1,047,552 cycles and fills 2,046 of the 2,048 capture words. The burst
+length is 1 to 8 ms by register, and the length of the last completed capture
+is kept for replay. The AGC counts the large-magnitude samples of each window
+and steps the gain shown on ``fe_agc_gain``.
+
+Replay and code generator
+-------------------------
+
+A pass replays the whole captured burst once, one sample a cycle. After each
+millisecond (4,092 samples) the replay stalls while the readout walks the
+correlators of the active lanes, one a cycle. The accumulators and the NCOs
+are frozen during the stall, so every coherent interval is exactly 4,092
+samples long, and the first sample after the stall restarts the
+accumulators.
+
+The code generator slews its G1 and G2 registers to chip 32p of the pass's
+code block p and prefills the tap line before the replay starts. The tap line
+moves one stage per replayed sample. Tap k carries the code for correlator k
+and feeds that correlator in every lane, so correlator k of block p measures
+code phase 64p + k in half chips.
+
+Lanes, energy and scratch
+-------------------------
+
+Lane l of Doppler group g searches bin b = g x ``LANES`` + l. Its NCO rotates
+each replayed sample by the bin's carrier phase, and the wiped samples fan out
+to the lane's 64 correlators. A lane is active when the lane mask enables it
+and its bin is below 36. An inactive lane is clock gated, skipped by the
+readout and left out of the grid update.
+
+The energy unit reads each dump through the lane's readout mux, squares and
+adds I and Q, shifts the result by ``ENERGY_SHIFT`` and adds it into a 16-bit
+scratch entry that saturates. A scratch word holds the sums of two
+neighbouring correlators, so one read and one write serve two dumps and the
+readout keeps its rate of one dump a cycle. The first millisecond writes
+without reading.
+
+Grid update
+-----------
+
+After the last millisecond of a pass, ``acq_gridupd`` reads the scratch sums
+of the active lanes, picks the lane with the largest energy for each of the 64
+code phases and merges the result into the grid of the pass's satellite slot.
+The first Doppler group of a code block writes its entries, and a later group
+replaces an entry only with a strictly larger energy. A JOB runs group 0
+first for every code block, so a grid does not need to be cleared before a
+job. CLEAR zeroes all twelve grids in parallel in 512 cycles.
+
+Detector
+--------
+
+Each satellite has a base phase and three steps, one for each of the nested
+hypothesis counters (inner A, middle B, outer C). Twelve phase generators
+advance the phases by repeated addition. For each hypothesis the detector
+reads the entry at every enabled satellite's integer code phase from its grid,
+adds the twelve energies in a tree and offers the total to the peak list,
+which keeps the eight largest totals in descending order. One hypothesis is
+taken every cycle with no stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 0
+     - hypothesis address register loads (word address, entry select, 12
+       integer phases, hypothesis index)
+   * - 1
+     - the grid macros sample the address
+   * - 2
+     - the read registers at the macro pins take all 64 bits, with no logic
+       in front
+   * - 3
+     - entry select and transport register beside the adder tree
+   * - 4
+     - partial sums
+   * - 5
+     - 14-bit total
+   * - 6
+     - the hypothesis stands in the peak list
+
+The latency from the address register to the peak list is therefore 6 cycles,
+which is the limit. The detector holds about 3,100 flops: 1,368 in the peak
+list (8 entries of 171 bits), 768 read registers (12 x 64), about 800 that
+carry the phases and index to edge 6, and the rest in transport and sums. The
+phase generators add about 1,850.
+
+Sequencing
+----------
+
+``acq_seq`` takes the validated commands from the register file, starts the
+units in turn and collects their done pulses. It runs the job loop (code block
+p outer, Doppler group g inner, groups without an active lane skipped),
+raises the done interrupts, and stops every unit within 16 cycles of an ABORT.
+It drives the first-level clock enables of the units and lanes, and it gives
+each macro to exactly one unit at a time (see `Memories`_). It also tells the
+BIST engine whether the engine is idle, that is, whether no operation runs and
+no command or indirect access is in progress in the cycle.
+
+Register file and APB bridge
+----------------------------
+
+``acq_regs`` holds every register in the ``clk`` domain, validates writes,
+passes commands to the sequencer and performs indirect SRAM accesses.
+``acq_apb`` contains the APB3 slave in the ``pclk`` domain and both halves of
+the bridge. The bridge
+uses a four-phase request and acknowledge handshake, each direction through an
+``acq_sync``. The ``pclk`` side holds address, direction and write data stable
+while the request is high, and the ``clk`` side holds the read data and error
+stable while the acknowledge is high. The interrupt level ``irq_pending``
+crosses through another ``acq_sync`` into the ``irq`` output register.
+
+Memory BIST
+-----------
+
+``acq_mbist`` runs a March C- test on all 17 macros in parallel, once with a
+solid background and once with a checkerboard. March C- takes 10 operations
+per address, so the two backgrounds take 2 x 10 x 512 = 10,240 cycles, and
+with the switching of ``A_BIST_EN`` and the pipeline a test takes about 10,300
+cycles. Each collar expands the two-bit background into the macro's data
+width, registers the broadcast bus at the macro and compares the wrapper's
+read register two cycles after each read, so only an address, a few controls
+and a sticky fail bit cross the die.
+
+Arithmetic
+==========
+
+This section defines every result bit for bit. The reference model
+(``acq_model_pkg``) implements exactly this arithmetic, and the testbench
+checks the design against it.
+
+Samples and capture words
+-------------------------
+
+A sample has a sign bit (1 for negative) and a magnitude bit (1 for 3, 0 for
+1), so its value is v = (sign ? -1 : +1) x (mag ? 3 : 1). Sample n of a
+capture, counting only the samples taken, is stored in capture word w = n / 16
+at nibble k = n mod 16, as bits [4k+3:4k] = {``fe_i[1]``, ``fe_i[0]``,
+``fe_q[1]``, ``fe_q[0]``}. Word w is row w mod 512 of ``u_cap_mem[w / 512]``.
+A burst has N = burst_ms x 4,092 samples. A last, partly filled word is
+written with its unused nibbles at zero, and words beyond the burst are left
+unchanged.
+
+AGC
+---
+
+When ``agc_enable`` is set, the AGC counts, over each window of 1,024 taken
+samples, M = the number of samples with ``fe_i[0]`` = 1 plus the number with
+``fe_q[0]`` = 1 (0 to 2,048). At the end of each full window the gain steps
+down by one if M > ``AGC_HIGH`` (not below 0), or else up by one if
+M < ``AGC_LOW`` (not above 63). The window restarts with each capture, so an
+8 ms burst has 31 full windows. The AGC acts only during a capture.
+
+Code
+----
+
+The C/A code of PRN 1 to 32 is generated as in IS-GPS-200 with the standard G2
+phase taps, with G1 and G2 all ones at chip 0, giving chips ch[0..1022] in
+{0, 1}. For a sample index m, code(m) = +1 if ch[(m mod 4092) >> 2] = 0 and
+-1 otherwise (four samples a chip). A signal at code phase c (half chips,
+0 <= c < 2046) is one whose code at sample n is code(n + 2c).
+
+Carrier wipe-off
+----------------
+
+The NCO word of bin b is W_b = (``DOPPLER_BASE`` + b x ``DOPPLER_STEP``)
+mod 2^32. Before sample n the phase is th(n) = (n x W_b) mod 2^32, with n
+counted from 0 at the first sample of the burst and held during readout
+stalls. The top three phase bits idx = th[31:29] select (cos, sin) from the
+table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - idx
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - (cos, sin)
+     - (2, 1)
+     - (1, 2)
+     - (-1, 2)
+     - (-2, 1)
+     - (-2, -1)
+     - (-1, -2)
+     - (1, -2)
+     - (2, -1)
+
+The wiped sample is WI = I x cos + Q x sin and WQ = Q x cos - I x sin. This
+removes a carrier that advances by W_b per sample. With the reset step of
+524,800 a bin is 500 Hz wide. To cover -9 kHz to +8.5 kHz, for example, you
+set ``DOPPLER_BASE`` to 2^32 - 18 x 524,800 = 0xFF6F_DC00.
+
+Correlation, energy and scratch
+-------------------------------
+
+Correlator k of block p sums over millisecond j (samples
+n = 4092j to 4092j + 4091):
+
+* CI = sum of WI(n) x code(n + 2(64p + k))
+* CQ = sum of WQ(n) x code(n + 2(64p + k))
+
+The energy of a dump is E = min((CI^2 + CQ^2) >> ``ENERGY_SHIFT``, 65,535).
+The scratch sum over the burst is accumulated in millisecond order with a
+saturating add: S_0 = E_0 is written without reading, and
+S_j = min(S_(j-1) + E_j, 65,535). The sum for lane l, correlator k is stored
+in scratch word l x 32 + k / 2, bits [15:0] for even k and [31:16] for odd k.
+The sticky status bit ``SCRATCH_SAT`` is set whenever an E or a sum is
+clamped.
+
+Grid entries
+------------
+
+For each correlator k (0 to 63) and each active lane l in increasing order,
+e_l = min(S[l][k] >> ``GRID_SHIFT``, 1,023). The first active lane's e and bin
+start as the best, and a later lane replaces them only if its e is strictly
+larger. The entry for code phase c = 64p + k is bits [16e+15:16e] of word
+c / 4 of grid s, with e = c mod 4, and holds {energy[9:0], bin[5:0]}. Group 0
+writes {best e, best bin} unconditionally, as whole words, because the four
+entries of a word all belong to block p. A group g > 0 replaces an entry only
+if best e is strictly larger than the stored energy. The sticky bit
+``GRID_SAT`` is set whenever an e is clamped to 1,023. The entries for
+c = 2046 and 2047 are written by block 31 like any other and are never read
+by the detector.
+
+Detector sweep
+--------------
+
+The counts NA, NB and NC are 1 to 256. Hypotheses are taken in the order
+c = 0 to NC-1 (outer), b = 0 to NB-1, a = 0 to NA-1 (inner), and the
+hypothesis index is {c[7:0], b[7:0], a[7:0]}. For satellite s:
+
+* phase_s = (BASE_s + a x STEP_A_s + b x STEP_B_s + c x STEP_C_s)
+  mod ``PHASE_MOD``
+* P_s = phase_s >> 11, the integer code phase (0 to 2,045)
+* value_s = energy field (bits [15:6]) of entry P_s mod 4 of word P_s / 4 of
+  grid s, for a satellite enabled in ``SAT_EN``, and 0 otherwise
+
+The total is the sum of the twelve values. A disabled satellite's grid is not
+read and its phase is reported as 0. The phase generators reach the same
+phase by adding a step and subtracting ``PHASE_MOD`` once when the sum reaches
+it. Because every base and step is below ``PHASE_MOD``, a sum stays below
+2 x ``PHASE_MOD`` and one subtraction always suffices, which is why larger
+values are refused.
+
+The peak list has 8 entries of {valid, total[13:0], index[23:0],
+P_0 to P_11}, kept in descending order of total and cleared at the start of
+each sweep. For a new hypothesis with total t, let j be the number of valid
+entries whose total is at least t. If j < 8, the hypothesis is inserted at
+position j, the entries from j on move down one and the last falls off.
+Among equal totals the earlier hypothesis therefore stays ahead, and with
+every satellite disabled the first eight hypotheses enter in order.
+
+Result widths
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Result
+     - Width
+     - Range
+     - Limit
+   * - sample v
+     - 2 bits
+     - -3, -1, 1, 3
+     -
+   * - WI, WQ
+     - 5 bits signed
+     - -9 to 9
+     - cannot overflow
+   * - CI, CQ
+     - 17 bits signed
+     - 9 x 4,092 = 36,828 at most
+     - cannot overflow
+   * - CI^2 + CQ^2
+     - 32 bits
+     - below 2,712,603,169
+     - cannot overflow
+   * - E, S
+     - 16 bits
+     - 0 to 65,535
+     - clamped, ``SCRATCH_SAT``
+   * - grid energy e
+     - 10 bits
+     - 0 to 1,023
+     - clamped, ``GRID_SAT``
+   * - total
+     - 14 bits
+     - 0 to 12 x 1,023 = 12,276
+     - cannot overflow
+   * - phase_s
+     - 22 bits
+     - 0 to 4,190,207
+     - modulo ``PHASE_MOD``
+   * - P_s
+     - 11 bits
+     - 0 to 2,045
+     -
+   * - hypothesis index
+     - 24 bits
+     - {c, b, a}
+     -
+
+Pass timing
+===========
+
+A pass over a burst of B milliseconds with La active lanes takes, from the
+execution of the command to pass done, at most
+
+    T = 1,023 + 128 + B x (4,092 + 64 La + 8) + 32 La + 38 cycles.
+
+The terms are the code slew to chip 32p (at most 1,023), the tap line prefill
+(128), and for each millisecond the samples, the readout of 64 correlators per
+active lane and about 8 cycles of pipeline. The grid update reads 32 scratch
+words per active lane and needs about 38 more cycles for its pipeline and the
+16 grid read-modify-writes. For a full-lane pass over an 8 ms burst this is
+T = 33,989 + 544 x ``LANES``, against the limit of 40,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Readout per ms
+     - One ms with readout
+     - 8 ms
+     - Grid update
+     - Pass
+     - Margin to 40,000
+   * - 4
+     - 256
+     - 4,356
+     - 34,848
+     - 166
+     - 36,165
+     - 3,835
+   * - 5
+     - 320
+     - 4,420
+     - 35,360
+     - 198
+     - 36,709
+     - 3,291
+   * - 6
+     - 384
+     - 4,484
+     - 35,872
+     - 230
+     - 37,253
+     - 2,747
+
+A satellite job runs 32 x ``NUM_GROUPS`` passes. With 5 lanes the last group
+has one active lane (bin 35), so its passes are shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Passes in a job
+     - Job, cycles at most
+     - Job, ms
+     - Twelve jobs, s
+   * - 4
+     - 288
+     - 10,415,520
+     - 79.5
+     - 0.95
+   * - 5
+     - 256
+     - 9,327,872
+     - 71.2
+     - 0.85
+   * - 6
+     - 192
+     - 7,152,576
+     - 54.6
+     - 0.66
+
+A sweep takes NA x NB x NC cycles plus the 6-cycle pipeline and a few cycles
+to start, at most 2^24 cycles (128 ms). A grid clear takes 512 cycles and a
+BIST about 10,300.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 54
+
+   * - Clock
+     - Port
+     - Frequency
+     - Contents
+   * - ``clk``
+     - west
+     - 130.944 MHz (7.6368 ns)
+     - everything except the APB front end
+   * - ``pclk``
+     - east
+     - 32 MHz (31.25 ns)
+     - APB slave, ``pclk`` half of the bridge, ``irq`` register
+
+The two clocks are asynchronous. The tester drives both at 25 MHz (40 ns) in
+scan shift. Every signal that crosses between them passes an ``acq_sync`` or
+is a bus held stable by the handshake while its control crosses. The held
+buses are bounded by a maximum delay of one ``clk`` period with no hold check,
+so they have settled before the synchronized control reaches the receiving
+side. The crossings are the bridge request and acknowledge, the held address,
+write data, read data and error, ``irq_pending``, the ``rst_n`` flag and the
+``presetn`` synchronizer into ``clk``.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+clocks must run during a reset, and each reset must stay low for at least 4
+``pclk`` periods (125 ns), which is 17 ``clk`` periods (129.8 ns).
+
+``rst_n``
+---------
+
+``acq_reset_sync`` synchronizes both the assertion and the release of
+``rst_n`` to ``clk`` through three flops (s1, s2, s3). The output of s3 is
+``clk_rst_n``, which drives the asynchronous clear of every ``clk``-domain
+flop. One cycle earlier, ``mem_block`` (the inverse of s2) forces every
+functional and BIST memory enable of all 17 macros low. At the edge at which
+the registers that drive the macros reset, no macro is enabled, so the reset
+cannot change an address or enable next to an access. A write already
+performed stays in its macro, and no word is written in part. The
+``A_BIST_EN`` registers of the collars also reset only with both enables low
+in the cycle before.
+
+``rst_n`` clears every register of the ``clk`` domain: the configuration,
+status, interrupts, peak list, running operation and BIST state.
+``fe_capture_en`` is low and front-end samples are ignored during the reset,
+and ``fe_agc_gain`` resets to 32. The memory contents are not cleared.
+
+The ``pclk`` domain sees the reset as a flag. ``clk_rst_n`` passes a two-flop
+``pclk`` synchronizer, so both the setting and the clearing of the flag are
+synchronous to ``pclk`` and no bridge logic or APB output changes except on a
+``pclk`` edge. While the flag is set, every APB transfer, new or already
+waiting, ends at once with an error, and a request that has not yet been
+executed is dropped, so it never runs after the reset.
+
+``presetn``
+-----------
+
+``presetn`` passes an ``acq_reset_sync`` in ``pclk`` and resets the APB slave,
+the ``pclk`` half of the bridge and the ``irq`` register. It also resets the
+``clk`` half of the bridge through its own ``acq_reset_sync`` in ``clk``. No
+other ``clk``-domain state is affected, so a running operation continues and
+the configuration stays. Because the ``pclk`` side clears its request before
+the ``clk`` side leaves reset, a request is executed at most once.
+
+Minimum length
+--------------
+
+The minimum length follows from the ``rst_n`` flag, which must be set and
+must have cleared a waiting request while the ``clk`` domain is still in
+reset. ``clk_rst_n`` asserts within 3 ``clk`` edges (22.9 ns), the flag is set
+within 2 more ``pclk`` edges, and the request register clears at the next
+``pclk`` edge, 22.9 + 3 x 31.25 = 116.7 ns after ``rst_n`` falls. A reset of
+125 ns covers this, and 17 ``clk`` periods is the shortest whole number of
+``clk`` periods that covers 125 ns. For ``presetn`` the ``pclk`` synchronizer
+asserts within 3 ``pclk`` edges (93.75 ns), so the request is cleared, and
+seen low in ``clk``, before the ``clk`` half of the bridge leaves reset. A
+shorter reset has no defined effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - ``clk`` domain
+     - ``pclk`` domain
+     - Memories
+   * - ``rst_n`` alone
+     - all state reset, operation and BIST stopped
+     - flag set, transfers end with an error, request dropped
+     - contents kept, no partial word
+   * - ``presetn`` alone
+     - only the ``clk`` half of the bridge, operation continues
+     - all state reset, APB outputs and ``irq`` low
+     - unaffected
+   * - both
+     - all state reset
+     - all state reset
+     - contents kept, no partial word
+
+The behaviour seen at the ports during and after each reset is given in
+*WARMINSTER-ACQ interface*, section Resets.
+
+Test mode
+---------
+
+``test_mode`` = 1 bypasses both reset synchronizers, so the reset clears
+follow the pins directly in scan, and ``mem_block`` is then 0. The wrappers
+hold both memory enables of every macro low under ``test_mode``, so scan shift
+and scan capture never access a macro.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - Case analysis
+   * - ``func``
+     - 7.6368 ns
+     - 31.25 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``mbist``
+     - 7.6368 ns
+     - 31.25 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+
+The ``mbist`` mode times the BIST engine, collars and the macros' BIST ports
+at the core clock. ``A_BIST_EN`` has no timing arc in the macro's model and
+``A_BIST_CLK`` is ``clk``, so the functional and BIST ports are both timed in
+every mode and no case analysis selects one of them. The datasheet rule that
+no access may take place in the cycle before or after ``A_BIST_EN`` changes is
+kept by design (see `Memories`_) and checked by an assertion in every
+simulation.
+
+Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on
+``pclk``, and no chain crosses a clock domain. The chains are stitched in
+layout, so ``scan_out`` is tied low in the RTL. In ``shift`` the scan enable
+opens every clock gate through its test enable.
+
+Clock gating
+============
+
+The gate is ``acq_clock_gate``, a wrapper of ``sg13g2_slgcp_1`` whose test
+enable is driven by ``scan_en``. The first level sits beside the clock root
+at the die centre, one gate for each unit and lane, enabled by ``acq_seq``:
+capture, replay, code generator, each lane, energy, grid update, detector and
+BIST. The second level gates register banks, such as each group of eight
+correlators, each NCO, the peak list, each register group of the register
+file, the SRAM read registers (loaded only in the cycle after a read) and the
+collars. At least 90% of the flops sit behind a gate.
+
+In idle only the root trunk, the sequencer, the register file's decode and
+status, and the APB bridge are clocked. During a pass the lanes that the mask
+or the last group leaves inactive stay gated.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 18 10 14
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Memory index
+     - Use
+   * - ``u_cap_mem[0..3]``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 0 to 3
+     - burst
+   * - ``u_scratch_mem``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - 4
+     - energy sums
+   * - ``u_grid_mem[0..11]``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 5 to 16
+     - grids
+
+The sixteen 512x64 macros cover 2.402 mm2 and the scratch 0.080 mm2, so the
+macros take 2.481 mm2. Every macro sits in an ``acq_sram_512x64`` or
+``acq_sram_512x32`` wrapper with its read register and collar. Every access is
+a full word, so ``A_BM`` and ``A_BIST_BM`` are tied high, and ``A_DLY`` is
+tied to 1. A unit requests an access at edge t, the macro performs it at edge
+t+1, and the wrapper's read register holds the data after edge t+2.
+
+Each memory enable follows the access strobe, so a macro is enabled only in
+the cycles in which it is accessed, and none is enabled in idle.
+
+Ownership
+---------
+
+The macros are single-port, and each is owned by exactly one unit at a time.
+Units drive their request ports to zero whenever they do not access a macro,
+and the top ORs the requests of all units, which is a multiplexer because the
+sequencer never grants a macro twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 16 16 16
+
+   * - Memory
+     - Capture
+     - Pass or job
+     - Clear
+     - Sweep
+     - Idle
+   * - capture
+     - ``acq_capture`` writes
+     - ``acq_replay`` reads
+     -
+     -
+     - indirect access
+   * - scratch
+     -
+     - ``acq_energy``, then ``acq_gridupd``
+     -
+     -
+     - indirect access
+   * - grid s
+     -
+     - ``acq_gridupd`` (slot s)
+     - ``acq_gridupd`` (all)
+     - ``acq_detector`` (enabled)
+     - indirect access
+
+During BIST ``acq_mbist`` owns all 17 macros through their BIST ports. The
+register file reaches a macro only when no operation runs. While any
+operation runs, every command but ABORT and every indirect access is refused
+with an error and no effect, so no request ever has to wait for a macro.
+
+BIST and ``A_BIST_EN``
+----------------------
+
+BIST starts only when the engine is idle. Each collar switches
+``A_BIST_EN`` only in a cycle in which both memory enables were low at the
+edge before, and it holds them low at the edge after. BIST overwrites every
+macro, so a loaded burst is lost.
+
+Floorplan
+=========
+
+Die and utilization
+-------------------
+
+The die is a 3:2 rectangle, wide east to west, whose core gives 62%
+utilization, counted as the standard-cell area of the scan-inserted netlist
+plus the macro area, over the core area. A 7 mm2 outline therefore allows at
+most 0.62 x 7.0 - 2.481 = 1.86 mm2 of cells. This counts the whole outline as
+core. A core margin of 20 um on each side of a 7 mm2 die (3.24 x 2.16 mm)
+takes 0.22 mm2 of core and lowers the ceiling to 1.73 mm2.
+
+For a cell area A the core is (A + 2.481) / 0.62 and its width is
+sqrt(1.5 x core). The floorplan below is drawn for a die of about 3.15 x
+2.10 mm (6.6 mm2, about 1.62 mm2 of cells), and the floorplan script derives
+every position from the macros' LEF sizes and the final die.
+
+Macros
+------
+
+All macros stand in R90 or R270, which makes a 512x64 macro 191.34 um wide
+and 784.48 um tall. They sit in two tiers along the north and south edges, in
+column pairs whose pin edges face a common vertical channel. The channel holds
+the read registers, the collars and, in the grid block, the transport and
+phase registers. The two tiers take 2 x 784.48 = 1,569 um of the height, so a
+2.10 mm die keeps 531 um between them, of which about 410 um is placeable once
+the core margins and halos are taken off. This middle band carries the data
+flow from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Region
+     - x (um, about)
+     - Contents
+   * - west pair
+     - 30 to 500
+     - ``u_cap_mem[0..3]`` as one pair in each tier (2 x 191.34 + 60 =
+       443 um), a 60 um channel with their read registers and collars, the
+       front-end port and capture logic in the middle band
+   * - array
+     - 540 to 1,620
+     - lanes as stripes of 64 correlators, tap line, replay, energy unit,
+       ``u_scratch_mem`` on the east side
+   * - grid pairs
+     - 1,660 to 3,150
+     - three pairs of ``u_grid_mem`` in each tier (3 x 482.7 + 2 x 20 =
+       1,488 um), 100 um channels with read, transport and phase registers,
+       address registers, phase generators and collars, then the adder tree,
+       peak list and APB bridge in the middle band, APB pins on the east edge
+
+The grid block stands against the east edge, and the array takes what is
+left. A correlator is about 4,000 um2, so a lane is about 0.26 mm2, and at 62%
+a lane stripe across the 1,080 um array is about 380 um tall. Four lanes take
+about 1,530 um of the core height and five about 1,910 um. The array widens
+with the die when ``LANES`` is set.
+
+Every net that spans a region (tap line, wiped samples, readout, grid data) is
+driven by a register at each end of its span and has the whole cycle.
+
+Pins and clock entry
+--------------------
+
+The front-end port and ``clk`` are on the west edge, APB, ``pclk``,
+``presetn`` and ``irq`` on the east edge, and the test pins on the south edge.
+The clock enters at the middle of the west edge, and its trunk runs to the die
+centre, where the first-level gates sit.
+
+Routing and power grid
+----------------------
+
+Signals route on Metal2 to Metal5. TopMetal2 belongs to the chip. The power
+grid uses Metal5 and TopMetal1, with Metal5 straps over the SRAMs to reach
+their Metal4 supply pins. VDD and VSS each enter on TopMetal1 pins at five
+taps, at 1/6, 1/2 and 5/6 of the width on the north edge and at 1/4 and 3/4
+on the south edge, where the chip's TopMetal2 ring crosses. On a 3,150 um die
+the taps are at x = 525, 1,575 and 2,625 um on the north edge and at 788 and
+2,363 um on the south edge.
+
+Timing budgets
+==============
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the port registers, and the
+clock tree keeps every port register within 300 ps of that mean. Clock
+insertion therefore cancels out of the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - Edge
+     - External delay
+     - Modes
+     - Left inside, at 230 ps uncertainty
+   * - west
+     - 4.96 ns in and out (65%)
+     - ``func``, ``mbist``
+     - 7.6368 - 4.96 - 0.23 = 2.45 ns
+   * - east
+     - 45% of the ``pclk`` period (14.06 ns)
+     - every mode
+     - 31.25 - 14.06 - 0.23 = 16.96 ns
+   * - south
+     - 40% of the capturing clock's period (3.05 ns on ``clk``, 16 ns in
+       ``shift``)
+     - every mode
+     - 7.6368 - 3.05 - 0.23 = 4.35 ns on ``clk``
+
+The west budget of 2.45 ns covers the clock-to-output, the skew from the mean
+and the pin route, and nothing more. Every west input is therefore registered
+in the first flop it meets, every west output leaves a register, and these
+registers are placed at the pins. The east outputs (``apb_prdata``,
+``apb_pready``, ``apb_pslverr`` and ``irq``) also come from ``pclk``
+registers.
+
+SRAM read path
+--------------
+
+At the slow corner the macros' clock-to-output is 6.42 to 6.56 ns. With the
+5% derate the worst case is 6.89 ns, and with 230 ps of uncertainty and the
+read register's setup about 0.4 ns is left for the route. Read data therefore
+go straight into read registers beside the pins, with no logic in front. The
+SRAM clock pins are balanced 0.2 to 0.4 ns ahead of their own registers, which
+moves that much slack from the paths into the macro to the read path.
+
+SRAM hold
+---------
+
+Input hold at the fast corner is 0.34 to 0.41 ns. At the slow corner it is
+0.85 ns on address and control and 1.05 ns on data. A register at the pins
+with about 0.4 ns of clock-to-output and a macro clock 0.2 to 0.4 ns early
+still falls about 0.3 to 0.5 ns short on the data inputs, so data inputs are
+budgeted for delay cells. Hold is closed at both corners in every mode.
+
+Power and IR drop
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Limit
+   * - idle (burst loaded, waiting for a command, APB polling)
+     - standard-cell power at most 15% of full load
+   * - partial load (floor(``LANES`` / 3) lanes, at least one)
+     - at most 45% of full load
+   * - memory enables
+     - no SRAM enabled in idle, each SRAM enabled only in the cycles that
+       access it
+   * - clock gating
+     - at least 90% of flops behind a gate
+   * - static IR drop
+     - 2% per rail at 1.25 times the heavier workload
+   * - detector latency
+     - at most 6 cycles from address register to peak list
+
+Full load is a full-lane pass. Static drop is linear in current, so 2% at 1.25
+times the heavier workload is 2 / 1.25 = 1.6% at that workload's own power.
+The heavier of a full-lane pass and the sweep is expected to be the sweep, in
+which the twelve grid macros read every cycle at about 12 mW each.
+
+Sizing
+======
+
+``LANES`` is set to the value nearest 105,000 cells whose outline at 62% stays
+within 7 mm2 and whose full-lane pass stays within 40,000 cycles. Every value
+from 3 to 6 meets the cycle limit (see `Pass timing`_), so the area decides. A
+correlator is 34 scan flops of 63.5 um2, two 17-bit adders and its share of
+the readout, about 4,000 um2, so a lane is about 0.26 mm2. Six lanes and the
+rest of the design come to about 2.1 mm2, which puts the rest at about
+0.54 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells, mm2 (estimate)
+     - Core at 62%, mm2
+     - Core, mm
+   * - 4
+     - 1.56
+     - 6.53
+     - 3.13 x 2.09
+   * - 5
+     - 1.82
+     - 6.94
+     - 3.23 x 2.15
+   * - 6
+     - 2.08
+     - 7.35
+     - 3.32 x 2.21
+
+Six lanes exceed the outline. Five lanes fit the 1.86 mm2 ceiling but not the
+1.73 mm2 left with a core margin, so the trial synthesis, with its cell count
+and area for each value tried, sets ``LANES``. The floorplan, the pass table
+and the workloads follow that value.
+
+Verification
+============
+
+The self-checking testbench is written from this specification and
+*WARMINSTER-ACQ interface* and checks every result against the reference
+model. It drives the front end and the APB port as the chip does, and runs
+with random start states and on the netlists as well as the RTL. Every
+simulation asserts the ``A_BIST_EN`` rule at each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``workload``
+     - capture, idle window with APB polling, full-lane pass, partial pass,
+       sweep over grids loaded through indirect writes
+   * - ``reset_clk``
+     - ``rst_n`` alone and together with ``presetn``, in mid-traffic and in
+       each cycle of a bridge transfer, at the minimum length, with an access
+       in the first cycle after release
+   * - ``reset_apb``
+     - ``presetn`` alone, in the same cases
+   * - ``reset_mem``
+     - ``rst_n`` during an indirect write, followed by a read-back of every
+       word
+   * - ``refusals``
+     - every refused command, configuration write and indirect access in each
+       operation, out-of-range values, ABORT in each operation
+   * - ``bist``
+     - BIST when idle, during a sweep, in the same cycle as an APB command and
+       during an indirect access
+   * - ``last_group``
+     - a partly empty last Doppler group after a strong signal in the group
+       before
+   * - ``full_scale``
+     - a full-scale signal at a known phase and bin, scratch and grid
+       saturation
+   * - ``detector``
+     - sweeps with ties, with every satellite disabled, and with phases near
+       the modulus
+   * - ``job_agc``
+     - a satellite job, and a capture with the AGC running, against the model
+
+The ``workload`` run prints ``FIGURE pass_cycles N`` for the full-lane pass,
+and the start and end time of each window (idle, full-lane pass, partial pass
+and sweep) for the power scripts. The partial pass enables
+floor(``LANES`` / 3) lanes, at least one. The sweep's grids are loaded through
+the register interface so that the window holds only the sweep.
+
+Memory BIST must pass in simulation on the final netlist. A short four-state
+simulation checks that no control output is unknown after reset, and a scan
+shift simulation passes a pattern through every chain.
