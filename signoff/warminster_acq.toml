@@ -1,0 +1,140 @@
+include = "signoff/warminster_acq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/warminster_acq.v"
+def = "build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.gds"
+
+# Modes
+# The BIST ports of the macros are checked against A_BIST_CLK, which is clk as
+# for the functional ports, and A_BIST_EN has no timing arc. Both port sets are
+# therefore timed in every mode, so BIST mode needs no case analysis of its own
+# and takes the functional constraints.
+[[mode]]
+name = "func"
+sdc = [
+  "constraints/clocks_func.sdc",
+  "constraints/test_off.sdc",
+  "constraints/environment.sdc",
+  "constraints/west.sdc",
+  "constraints/east.sdc",
+  "constraints/south.sdc",
+  "constraints/crossings.sdc",
+]
+
+[[mode]]
+name = "shift"
+sdc = [
+  "constraints/clocks_shift.sdc",
+  "constraints/test_shift.sdc",
+  "constraints/environment.sdc",
+  "constraints/west.sdc",
+  "constraints/east.sdc",
+  "constraints/south.sdc",
+  "constraints/crossings.sdc",
+]
+
+[[mode]]
+name = "mbist"
+sdc = [
+  "constraints/clocks_func.sdc",
+  "constraints/test_off.sdc",
+  "constraints/environment.sdc",
+  "constraints/west.sdc",
+  "constraints/east.sdc",
+  "constraints/south.sdc",
+  "constraints/crossings.sdc",
+]
+
+# Pins that the specification's budgets leave out
+# The clock and reset pins get the same driver as the other pins. Shift mode
+# keeps the front-end budget of functional use, so every pin is timed there too.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 4.96]
+output_ns = [0.0, 4.96]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "Asynchronous core reset from outside, sampled by the three-stage synchronizer u_clk_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func", "mbist"]
+reason = "Asynchronous bus reset from outside, sampled by u_pclk_reset in pclk and by u_apb.u_bridge_reset in clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "With test_mode high both resets bypass their synchronizers and drive the reset trees directly, and the tester holds them released during shift"
+
+# Bus to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_q"]
+reason = "Request of the four-phase handshake, synchronized into clk by u_apb.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_write", "u_apb.hold_addr", "u_apb.hold_wdata"]
+reason = "Transfer held in pclk while the request is high, loaded into clk only after the synchronized request"
+
+# Core to bus
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack_q"]
+reason = "Acknowledge of the four-phase handshake, synchronized into pclk by u_apb.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_rdata", "u_apb.answer_err"]
+reason = "Answer held in clk while the acknowledge is high, loaded into pclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq_pending"]
+reason = "Interrupt level, synchronized into pclk by u_apb.u_irq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset.s2"]
+reason = "Core reset state, synchronized into pclk by u_apb.u_reset_flag_sync so that bus transfers fail while the core is in reset"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain flops and the chains are stitched in layout, so the scan inputs and outputs have no function in the RTL"
