@@ -55,6 +55,20 @@ module acq_detector
   logic                                advance_a;
   logic                                advance_b;
   logic                                advance_c;
+  logic                                next_valid;
+  logic [7:0]                          next_count_a;
+  logic [7:0]                          next_count_b;
+  logic [7:0]                          next_count_c;
+  logic                                next_last_a;
+  logic                                next_last_b;
+  logic                                next_last_c;
+  logic [NUM_SATS-1:0]                 sat_valid;
+  logic [NUM_SATS-1:0]                 sat_last_a;
+  logic [NUM_SATS-1:0]                 sat_last_b;
+  logic [NUM_SATS-1:0]                 sat_last_c;
+  logic [NUM_SATS-1:0]                 sat_advance_a;
+  logic [NUM_SATS-1:0]                 sat_advance_b;
+  logic [NUM_SATS-1:0]                 sat_advance_c;
   logic [NUM_SATS-1:0][10:0]           gen_phase;
   logic                                issue;
   logic [NUM_SATS-1:0]                 grid_read;
@@ -88,60 +102,86 @@ module acq_detector
   assign advance_b = gen_valid && last_a && !last_b;
   assign advance_c = gen_valid && last_a && last_b && !last_c;
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gen_valid <= 1'b0;
-    end else if (start) begin
-      gen_valid <= 1'b1;
-    end else if (abort || gen_last) begin
-      gen_valid <= 1'b0;
+  always_comb begin
+    next_valid = gen_valid;
+    next_count_a = count_a;
+    next_count_b = count_b;
+    next_count_c = count_c;
+    next_last_a = last_a;
+    next_last_b = last_b;
+    next_last_c = last_c;
+    if (start) begin
+      next_valid = 1'b1;
+      next_count_a = '0;
+      next_count_b = '0;
+      next_count_c = '0;
+      next_last_a = (limit_a == 8'd0);
+      next_last_b = (limit_b == 8'd0);
+      next_last_c = (limit_c == 8'd0);
+    end else begin
+      if (abort || gen_last) begin
+        next_valid = 1'b0;
+      end
+      if (advance_a) begin
+        next_count_a = count_a + 8'd1;
+        next_last_a = (count_a + 8'd1 == limit_a);
+      end else if (advance_b || advance_c) begin
+        next_count_a = '0;
+        next_last_a = (limit_a == 8'd0);
+      end
+      if (advance_b) begin
+        next_count_b = count_b + 8'd1;
+        next_last_b = (count_b + 8'd1 == limit_b);
+      end else if (advance_c) begin
+        next_count_b = '0;
+        next_last_b = (limit_b == 8'd0);
+      end
+      if (advance_c) begin
+        next_count_c = count_c + 8'd1;
+        next_last_c = (count_c + 8'd1 == limit_c);
+      end
     end
   end
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
+      gen_valid <= 1'b0;
       count_a <= '0;
+      count_b <= '0;
+      count_c <= '0;
       last_a <= 1'b0;
-    end else if (start) begin
-      count_a <= '0;
-      last_a <= (limit_a == 8'd0);
-    end else if (advance_a) begin
-      count_a <= count_a + 8'd1;
-      last_a <= (count_a + 8'd1 == limit_a);
-    end else if (advance_b || advance_c) begin
-      count_a <= '0;
-      last_a <= (limit_a == 8'd0);
-    end
-  end
-
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_b <= '0;
       last_b <= 1'b0;
-    end else if (start) begin
-      count_b <= '0;
-      last_b <= (limit_b == 8'd0);
-    end else if (advance_b) begin
-      count_b <= count_b + 8'd1;
-      last_b <= (count_b + 8'd1 == limit_b);
-    end else if (advance_c) begin
-      count_b <= '0;
-      last_b <= (limit_b == 8'd0);
+      last_c <= 1'b0;
+    end else begin
+      gen_valid <= next_valid;
+      count_a <= next_count_a;
+      count_b <= next_count_b;
+      count_c <= next_count_c;
+      last_a <= next_last_a;
+      last_b <= next_last_b;
+      last_c <= next_last_c;
     end
   end
 
+  // Copy the counter state for each phase generator. The row select of the
+  // generators fans out to over 500 pins, so each generator takes its own copy.
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_c <= '0;
-      last_c <= 1'b0;
-    end else if (start) begin
-      count_c <= '0;
-      last_c <= (limit_c == 8'd0);
-    end else if (advance_c) begin
-      count_c <= count_c + 8'd1;
-      last_c <= (count_c + 8'd1 == limit_c);
+      sat_valid <= '0;
+      sat_last_a <= '0;
+      sat_last_b <= '0;
+      sat_last_c <= '0;
+    end else begin
+      sat_valid <= {NUM_SATS{next_valid}};
+      sat_last_a <= {NUM_SATS{next_last_a}};
+      sat_last_b <= {NUM_SATS{next_last_b}};
+      sat_last_c <= {NUM_SATS{next_last_c}};
     end
   end
+
+  assign sat_advance_a = sat_valid & ~sat_last_a;
+  assign sat_advance_b = sat_valid & sat_last_a & ~sat_last_b;
+  assign sat_advance_c = sat_valid & sat_last_a & sat_last_b & ~sat_last_c;
 
   // Generate the phase of every satellite
   for (genvar s = 0; s < NUM_SATS; s++) begin : g_phase
@@ -150,9 +190,9 @@ module acq_detector
       .scan_en    (scan_en),
       .enable     (sat_en[s]),
       .load       (start),
-      .advance_a  (advance_a),
-      .advance_b  (advance_b),
-      .advance_c  (advance_c),
+      .advance_a  (sat_advance_a[s]),
+      .advance_b  (sat_advance_b[s]),
+      .advance_c  (sat_advance_c[s]),
       .base_phase (base_phase[s]),
       .step_a     (step_a[s]),
       .step_b     (step_b[s]),
