@@ -1,0 +1,165 @@
+# warminster_acq build
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 8
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMPS := $(FLOW_DIR)/stamps
+STAGE_DIR = $(FLOW_DIR)/$(1)/ihp-sg13g2/warminster_acq/base
+RESULTS := $(call STAGE_DIR,results)
+REPORTS := $(call STAGE_DIR,reports)
+OBJECTS := $(call STAGE_DIR,objects)
+
+# Netlist
+# NETLIST may name another netlist, which the layout then takes as it is.
+DEFAULT_NETLIST := $(SYNTH_DIR)/warminster_acq.v
+NETLIST ?= $(DEFAULT_NETLIST)
+ifeq ($(NETLIST),$(DEFAULT_NETLIST))
+NETLIST_STAMP := $(STAMPS)/synth.done
+endif
+
+RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SRAM_LIBS := $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_typ_1p20V_25C.lib)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+
+# Record an input set by content
+# The stamp's date moves only when the hash of its inputs changes, so a stage
+# is redone for a changed file, never for a touched one.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.list
+	@echo '$(2)' >> $@.list
+	@sha256sum < $@.list > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan place cts route finish check-placement check-placement-bad clean-flow FORCE
+all: place
+
+# Synthesis
+SYNTH_INPUTS := $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS),$(SYNTH_CMD))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	$(SYNTH_CMD) $(SYNTH_DIR)
+	@touch $@
+
+synth: $(STAMPS)/synth.done
+
+# Floorplan
+# This covers the scan swap, the memories, the pins and the power grid.
+FLOORPLAN_SCRIPTS := flow/config.mk flow/flow.sdc flow/floorplan.tcl flow/tracks.tcl \
+  flow/fastroute.tcl flow/scan_swap.tcl flow/sync_instances.py flow/macros.tcl \
+  flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(NETLIST) $(RTL) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS)
+
+$(STAMPS)/floorplan.sha: $(NETLIST_STAMP) $(FLOORPLAN_INPUTS) FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(abspath $(NETLIST)) $(OPENROAD_EXE))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
+	@mkdir -p $(OBJECTS)
+	$(PYTHON) flow/sync_instances.py --top warminster_acq --output $(OBJECTS)/sync_instances.txt \
+	  --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  $(addprefix --lib ,$(SRAM_LIBS)) $(RTL)
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	@touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# Timing modes
+# The modes and their constraint files are the sign-off configuration's.
+SIGNOFF_CONFIG := signoff/warminster_acq.toml
+TIMING_MODES := func mbist
+MODE_SDC := import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+  print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2])))
+
+# Placement
+# This covers the pre-placed cells, global placement, the scan stitch, repair
+# and detailed placement, then the picture and the timing by mode.
+PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/config.mk flow/preplace.tcl flow/scan_stitch.tcl \
+  flow/place_repair.tcl flow/placed.tcl flow/place_timing.tcl flow/picture.tcl $(SIGNOFF_CONFIG)
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.done $(PLACE_INPUTS) FORCE
+	$(call hash_inputs,$(PLACE_INPUTS),)
+
+$(STAMPS)/place.done: $(STAMPS)/place.sha
+	$(ORFS) do-place
+	for mode in $(TIMING_MODES); do \
+	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_CONFIG) $$mode)" || exit 1; \
+	  TIMING_MODE=$$mode TIMING_SDC="$$sdc" $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl \
+	    RUN_LOG_NAME_STEM=3_timing_$$mode || exit 1; \
+	done
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(VIEWER_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture
+	@touch $@
+
+place: $(STAMPS)/place.done
+
+# Clock tree, routing and final reports
+# Each stage takes the one before as it stands and is redone when that one
+# or its own settings change.
+CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/post_cts.tcl flow/flow.sdc
+ROUTE_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/fastroute.tcl
+FINISH_INPUTS := $(STAMPS)/route.sha flow/config.mk
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.done $(CTS_INPUTS) FORCE
+	$(call hash_inputs,$(CTS_INPUTS),)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	@touch $@
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.done $(ROUTE_INPUTS) FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS),)
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	$(ORFS) do-route
+	@touch $@
+
+$(STAMPS)/finish.sha: $(STAMPS)/route.done $(FINISH_INPUTS) FORCE
+	$(call hash_inputs,$(FINISH_INPUTS),)
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.sha
+	$(ORFS) do-finish do-gds
+	@touch $@
+
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
+
+# Placement check
+check-placement: $(STAMPS)/place.done
+	$(PYTHON) scripts/check_placement.py --def $(RESULTS)/3_place.def --config flow/config.mk \
+	  --sync $(OBJECTS)/sync_instances.txt
+
+# Show that the check fails on a bad placement
+# The check must end with failing rules (exit 1), among them every rule that
+# the case lists, and not with an error.
+BAD_CASE := tests/cases/bad_placement
+check-placement-bad:
+	@mkdir -p $(FLOW_DIR); status=0; $(PYTHON) scripts/check_placement.py --def $(BAD_CASE)/3_place.def \
+	  --config $(BAD_CASE)/config.mk > $(FLOW_DIR)/check_placement_bad.log || status=$$?; \
+	cat $(FLOW_DIR)/check_placement_bad.log; \
+	if [ $$status -ne 1 ]; then echo "check-placement-bad: exit $$status, expected 1"; exit 1; fi; \
+	while read -r rule; do \
+	  grep -q "FAIL $$rule:" $(FLOW_DIR)/check_placement_bad.log || { echo "check-placement-bad: rule '$$rule' did not fail"; exit 1; }; \
+	done < $(BAD_CASE)/failing_rules.txt; \
+	echo "check-placement-bad: the bad placement failed as expected"
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

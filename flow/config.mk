@@ -1,0 +1,74 @@
+# warminster_acq layout settings
+
+FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG)))
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Design
+export DESIGN_NAME = warminster_acq
+export DESIGN_NICKNAME = warminster_acq
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+# The netlist comes from the project's own synthesis step, so the flow only
+# copies it. The constraints are the functional set with the test pins left
+# free, so that shift paths also get hold repair.
+export SYNTH_NETLIST_FILES ?= $(abspath build/synth/warminster_acq.v)
+export SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
+
+# Macro views
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lef/$(memory).lef)
+export ADDITIONAL_GDS = $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/gds/$(memory).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lib/$(memory)_typ_1p20V_25C.lib)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lib/$(memory)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lib/$(memory)_fast_1p32V_m55C.lib)
+
+# Floorplan
+# flow/floorplan.tcl sets DIE_AREA and CORE_AREA from the netlist's area.
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
+
+# Soft halos
+# The macro placement step puts a 40 um soft blockage round every memory, so
+# that global placement leaves the memory edges to the memories' own nets.
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+# Timing-driven placement is off because the scan stitch after the first
+# placement changes the netlist that its buffering was based on.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/preplace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed.tcl
+
+# Clock tree
+# Timing repair after the tree runs in flow/post_cts.tcl, once the port
+# budgets have been read again against the built tree.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Fill
+# Decap cells are left out because they break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,143 @@
+# Memory placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [$core xMin]
+set core_ly [$core yMin]
+set core_ux [$core xMax]
+set core_uy [$core yMax]
+
+# Set the channels and keep-outs
+# A pair of memories faces its pins across a channel that holds the read
+# registers. The backs of two pairs stand two back halos apart, so no row
+# is left between them.
+set capture_channel [expr {60 * $dbu}]
+set grid_channel [expr {100 * $dbu}]
+set ::pin_halo [expr {5 * $dbu}]
+set ::back_halo [expr {10 * $dbu}]
+set ::band_halo [expr {10 * $dbu}]
+set back_gap [expr {2 * $::back_halo}]
+
+# Find the memories by master
+# The wrapper instance (u_grid_mem_3 in u_grid_mem_3.u_macro) gives each one
+# its role and index.
+set capture {}
+set grid {}
+set scratch {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
+    continue
+  }
+  set wrapper [lindex [split [$inst getName] ./] 0]
+  if {[regexp {^u_cap_mem_(\d+)$} $wrapper -> index]} {
+    lappend capture [list $index $inst]
+  } elseif {[regexp {^u_grid_mem_(\d+)$} $wrapper -> index]} {
+    lappend grid [list $index $inst]
+  } elseif {$wrapper eq "u_scratch_mem"} {
+    set scratch $inst
+  } else {
+    utl::error FLW 920 "Memory [$inst getName] has no place in the floorplan."
+  }
+}
+if {[llength $capture] != 4 || [llength $grid] != 12 || $scratch eq ""} {
+  utl::error FLW 921 "Expected 4 capture, 12 grid and 1 scratch memory, found\
+    [llength $capture], [llength $grid] and [llength $scratch]."
+}
+set capture [lmap entry [lsort -integer -index 0 $capture] {lindex $entry 1}]
+set grid [lmap entry [lsort -integer -index 0 $grid] {lindex $entry 1}]
+
+# Read the turned sizes
+# All memories stand upright (R90 or R270), so the LEF height is the width.
+set wide_master [[lindex $grid 0] getMaster]
+set ::memory_width [$wide_master getHeight]
+set ::memory_height [$wide_master getWidth]
+set scratch_width [[$scratch getMaster] getHeight]
+set scratch_height [[$scratch getMaster] getWidth]
+
+# Place one memory with its keep-out
+# The halo gives the keep-out's widths and a hard placement blockage covers
+# it. R90 turns the LEF's bottom pin edge to the east and R270 to the west. The
+# halo is zero on the core edge, small on the pin side and larger elsewhere.
+proc place_memory {inst x y orient core_side} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {$orient eq "R90"} {
+    set left $::back_halo
+    set right $::pin_halo
+  } else {
+    set left $::pin_halo
+    set right $::back_halo
+  }
+  if {$core_side eq "north"} {
+    set bottom $::band_halo
+    set top 0
+  } else {
+    set bottom 0
+    set top $::band_halo
+  }
+  odb::dbBox_create $inst $left $bottom $right $top
+  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+    [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}] $inst
+}
+
+# Place a column pair
+# The west memory faces its pins east and the east one west. A soft blockage
+# keeps other logic out of the channel between them during global placement,
+# because the memory nets already crowd its mouths. The read registers are
+# fixed there before placement.
+proc place_pair {west east x channel y tier} {
+  place_memory $west $x $y R90 $tier
+  place_memory $east [expr {$x + $::memory_width + $channel}] $y R270 $tier
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {$x + $::memory_width}] $y \
+    [expr {$x + $::memory_width + $channel}] [expr {$y + $::memory_height}]]
+  $blockage setSoft
+}
+
+set north_y [expr {$core_uy - $::memory_height}]
+set south_y $core_ly
+
+# Place the capture pairs against the west edge
+place_pair [lindex $capture 0] [lindex $capture 1] $core_lx $capture_channel $north_y north
+place_pair [lindex $capture 2] [lindex $capture 3] $core_lx $capture_channel $south_y south
+set capture_ux [expr {$core_lx + 2 * $::memory_width + $capture_channel}]
+
+# Place the grid pairs against the east edge
+# Grids 0 to 5 form the north tier and 6 to 11 the south tier, west to east.
+set pair_width [expr {2 * $::memory_width + $grid_channel}]
+set grid_lx [expr {$core_ux - 3 * $pair_width - 2 * $back_gap}]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set x [expr {$grid_lx + $pair * ($pair_width + $back_gap)}]
+  place_pair [lindex $grid [expr {2 * $pair}]] [lindex $grid [expr {2 * $pair + 1}]] \
+    $x $grid_channel $north_y north
+  place_pair [lindex $grid [expr {2 * $pair + 6}]] [lindex $grid [expr {2 * $pair + 7}]] \
+    $x $grid_channel $south_y south
+}
+
+# Place the scratch on the array's east side
+# It faces the lanes, back to back with the first grid pair.
+place_memory $scratch [expr {$grid_lx - $back_gap - $scratch_width}] \
+  [expr {$core_uy - $scratch_height}] R270 north
+
+# Report the regions
+set array_lx [expr {$capture_ux + $::back_halo}]
+set array_ux [expr {$grid_lx - $::back_halo}]
+set band_ly [expr {$core_ly + $::memory_height + $::band_halo}]
+set band_uy [expr {$north_y - $::band_halo}]
+set lines [list \
+  [format "capture pairs    x %8.2f to %8.2f um" [expr {$core_lx / double($dbu)}] [expr {$capture_ux / double($dbu)}]] \
+  [format "array region     x %8.2f to %8.2f um" [expr {$array_lx / double($dbu)}] [expr {$array_ux / double($dbu)}]] \
+  [format "grid pairs       x %8.2f to %8.2f um" [expr {$grid_lx / double($dbu)}] [expr {$core_ux / double($dbu)}]] \
+  [format "middle band      y %8.2f to %8.2f um" [expr {$band_ly / double($dbu)}] [expr {$band_uy / double($dbu)}]]]
+set report [open $::env(REPORTS_DIR)/2_regions.txt w]
+foreach line $lines {
+  puts "regions: $line"
+  puts $report $line
+}
+close $report
+if {$array_ux - $array_lx < 2 * $::memory_width} {
+  utl::error FLW 922 "The array region is narrower than a memory pair."
+}
