@@ -119,10 +119,12 @@ module acq_regs
   localparam int G_WDATA_HI = 11;
   localparam int G_RDATA = 12;
   localparam int G_RESPONSE = 13;
-  localparam int GROUPS = 14;
+  localparam int G_DECODE = 14;
+  localparam int GROUPS = 15;
 
   typedef enum logic [2:0] {
     R_IDLE,
+    R_DECODE,
     R_EXECUTE,
     R_PEAK,
     R_MEM_REQUEST,
@@ -143,6 +145,14 @@ module acq_regs
   logic [1:0]                 phase_kind;
   logic                       exempt;
   logic                       value_bad;
+  logic                       needs_burst;
+  logic                       exempt_q;
+  logic                       value_bad_q;
+  logic                       needs_burst_q;
+  logic                       is_phase_q;
+  logic [31:0]                read_q;
+  logic [PHASE_BITS-1:0]      phase_value;
+  logic [PHASE_BITS-1:0]      phase_q;
   logic                       refuse;
   logic                       apply;
   logic [31:0]                read_value;
@@ -186,11 +196,13 @@ module acq_regs
   // Check the written value
   always_comb begin
     value_bad = 1'b0;
+    needs_burst = 1'b0;
     command_ok = 1'b0;
     case (addr)
       A_COMMAND: begin
         command_ok = (wdata >= 32'd1 && wdata <= 32'd5) || wdata == CMD_ABORT_VALUE;
-        value_bad = !command_ok || ((wdata[3:0] == CMD_PASS || wdata[3:0] == CMD_JOB) && !burst_loaded);
+        value_bad = !command_ok;
+        needs_burst = (wdata[3:0] == CMD_PASS || wdata[3:0] == CMD_JOB);
       end
       A_CAPTURE_CFG: begin
         value_bad = (wdata[3:0] == 4'd0) || (wdata[3:0] > 4'd8);
@@ -217,7 +229,28 @@ module acq_regs
   // Allow only the listed writes while an operation runs
   assign exempt = (addr == A_STATUS) || (addr == A_IRQ_STATUS) || (addr == A_IRQ_ENABLE)
                || (addr == A_COMMAND && wdata == CMD_ABORT_VALUE);
-  assign refuse = write && ((busy_any && !exempt) || value_bad);
+  assign refuse = write && ((busy_any && !exempt_q) || value_bad_q || (needs_burst_q && !burst_loaded));
+
+  // Register the decode and the read words one cycle ahead. The readback of
+  // the 48 detector phase registers crosses the die, so it gets a cycle of its
+  // own before the answer register.
+  always_ff @(posedge group_clk[G_DECODE] or negedge rst_n) begin
+    if (!rst_n) begin
+      exempt_q <= 1'b0;
+      value_bad_q <= 1'b0;
+      needs_burst_q <= 1'b0;
+      is_phase_q <= 1'b0;
+      read_q <= '0;
+      phase_q <= '0;
+    end else begin
+      exempt_q <= exempt;
+      value_bad_q <= value_bad;
+      needs_burst_q <= needs_burst;
+      is_phase_q <= is_phase;
+      read_q <= read_value;
+      phase_q <= phase_value;
+    end
+  end
   assign apply = (state == R_EXECUTE) && write && !refuse;
 
   // Step through one access
@@ -236,8 +269,11 @@ module acq_regs
       case (state)
         R_IDLE: begin
           if (req) begin
-            state <= R_EXECUTE;
+            state <= R_DECODE;
           end
+        end
+        R_DECODE: begin
+          state <= R_EXECUTE;
         end
         R_EXECUTE: begin
           err <= refuse;
@@ -304,6 +340,7 @@ module acq_regs
     group_enable[G_WDATA_HI] = apply && addr == A_MEM_WDATA_HI;
     group_enable[G_RDATA] = state == R_MEM_DATA && !mem_is_write;
     group_enable[G_RESPONSE] = state == R_EXECUTE || state == R_PEAK || state == R_MEM_DATA;
+    group_enable[G_DECODE] = state == R_DECODE;
   end
 
   for (genvar i = 0; i < GROUPS; i++) begin : gen_group_gate
@@ -631,18 +668,24 @@ module acq_regs
       A_MEM_RDATA_LO: read_value = mem_rdata[31:0];
       A_MEM_RDATA_HI: read_value = mem_rdata[63:32];
       default: begin
-        for (int s = 0; s < NUM_SATS; s++) begin
-          if (is_phase && phase_sat == 4'(s)) begin
-            case (phase_kind)
-              2'd0: read_value[PHASE_BITS-1:0] = base_phase[s];
-              2'd1: read_value[PHASE_BITS-1:0] = step_a[s];
-              2'd2: read_value[PHASE_BITS-1:0] = step_b[s];
-              default: read_value[PHASE_BITS-1:0] = step_c[s];
-            endcase
-          end
-        end
+        read_value = '0;
       end
     endcase
+  end
+
+  // Select the detector phase register
+  always_comb begin
+    phase_value = '0;
+    for (int s = 0; s < NUM_SATS; s++) begin
+      if (phase_sat == 4'(s)) begin
+        case (phase_kind)
+          2'd0: phase_value = base_phase[s];
+          2'd1: phase_value = step_a[s];
+          2'd2: phase_value = step_b[s];
+          default: phase_value = step_c[s];
+        endcase
+      end
+    end
   end
 
   // Answer the bridge. Writes and refused accesses read back zero.
@@ -652,7 +695,7 @@ module acq_regs
     end else if (state == R_PEAK) begin
       rdata <= peak_rdata;
     end else if (state == R_EXECUTE && !write && !is_peak) begin
-      rdata <= read_value;
+      rdata <= is_phase_q ? 32'(phase_q) : read_q;
     end else begin
       rdata <= '0;
     end
