@@ -120,16 +120,18 @@ module acq_regs
   localparam int G_RDATA = 12;
   localparam int G_RESPONSE = 13;
   localparam int G_DECODE = 14;
-  localparam int GROUPS = 15;
+  localparam int G_RSELECT = 15;
+  localparam int GROUPS = 16;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     R_IDLE,
     R_DECODE,
     R_EXECUTE,
     R_PEAK,
     R_MEM_REQUEST,
     R_MEM_MACRO,
-    R_MEM_DATA
+    R_MEM_DATA,
+    R_MEM_SELECT
   } regs_state_t;
 
   regs_state_t                state;
@@ -172,7 +174,13 @@ module acq_regs
   logic [31:0]                mem_wdata_lo;
   logic [31:0]                mem_wdata_hi;
   logic [63:0]                mem_rdata;
-  logic [63:0]                mem_read_value;
+  logic [63:0]                west_value;
+  logic [63:0]                north_value;
+  logic [63:0]                south_value;
+  logic [63:0]                west_q;
+  logic [63:0]                north_q;
+  logic [63:0]                south_q;
+  logic [1:0]                 side_q;
   logic                       mem_is_write;
   logic                       mem_request;
 
@@ -304,6 +312,9 @@ module acq_regs
           state <= R_MEM_DATA;
         end
         R_MEM_DATA: begin
+          state <= R_MEM_SELECT;
+        end
+        R_MEM_SELECT: begin
           done <= 1'b1;
           state <= R_IDLE;
         end
@@ -316,7 +327,8 @@ module acq_regs
 
   // Keep the BIST request away from a command or an indirect access
   assign regs_claim = (state == R_EXECUTE && write && (addr == A_COMMAND || addr == A_MEM_CMD))
-                   || cmd_valid || state == R_MEM_REQUEST || state == R_MEM_MACRO || state == R_MEM_DATA;
+                   || cmd_valid || state == R_MEM_REQUEST || state == R_MEM_MACRO || state == R_MEM_DATA
+                   || state == R_MEM_SELECT;
 
   // Read the peak list through its registered mux
   assign peak_sel = addr[8:2];
@@ -339,7 +351,8 @@ module acq_regs
     group_enable[G_WDATA_LO] = apply && addr == A_MEM_WDATA_LO;
     group_enable[G_WDATA_HI] = apply && addr == A_MEM_WDATA_HI;
     group_enable[G_RDATA] = state == R_MEM_DATA && !mem_is_write;
-    group_enable[G_RESPONSE] = state == R_EXECUTE || state == R_PEAK || state == R_MEM_DATA;
+    group_enable[G_RSELECT] = state == R_MEM_SELECT && !mem_is_write;
+    group_enable[G_RESPONSE] = state == R_EXECUTE || state == R_PEAK || state == R_MEM_SELECT;
     group_enable[G_DECODE] = state == R_DECODE;
   end
 
@@ -542,29 +555,58 @@ module acq_regs
   assign mem_addr = mem_request ? mem_word : 9'd0;
   assign mem_din = mem_request ? {mem_wdata_hi, mem_wdata_lo} : 64'd0;
 
-  // Select the read word of the addressed macro
+  // Select the read word of the addressed macro in two steps. The macros
+  // span the die, so the words of the west, north and south macros are
+  // registered near their side first.
   always_comb begin
-    mem_read_value = '0;
+    west_value = '0;
     for (int m = 0; m < CAP_MEMORIES; m++) begin
       if (mem_select == 5'(m)) begin
-        mem_read_value = cap_rdata[m];
+        west_value = cap_rdata[m];
       end
     end
     if (mem_select == 5'(SCRATCH_MEMORY)) begin
-      mem_read_value = {32'd0, scratch_rdata};
+      west_value = {32'd0, scratch_rdata};
     end
-    for (int s = 0; s < NUM_SATS; s++) begin
+  end
+
+  always_comb begin
+    north_value = '0;
+    south_value = '0;
+    for (int s = 0; s < NUM_SATS / 2; s++) begin
       if (mem_select == 5'(GRID_MEMORY_FIRST + s)) begin
-        mem_read_value = grid_rdata[s];
+        north_value = grid_rdata[s];
+      end
+      if (mem_select == 5'(GRID_MEMORY_FIRST + NUM_SATS / 2 + s)) begin
+        south_value = grid_rdata[NUM_SATS / 2 + s];
       end
     end
   end
 
   always_ff @(posedge group_clk[G_RDATA] or negedge rst_n) begin
     if (!rst_n) begin
+      west_q <= '0;
+      north_q <= '0;
+      south_q <= '0;
+      side_q <= '0;
+    end else begin
+      west_q <= west_value;
+      north_q <= north_value;
+      south_q <= south_value;
+      side_q <= (mem_select < 5'(GRID_MEMORY_FIRST)) ? 2'd0
+              : (mem_select < 5'(GRID_MEMORY_FIRST + NUM_SATS / 2)) ? 2'd1 : 2'd2;
+    end
+  end
+
+  always_ff @(posedge group_clk[G_RSELECT] or negedge rst_n) begin
+    if (!rst_n) begin
       mem_rdata <= '0;
     end else begin
-      mem_rdata <= mem_read_value;
+      case (side_q)
+        2'd0: mem_rdata <= west_q;
+        2'd1: mem_rdata <= north_q;
+        default: mem_rdata <= south_q;
+      endcase
     end
   end
 

@@ -138,3 +138,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the plain flops and the chains are stitched in layout, so the scan inputs and outputs have no function in the RTL"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "The bridge takes a transfer in its setup phase and ends it with apb_pready, so apb_penable carries nothing it needs; every register is a 32-bit word, so the byte offset apb_paddr[1:0] is not decoded"
