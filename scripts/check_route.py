@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Check the routed warminster_acq for router DRC violations and negative slack."""
+
+import argparse
+import os
+import re
+import sys
+from collections import Counter
+
+# Summary lines of a timing report
+FIGURES = {
+    "setup_wns": (r"^worst slack max (\S+)$", float),
+    "setup_tns": (r"^tns max (\S+)$", float),
+    "setup_count": (r"^violating endpoints max (\d+)$", int),
+    "hold_wns": (r"^worst slack min (\S+)$", float),
+    "hold_tns": (r"^tns min (\S+)$", float),
+    "hold_count": (r"^violating endpoints min (\d+)$", int),
+}
+
+ENDPOINT = re.compile(r"^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \(VIOLATED\)$")
+
+
+class Result:
+    def __init__(self):
+        self.pending = {}
+        self.failures = 0
+        self.errors = 0
+        self.waived = set()
+
+    def item(self, key, ok, detail):
+        if ok:
+            state = "pass"
+        elif key in self.pending:
+            state = "pending"
+            self.waived.add(key)
+            detail += f" (pending: {self.pending[key]})"
+        else:
+            state = "FAIL"
+            self.failures += 1
+        print(f"check_route: {state} {key}: {detail}", flush=True)
+
+    def error(self, message):
+        print(f"check_route: ERROR {message}", flush=True)
+        self.errors += 1
+
+
+def read_pending(path, result):
+    """Keys of this check that signoff/pending lists, with their reasons."""
+    pending = {}
+    if not path or not os.path.isfile(path):
+        return pending
+    print(f"check_route: reading {path}", flush=True)
+    for number, line in enumerate(open(path), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or ":" in words[0]:
+            continue
+        if len(words) < 2 or not words[1].strip():
+            result.error(f"{path}:{number}: {words[0]} has no reason")
+            continue
+        pending[words[0]] = words[1].strip()
+    return pending
+
+
+def read_drc(path):
+    """Violations of the router's DRC report by type and layer, or None if it can't be read."""
+    text = open(path).read()
+    if not text.strip():
+        return Counter()
+    violations = []
+    for line in text.splitlines():
+        found = re.match(r"^violation type: (.+)$", line.strip())
+        if found:
+            violations.append([found.group(1), "unknown layer"])
+            continue
+        found = re.search(r"\bon Layer (\S+)", line)
+        if found and violations:
+            violations[-1][1] = found.group(1)
+    if not violations:
+        return None
+    return Counter(tuple(violation) for violation in violations)
+
+
+def read_timing(path, mode, corner):
+    """Summary figures and violating endpoints of a timing report, or a reason why it can't be read."""
+    lines = [line.rstrip() for line in open(path)]
+    if not lines or lines[0].split() != ["mode", mode, "corner", corner]:
+        return None, f"{path} is not the report of {mode} at {corner}"
+    figures = {}
+    for name, (pattern, kind) in FIGURES.items():
+        values = [re.match(pattern, line) for line in lines]
+        values = [value.group(1) for value in values if value]
+        if len(values) != 1:
+            return None, f"{path} has {len(values)} lines for {name}"
+        try:
+            figures[name] = kind(values[0])
+        except ValueError:
+            return None, f"{path} has '{values[0]}' for {name}"
+
+    # Collect the violating endpoints by side
+    endpoints = {"setup": [], "hold": []}
+    side = None
+    for line in lines:
+        if line.startswith("max_delay/setup group"):
+            side = "setup"
+        elif line.startswith("min_delay/hold group"):
+            side = "hold"
+        elif line.startswith("Startpoint:"):
+            side = None
+        found = ENDPOINT.match(line)
+        if found and side:
+            endpoints[side].append((float(found.group(2)), found.group(1)))
+    figures["endpoints"] = {side: sorted(found) for side, found in endpoints.items()}
+    return figures, None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--reports", required=True, help="folder of 5_route_drc.rpt and 5_timing_MODE_CORNER.txt")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--pending", help="pending list, one key and its reason a line")
+    args = parser.parse_args()
+
+    result = Result()
+    result.pending = read_pending(args.pending, result)
+
+    # Router DRC
+    drc_path = os.path.join(args.reports, "5_route_drc.rpt")
+    drc_count = None
+    if not os.path.isfile(drc_path):
+        result.error(f"missing DRC report {drc_path}")
+    else:
+        print(f"check_route: reading {drc_path}", flush=True)
+        violations = read_drc(drc_path)
+        if violations is None:
+            result.error(f"{drc_path} holds no violation that can be read")
+        else:
+            drc_count = sum(violations.values())
+            detail = ", ".join(f"{kind} on {layer} {count}" for (kind, layer), count in sorted(violations.items()))
+            result.item("route_drc", drc_count == 0, f"{drc_count} violations" + (f" ({detail})" if detail else ""))
+
+    # Setup and hold by mode and corner
+    timing = {}
+    for mode in args.modes:
+        for corner in args.corners:
+            path = os.path.join(args.reports, f"5_timing_{mode}_{corner}.txt")
+            if not os.path.isfile(path):
+                result.error(f"missing timing report {path}")
+                continue
+            print(f"check_route: reading {path}", flush=True)
+            figures, problem = read_timing(path, mode, corner)
+            if problem:
+                result.error(problem)
+                continue
+            timing[(mode, corner)] = figures
+            for side in ("setup", "hold"):
+                wns = figures[f"{side}_wns"]
+                tns = figures[f"{side}_tns"]
+                count = figures[f"{side}_count"]
+                worst = figures["endpoints"][side][:3]
+                detail = f"WNS {wns:.3f} ns, TNS {tns:.3f} ns, {count} violating endpoints"
+                if worst:
+                    detail += ", worst " + ", ".join(f"{name} {slack:.3f}" for slack, name in worst)
+                result.item(f"route_{side}_{mode}_{corner}", wns >= 0 and tns >= 0 and count == 0, detail)
+
+    # Report pending entries that no longer apply
+    for key in sorted(result.pending):
+        if key.startswith("route_") and key not in result.waived:
+            print(f"check_route: note {key} is pending but does not fail", flush=True)
+
+    # Summarize for the results table
+    if drc_count is not None and len(timing) == len(args.modes) * len(args.corners):
+        setup = min(timing.items(), key=lambda item: item[1]["setup_wns"])
+        hold = min(timing.items(), key=lambda item: item[1]["hold_wns"])
+        setup_tns = min(figures["setup_tns"] for figures in timing.values())
+        hold_tns = min(figures["hold_tns"] for figures in timing.values())
+        print(f"check_route: summary: setup WNS {setup[1]['setup_wns']:.3f} ns ({' '.join(setup[0])}), "
+              f"TNS {setup_tns:.2f} ns, hold WNS {hold[1]['hold_wns']:.3f} ns ({' '.join(hold[0])}), "
+              f"hold TNS {hold_tns:.2f} ns, DRC {drc_count}", flush=True)
+
+    if result.errors:
+        print(f"check_route: {result.errors} reports could not be read", flush=True)
+        sys.exit(2)
+    if result.failures:
+        print(f"check_route: {result.failures} checks failed", flush=True)
+        sys.exit(1)
+    print("check_route: routed design passes", flush=True)
+
+
+if __name__ == "__main__":
+    main()
