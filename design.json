@@ -54,8 +54,10 @@
     "files": [
       "model/acq_model_pkg.sv",
       "tb/acq_tb_pkg.sv",
+      "tb/acq_tb_if.sv",
       "tb/acq_tb_apb.sv",
       "tb/acq_tb_frontend.sv",
+      "tb/acq_tb_env.sv",
       "tb/acq_tb.sv"
     ],
     "inc": [],
