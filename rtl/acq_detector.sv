@@ -327,8 +327,15 @@ module acq_detector
     end
   end
 
+  // Start checking with the first reset, since the state before it is arbitrary
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (stage_valid[STAGES-1] && !abort) begin
+    if (reset_seen && stage_valid[STAGES-1] && !abort) begin
       assert (4'(latency_cycle - latency_tag[STAGES-1]) == 4'd6);
     end
   end

@@ -121,9 +121,16 @@ module acq_sram_512x64 (
   );
 
   // Check that A_BIST_EN changes only with both enables low at the edge
-  // before and the edge after the change
+  // before and the edge after the change. The check starts with the first
+  // reset, since the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (macro_bist_en != $past(macro_bist_en)) begin
+    if (reset_seen && macro_bist_en != $past(macro_bist_en)) begin
       assert (!macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men));
     end
   end
