@@ -259,3 +259,66 @@ ci:
 	$(MAKE) eqcheck-bad
 	$(MAKE) finish check-route
 	$(MAKE) eqcheck EQ_NETLIST=$(RESULTS)/6_final.v
+
+# Simulation checks
+include tools/sim.mk
+
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+
+# Scan shift
+# Every chain of the routed netlist is flushed in shift mode and must return
+# its pattern after exactly the length that the chain order file lists.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS ?= $(RESULTS)/3_scan_chains.txt
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator "$(SIM_NETLIST_CMD)" \
+  --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+SCAN_SHIFT_BAD_CASE := tests/cases/scan_shift_bad
+
+ifeq ($(SCAN_NETLIST),$(RESULTS)/6_final.v)
+scan-shift scan-shift-bad: $(STAMPS)/finish.done
+endif
+
+scan-shift:
+	$(SCAN_SHIFT) --work $(BUILD)/scan_shift
+
+# Show that the shift check fails on broken chains
+# A copy of the netlist with the case's faults must fail in exactly the
+# chains that the case lists (exit 1).
+scan-shift-bad:
+	@mkdir -p $(BUILD)/scan_shift_bad; log=$(BUILD)/scan_shift_bad/check.log; status=0; \
+	$(SCAN_SHIFT) --work $(BUILD)/scan_shift_bad --faults $(SCAN_SHIFT_BAD_CASE)/faults.txt > $$log || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "scan-shift-bad: exit $$status, expected 1"; exit 1; fi; \
+	chains="$$(tr '\n' ' ' < $(SCAN_SHIFT_BAD_CASE)/failing_chains.txt | sed 's/ *$$//')"; \
+	grep -q "^scan_shift: FAIL, chains $$chains failed" $$log || { echo "scan-shift-bad: expected chains $$chains to fail, and no others"; exit 1; }; \
+	echo "scan-shift-bad: the broken chains failed as expected"
+
+# Reset X check
+# The RTL and then the routed netlist start from X and must drive no X or Z
+# on a control output from 4 cycles of each clock after the reset release.
+# An empty XCHECK_NETLIST checks the RTL alone.
+XCHECK_NETLIST ?= $(RESULTS)/6_final.v
+XCHECK_CHAINS ?= $(RESULTS)/3_scan_chains.txt
+XCHECK_BAD_CASE := tests/cases/xcheck_bad
+
+ifeq ($(XCHECK_NETLIST),$(RESULTS)/6_final.v)
+xcheck: $(STAMPS)/finish.done
+endif
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py --simulator "$(SIM_RTL_CMD)" --work $(BUILD)/xcheck/rtl
+	$(if $(XCHECK_NETLIST),$(PYTHON) scripts/xcheck.py --simulator "$(SIM_NETLIST_CMD)" --work $(BUILD)/xcheck/netlist \
+	  --netlist $(XCHECK_NETLIST) --chains $(XCHECK_CHAINS))
+
+# Show that the reset check fails on a register without reset
+# The RTL copy must fail (exit 1), with X on every output that the case lists.
+xcheck-bad:
+	@mkdir -p $(BUILD)/xcheck_bad; log=$(BUILD)/xcheck_bad/check.log; status=0; \
+	$(PYTHON) scripts/xcheck.py --simulator "$(SIM_RTL_CMD)" --work $(BUILD)/xcheck_bad \
+	  --remove-reset $(XCHECK_BAD_CASE)/remove_reset.txt > $$log || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "xcheck-bad: exit $$status, expected 1"; exit 1; fi; \
+	while read -r output; do \
+	  grep -Eq "^xcheck:  $$output .* FAIL$$" $$log || { echo "xcheck-bad: $$output was not X"; exit 1; }; \
+	done < $(XCHECK_BAD_CASE)/unknown_outputs.txt; \
+	echo "xcheck-bad: the register without reset failed as expected"
