@@ -40,10 +40,11 @@ foreach inst [$block getInsts] {
 set utilization 0.62
 set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 
-# Keep six rows all round
+# Keep five rows all round
 # The supply ring takes 16.5 um (4.5 um offset, two 5 um rings and their
-# 2 um gap), and the rest is left for the pin wiring.
-set margin [expr {6 * $row_height}]
+# 2 um gap), and the rest is left for the pin wiring. A sixth row took the
+# die of the current netlist to 7.007 mm2, over the 7 mm2 outline.
+set margin [expr {5 * $row_height}]
 
 # Solve a 3:2 die for that core
 # With a die of 1.5 H by H, the core is (1.5 H - 2 m) by (H - 2 m).
