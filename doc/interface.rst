@@ -202,10 +202,9 @@ been taken. ``fe_capture_en`` rises in the cycle after the CAPTURE command is
 executed, and it is low again no later than the third cycle after the one in
 which the N-th sample is presented. Samples presented in between are ignored,
 as is every sample presented while no capture runs or while ``rst_n`` is in
-effect. Because the inputs are registered, a sample presented in the cycle
-just before ``fe_capture_en`` rises can also be taken as the first. To get an
-exact burst you keep ``fe_valid`` low from the start of the CAPTURE transfer
-until ``fe_capture_en`` is seen high.
+effect. The first sample taken is the first one presented in a cycle in which
+``fe_capture_en`` is high, so a sample presented in the cycle just before it
+rises is never taken.
 
 ``fe_agc_gain`` follows the gain register within one cycle. The gain changes
 when you write ``CAPTURE_CFG``, which loads its gain field, and at the end of
