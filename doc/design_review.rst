@@ -22,8 +22,8 @@ cases that held for the same plan.
        R90, but the plan gave them 1,880 to 3,150 um, so they ended 148 um
        outside a 3,180 um die.
      - serious
-     - The grid block stands against the east edge from about 1,660 um, and
-       the array shrinks to about 540 to 1,620 um.
+     - The grid block stands against the east edge, and the array takes the
+       width that the capture and grid pairs leave.
      - floorplan script deriving every x from the macros' LEF sizes, and the
        placed-design check of macro positions, halos and channels
    * - R2
@@ -31,8 +31,8 @@ cases that held for the same plan.
        2.1 mm2 of cells, a core of (2.1 + 2.481) / 0.62 = 7.4 mm2, against a
        ceiling of 1.86 mm2 of cells in 7 mm2.
      - serious
-     - The ceiling is derived, and the first synthesis sets ``LANES``
-       (expected 4 or 5) within the outline.
+     - The ceiling is derived, and the first synthesis set ``LANES`` to 3,
+       the only count from 3 to 6 within the outline.
      - trial-synthesis run record with cells and area for each ``LANES``
        tried, and the utilization and outline check on the placed design
    * - R3

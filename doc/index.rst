@@ -10,4 +10,5 @@ chip, hardened flat in IHP SG13G2 as ``warminster_acq``.
 
    specification
    interface
+   integration
    design_review

@@ -166,7 +166,8 @@ registers.
      - south
      - ``clk``, [15] ``pclk``
      - 40% (16 ns in ``shift``)
-     - scan chain outputs, low until the chains are stitched in layout
+     - scan chain outputs, each driven by the last flop of its chain, also
+       in functional use
    * - ``mbist_start``
      - in
      - 1
@@ -219,19 +220,23 @@ It takes the address, direction and write data while ``apb_psel`` is high,
 and you must hold them stable until the transfer ends, as APB3 requires.
 
 Every transfer crosses into the ``clk`` domain and back, so it has wait states
-with ``apb_pready`` low. A transfer that finds the bridge idle typically ends
-after 4 to 6 wait states, and one that follows the previous transfer directly
-waits up to about 3 more cycles for the handshake to return. An indirect
-memory access adds about one cycle. Outside a reset, every transfer ends
-within 16 ``pclk`` cycles of its setup phase.
+with ``apb_pready`` low. A transfer that finds the bridge idle has 4 wait
+states in simulation. A ``MEM_CMD`` transfer has 5, because the indirect
+access takes 4 more ``clk`` cycles than a register access. A transfer whose
+setup phase directly follows the previous transfer has 2 more, for the
+handshake to return to idle. In silicon each crossing of the request or the
+acknowledge can take one cycle more than in simulation, so allow up to 2 more
+wait states than these, and 2 more again after a directly following
+transfer. Outside a reset, every transfer ends within 16 ``pclk`` cycles of
+its setup phase.
 
 ``apb_pready`` is high for exactly one cycle per transfer. ``apb_pslverr`` and
 ``apb_prdata`` are valid in that cycle and 0 in every other cycle. A refused
 transfer ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no
 effect at all. A write is never applied in part.
 
-The register file decides the outcome of each transfer in the ``clk`` cycle
-in which it receives the request from the bridge. This document calls that
+The register file receives each request from the bridge, decodes it for one
+``clk`` cycle and decides its outcome in the next. This document calls that
 cycle the execution of the transfer, and every rule below that depends on the
 state of the design (busy, burst loaded) uses the state in that cycle.
 
@@ -280,7 +285,7 @@ Register map
    * - 0x004
      - ``CONFIG``
      - RO
-     - constant, 0x000C_0606 for 6 lanes
+     - constant, 0x000C_0C03
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -320,7 +325,7 @@ Register map
    * - 0x034
      - ``PASS_CFG``
      - RW
-     - lane mask all ones, else 0 (0x003F_0000 for 6 lanes)
+     - lane mask all ones, else 0 (0x0007_0000)
    * - 0x038
      - ``SHIFT_CFG``
      - RW

@@ -12,17 +12,18 @@ MCU reads code phases only and solves the coarse-time position itself.
 
 The block is hardened flat in IHP SG13G2 as the single level
 ``warminster_acq``. It runs at 130.944 MHz, 32 times the sample rate of
-4.092 Msps, and holds about 105,000 cells and 17 SRAM macros. The MCU controls
-it over APB3. The ports, registers, commands and the outcome of every request
-that can meet another are given in *WARMINSTER-ACQ interface*.
+4.092 Msps. The synthesized netlist has 82,552 cells, 17,498 of them flops,
+beside 17 SRAM macros. The MCU controls it over APB3. The ports, registers,
+commands and the outcome of every request that can meet another are given in
+*WARMINSTER-ACQ interface*. How the block is placed in the chip is given in
+*WARMINSTER-ACQ integration*.
 
 Parameters
 ==========
 
 The constants below are set in the package ``acq_pkg``. Every module that
 needs them imports the package, and no instance overrides a parameter.
-``LANES`` is 6 at present. The first synthesis sets its final value, which is
-expected to be 4 or 5 (see `Sizing`_).
+``LANES`` is 3, the largest lane count that fits the outline (see `Sizing`_).
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +33,14 @@ expected to be 4 or 5 (see `Sizing`_).
      - Value
      - Meaning
    * - ``LANES``
-     - 3 to 6
+     - 3
      - Doppler lanes, each searching one bin in a pass
    * - ``NUM_BINS``
      - 36
      - Doppler bins of 500 Hz
    * - ``NUM_GROUPS``
-     - ceil(36 / ``LANES``)
-     - Doppler groups (9 for 4 lanes, 8 for 5, 6 for 6)
+     - ceil(36 / ``LANES``) = 12
+     - Doppler groups of ``LANES`` bins
    * - ``NUM_CORR``
      - 64
      - correlators in a lane
@@ -228,14 +229,19 @@ Register file and APB bridge
 ----------------------------
 
 ``acq_regs`` holds every register in the ``clk`` domain, validates writes,
-passes commands to the sequencer and performs indirect SRAM accesses.
-``acq_apb`` contains the APB3 slave in the ``pclk`` domain and both halves of
-the bridge. The bridge
-uses a four-phase request and acknowledge handshake, each direction through an
-``acq_sync``. The ``pclk`` side holds address, direction and write data stable
-while the request is high, and the ``clk`` side holds the read data and error
-stable while the acknowledge is high. The interrupt level ``irq_pending``
-crosses through another ``acq_sync`` into the ``irq`` output register.
+passes commands to the sequencer and performs indirect SRAM accesses. It
+spends one cycle decoding each request and registering the read word before
+it executes the request, because the readback of the 48 detector phase
+registers crosses the die. For the same reason an indirect read registers
+the word of the addressed macro near its own side first (west, north or
+south) and selects among the three sides in the next cycle. ``acq_apb``
+contains the APB3 slave in the ``pclk`` domain and both halves of the
+bridge. The bridge uses a four-phase request and acknowledge handshake, each
+direction through an ``acq_sync``. The ``pclk`` side holds address, direction
+and write data stable while the request is high, and the ``clk`` side holds
+the read data and error stable while the acknowledge is high. The interrupt
+level ``irq_pending`` crosses through another ``acq_sync`` into the ``irq``
+output register.
 
 Memory BIST
 -----------
@@ -448,70 +454,47 @@ The terms are the code slew to chip 32p (at most 1,023), the tap line prefill
 active lane and about 8 cycles of pipeline. The grid update reads 32 scratch
 words per active lane and needs about 38 more cycles for its pipeline and the
 16 grid read-modify-writes. For a full-lane pass over an 8 ms burst this is
-T = 33,989 + 544 x ``LANES``, against the limit of 40,000 cycles.
+T = 33,989 + 544 x ``LANES`` = 35,621 cycles, against the limit of 40,000.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``LANES``
+   * - Active lanes
      - Readout per ms
      - One ms with readout
      - 8 ms
      - Grid update
-     - Pass
-     - Margin to 40,000
-   * - 4
-     - 256
-     - 4,356
-     - 34,848
-     - 166
-     - 36,165
-     - 3,835
-   * - 5
-     - 320
-     - 4,420
-     - 35,360
-     - 198
-     - 36,709
-     - 3,291
-   * - 6
-     - 384
-     - 4,484
-     - 35,872
-     - 230
-     - 37,253
-     - 2,747
-
-A satellite job runs 32 x ``NUM_GROUPS`` passes. With 5 lanes the last group
-has one active lane (bin 35), so its passes are shorter.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``LANES``
-     - Passes in a job
-     - Job, cycles at most
-     - Job, ms
-     - Twelve jobs, s
-   * - 4
-     - 288
-     - 10,415,520
-     - 79.5
-     - 0.95
-   * - 5
-     - 256
-     - 9,327,872
-     - 71.2
-     - 0.85
-   * - 6
+     - Pass, at most
+     - Measured
+   * - 3 (full load)
      - 192
-     - 7,152,576
-     - 54.6
-     - 0.66
+     - 4,292
+     - 34,336
+     - 134
+     - 35,621
+     - 35,171
+   * - 1 (partial load)
+     - 64
+     - 4,164
+     - 33,312
+     - 70
+     - 34,533
+     - 34,082
+
+The full-lane pass leaves 4,379 cycles to the limit. The measured figures are
+those of the ``workload`` run, counted from the end of the COMMAND transfer
+to the rise of ``irq``.
+
+A satellite job runs 32 x ``NUM_GROUPS`` = 384 passes. The 36 bins make
+exactly 12 groups of 3, so with every lane enabled each pass of a job has
+three active lanes. Each pass of a job starts one cycle after the previous
+one ends, so a job over an 8 ms burst takes at most 384 x 35,622 =
+13,678,848 cycles (104.5 ms), and twelve jobs take at most 1.25 s.
 
 A sweep takes NA x NB x NC cycles plus the 6-cycle pipeline and a few cycles
-to start, at most 2^24 cycles (128 ms). A grid clear takes 512 cycles and a
-BIST about 10,300.
+to start, at most 2^24 cycles (128 ms). The ``workload`` run measured 4,101
+cycles for a sweep of 4,096 hypotheses, counted as for a pass. A grid clear
+takes 512 cycles and a BIST about 10,300.
 
 Clocks
 ======
@@ -662,10 +645,11 @@ no access may take place in the cycle before or after ``A_BIST_EN`` changes is
 kept by design (see `Memories`_) and checked by an assertion in every
 simulation.
 
-Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on
-``pclk``, and no chain crosses a clock domain. The chains are stitched in
-layout, so ``scan_out`` is tied low in the RTL. In ``shift`` the scan enable
-opens every clock gate through its test enable.
+Every flop except the 17 synchronizer flops is a scan flop. There are 16
+chains, 15 on ``clk`` and one on ``pclk``, and no chain crosses a clock
+domain. The chains are stitched in layout, so ``scan_out`` is tied low in the
+RTL and driven by the last flop of each chain in the laid-out netlist. In
+``shift`` the scan enable opens every clock gate through its test enable.
 
 Clock gating
 ============
@@ -677,7 +661,8 @@ capture, replay, code generator, each lane, energy, grid update, detector and
 BIST. The second level gates register banks, such as each group of eight
 correlators, each NCO, the peak list, each register group of the register
 file, the SRAM read registers (loaded only in the cycle after a read) and the
-collars. At least 90% of the flops sit behind a gate.
+collars. At least 90% of the flops must sit behind a gate, and synthesis
+puts 99.3% behind one.
 
 In idle only the root trunk, the sequencer, the register file's decode and
 status, and the APB bridge are clocked. During a pass the lanes that the mask
@@ -777,58 +762,88 @@ Floorplan
 Die and utilization
 -------------------
 
-The die is a 3:2 rectangle, wide east to west, whose core gives 62%
-utilization, counted as the standard-cell area of the scan-inserted netlist
-plus the macro area, over the core area. A 7 mm2 outline therefore allows at
-most 0.62 x 7.0 - 2.481 = 1.86 mm2 of cells. This counts the whole outline as
-core. A core margin of 20 um on each side of a 7 mm2 die (3.24 x 2.16 mm)
-takes 0.22 mm2 of core and lowers the ceiling to 1.73 mm2.
+The die is a 3:2 rectangle, wide east to west, whose core is sized for 62%
+utilization. Utilization is counted as the standard-cell area of the
+scan-inserted netlist plus the macro area, over the core area. Synthesis
+buffers are left out of the count because layout removes them, and every flop
+counts with the area of its scan twin. A margin of five rows (18.90 um) is
+kept round the core for the supply ring, which takes 16.5 um, and the pin
+wiring.
 
-For a cell area A the core is (A + 2.481) / 0.62 and its width is
-sqrt(1.5 x core). The floorplan below is drawn for a die of about 3.15 x
-2.10 mm (6.6 mm2, about 1.62 mm2 of cells), and the floorplan script derives
-every position from the macros' LEF sizes and the final die.
+A 7 mm2 outline with no margin would allow at most
+0.62 x 7.0 - 2.481 = 1.859 mm2 of cells. The five-row margin takes about
+0.20 mm2 of a 7 mm2 die, which lowers the ceiling to about 1.73 mm2. The
+floorplan script solves the 3:2 die for the core that the netlist needs and
+rounds the core to whole sites and rows. For the netlist of 82,552 cells it
+gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - cells without synthesis buffers
+     - 1.454 mm2
+   * - scan increment (17,498 flops)
+     - 0.254 mm2
+   * - memories
+     - 2.481 mm2
+   * - core
+     - 3193.44 x 2116.80 um
+   * - die
+     - 3231.24 x 2154.60 um, 6.962 mm2
+   * - utilization once placed
+     - 64.0%
+
+The die must stay within 7 mm2. It has 0.038 mm2 to spare, which at 62%
+leaves room for about 0.02 mm2 of added cells. Placement adds the repair
+buffers, which raises the utilization from 62% to 64.0%.
 
 Macros
 ------
 
 All macros stand in R90 or R270, which makes a 512x64 macro 191.34 um wide
-and 784.48 um tall. They sit in two tiers along the north and south edges, in
-column pairs whose pin edges face a common vertical channel. The channel holds
-the read registers, the collars and, in the grid block, the transport and
-phase registers. The two tiers take 2 x 784.48 = 1,569 um of the height, so a
-2.10 mm die keeps 531 um between them, of which about 410 um is placeable once
-the core margins and halos are taken off. This middle band carries the data
-flow from west to east.
+and 784.48 um tall. They sit in two tiers, flush with the north and south
+core edges, in column pairs whose pin edges face a common vertical channel.
+The channel holds the read registers, the collars and, in the grid block, the
+transport and phase registers. The two tiers take 2 x 784.48 = 1,568.96 um of
+the 2,116.80 um core height and leave 547.84 um between them. With a 10 um
+halo on each tier, 527.84 um of that middle band is placeable. The band
+carries the data flow from west to east.
+
+The floorplan script derives every position from the macros' LEF sizes, the
+channel widths and the core, as the table shows. Each macro has a halo of
+5 um on its pin side, 10 um on its back and towards the middle band, and none
+on the core edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 66
+   :widths: 16 30 54
 
    * - Region
-     - x (um, about)
+     - Width (um)
      - Contents
-   * - west pair
-     - 30 to 500
-     - ``u_cap_mem[0..3]`` as one pair in each tier (2 x 191.34 + 60 =
-       443 um), a 60 um channel with their read registers and collars, the
-       front-end port and capture logic in the middle band
+   * - capture pairs
+     - 2 x 191.34 + 60 = 442.68, from the west core edge
+     - ``u_cap_mem[0..3]`` as one pair in each tier, a 60 um channel with
+       their read registers and collars, the front-end port and capture
+       logic in the middle band
    * - array
-     - 540 to 1,620
-     - lanes as stripes of 64 correlators, tap line, replay, energy unit,
-       ``u_scratch_mem`` on the east side
+     - about 1,242, what the core leaves between the two blocks and their
+       10 um halos
+     - the lanes, tap line, replay and energy unit, ``u_scratch_mem`` in the
+       north tier at the east end, back to back with the first grid pair
    * - grid pairs
-     - 1,660 to 3,150
-     - three pairs of ``u_grid_mem`` in each tier (3 x 482.7 + 2 x 20 =
-       1,488 um), 100 um channels with read, transport and phase registers,
+     - 3 x (2 x 191.34 + 100) + 2 x 20 = 1,488.04, to the east core edge
+     - three pairs of ``u_grid_mem`` in each tier (0 to 5 north, 6 to 11
+       south), 100 um channels with read, transport and phase registers,
        address registers, phase generators and collars, then the adder tree,
-       peak list and APB bridge in the middle band, APB pins on the east edge
+       peak list and APB bridge in the middle band
 
 The grid block stands against the east edge, and the array takes what is
-left. A correlator is about 4,000 um2, so a lane is about 0.26 mm2, and at 62%
-a lane stripe across the 1,080 um array is about 380 um tall. Four lanes take
-about 1,530 um of the core height and five about 1,910 um. The array widens
-with the die when ``LANES`` is set.
+left. A lane is about 0.29 mm2 of cells and 0.33 mm2 with scan, so the three
+lanes fill about 1.6 mm2 of the array's 2.5 mm2 at 62%.
 
 Every net that spans a region (tap line, wiped samples, readout, grid data) is
 driven by a register at each end of its span and has the whole cycle.
@@ -837,20 +852,22 @@ Pins and clock entry
 --------------------
 
 The front-end port and ``clk`` are on the west edge, APB, ``pclk``,
-``presetn`` and ``irq`` on the east edge, and the test pins on the south edge.
-The clock enters at the middle of the west edge, and its trunk runs to the die
-centre, where the first-level gates sit.
+``presetn`` and ``irq`` on the east edge in the middle band, and the test and
+BIST pins on the south edge between the capture and grid pairs. The clock
+enters at the middle of the west edge, and its trunk runs to the die centre,
+where the first-level gates sit. The pin order and positions are given in
+*WARMINSTER-ACQ integration*, section Pins.
 
 Routing and power grid
 ----------------------
 
 Signals route on Metal2 to Metal5. TopMetal2 belongs to the chip. The power
 grid uses Metal5 and TopMetal1, with Metal5 straps over the SRAMs to reach
-their Metal4 supply pins. VDD and VSS each enter on TopMetal1 pins at five
-taps, at 1/6, 1/2 and 5/6 of the width on the north edge and at 1/4 and 3/4
-on the south edge, where the chip's TopMetal2 ring crosses. On a 3,150 um die
-the taps are at x = 525, 1,575 and 2,625 um on the north edge and at 788 and
-2,363 um on the south edge.
+their Metal4 supply pins, and a Metal5 and TopMetal1 ring in the core margin.
+VDD and VSS each enter on TopMetal1 pins at five taps, at 1/6, 1/2 and 5/6 of
+the width on the north edge and at 1/4 and 3/4 on the south edge, where the
+chip's TopMetal2 ring crosses. Their positions on the die are given in
+*WARMINSTER-ACQ integration*, section Supply.
 
 Timing budgets
 ==============
@@ -921,7 +938,8 @@ Power and IR drop
      - Limit
    * - idle (burst loaded, waiting for a command, APB polling)
      - standard-cell power at most 15% of full load
-   * - partial load (floor(``LANES`` / 3) lanes, at least one)
+   * - partial load (floor(``LANES`` / 3) lanes and at least one, so one
+       lane of three)
      - at most 45% of full load
    * - memory enables
      - no SRAM enabled in idle, each SRAM enabled only in the cycles that
@@ -941,38 +959,62 @@ which the twelve grid macros read every cycle at about 12 mW each.
 Sizing
 ======
 
-``LANES`` is set to the value nearest 105,000 cells whose outline at 62% stays
-within 7 mm2 and whose full-lane pass stays within 40,000 cycles. Every value
-from 3 to 6 meets the cycle limit (see `Pass timing`_), so the area decides. A
-correlator is 34 scan flops of 63.5 um2, two 17-bit adders and its share of
-the readout, about 4,000 um2, so a lane is about 0.26 mm2. Six lanes and the
-rest of the design come to about 2.1 mm2, which puts the rest at about
-0.54 mm2.
+``LANES`` is set to the value nearest 105,000 cells whose outline at 62%
+utilization stays within 7 mm2 and whose full-lane pass stays within 40,000
+cycles. Every value from 3 to 6 meets the cycle limit, because
+33,989 + 544 x 6 = 37,253 (see `Pass timing`_), so the area decides.
+
+The first synthesis took each lane count from 3 to 6 at the slow corner
+against the functional constraints. The table gives the flat netlists, with
+the standard-cell area before scan and with 15 um2 added for each flop, which
+is what a scan flop costs over a plain one. The ceiling is the 1.859 mm2 of
+`Die and utilization`_.
 
 .. list-table::
    :header-rows: 1
 
    * - ``LANES``
-     - Cells, mm2 (estimate)
-     - Core at 62%, mm2
-     - Core, mm
-   * - 4
-     - 1.56
-     - 6.53
-     - 3.13 x 2.09
-   * - 5
-     - 1.82
-     - 6.94
-     - 3.23 x 2.15
+     - Cells
+     - Flops
+     - Cells, mm2
+     - With scan, mm2
+     - Against the ceiling, mm2
    * - 6
-     - 2.08
-     - 7.35
-     - 3.32 x 2.21
+     - 134,344
+     - 26,200
+     - 2.346
+     - 2.739
+     - 0.88 over
+   * - 5
+     - 117,381
+     - 23,199
+     - 2.064
+     - 2.412
+     - 0.55 over
+   * - 4
+     - 99,495
+     - 20,198
+     - 1.767
+     - 2.070
+     - 0.21 over
+   * - 3
+     - 81,838
+     - 17,197
+     - 1.478
+     - 1.736
+     - 0.12 under
 
-Six lanes exceed the outline. Five lanes fit the 1.86 mm2 ceiling but not the
-1.73 mm2 left with a core margin, so the trial synthesis, with its cell count
-and area for each value tried, sets ``LANES``. The floorplan, the pass table
-and the workloads follow that value.
+The first synthesis set ``LANES`` to 3 because it is the only count whose
+cells fit the ceiling. Four lanes come nearest 105,000 cells but exceed the
+ceiling by 0.21 mm2. A lane costs about 17,500 cells and 0.29 mm2 before
+scan, and the rest of the design about 30,000 cells and 0.63 mm2. A
+correlator takes about 4,500 um2 before scan, because its 17-bit accumulators
+are held as a split sum with a pending carry to meet the clock at the slow
+corner.
+
+With 3 lanes there are 12 Doppler groups, a satellite job runs 384 passes,
+and the partial load is one lane of three. The outline of the current netlist
+is given in `Die and utilization`_.
 
 Verification
 ============
@@ -1019,11 +1061,12 @@ simulation asserts the ``A_BIST_EN`` rule at each macro.
    * - ``job_agc``
      - a satellite job, and a capture with the AGC running, against the model
 
-The ``workload`` run prints ``FIGURE pass_cycles N`` for the full-lane pass,
-and the start and end time of each window (idle, full-lane pass, partial pass
-and sweep) for the power scripts. The partial pass enables
-floor(``LANES`` / 3) lanes, at least one. The sweep's grids are loaded through
-the register interface so that the window holds only the sweep.
+The ``workload`` run prints the cycle counts of the full-lane pass, the
+partial pass and the sweep (``FIGURE pass_cycles N``, ``partial_cycles`` and
+``sweep_cycles``), and the start and end time of each window (idle,
+full-lane pass, partial pass and sweep) for the power scripts. The partial
+pass enables one lane. The sweep's grids are loaded through the register
+interface so that the window holds only the sweep.
 
 Memory BIST must pass in simulation on the final netlist. A short four-state
 simulation checks that no control output is unknown after reset, and a scan

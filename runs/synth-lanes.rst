@@ -37,7 +37,7 @@ estimate, with 0.004 to 0.27 ns to spare::
 
 Only LANES = 3 fits the area ceiling, with 0.12 mm2 to spare. LANES = 4 is
 0.21 mm2 over, LANES = 5 is 0.55 mm2 over and LANES = 6 is 0.88 mm2 over. The
-cell count nearest 105,000 is that of LANES = 5.
+cell count nearest 105,000 is that of LANES = 4 (99,495 cells).
 
 Area by unit
 ------------
@@ -87,8 +87,8 @@ Choice
 
 ``LANES`` is set to 3. The sizing rule takes the lane count nearest 105,000
 cells whose outline at 62% utilization stays within 7 mm2 and whose pass
-stays within 40,000 cycles. Only 3 lanes meet the outline, so the count of
-5 lanes, nearer 105,000 cells, is out. The estimate of the plan (a correlator
+stays within 40,000 cycles. Only 3 lanes meet the outline, so 4 lanes,
+nearer 105,000 cells, are out. The estimate of the plan (a correlator
 of about 4,000 um2 with scan) was low by about 15%: synthesis gives about
 4,500 um2 a correlator before scan, because the 17-bit accumulators are held
 as a split sum with a pending carry to meet the clock at the slow corner.
