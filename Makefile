@@ -322,3 +322,85 @@ xcheck-bad:
 	  grep -Eq "^xcheck:  $$output .* FAIL$$" $$log || { echo "xcheck-bad: $$output was not X"; exit 1; }; \
 	done < $(XCHECK_BAD_CASE)/unknown_outputs.txt; \
 	echo "xcheck-bad: the register without reset failed as expected"
+
+# Power checks
+# The power windows take the routed netlist and its parasitics from
+# POWER_RESULTS, the memory enable and latency checks take traces of the
+# bench's runs on the RTL, and the IR map takes a sign-off run's drop.
+POWER_DIR := $(BUILD)/power
+POWER_RESULTS ?= $(RESULTS)
+SIM_RUN := tools/sim_run.sh
+IR_DIR ?= $(BUILD)/signoff/power/ir
+TRACE_DIR := $(POWER_DIR)/trace
+TRACE_TOP := tests/power/acq_trace_top.sv
+TRACE_INPUTS := $(RTL) $(wildcard tb/*.sv) tb/files.sh model/acq_model_pkg.sv $(TRACE_TOP) design.json
+RUN_PLUSARGS := import json, sys; design = json.load(open(sys.argv[1])); \
+  run = next(run for run in design["bench"]["plusargs"] if "+test=" + sys.argv[2] in run.split()); \
+  print(run, "+period_ns=%s" % design["clocks"][0]["period_ns"])
+
+.PHONY: power-windows check-gating check-mem-enables check-latency ir-map
+.PHONY: power-windows-bad check-gating-bad check-mem-enables-bad check-latency-bad ir-map-bad
+
+# Trace one run of the bench
+# A run that fails a check still leaves a usable trace, so only a missing
+# trace stops here. The checks read the run's own result from its log.
+$(TRACE_DIR)/%/trace.vcd: $(TRACE_INPUTS)
+	@mkdir -p $(@D)
+	tb/files.sh | sed 's#^\([a-z]\)#$(CURDIR)/\1#' > $(@D)/files.f
+	plusargs="$$($(PYTHON) -c '$(RUN_PLUSARGS)' design.json $*)" || exit 1; \
+	cd $(@D) && rm -f trace.vcd && $(CURDIR)/$(SIM_RUN) -j $(SIM_THREADS) -c cache files.f acq_trace_top \
+	  $(CURDIR)/$(TRACE_TOP) -- $$plusargs > run.log 2>&1; \
+	echo "trace $*: simulator exit $$?, $$(grep -m1 -E '^BENCH (PASS|FAIL)' run.log || echo 'no result line')"; \
+	test -s trace.vcd || { echo "trace $*: no trace written, see $(@D)/run.log"; exit 1; }
+
+power-windows: $(TRACE_DIR)/workload/trace.vcd
+	$(PYTHON) scripts/power_windows.py --netlist $(POWER_RESULTS)/6_final.v --spef $(POWER_RESULTS)/6_final.spef \
+	  --trace $(TRACE_DIR)/workload/trace.vcd $(TRACE_DIR)/workload/run.log --simulator $(SIM_RUN) \
+	  --threads $(SIM_THREADS) --out $(POWER_DIR)/windows
+
+check-gating:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/check_gating.py --netlist $(POWER_RESULTS)/6_final.v --report $(POWER_DIR)/gating.tsv
+
+check-mem-enables: $(TRACE_DIR)/workload/trace.vcd $(TRACE_DIR)/bist/trace.vcd
+	$(PYTHON) scripts/check_mem_enables.py $(foreach run,workload bist,--trace $(TRACE_DIR)/$(run)/trace.vcd $(TRACE_DIR)/$(run)/run.log)
+
+check-latency: $(TRACE_DIR)/workload/trace.vcd $(TRACE_DIR)/detector/trace.vcd
+	$(PYTHON) scripts/check_latency.py $(foreach run,workload detector,--vcd $(TRACE_DIR)/$(run)/trace.vcd)
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py --ir $(IR_DIR) --out $(POWER_DIR)/ir
+
+# Show that each power check fails on its bad case
+# The check must end with exit 1, not with an error, and fail every key that
+# the case lists in failing.txt.
+define expect_failure
+	@mkdir -p $(POWER_DIR); log=$(POWER_DIR)/$(1).log; status=0; $(2) > $$log 2>&1 || status=$$?; cat $$log; \
+	if [ $$status -ne 1 ]; then echo "$(1): exit $$status, expected 1"; exit 1; fi; \
+	while read -r key; do \
+	  grep -q "FAIL $$key:" $$log || { echo "$(1): '$$key' did not fail"; exit 1; }; \
+	done < tests/cases/$(1)/failing.txt; \
+	echo "$(1): the bad case failed as expected"
+endef
+
+power-windows-bad:
+	$(call expect_failure,power_windows_bad,$(PYTHON) scripts/power_windows.py \
+	  --netlist tests/cases/power_windows_bad/netlist.v --top acq_power_bad \
+	  --sdc tests/cases/power_windows_bad/clocks.sdc --activity tests/cases/power_windows_bad \
+	  --out $(POWER_DIR)/power_windows_bad)
+
+check-gating-bad:
+	$(call expect_failure,check_gating_bad,$(PYTHON) scripts/check_gating.py \
+	  --netlist tests/cases/check_gating_bad/netlist.v --clock clk)
+
+check-mem-enables-bad:
+	$(call expect_failure,check_mem_enables_bad,$(PYTHON) scripts/check_mem_enables.py \
+	  --trace tests/cases/check_mem_enables_bad/trace.vcd tests/cases/check_mem_enables_bad/run.log)
+
+check-latency-bad:
+	$(call expect_failure,check_latency_bad,$(PYTHON) scripts/check_latency.py \
+	  --vcd tests/cases/check_latency_bad/trace.vcd)
+
+ir-map-bad:
+	$(call expect_failure,ir_map_bad,$(PYTHON) scripts/ir_map.py --ir tests/cases/ir_map_bad \
+	  --out $(POWER_DIR)/ir_map_bad)

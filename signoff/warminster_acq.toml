@@ -144,3 +144,28 @@ reason = "Scan flops replace the plain flops and the chains are stitched in layo
 what = "unread_input"
 names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "The bridge takes a transfer in its setup phase and ends it with apb_pready, so apb_penable carries nothing it needs; every register is a 32-bit word, so the byte offset apb_paddr[1:0] is not decoded"
+
+# Power and IR drop
+# The window is the detector sweep, in which the twelve grid macros read in
+# every cycle, so it draws more than a full-lane pass. Each supply enters on
+# its five TopMetal1 pins, at 1/6, 1/2 and 5/6 of the width on the north edge
+# and at 1/4 and 3/4 on the south edge.
+[power]
+workload = "test=workload"
+from_ns = "sweep_start_ns"
+to_ns = "sweep_end_ns"
+mode = "func"
+sources.VDD = [
+  ["TopMetal1", 534.56, 2149.6],
+  ["TopMetal1", 1611.68, 2149.6],
+  ["TopMetal1", 2688.8, 2149.6],
+  ["TopMetal1", 803.84, 5.0],
+  ["TopMetal1", 2419.52, 5.0],
+]
+sources.VSS = [
+  ["TopMetal1", 542.56, 2149.6],
+  ["TopMetal1", 1619.68, 2149.6],
+  ["TopMetal1", 2696.8, 2149.6],
+  ["TopMetal1", 811.84, 5.0],
+  ["TopMetal1", 2427.52, 5.0],
+]
