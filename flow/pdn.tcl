@@ -40,10 +40,13 @@ puts [format "pdn: TopMetal1 pairs every %.3f um (die width / %d), narrowest row
 # Set the Metal5 straps
 # Each strap lies in the middle of a row, clear of both rails, and is 1 um
 # wide. Straps of 2.2 um blocked the other net's rail vias over four rows by
-# wide-metal spacing. A pair spans twenty rows.
+# wide-metal spacing. Metal5 is the only layer that carries current east and
+# west, so a pair spans six rows. At twenty rows the static drop at the east
+# grid memories was 1.87% on VDD and 2.04% on VSS; at six it is 1.71% and
+# 1.92%.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set metal5_width 1.0
-set metal5_pitch [expr {20 * $row_height}]
+set metal5_pitch [expr {6 * $row_height}]
 set metal5_offset [expr {$row_height / 2}]
 
 # Build the core grid

@@ -72,10 +72,13 @@ module acq_apb (
   assign unused_apb = {apb_penable, apb_paddr[1:0]};
 
   // Follow the core reset with both edges synchronized. The flag comes from
-  // mem_block, which leads the core reset by one clk cycle both ways.
+  // mem_block, which leads the core reset by one clk cycle both ways. The bus
+  // reset leaves this synchronizer alone, so after presetn the flag still
+  // shows whether the core is in reset, and pclk clears any unknown start
+  // state within the minimum reset length.
   acq_sync u_reset_flag_sync (
     .clk   (pclk),
-    .rst_n (prst_n),
+    .rst_n (1'b1),
     .d     (core_in_reset),
     .q     (core_reset_flag)
   );

@@ -9,6 +9,7 @@ package acq_tb_apb_pkg;
 
     virtual acq_tb_if vif;
     bit active = 0;
+    bit hold_in_reset = 0;
     int transfers = 0;
     int wait_cycles = 0;
     int longest_wait = 0;
@@ -40,7 +41,9 @@ package acq_tb_apb_pkg;
     endfunction
 
     // One APB3 transfer. The call returns in the cycle after the completing
-    // edge. A presetn assertion abandons the transfer as a bus master would.
+    // edge. A presetn assertion abandons the transfer as a bus master would,
+    // unless hold_in_reset is set, in which case the transfer waits for the
+    // slave and its wait states are left out of the longest wait.
     task transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
                   output bit err, output bit aborted, output int waits);
       bit finished = 0;
@@ -68,7 +71,7 @@ package acq_tb_apb_pkg;
       // updates made in a waiting loop that is left with break.
       vif.penable = 1;
       while (!finished) begin
-        if (vif.presetn !== 1'b1) begin
+        if (vif.presetn !== 1'b1 && !hold_in_reset) begin
           aborted = 1;
           finished = 1;
         end else if (vif.pready === 1'b1) begin
@@ -95,7 +98,7 @@ package acq_tb_apb_pkg;
       return_time = $realtime;
       transfers++;
       wait_cycles += waits;
-      if (waits > longest_wait) longest_wait = waits;
+      if (waits > longest_wait && !hold_in_reset) longest_wait = waits;
       active = 0;
     endtask
 

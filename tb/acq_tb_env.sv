@@ -448,6 +448,8 @@ package acq_tb_env_pkg;
       check(frontend.rise_time < command_time,
             $sformatf("%s: fe_capture_en rises at %0.1f ns, before the COMMAND transfer ends at %0.1f ns", what,
                       frontend.rise_time, command_time));
+      check(frontend.offers_before_rise == 1,
+            $sformatf("%s: fe_valid high with another sample in the cycle before fe_capture_en rises", what));
       frontend.taken_samples(capture_samples);
       foreach (capture_samples[n])
         if (n < source.size() && capture_samples[n] != source[n]) differ++;
@@ -476,6 +478,17 @@ package acq_tb_env_pkg;
                                        words_to_check.size()));
     endtask
 
+    task capture_word_write(input int word, input bit [63:0] data);
+      mem_write(MEM_CAPTURE + word / 512, word % 512, data);
+    endtask
+
+    task expect_capture_word(input int word, input bit [63:0] data, input string what);
+      bit [63:0] seen;
+      mem_read(MEM_CAPTURE + word / 512, word % 512, seen);
+      check(seen == data, $sformatf("%s: capture word %0d past the burst keeps 0x%016h (reads 0x%016h)", what, word,
+                                    data, seen));
+    endtask
+
     // Run the reference for one pass on the shadow state
     task model_pass(input int block, input int group, input bit [LANES-1:0] mask, input int slot);
       bit grid_sat;
@@ -501,6 +514,8 @@ package acq_tb_env_pkg;
       check(value[ST_PASS] && value[ST_BUSY] && value[28:24] == 5'(block),
             $sformatf("%s: STATUS 0x%08h shows pass busy at code block %0d", what, value, block));
       wait_done(IRQ_PASS, 3 * PASS_BUDGET, what, cycles);
+      check(cycles >= capture_ms * CAPTURE_MS_SAMPLES,
+            $sformatf("%s: takes %0d cycles, at least one per sample of the %0d ms burst", what, cycles, capture_ms));
       model_pass(block, group, mask, slot);
     endtask
 
@@ -733,6 +748,7 @@ package acq_tb_env_pkg;
       int peak_energy;
       bit [23:0] target_index;
       int target_total;
+      bit [63:0] kept_word;
 
       note($sformatf("workload: PRN %0d at code phase %0d, bin %0d (block %0d, group %0d), grid %0d", prn,
                      code_phase, bin, block, group, slot));
@@ -746,12 +762,16 @@ package acq_tb_env_pkg;
       set_capture_cfg(8, 32, 0);
       nco = bin_nco_word(base, 524800, bin) + hz_offset(random_range(-150, 150));
       one_satellite(prn, code_phase, nco, 300, 1000, 1000, 8 * CAPTURE_MS_SAMPLES, random32(), signal);
+      capture_word_write(2046, MARK_WORD);
+      capture_word_write(2047, ~MARK_WORD);
       capture(8, signal, 100, "8 ms capture");
       check(vif.fe_agc_gain === 6'd32, $sformatf("8 ms capture: fe_agc_gain stays 32 with the AGC off (%0d)",
                                              vif.fe_agc_gain));
       spot = '{0, 1, 511, 512, 1023, 1024, 1535, 1536, 2044, 2045};
       repeat (4) spot.push_back(random_range(2, 2043));
       compare_capture(spot, "8 ms capture");
+      expect_capture_word(2046, MARK_WORD, "8 ms capture");
+      expect_capture_word(2047, ~MARK_WORD, "8 ms capture");
       run_clear("first clear");
 
       // Idle window with status polling
@@ -813,6 +833,16 @@ package acq_tb_env_pkg;
       $display("FIGURE partial_end_ns %0d", longint'(partial_end));
       $display("FIGURE sweep_start_ns %0d", longint'(sweep_start));
       $display("FIGURE sweep_end_ns %0d", longint'(sweep_end));
+
+      // Capture 1 ms after the burst of whole words, whose end must leave no
+      // padding behind, and keep the old word past the new burst
+      mem_read(MEM_CAPTURE, 256, kept_word);
+      set_capture_cfg(1, 32, 0);
+      noise_burst(1, random32(), signal);
+      capture(1, signal, 100, "1 ms capture after 8 ms");
+      spot = '{0, 1, 254, 255};
+      compare_capture(spot, "1 ms capture after 8 ms");
+      expect_capture_word(256, kept_word, "1 ms capture after 8 ms");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -995,6 +1025,59 @@ package acq_tb_env_pkg;
       return "served";
     endfunction
 
+    // Wait for a pclk falling edge at a set phase of clk, away from both clk
+    // edges, so that a transfer started there crosses the bridge in the same
+    // number of clk cycles every time
+    task align_to_clk();
+      realtime phase;
+      int tries = 0;
+      do begin
+        apb.cycle();
+        phase = $realtime - vif.clk_rise_time;
+        tries++;
+      end while ((phase < 1.8 || phase >= 2.8) && tries < 64);
+    endtask
+
+    // Capture 1 ms and start a pass of code block 0 in lane 0 alone
+    task short_pass_start(input sample_array_t samples, input int slot, input string what);
+      reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+      set_capture_cfg(1, 32, 0);
+      reg_write(REG_PASS_CFG, pass_cfg_value(0, 0, 1, slot));
+      capture(1, samples, 100, what);
+      align_to_clk();
+      command(CMD_PASS, what);
+    endtask
+
+    // Sweep rst_n over the end of the replay of a short pass. The passes
+    // start at the same clk phase, so they keep the same timing, and a reset
+    // that falls PASS_END_LEAD cycles before the irq of an undisturbed pass
+    // meets the cycle in which the replay ends. Nothing may survive the
+    // reset, so every later pass must still replay its whole burst.
+    task reset_pass_end(input string what);
+      sample_array_t samples;
+      longint timed;
+      int slot = random_range(0, 11);
+      int early = 0;
+      int first;
+      noise_burst(1, random32(), samples);
+      short_pass_start(samples, slot, $sformatf("%s, timed pass", what));
+      wait_done(IRQ_PASS, PASS_BUDGET, $sformatf("%s, timed pass", what), timed);
+      check(timed >= CAPTURE_MS_SAMPLES, $sformatf("%s: the timed pass takes %0d cycles", what, timed));
+      first = int'(timed) - PASS_END_LEAD - PASS_END_WINDOW / 2;
+      for (int k = 0; k < PASS_END_WINDOW; k++) begin
+        short_pass_start(samples, slot, $sformatf("%s #%0d", what, k));
+        wait_clk(CAPTURE_MS_SAMPLES - 100);
+        if (vif.irq !== 1'b0) early++;
+        wait_clk(first + k - (CAPTURE_MS_SAMPLES - 100));
+        reset_pulse(1, 0, RESET_MIN);
+        wait_pclk(6);
+        shadow_reset();
+      end
+      reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+      check(early == 0, $sformatf("%s: rst_n %0d to %0d cycles after PASS, no pass done within %0d cycles", what,
+                                  first, first + PASS_END_WINDOW - 1, CAPTURE_MS_SAMPLES - 100));
+    endtask
+
     task recovery_pass(input string what);
       sample_array_t samples;
       longint cycles;
@@ -1094,6 +1177,7 @@ package acq_tb_env_pkg;
         shadow_reset();
       end
 
+      reset_pass_end("rst_n at the end of a replay");
       recovery_pass("after the rst_n sweep");
     endtask
 
@@ -1206,6 +1290,48 @@ package acq_tb_env_pkg;
       end
 
       recovery_pass("after the bus resets");
+
+      // Indirect accesses set up just after presetn falls and held until
+      // apb_pready. Each is served after the release, exactly once.
+      for (int k = 0; k < 8; k++) begin
+        int word = 160 + 3 * k;
+        bit write = k[0];
+        string kind = "read";
+        bit [63:0] data = random64();
+        bit [63:0] seen;
+        bit [31:0] addr_value = (32'(MEM_GRID + 2) << 16) | 32'(word);
+        if (write) kind = "write";
+        reg_write(REG_MEM_ADDR, addr_value);
+        reg_write(REG_MEM_WDATA_LO, data[31:0]);
+        reg_write(REG_MEM_WDATA_HI, data[63:32]);
+        apb.cycle();
+        #(3.7 * k + 0.23);
+        vif.presetn = 0;
+        apb.hold_in_reset = 1;
+        fork
+          apb.transfer(1, REG_MEM_CMD, write ? MEM_WRITE : MEM_READ, rdata, err, aborted, waits);
+          begin
+            #(RESET_MIN);
+            vif.presetn = 1;
+          end
+        join
+        apb.hold_in_reset = 0;
+        wait_pclk(2);
+        if (!write) begin
+          reg_read(REG_MEM_RDATA_LO, value);
+          check(value == grid_model[2][word][31:0],
+                $sformatf("MEM_CMD read held over presetn: MEM_RDATA_LO 0x%08h (expected 0x%08h)", value,
+                          grid_model[2][word][31:0]));
+        end
+        reg_read(REG_MEM_ADDR, value);
+        if (write) grid_model[2][word] = data;
+        mem_read(MEM_GRID + 2, word, seen);
+        check(!err && !aborted && value == addr_value + 1 && seen == grid_model[2][word],
+              $sformatf("MEM_CMD %s set up %0.1f ns into presetn: %s after %0d waits, MEM_ADDR 0x%08h (expected 0x%08h)",
+                        kind, PCLK_PERIOD - (3.7 * k + 0.23), transfer_result(aborted, err), waits,
+                        value, addr_value + 1));
+      end
+      compare_grid(2, 159, 26, "after indirect accesses held over presetn");
     endtask
 
     task test_reset_mem();
@@ -1710,6 +1836,7 @@ package acq_tb_env_pkg;
       int total;
       int held = 0;
       int fell = 0;
+      int marks_kept = 0;
       realtime start;
       int transfer_cycles;
 
@@ -1718,6 +1845,9 @@ package acq_tb_env_pkg;
       set_capture_cfg(1, 32, 0);
       noise_burst(1, random32(), samples);
       capture(1, samples, 100, "capture before BIST");
+
+      // Mark one word in every macro
+      for (int m = 0; m < MEMORIES; m++) mem_write(m, 29 * m + 7, MARK_WORD);
 
       // BIST with mbist_start held high, and a second request while it runs
       command_clk = vif.clk_count;
@@ -1753,6 +1883,13 @@ package acq_tb_env_pkg;
       check(held == 0 && !value[ST_BUSY] && !value[ST_BIST_FAIL] && !value[ST_LOADED],
             $sformatf("BIST: one run with mbist_start held, then idle with BIST_FAIL 0 and no burst (STATUS 0x%08h)",
                       value));
+      for (int m = 0; m < MEMORIES; m++) begin
+        bit [63:0] seen;
+        mem_read(m, 29 * m + 7, seen);
+        if ((m == MEM_SCRATCH) ? seen[31:0] == MARK_WORD[31:0] : seen == MARK_WORD) marks_kept++;
+      end
+      check(marks_kept == 0, $sformatf("BIST: overwrites the marked word of every macro (%0d of %0d kept)", marks_kept,
+                                       MEMORIES));
       reg_write(REG_STATUS, 32'b1 << ST_BIST_REFUSED);
       command_refused(CMD_PASS, "capture data lost after BIST");
 
@@ -1855,6 +1992,7 @@ package acq_tb_env_pkg;
       compare_scratch("last group, all lanes", 8);
       compare_grid(slot, 16 * block, 16, "last group, all lanes");
       check_sticky("last group");
+      compare_capture(spot, "after the passes");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2135,11 +2273,18 @@ package acq_tb_env_pkg;
       int prn;
       int code_phase;
       bit [31:0] nco;
+      int last_words[$] = '{0, 254, 255};
 
       note("job_agc: AGC during captures");
       bring_up();
       reg_write(REG_AGC_CFG, (32'(agc_low) << 16) | 32'(agc_high));
+
+      // Mark the last word of a 1 ms burst, which holds 12 samples, and the next
+      capture_word_write(255, ~MARK_WORD);
+      capture_word_write(256, MARK_WORD);
       agc_capture(1, 1, 1, '{1500, 1500, 1200}, 100, "AGC from gain 1");
+      compare_capture(last_words, "1 ms capture");
+      expect_capture_word(256, MARK_WORD, "1 ms capture");
       agc_capture(2, 62, 1, '{500, 500, 800, 900, 1201, 799, 1250}, 80, "AGC from gain 62");
       agc_capture(1, 40, 1, '{2048, 0, 1201}, 100, "AGC both ways");
       agc_capture(1, 17, 0, '{2048, 0, 2048}, 100, "AGC disabled");

@@ -13,6 +13,8 @@ package acq_tb_frontend_pkg;
     int valid_percent = 100;
     int overruns = 0;
     int rises = 0;
+    int offers_before_rise = 0;
+    bit offered_last = 0;
     int unknown_cycles = 0;
     bit started = 0;
     bit armed = 0;
@@ -40,6 +42,7 @@ package acq_tb_frontend_pkg;
       valid_percent = percent;
       overruns = 0;
       rises = 0;
+      offers_before_rise = 0;
       armed = 1;
       state = (seed == 0) ? 32'h2545_F491 : seed;
     endfunction
@@ -50,8 +53,8 @@ package acq_tb_frontend_pkg;
     endfunction
 
     // Present a sample each cycle, from the falling edge. Once armed, fe_valid
-    // stays low until fe_capture_en is seen high, because the registered
-    // inputs let the design take a sample from the cycle before it rises.
+    // is high in every cycle until fe_capture_en is seen high, with the
+    // inverse of the first source sample, which the design must not take.
     // While fe_capture_en is high the next source sample is shown and recorded
     // as taken whenever fe_valid is high, up to the expected count. Every
     // other cycle carries a random sample that the design must ignore, and
@@ -68,6 +71,7 @@ package acq_tb_frontend_pkg;
           if (!enable_last) begin
             rises++;
             rise_time = $realtime;
+            if (armed && offered_last) offers_before_rise++;
           end
           armed = 0;
           if (taken.size() < expected) begin
@@ -81,9 +85,11 @@ package acq_tb_frontend_pkg;
             overruns++;
           end
         end else if (armed) begin
-          valid = 0;
+          valid = 1;
+          value = (source.size() > 0) ? ~source[0] : value;
         end
         enable_last = (vif.fe_capture_en === 1'b1);
+        offered_last = valid;
         vif.fe_valid = valid;
         vif.fe_i = value[3:2];
         vif.fe_q = value[1:0];

@@ -37,6 +37,10 @@ interface acq_tb_if (
   logic mbist_fail;
 
   longint clk_count = 0;
-  always @(posedge clk) clk_count <= clk_count + 1;
+  realtime clk_rise_time = 0.0;
+  always @(posedge clk) begin
+    clk_count <= clk_count + 1;
+    clk_rise_time = $realtime;
+  end
 
 endinterface

@@ -72,12 +72,17 @@ package acq_tb_pkg;
 
   localparam int PHASE_LIMIT = 4190208;
 
+  // Marker word, neither zero nor a solid or checkerboard background
+  localparam bit [63:0] MARK_WORD = 64'h0123_4567_89AB_CDEF;
+
   // Timing
   localparam realtime PCLK_PERIOD = 31.25;
   localparam realtime RESET_MIN = 125.0;
   localparam int CAPTURE_MS_SAMPLES = 4092;
   localparam int PASS_BUDGET = 40000;
   localparam int BIST_CYCLES = 10300;
+  localparam int PASS_END_LEAD = 59;
+  localparam int PASS_END_WINDOW = 3;
 
   // Operations
   localparam int OP_CAPTURE = 0;
