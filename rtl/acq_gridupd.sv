@@ -110,8 +110,9 @@ module acq_gridupd
   logic [9:0]           clear_count;
   logic                 final_write;
   logic                 request_men;
-  logic                 request_wen;
-  logic                 request_ren;
+  logic [NUM_SATS-1:0]  request_wen;
+  logic [NUM_SATS-1:0]  request_ren;
+  logic [NUM_SATS-1:0]  select_next;
   logic [NUM_SATS-1:0]  request_select;
   logic [8:0]           request_addr;
   logic [63:0]          request_din;
@@ -394,22 +395,27 @@ module acq_gridupd
   // writes of the grid always fall on cycles of opposite parity.
   assign request_next = grid_read_next || result_valid || (clearing && clear_count < 10'd512);
 
+  // Register the enables of each grid apart. One enable register for all
+  // twelve grids spanned the east half of the die and missed the clock at
+  // the far memories.
+  assign select_next = clearing ? '1 : slot_select;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_men <= 1'b0;
-      request_wen <= 1'b0;
-      request_ren <= 1'b0;
+      request_wen <= '0;
+      request_ren <= '0;
       request_select <= '0;
     end else if (abort) begin
       request_men <= 1'b0;
-      request_wen <= 1'b0;
-      request_ren <= 1'b0;
+      request_wen <= '0;
+      request_ren <= '0;
       request_select <= '0;
     end else begin
       request_men <= request_next;
-      request_wen <= request_next && !grid_read_next;
-      request_ren <= grid_read_next;
-      request_select <= !request_next ? '0 : clearing ? '1 : slot_select;
+      request_wen <= (request_next && !grid_read_next) ? select_next : '0;
+      request_ren <= grid_read_next ? select_next : '0;
+      request_select <= request_next ? select_next : '0;
     end
   end
 
@@ -441,9 +447,9 @@ module acq_gridupd
 
   // Fan the request out to the selected grids
   for (genvar s = 0; s < NUM_SATS; s++) begin : gen_grid
-    assign grid_men[s] = request_men && request_select[s];
-    assign grid_wen[s] = request_wen && request_select[s];
-    assign grid_ren[s] = request_ren && request_select[s];
+    assign grid_men[s] = request_select[s];
+    assign grid_wen[s] = request_wen[s];
+    assign grid_ren[s] = request_ren[s];
     assign grid_addr[s] = request_select[s] ? request_addr : '0;
     assign grid_din[s] = request_select[s] ? request_din : '0;
   end

@@ -544,7 +544,15 @@ module acq_regs
   end
 
   // Drive the request only in the access cycle
-  assign mem_request = (state == R_MEM_REQUEST);
+  // The request flag is a register of its own, so the 64 data gates and the
+  // enables of all 17 macros hang off a flop and not off the state decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_request <= 1'b0;
+    end else begin
+      mem_request <= (state == R_EXECUTE) && apply && (addr == A_MEM_CMD);
+    end
+  end
 
   for (genvar m = 0; m < MEMORIES; m++) begin : gen_request
     assign mem_men[m] = mem_request && mem_select == 5'(m);
