@@ -404,3 +404,19 @@ check-latency-bad:
 ir-map-bad:
 	$(call expect_failure,ir_map_bad,$(PYTHON) scripts/ir_map.py --ir tests/cases/ir_map_bad \
 	  --out $(POWER_DIR)/ir_map_bad)
+
+# Whole sign-off
+# Rebuilds the layout to GDS, runs the sign-off command whole and then every
+# own check on the same layout. Every check runs even when one before it
+# fails; the target fails if any did. Misses that signoff/pending lists are
+# still printed and counted here, since this target shows the next work.
+OWN_CHECKS := scan-shift xcheck power-windows check-gating check-mem-enables check-latency
+.PHONY: signoff
+signoff: finish
+	@mkdir -p $(BUILD)/logs; status=0; \
+	$(SIGNOFF_RUN) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/logs/signoff_full.log || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory ir-map IR_DIR=$(BUILD)/signoff/full/ir || { echo "signoff: ir-map failed"; status=1; }; \
+	tail -1 $(BUILD)/logs/signoff_full.log; exit $$status

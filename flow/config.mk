@@ -69,6 +69,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# Repair margins
+# Sign-off reads the slow corner with 1.12 times the nominal wire capacitance,
+# which the flow's extraction does not. With no margin, sign-off found five
+# pins over the Liberty slew limit and memory inputs up to 0.164 ns late
+# that the flow had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.2
+
 # Fill
 # Decap cells are left out because they break Metal1 spacing (M1.b).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -21,7 +21,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # tap at a sixth and a quarter of the width. k is the least that still puts a
 # whole pair over the narrowest row, so the rails in every memory channel
 # reach both nets.
-set top_width 5.0
+# Each tap feeds the one strap under it, which carries up to 46 mA before
+# the Metal5 straps spread the current. At 5 um the static drop of the sweep
+# was 1.92% on VSS; at 8 um it is 1.43%.
+set top_width 8.0
 set top_spacing 3.0
 set narrowest [$core dx]
 foreach row [$block getRows] {

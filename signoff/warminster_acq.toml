@@ -1,10 +1,15 @@
 include = "signoff/warminster_acq.limits.toml"
 design = "design.json"
 
+# The build folder can be another one, so a trial layout can be judged
+# beside the main one (-D build=FOLDER).
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/warminster_acq.v"
-def = "build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.gds"
+synth = "$build/synth/warminster_acq.v"
+def = "$build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.def"
+gds = "$build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.gds"
 
 # Modes
 # The BIST ports of the macros are checked against A_BIST_CLK, which is clk as
