@@ -19,7 +19,10 @@ F1     ab1d90d   sign-off (all)     -0.556 ns    -2.178 ns  n/a        n/a      
 L3     6bf4674   GDS                +0.549 ns    0          +0.065 ns  19,752    0      die 7.007 mm2          ``layout-3.rst``
 L4     13c158e   GDS                +0.611 ns    0          +0.048 ns  20,857    0      4.403 mm2, 65%         ``layout-3.rst``
 L5     1ea801d   GDS                +0.371 ns    0          +0.063 ns  27,290    0      4.393 mm2, 65%         ``layout-5.rst``
+F2     1ea801d   sign-off (part)    -0.079 ns    -0.179 ns  n/a        n/a       n/a    die 6.960 mm2          ``signoff-2.rst``
+L6     f4bffa8   GDS                -0.071 ns    -0.071 ns  +0.046 ns  62,196    0      4.397 mm2, 65%         ``signoff-2.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
-Run F1 is the sign-off command on the layout of run L2; its slack is the
-sign-off command's, with its own extraction at maximum RC.
+Runs F1 and F2 are the sign-off command on the layouts of runs L2 and L5;
+their slack is the sign-off command's, with its own extraction at maximum
+RC. F2 stopped during DRC without a verdict.

@@ -154,23 +154,24 @@ reason = "The bridge takes a transfer in its setup phase and ends it with apb_pr
 # The window is the detector sweep, in which the twelve grid macros read in
 # every cycle, so it draws more than a full-lane pass. Each supply enters on
 # its five TopMetal1 pins, at 1/6, 1/2 and 5/6 of the width on the north edge
-# and at 1/4 and 3/4 on the south edge.
+# and at 1/4 and 3/4 on the south edge. The points are the pin centres of
+# the current layout's DEF and move with the die and the strap width.
 [power]
 workload = "test=workload"
 from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
 mode = "func"
 sources.VDD = [
-  ["TopMetal1", 534.56, 2149.6],
-  ["TopMetal1", 1611.68, 2149.6],
-  ["TopMetal1", 2688.8, 2149.6],
-  ["TopMetal1", 803.84, 5.0],
-  ["TopMetal1", 2419.52, 5.0],
+  ["TopMetal1", 533.06, 2149.6],
+  ["TopMetal1", 1610.18, 2149.6],
+  ["TopMetal1", 2687.3, 2149.6],
+  ["TopMetal1", 802.34, 5.0],
+  ["TopMetal1", 2418.02, 5.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 542.56, 2149.6],
-  ["TopMetal1", 1619.68, 2149.6],
-  ["TopMetal1", 2696.8, 2149.6],
-  ["TopMetal1", 811.84, 5.0],
-  ["TopMetal1", 2427.52, 5.0],
+  ["TopMetal1", 544.06, 2149.6],
+  ["TopMetal1", 1621.18, 2149.6],
+  ["TopMetal1", 2698.3, 2149.6],
+  ["TopMetal1", 813.34, 5.0],
+  ["TopMetal1", 2429.02, 5.0],
 ]
