@@ -57,3 +57,5 @@ The sign-off command's slack and electrical checks on L6 (``--only``) read
 the readback path at -0.572 ns, 10 endpoints, and found three grid memory
 data inputs over the slew limit (worst 0.651 ns against 0.595) and one
 buffer over its capacitance limit (314.8 fF against 300).
+Power and IR passed on L6: 141.6 mW in the sweep and a static drop of 1.40%
+on VDD and 1.49% on VSS (1.75% and 1.86% at 1.25 times the power).
