@@ -11,11 +11,18 @@ parser.add_argument("netlist")
 parser.add_argument("output")
 # The APB read data is the default cone, because a gate in the correlators
 # needs a trace too long for the check to find within its budget (exit 2).
-parser.add_argument("--register", default="u_apb.apb_prdata[7]",
-                    help="part of the name of the register whose input cone is searched")
-parser.add_argument("--cell", default="sg13g2_and2_", help="cell to replace, drive strength left off")
-parser.add_argument("--replacement", default="sg13g2_or2_")
+# Every bit of the read data register is searched, since which gates
+# synthesis puts before one bit changes with the RTL.
+parser.add_argument("--register", default="u_apb.apb_prdata[",
+                    help="part of the name of the registers whose input cones are searched")
+# Each cell is changed to one of the same pins and another function. The
+# first listed that stands in a searched cone is changed.
+parser.add_argument("--swap", action="append", default=None, metavar="CELL:REPLACEMENT",
+                    help="cell to replace and its replacement, drive strength left off")
 args = parser.parse_args()
+swaps = args.swap or ["sg13g2_and2_:sg13g2_or2_", "sg13g2_or2_:sg13g2_and2_",
+                      "sg13g2_nand2_:sg13g2_nor2_", "sg13g2_nor2_:sg13g2_nand2_"]
+swaps = [tuple(swap.split(":", 1)) for swap in swaps]
 
 with open(args.netlist) as source:
     text = source.read()
@@ -38,40 +45,59 @@ for match in instance.finditer(text):
             driver[net] = len(cells) - 1
 print(f"break_gate: {len(cells)} instances read from {args.netlist}")
 
-# Search back from the first matching register
-# The search stops at flops, so the changed gate lies in the register's own cone.
+# Search back from the matching registers
+# The search stops at flops, so the changed gate lies in a register's own
+# cone. A replacement must exist in the netlist's library with the same
+# drive strength, which the masters already used show.
+masters = {master for master, _, _, _ in cells}
 flops = [index for index, (master, name, pins, _) in enumerate(cells)
          if args.register in name and "D" in pins]
 if not flops:
     sys.exit(f"break_gate: no register matches {args.register}")
+
+
+def swap_for(master):
+    for cell, replacement in swaps:
+        if master.startswith(cell):
+            new_master = replacement + master[len(cell):]
+            if new_master in masters:
+                return cell, new_master
+    return None
+
+
+# The gate nearest to a register is taken, since a deep one needs a longer
+# trace to be found.
 target = None
-for flop in flops:
-    queue = collections.deque([(cells[flop][2]["D"], 1)])
-    seen = set()
-    while queue and target is None:
-        net, depth = queue.popleft()
-        if net in seen or net not in driver:
-            continue
-        seen.add(net)
-        index = driver[net]
-        master, name, pins, _ = cells[index]
-        if master.startswith(args.cell):
-            target = (index, flop, depth)
-            break
-        if "D" in pins or "CLK" in pins:
-            continue
-        for pin, source_net in pins.items():
-            if pin not in outputs:
-                queue.append((source_net, depth + 1))
+for cell, _ in swaps:
+    for flop in flops:
+        queue = collections.deque([(cells[flop][2]["D"], 1)])
+        seen = set()
+        while queue:
+            net, depth = queue.popleft()
+            if net in seen or net not in driver:
+                continue
+            seen.add(net)
+            index = driver[net]
+            master, name, pins, _ = cells[index]
+            swap = swap_for(master)
+            if swap and swap[0] == cell:
+                if target is None or depth < target[2]:
+                    target = (index, flop, depth, swap[1])
+                break
+            if "D" in pins or "CLK" in pins:
+                continue
+            for pin, source_net in pins.items():
+                if pin not in outputs:
+                    queue.append((source_net, depth + 1))
     if target:
         break
 if target is None:
-    sys.exit(f"break_gate: no {args.cell}* before any register matching {args.register}")
+    listed = ", ".join(cell + "*" for cell, _ in swaps)
+    sys.exit(f"break_gate: none of {listed} before any register matching {args.register}")
 
 # Write the copy
-index, flop, depth = target
+index, flop, depth, new_master = target
 master, name, _, offset = cells[index]
-new_master = args.replacement + master[len(args.cell):]
 with open(args.output, "w") as output:
     output.write(text[:offset] + new_master + text[offset + len(master):])
 print(f"break_gate: {name} changed from {master} to {new_master}, "
