@@ -155,6 +155,9 @@ module acq_regs
   logic [31:0]                read_q;
   logic [PHASE_BITS-1:0]      phase_value;
   logic [PHASE_BITS-1:0]      phase_q;
+  logic                       phase_select_enable;
+  logic                       phase_select_clk;
+  logic [NUM_SATS*4-1:0]      phase_select;
   logic                       refuse;
   logic                       apply;
   logic [31:0]                read_value;
@@ -240,8 +243,31 @@ module acq_regs
   assign refuse = write && ((busy_any && !exempt_q) || value_bad_q || (needs_burst_q && !burst_loaded));
 
   // Register the decode and the read words one cycle ahead. The readback of
-  // the 48 detector phase registers crosses the die, so it gets a cycle of its
-  // own before the answer register.
+  // the 48 detector phase registers spreads across the detector, so its
+  // select is decoded to one flag per register in the cycle the request
+  // arrives. Each flag then sits beside its register, and only the AND-OR
+  // of the selected register crosses to the answer.
+  assign phase_select_enable = (state == R_IDLE) && req;
+
+  acq_clock_gate u_cg_phase_select (
+    .clk         (clk),
+    .enable      (phase_select_enable),
+    .test_enable (scan_en),
+    .gclk        (phase_select_clk)
+  );
+
+  always_ff @(posedge phase_select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_select <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SATS; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          phase_select[4*s+k] <= is_phase && phase_sat == 4'(s) && phase_kind == 2'(k);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge group_clk[G_DECODE] or negedge rst_n) begin
     if (!rst_n) begin
       exempt_q <= 1'b0;
@@ -727,14 +753,10 @@ module acq_regs
   always_comb begin
     phase_value = '0;
     for (int s = 0; s < NUM_SATS; s++) begin
-      if (phase_sat == 4'(s)) begin
-        case (phase_kind)
-          2'd0: phase_value = base_phase[s];
-          2'd1: phase_value = step_a[s];
-          2'd2: phase_value = step_b[s];
-          default: phase_value = step_c[s];
-        endcase
-      end
+      phase_value |= {PHASE_BITS{phase_select[4*s]}} & base_phase[s];
+      phase_value |= {PHASE_BITS{phase_select[4*s+1]}} & step_a[s];
+      phase_value |= {PHASE_BITS{phase_select[4*s+2]}} & step_b[s];
+      phase_value |= {PHASE_BITS{phase_select[4*s+3]}} & step_c[s];
     end
   end
 
