@@ -28,6 +28,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lib/$(memory)_fast_1p32V_m55C.lib)
 
+# Typical corner, for the hand-off views only
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # Floorplan
 # flow/floorplan.tcl sets DIE_AREA and CORE_AREA from the netlist's area.
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -69,11 +72,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# Wire parasitics
+# The estimates are scaled for each corner as sign-off extracts it.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Repair margins
-# Sign-off reads the slow corner with 1.12 times the nominal wire capacitance,
-# which the flow's extraction does not. With no margin, sign-off found five
-# pins over the Liberty slew limit and memory inputs up to 0.164 ns late
-# that the flow had passed.
+# The margins cover the difference between the estimated wires that repair
+# works from and the routed ones. With no margin and nominal wires, sign-off
+# found five pins over the Liberty slew limit and memory inputs up to
+# 0.164 ns late that the flow had passed.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.2

@@ -12,8 +12,8 @@ set core_uy [$core yMax]
 # A pair of memories faces its pins across a channel that holds the read
 # registers. The backs of two pairs stand two back halos apart, so no row
 # is left between them.
-set capture_channel [expr {60 * $dbu}]
-set grid_channel [expr {100 * $dbu}]
+set capture_channel [expr {120 * $dbu}]
+set grid_channel [expr {140 * $dbu}]
 set ::pin_halo [expr {5 * $dbu}]
 set ::back_halo [expr {10 * $dbu}]
 set ::band_halo [expr {10 * $dbu}]

@@ -3,8 +3,9 @@
 set mode $::env(TIMING_MODE)
 
 # Load the slow corner
+define_corners slow
 foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 
@@ -12,7 +13,8 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 foreach sdc $::env(TIMING_SDC) {
   read_sdc $sdc
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+set ::layer_rc_corners slow
+source [file dirname $::env(DESIGN_CONFIG)]/layer_rc.tcl
 estimate_parasitics -placement
 
 # Report the slack

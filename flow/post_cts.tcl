@@ -8,8 +8,13 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] flow.sdc]
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold, then legalize
+# Balance the memory clocks ahead of their registers
 estimate_parasitics -placement
+source [file join [file dirname [info script]] memory_clock.tcl]
+balance_memory_clocks
+report_memory_clocks $::env(REPORTS_DIR)/4_memory_clock.txt
+
+# Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
 

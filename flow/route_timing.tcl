@@ -10,17 +10,26 @@ if {$corner ni $::env(CORNERS)} {
 # Each corner is timed in a session of its own, as at sign-off. With both
 # loaded, the constraints would take the port budgets' reference pin from
 # the clock arrivals of both corners at once.
+define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner $corner $lib
 }
 read_db $::env(RESULTS_DIR)/5_route.odb
 
 # Extract the routed wires
-# The rules file holds a single model, which serves both corners.
-set spef $::env(OBJECTS_DIR)/5_route_timing.spef
+# The rules file holds a single nominal model. As at sign-off, the cuts take
+# the technology LEF's resistance and the corner's factor scales the
+# capacitance, the same as for the estimates in layer_rc.tcl.
+set ::layer_rc_corners [list $corner]
+source [file dirname $::env(DESIGN_CONFIG)]/layer_rc.tcl
+set_cut_resistances
+set factor [dict get $::layer_rc_factors $corner]
+set nominal $::env(OBJECTS_DIR)/5_route_timing.spef
+set spef $::env(OBJECTS_DIR)/5_route_timing_${corner}.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+write_spef $nominal
+puts [exec python3 [file join [file dirname $::env(DESIGN_CONFIG)] scale_spef.py] $nominal $spef --factor $factor]
 read_spef $spef
 
 # Read the mode's constraints against the built tree
@@ -37,7 +46,7 @@ set_propagated_clock [all_clocks]
 set report $::env(REPORTS_DIR)/5_timing_${mode}_${corner}.txt
 set stream [open $report w]
 puts $stream "mode $mode corner $corner"
-puts $stream "parasitics [file tail $::env(RCX_RULES)] extracted from 5_route.odb"
+puts $stream "parasitics [file tail $::env(RCX_RULES)] extracted from 5_route.odb, capacitance scaled by $factor"
 close $stream
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report
@@ -55,6 +64,10 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -di
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3 >> $report
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
+
+# Report the memory clock leads
+source [file join [file dirname $::env(DESIGN_CONFIG)] memory_clock.tcl]
+report_memory_clocks $::env(REPORTS_DIR)/5_memory_clock_${mode}_${corner}.txt
 
 # Show the result in the log
 set setup_wns [sta::format_time [sta::worst_slack_cmd max] 3]

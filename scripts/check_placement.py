@@ -15,9 +15,10 @@ DIE_LIMIT_UM2 = 7.0e6
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_RANGE = (0.60, 0.72)
-PAIR_CHANNEL_RANGE = (40.0, 120.0)
+PAIR_CHANNEL_RANGE = (40.0, 160.0)
 CLOCK_TOLERANCE_UM = 5.0
-CAPTURE_LIMIT_UM = 520.0
+CAPTURE_LIMIT_UM = 560.0
+GRID_LIMIT_FRACTION = 0.45
 TAP_TOLERANCE_UM = 10.0
 MAX_FANOUT = 8
 
@@ -297,7 +298,7 @@ def main():
             misplaced_memories.append(name)
         elif role == "u_grid_mem":
             grid_tiers[tier_of(box)] += 1
-            if box[0] < die_lx + die_width / 2:
+            if box[0] < die_lx + GRID_LIMIT_FRACTION * die_width:
                 misplaced_memories.append(name)
         elif role == "u_scratch_mem" and tier_of(box) != "north":
             misplaced_memories.append(name)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the routed warminster_acq for router DRC violations and negative slack."""
+"""Check the routed warminster_acq for router DRC violations, negative slack and memory clock leads."""
 
 import argparse
 import os
@@ -113,12 +113,34 @@ def read_timing(path, mode, corner):
     return figures, None
 
 
+def read_memory_clocks(path):
+    """Clock lead of each memory from the flow's report, or a reason why it can't be read."""
+    lines = [line.split() for line in open(path) if line.strip()]
+    if not lines or lines[0] != ["memory", "clock_ns", "registers", "lead_ns"]:
+        return None, f"{path} does not begin with the memory clock header"
+    leads = {}
+    for words in lines[1:]:
+        try:
+            if len(words) != 4 or int(words[2]) < 1:
+                raise ValueError
+            leads[words[0]] = float(words[3])
+        except ValueError:
+            return None, f"{path} has an unreadable line: {' '.join(words)}"
+    if not leads:
+        return None, f"{path} lists no memory"
+    return leads, None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, help="folder of 5_route_drc.rpt and 5_timing_MODE_CORNER.txt")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--pending", help="pending list, one key and its reason a line")
+    parser.add_argument("--memories", type=int, required=True,
+                        help="number of memories whose clock lead the functional mode's report must give")
+    parser.add_argument("--lead", nargs=2, type=float, default=(0.2, 0.4), metavar=("LEAST", "MOST"),
+                        help="range of each memory's clock lead on its own registers at the slow corner, in ns")
     args = parser.parse_args()
 
     result = Result()
@@ -162,6 +184,27 @@ def main():
                 if worst:
                     detail += ", worst " + ", ".join(f"{name} {slack:.3f}" for slack, name in worst)
                 result.item(f"route_{side}_{mode}_{corner}", wns >= 0 and tns >= 0 and count == 0, detail)
+
+    # Memory clock lead at the slow corner
+    # The plan balances every memory's clock pin ahead of its own registers,
+    # which the read path needs at the slow corner.
+    path = os.path.join(args.reports, "5_memory_clock_func_slow.txt")
+    if not os.path.isfile(path):
+        result.error(f"missing memory clock report {path}")
+    else:
+        print(f"check_route: reading {path}", flush=True)
+        leads, problem = read_memory_clocks(path)
+        if problem:
+            result.error(problem)
+        elif len(leads) != args.memories:
+            result.error(f"{path} lists {len(leads)} memories, not {args.memories}")
+        else:
+            least, most = args.lead
+            outside = sorted((lead, name) for name, lead in leads.items() if not least <= lead <= most)
+            detail = f"leads from {min(leads.values()):.3f} to {max(leads.values()):.3f} ns over {len(leads)} memories"
+            if outside:
+                detail += ", outside " + ", ".join(f"{name} {lead:.3f}" for lead, name in outside)
+            result.item("route_memory_clock_func_slow", not outside, detail)
 
     # Report pending entries that no longer apply
     for key in sorted(result.pending):

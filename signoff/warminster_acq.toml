@@ -162,16 +162,16 @@ from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
 mode = "func"
 sources.VDD = [
-  ["TopMetal1", 533.06, 2149.6],
-  ["TopMetal1", 1610.18, 2149.6],
-  ["TopMetal1", 2687.3, 2149.6],
-  ["TopMetal1", 802.34, 5.0],
-  ["TopMetal1", 2418.02, 5.0],
+  ["TopMetal1", 533.27, 2153.38],
+  ["TopMetal1", 1610.81, 2153.38],
+  ["TopMetal1", 2688.35, 2153.38],
+  ["TopMetal1", 802.655, 5.0],
+  ["TopMetal1", 2418.965, 5.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 544.06, 2149.6],
-  ["TopMetal1", 1621.18, 2149.6],
-  ["TopMetal1", 2698.3, 2149.6],
-  ["TopMetal1", 813.34, 5.0],
-  ["TopMetal1", 2429.02, 5.0],
+  ["TopMetal1", 544.27, 2153.38],
+  ["TopMetal1", 1621.81, 2153.38],
+  ["TopMetal1", 2699.35, 2153.38],
+  ["TopMetal1", 813.655, 5.0],
+  ["TopMetal1", 2429.965, 5.0],
 ]

@@ -1,0 +1,91 @@
+# Memory clock offsets
+
+# Measure how far each memory's clock pin leads its own registers
+# Its own registers are those that its read data enter and those that drive
+# its address, data and enables. The lead is their mean clock arrival less
+# the arrival at A_CLK, both rising and late.
+proc ::memory_clock_lead {macro} {
+  set clock [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+  set reads [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat]
+  set inputs [get_pins "$macro/A_ADDR* $macro/A_DIN* $macro/A_MEN $macro/A_WEN $macro/A_REN"]
+  set writes [get_fanin -to $inputs -startpoints_only -flat]
+  set sum 0.0
+  set count 0
+  foreach pin [concat $reads $writes] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set clock_pins [get_pins -of_objects $cell -filter "is_clock==1"]
+    if {[llength $clock_pins] != 1 || [get_property $cell is_memory]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property [lindex $clock_pins 0] arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "memory_clock: no registers found for $macro"
+  }
+  return [list [expr {$sum / $count - $clock}] $count $clock]
+}
+
+proc ::memories {} {
+  set names {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_memory]} {
+      lappend names [get_full_name $cell]
+    }
+  }
+  return [lsort $names]
+}
+
+# Write the leads to a report
+proc ::report_memory_clocks {path} {
+  set stream [open $path w]
+  puts $stream [format "%-24s %8s %10s %9s" memory clock_ns registers lead_ns]
+  foreach macro [::memories] {
+    lassign [::memory_clock_lead $macro] lead count clock
+    puts $stream [format "%-24s %8.3f %10d %9.3f" $macro $clock $count $lead]
+  }
+  close $stream
+}
+
+# Delay a memory that the tree clocks too early
+# The plan wants each memory 0.2 to 0.4 ns ahead. Repair and routing after
+# the tree add up to 0.07 ns to the lead, so a memory more than 0.3 ns ahead
+# here gets buffers on its clock pin, one at a time and each of the size
+# that brings the lead nearest 0.25 ns, up to three. One that is less than
+# 0.2 ns ahead is left to the report, because it would need an earlier tap.
+proc ::balance_memory_clocks {} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  foreach macro [::memories] {
+    set lead [lindex [::memory_clock_lead $macro] 0]
+    set start $lead
+    set added {}
+    while {$lead > 0.3 && [llength $added] < 3} {
+      set name [string map {. _} $macro]_clock_delay
+      set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [get_pins $macro/A_CLK] \
+        -buffer_name $name -net_name ${name}_net]
+      set best {}
+      foreach size $sizes {
+        replace_cell $buffer $size
+        estimate_parasitics -placement
+        set trial [lindex [::memory_clock_lead $macro] 0]
+        set miss [expr {abs($trial - 0.25) + ($trial < 0.2 || $trial > 0.3 ? 1.0 : 0.0)}]
+        if {$best eq "" || $miss < [lindex $best 2]} {
+          set best [list $size $trial $miss]
+        }
+      }
+      replace_cell $buffer [lindex $best 0]
+      estimate_parasitics -placement
+      set lead [lindex $best 1]
+      lappend added [lindex $best 0]
+    }
+    if {$added eq ""} {
+      puts [format "memory_clock: %s leads by %.3f ns" $macro $lead]
+    } else {
+      puts [format "memory_clock: %s led by %.3f ns, %.3f ns after %s on its clock pin" \
+        $macro $start $lead [join $added ", "]]
+    }
+  }
+}
