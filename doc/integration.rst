@@ -3,7 +3,7 @@ WARMINSTER-ACQ integration
 ==========================
 
 WARMINSTER-ACQ is delivered to the chip as one hard block, ``warminster_acq``,
-laid out flat in IHP SG13G2. The block is 3231.24 x 2154.60 um (6.962 mm2).
+laid out flat in IHP SG13G2. The block is 3232.68 x 2158.38 um (6.977 mm2).
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, which can route
 over the whole block on that layer. The front-end port and ``clk`` are on the
 west edge, the APB slave, ``pclk`` and ``irq`` on the east edge, and the test
@@ -21,9 +21,9 @@ Outline
    * - Item
      - Value
    * - die
-     - 3231.24 x 2154.60 um, origin at the south-west corner
+     - 3232.68 x 2158.38 um, origin at the south-west corner
    * - core
-     - 3193.44 x 2116.80 um, 18.90 um (five rows) inside the die edge
+     - 3194.88 x 2120.58 um, 18.90 um (five rows) inside the die edge
    * - supply ring
      - Metal5 and TopMetal1, 5 um wide, 4.5 um outside the core
    * - signal routing
@@ -59,21 +59,21 @@ south edge. Each bus runs from bit 0 up.
        ``fe_capture_en``, ``fe_agc_gain[0..5]``
      - Metal3
      - 5.04
-     - y = 1,047.06 to 1,112.58, ``clk`` at 1,077.30 (mid-height)
+     - y = 1,049.16 to 1,114.68, ``clk`` at 1,079.40 (mid-height)
    * - east
      - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr[0..11]``, ``apb_pwdata[0..31]``, ``apb_prdata[0..31]``,
        ``apb_pready``, ``apb_pslverr``, ``irq``
      - Metal3
      - 4.2
-     - y = 903.00 to 1,251.60, centred on the middle band
+     - y = 905.10 to 1,253.70, centred on the middle band
    * - south
      - ``test_mode``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]``
        side by side for i = 0 to 15, then ``mbist_start``, ``mbist_done``,
        ``mbist_fail``
      - Metal2
      - 19.68
-     - x = 738.72 to 1,447.20, between the capture and grid memories
+     - x = 709.44 to 1,417.92, between the capture and grid memories
 
 The west pins are 14, the east pins 84 and the south pins 37. The east pins
 stand in the middle band between the memory tiers, and the south pins in the
@@ -85,8 +85,8 @@ Supply
 VDD and VSS each enter on five TopMetal1 pins, where the chip's TopMetal2 ring
 crosses the block: at 1/6, 1/2 and 5/6 of the width on the north edge and at
 1/4 and 3/4 on the south edge. Each pin is the last 10 um of a TopMetal1
-strap of the block's grid, run out to the die edge. A pin is 5 um wide, and
-the VDD pin of each tap lies 8 um west of the VSS pin. You connect the ring to
+strap of the block's grid, run out to the die edge. A pin is 8 um wide, and
+the VDD pin of each tap lies 11 um west of the VSS pin. You connect the ring to
 every pin with TopVia2.
 
 .. list-table::
@@ -98,24 +98,24 @@ every pin with TopVia2.
      - VSS x (um)
    * - 1/6
      - north
-     - 534.56
-     - 542.56
+     - 533.27
+     - 544.27
    * - 1/2
      - north
-     - 1,611.68
-     - 1,619.68
+     - 1,610.81
+     - 1,621.81
    * - 5/6
      - north
-     - 2,688.80
-     - 2,696.80
+     - 2,688.35
+     - 2,699.35
    * - 1/4
      - south
-     - 803.84
-     - 811.84
+     - 802.66
+     - 813.66
    * - 3/4
      - south
-     - 2,419.52
-     - 2,427.52
+     - 2,418.97
+     - 2,429.97
 
 You must connect all five pins of each net, because the block's grid is fed
 through these pins only.

@@ -774,8 +774,8 @@ A 7 mm2 outline with no margin would allow at most
 0.62 x 7.0 - 2.481 = 1.859 mm2 of cells. The five-row margin takes about
 0.20 mm2 of a 7 mm2 die, which lowers the ceiling to about 1.73 mm2. The
 floorplan script solves the 3:2 die for the core that the netlist needs and
-rounds the core to whole sites and rows. For the netlist of 82,552 cells it
-gives:
+rounds the core to whole sites and rows. For the frozen netlist of 82,645
+cells it gives:
 
 .. list-table::
    :header-rows: 1
@@ -784,20 +784,20 @@ gives:
    * - Item
      - Value
    * - cells without synthesis buffers
-     - 1.454 mm2
-   * - scan increment (17,498 flops)
-     - 0.254 mm2
+     - 1.456 mm2
+   * - scan increment (17,569 flops)
+     - 0.255 mm2
    * - memories
      - 2.481 mm2
    * - core
-     - 3193.44 x 2116.80 um
+     - 3194.88 x 2120.58 um
    * - die
-     - 3231.24 x 2154.60 um, 6.962 mm2
+     - 3232.68 x 2158.38 um, 6.977 mm2
    * - utilization once placed
      - 64.0%
 
-The die must stay within 7 mm2. It has 0.038 mm2 to spare, which at 62%
-leaves room for about 0.02 mm2 of added cells. Placement adds the repair
+The die must stay within 7 mm2. It has 0.023 mm2 to spare, which at 62%
+leaves room for about 0.014 mm2 of added cells. Placement adds the repair
 buffers, which raises the utilization from 62% to 64.0%.
 
 Macros
@@ -825,25 +825,31 @@ on the core edge.
      - Width (um)
      - Contents
    * - capture pairs
-     - 2 x 191.34 + 60 = 442.68, from the west core edge
-     - ``u_cap_mem[0..3]`` as one pair in each tier, a 60 um channel with
+     - 2 x 191.34 + 120 = 502.68, from the west core edge
+     - ``u_cap_mem[0..3]`` as one pair in each tier, a 120 um channel with
        their read registers and collars, the front-end port and capture
        logic in the middle band
    * - array
-     - about 1,242, what the core leaves between the two blocks and their
+     - about 1,064, what the core leaves between the two blocks and their
        10 um halos
      - the lanes, tap line, replay and energy unit, ``u_scratch_mem`` in the
        north tier at the east end, back to back with the first grid pair
    * - grid pairs
-     - 3 x (2 x 191.34 + 100) + 2 x 20 = 1,488.04, to the east core edge
+     - 3 x (2 x 191.34 + 140) + 2 x 20 = 1,608.04, to the east core edge
      - three pairs of ``u_grid_mem`` in each tier (0 to 5 north, 6 to 11
-       south), 100 um channels with read, transport and phase registers,
+       south), 140 um channels with read, transport and phase registers,
        address registers, phase generators and collars, then the adder tree,
        peak list and APB bridge in the middle band
 
 The grid block stands against the east edge, and the array takes what is
 left. A lane is about 0.29 mm2 of cells and 0.33 mm2 with scan, so the three
-lanes fill about 1.6 mm2 of the array's 2.5 mm2 at 62%.
+lanes fill about 1.6 mm2 of the array's 2.1 mm2 at 62%.
+
+Each channel carries the interfaces of two memories to the middle band, so
+its width is set by routing, not by the cells in it. With channels of 60 and
+100 um the global router found nearly all of its overflow in the channels
+and at their mouths. At 120 and 140 um that overflow is gone, for 0.28 mm2
+of rows taken from the array.
 
 Every net that spans a region (tap line, wiped samples, readout, grid data) is
 driven by a register at each end of its span and has the whole cycle.
@@ -1015,6 +1021,16 @@ corner.
 With 3 lanes there are 12 Doppler groups, a satellite job runs 384 passes,
 and the partial load is one lane of three. The outline of the current netlist
 is given in `Die and utilization`_.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 95ffa8e. The frozen outline is the one given
+under Die and utilization: a core of 3194.88 x 2120.58 um in a die of
+3232.68 x 2158.38 um (6.977 mm2), sized for 62% utilization of the
+scan-inserted cell area plus the macro area, which placement raises to 64.0%.
+A later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, and its commit message gives that reason.
 
 Verification
 ============
