@@ -135,4 +135,13 @@ module acq_sram_512x64 (
     end
   end
 
+  // Check that each request, functional or BIST, strobes exactly one of
+  // write and read with its enable, and no strobe without it
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (men == (wen || ren) && !(wen && ren));
+      assert (bist_men == (bist_wen || bist_ren) && !(bist_wen && bist_ren));
+    end
+  end
+
 endmodule
