@@ -1696,6 +1696,22 @@ package acq_tb_env_pkg;
         foreach (bad_phases[m]) expect_refused(addr, bad_phases[m], "phase register");
         expect_accepted(addr, PHASE_LIMIT - 1, "largest phase value");
       end
+
+      // Give each of the 48 phase registers its own value, then read all back
+      begin
+        bit [31:0] phase_values[NUM_SATS][4];
+        for (int sat = 0; sat < NUM_SATS; sat++) begin
+          for (int kind = 0; kind < 4; kind++) begin
+            phase_values[sat][kind] = random32() % PHASE_LIMIT;
+            reg_write(phase_addr(sat, kind), phase_values[sat][kind]);
+          end
+        end
+        for (int sat = 0; sat < NUM_SATS; sat++) begin
+          for (int kind = 0; kind < 4; kind++) begin
+            expect_read(phase_addr(sat, kind), phase_values[sat][kind], '1, "distinct phase registers");
+          end
+        end
+      end
       expect_accepted(REG_CAPTURE_CFG, 32'h0000_2008, "burst_ms 8");
       expect_accepted(REG_CAPTURE_CFG, 32'h0000_2001, "burst_ms 1");
       expect_accepted(REG_PRN, 32, "PRN 32");
