@@ -20,7 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # A strap pair repeats every 1/(12 k) of the die width, so a pair lies on each
 # tap at a sixth and a quarter of the width. k is the least that still puts a
 # whole pair over the narrowest row, so the rails in every memory channel
-# reach both nets.
+# reach both nets, and that keeps the pairs at most 30 um apart. Once the
+# memory channels were widened, the channel rule alone gave pairs every
+# 89.8 um, and the static drop of the sweep rose from 1.49% to 1.84% on VSS.
 # Each tap feeds the one strap under it, which carries up to 46 mA before
 # the Metal5 straps spread the current. At 5 um the static drop of the sweep
 # was 1.92% on VSS; at 8 um it is 1.43%.
@@ -32,7 +34,9 @@ foreach row [$block getRows] {
 }
 set narrowest [expr {$narrowest / double($dbu)}]
 set span [expr {2 * $top_width + $top_spacing}]
+set top_pitch_limit 30.0
 set taps_per_twelfth [expr {int(ceil($die_width / 12 / ($narrowest - $span)))}]
+set taps_per_twelfth [expr {max($taps_per_twelfth, int(ceil($die_width / 12 / $top_pitch_limit)))}]
 set grid [expr {[[[ord::get_db] getTech] getManufacturingGrid] / double($dbu)}]
 set top_pitch [expr {round($die_width / 12 / $taps_per_twelfth / $grid) * $grid}]
 set core_lx [expr {[$core xMin] / double($dbu)}]
