@@ -67,7 +67,13 @@ add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitc
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing \
   -pitch $top_pitch -offset $top_offset -starts_with POWER -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Join TopMetal1 to the rails with stacks at most two cuts wide
+# The rails draw little current, and a stack as wide as the 8 um strap closed
+# about 17 Metal2 and Metal4 tracks under every strap on every row. With
+# full-width stacks and pairs every 29.9 um the global router overflowed by
+# 37,688 tracks; with two cuts it overflowed by 673, and the static drop of
+# the sweep was 1.24% on VDD and 1.35% on VSS.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Read the memory supply pins

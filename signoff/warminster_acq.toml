@@ -162,16 +162,16 @@ from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
 mode = "func"
 sources.VDD = [
-  ["TopMetal1", 533.27, 2153.38],
-  ["TopMetal1", 1610.81, 2153.38],
-  ["TopMetal1", 2688.35, 2153.38],
-  ["TopMetal1", 802.655, 5.0],
-  ["TopMetal1", 2418.965, 5.0],
+  ["TopMetal1", 533.24, 2153.38],
+  ["TopMetal1", 1610.72, 2153.38],
+  ["TopMetal1", 2688.2, 2153.38],
+  ["TopMetal1", 802.61, 5.0],
+  ["TopMetal1", 2418.83, 5.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 544.27, 2153.38],
-  ["TopMetal1", 1621.81, 2153.38],
-  ["TopMetal1", 2699.35, 2153.38],
-  ["TopMetal1", 813.655, 5.0],
-  ["TopMetal1", 2429.965, 5.0],
+  ["TopMetal1", 544.24, 2153.38],
+  ["TopMetal1", 1621.72, 2153.38],
+  ["TopMetal1", 2699.2, 2153.38],
+  ["TopMetal1", 813.61, 5.0],
+  ["TopMetal1", 2429.83, 5.0],
 ]
