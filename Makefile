@@ -277,7 +277,7 @@ early: $(STAMPS)/place.done
 	$(SIGNOFF_RUN) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early 2>&1 | tee $(BUILD)/logs/early.log
 	$(call signoff_verdict,$(BUILD)/logs/early.log)
 
-signoff-full: finish
+signoff-full: finish views
 	@mkdir -p $(BUILD)/logs
 	$(SIGNOFF_RUN) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/logs/signoff_full.log
 
@@ -458,7 +458,7 @@ check-power-sources-bad:
 # still printed and counted here, since this target shows the next work.
 OWN_CHECKS := check-power-sources scan-shift xcheck power-windows check-gating check-mem-enables check-latency
 .PHONY: signoff
-signoff: finish
+signoff: finish views
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(SIGNOFF_RUN) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/logs/signoff_full.log || status=1; \
 	for check in $(OWN_CHECKS); do \
