@@ -68,7 +68,7 @@ L8     L7 with a smaller Metal2 and Metal3 reserve     +0.294 ns  +0.045    39,8
 L9     L7 with channels of 80 and 140 um               +0.523 ns  +0.061    16,586      n/a
 L10    channels of 140 and 160 um, final wire model    +0.318 ns  +0.054    2,780       0.24-0.36
 L11    channels of 120 and 140 um, final wire model    +0.334 ns  +0.045    2,128       0.29-0.39
-L12    L11 as committed (5df0c4b)                  +0.334 ns  +0.045    2,128       0.29-0.39
+L12    L11 as committed (5df0c4b)                      +0.334 ns  +0.045    2,128       0.29-0.39
 =====  ==============================================  =========  ========  ==========  ===========
 
 Setup is at the slow corner and hold at the fast corner, both in the worst
