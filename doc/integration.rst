@@ -228,14 +228,14 @@ stitched in layout, and no chain crosses a clock domain.
      - Pins
    * - 0 to 14
      - ``clk``
-     - 1,160
+     - 1,164 or 1,165
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``pclk``
      - 81
      - ``scan_in[15]``, ``scan_out[15]``
 
-The lengths are those of the netlist of 17,498 flops, so a shift of 1,160
+The lengths are those of the netlist of 17,569 flops, so a shift of 1,165
 cycles loads every chain. The chain order, in shift order, is written to
 ``3_scan_chains.txt`` in the layout results. Each chain has a buffer at its
 input and output pin.
@@ -320,18 +320,17 @@ layout results are in ``build/flow/results/ihp-sg13g2/warminster_acq/base``.
      - ``3_scan_chains.txt``
      - built
    * - LEF abstract
-     -
-     -
-     - not yet built
+     - ``make views``
+     - ``views/warminster_acq.lef``
+     - built and committed
    * - Liberty timing, per corner
-     -
-     -
-     - not yet built, for the slow and fast corners at which the block is
-       timed
+     - ``make views``
+     - ``views/warminster_acq_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - built and committed, each corner in a session of its own
    * - SDC, per mode
      -
-     -
-     - not yet built as one file for each mode
+     - ``constraints/``
+     - one set of files for each mode, listed in the sign-off configuration
 
 ``make synth`` writes the synthesized netlist to
 ``build/synth/warminster_acq.v``, before scan insertion and layout. The
@@ -339,5 +338,9 @@ constraints of each mode (``func``, ``mbist`` and ``shift``) are kept as
 separate files in ``constraints/``, and the sign-off configuration lists the
 files of each mode in the order in which they are read. The flow also writes
 ``6_final.sdc``, which holds the layout's own constraints with the test pins
-left free and belongs to no mode. Until the LEF abstract is built, the outline
-and the pin and supply tables of this document give the block's footprint.
+left free and belongs to no mode. The timing views hold the block's own
+delays on its extracted wires, with the functional clocks and exceptions.
+Port budgets, drivers, loads and on-chip variation are left to your design,
+and the views give the clock insertion of each output and input check, so
+your clock tree can allow for it. The sign-off command holds the committed
+views equal to those built from the final layout.

@@ -12,7 +12,7 @@ MCU reads code phases only and solves the coarse-time position itself.
 
 The block is hardened flat in IHP SG13G2 as the single level
 ``warminster_acq``. It runs at 130.944 MHz, 32 times the sample rate of
-4.092 Msps. The synthesized netlist has 82,552 cells, 17,498 of them flops,
+4.092 Msps. The synthesized netlist has 82,645 cells, 17,569 of them flops,
 beside 17 SRAM macros. The MCU controls it over APB3. The ports, registers,
 commands and the outcome of every request that can meet another are given in
 *WARMINSTER-ACQ interface*. How the block is placed in the chip is given in
