@@ -21,8 +21,29 @@ L4     13c158e   GDS                +0.611 ns    0          +0.048 ns  20,857   
 L5     1ea801d   GDS                +0.371 ns    0          +0.063 ns  27,290    0      4.393 mm2, 65%         ``layout-5.rst``
 F2     1ea801d   sign-off (part)    -0.079 ns    -0.179 ns  n/a        n/a       n/a    die 6.960 mm2          ``signoff-2.rst``
 L6     f4bffa8   GDS                -0.071 ns    -0.071 ns  +0.046 ns  62,196    0      4.397 mm2, 65%         ``signoff-2.rst``
+F3     f4bffa8   sign-off (part)    -0.572 ns    -2.312 ns  +0.039 ns  n/a       n/a    die 6.962 mm2          ``signoff-3.rst``
+L7     exp.      GDS                +0.421 ns    0          +0.015 ns  56,584    0      n/a                    ``layout-7.rst``
+L8     exp.      detailed route     +0.294 ns    0          +0.045 ns  39,868    0      4.414 mm2, 65%         ``layout-7.rst``
+L9     exp.      detailed route     +0.523 ns    0          +0.061 ns  16,586    0      n/a                    ``layout-7.rst``
+L10    exp.      detailed route     +0.318 ns    0          +0.054 ns  2,780     0      n/a                    ``layout-7.rst``
+L11    exp.      detailed route     +0.334 ns    0          +0.045 ns  2,128     0      4.423 mm2, 65%         ``layout-7.rst``
+L12    5df0c4b   GDS                +0.334 ns    0          +0.045 ns  2,128     0      4.423 mm2, 65%         ``layout-7.rst``
+F4     5df0c4b   sign-off (part)    +0.334 ns    0          +0.044 ns  n/a       n/a    die 6.977 mm2          ``signoff-4.rst``
+L13    3374e58   GDS                +0.349 ns    0          +0.062 ns  37,688    0      4.431 mm2, 65%         ``signoff-4.rst``
+L14    6ba854b   GDS                +0.316 ns    0          +0.056 ns  673       0      4.424 mm2, 65%         ``signoff-4.rst``
+F5     6ba854b   sign-off (all)     +0.323 ns    0          +0.048 ns  n/a       0      die 6.977 mm2          ``signoff-5.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
-Runs F1 and F2 are the sign-off command on the layouts of runs L2 and L5;
-their slack is the sign-off command's, with its own extraction at maximum
-RC. F2 stopped during DRC without a verdict.
+Runs F1 to F5 are the sign-off command on the layouts of runs L2, L5, L6,
+L12 and L14; their slack is the sign-off command's, with its own extraction at
+maximum RC. F2 stopped during DRC without a verdict, F3 was stopped once
+L12 replaced L6, and F4 once L14 replaced L12, in both cases in the last DRC
+deck. Runs marked exp. ran on working trees between commits
+1234d4c and 5df0c4b, which took their results. From L7 on, the flow's own
+slack is read on wires extracted and scaled as sign-off reads them, so it is
+not comparable with the rows above L7, which read nominal wires.
+
+``signoff.csv`` holds the main figures of run F5 as the sign-off command
+wrote them with ``--record``. A later whole run compares its own figures with
+it (within 2%, or 2% of the period for a slack), so it is written again and
+committed after any change that moves them.
