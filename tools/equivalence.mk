@@ -13,7 +13,11 @@ EQ_BUDGET ?= 1200
 EQ_RTL ?= rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 EQ_OPTIONS = --stages $(EQ_STAGES) --threads $(EQ_THREADS) --budget $(EQ_BUDGET)
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: eqcheck eqcheck-bad equivalence equivalence-bad
+
+# The project's own names of the two targets
+equivalence: eqcheck
+equivalence-bad: eqcheck-bad
 
 # Synthesize first for the default netlist
 ifeq ($(EQ_NETLIST),$(EQ_DEFAULT_NETLIST))
