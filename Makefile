@@ -1,7 +1,7 @@
 # warminster_acq build
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -290,9 +290,9 @@ ci:
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-placement early
-	$(MAKE) eqcheck-bad
+	$(MAKE) equivalence-bad
 	$(MAKE) finish check-route check-power-sources
-	$(MAKE) eqcheck EQ_NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/6_final.v
 
 # Simulation checks
 include tools/sim.mk
