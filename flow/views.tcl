@@ -39,7 +39,21 @@ set_propagated_clock [all_clocks]
 # Write the timing view, and the abstract once
 write_timing_model -library_name warminster_acq_${corner} -cell_name warminster_acq \
   -corner $corner $views/warminster_acq_${corner}.lib
+set written [list $views/warminster_acq_${corner}.lib]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/warminster_acq.lef
+  lappend written $views/warminster_acq.lef
+}
+
+# Take out the writer's stamp line
+# views/README.rst says how the views are made, and the stamp would tie the
+# committed views to one build of the writer.
+foreach path $written {
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set stream [open $path w]
+  puts -nonewline $stream [join [lsearch -all -inline -not -regexp $lines {generated-by}] "\n"]
+  close $stream
 }
 puts "views: $corner written to $views"
