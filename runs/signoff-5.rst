@@ -11,8 +11,8 @@ The run took 82 minutes, 60 of them in DRC with the kit's extra rules (862
 KLayout rules, no marker). Lock was not applicable because the clean
 checkout had no copy of the locked files beside it; the lock check passes in
 the project's own tree. The views were not yet listed under ``[[rebuilt]]``
-at that commit; a run of that check alone at commit cab92a0 passed (4 of 4
-views equal).
+at that commit; a run of that check alone on the same build at commit
+c9c2944 passed (4 of 4 views equal).
 
 =================  =====================================================================
 Check              Result
