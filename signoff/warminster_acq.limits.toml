@@ -98,7 +98,9 @@ load_ff = 20
 figure = "bench_pass_cycles"
 max = 40000
 
-# Outline ceiling until the outline is fixed at RTL freeze
+# Outline fixed at RTL freeze: die 3232.68 x 2158.38 um (6,977,352 um2),
+# 3:2, from 62% utilization of the scan-inserted cells plus the macros
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 6977000
+max = 6977700
