@@ -32,7 +32,14 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # Floorplan
-# flow/floorplan.tcl sets DIE_AREA and CORE_AREA from the netlist's area.
+# The outline is frozen: a core of 3194.88 x 2120.58 um inside five rows
+# (18.9 um) all round, for 62% utilization of the netlist at RTL freeze.
+# flow/floorplan.tcl reports the utilization that the netlist now gives and
+# stops above 66%, which would take the placed design past the 68% that the
+# memory channels were sized for.
+export DIE_AREA = 0 0 3232.68 2158.38
+export CORE_AREA = 18.9 18.9 3213.78 2139.48
+export FLOORPLAN_MAX_UTILIZATION = 0.66
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl

@@ -36,38 +36,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 62% utilization
-set utilization 0.62
-set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-
-# Keep five rows all round
-# The supply ring takes 16.5 um (4.5 um offset, two 5 um rings and their
-# 2 um gap), and the rest is left for the pin wiring. A sixth row took the
-# die of the current netlist to 7.007 mm2, over the 7 mm2 outline.
-set margin [expr {5 * $row_height}]
-
-# Solve a 3:2 die for that core
-# With a die of 1.5 H by H, the core is (1.5 H - 2 m) by (H - 2 m).
-set die_height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_target)) / 3}]
-set core_width [expr {ceil((1.5 * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# Frozen outline
+# The core and die were sized at RTL freeze for 62% utilization of the
+# scan-inserted cell area plus the macros, with five rows all round, and are
+# now fixed in the layout settings. This step only reports what the netlist
+# gives in them.
+lassign $::env(DIE_AREA) die_lx die_ly die_ux die_uy
+lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+set die_width [expr {$die_ux - $die_lx}]
+set die_height [expr {$die_uy - $die_ly}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 set die_area [expr {$die_width * $die_height}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $scan_area + $macro_area) / $core_area}]
 
 # Report the outline
 set lines [list \
   [format "cells without buffers   %12.0f um2" $cell_area] \
   [format "scan increment          %12.0f um2 (%d flops)" $scan_area $flops] \
   [format "macros                  %12.0f um2" $macro_area] \
-  [format "core target at %.0f%%     %12.0f um2" [expr {100 * $utilization}] $core_target] \
-  [format "core                    %9.2f x %.2f um" $core_width $core_height] \
+  [format "core                    %9.2f x %.2f um, %.0f um2" $core_width $core_height $core_area] \
   [format "die                     %9.2f x %.2f um, %.3f mm2" $die_width $die_height [expr {$die_area / 1e6}]] \
-  [format "margin                  %9.2f um" $margin] \
+  [format "utilization             %9.1f%% (frozen at 62%%, at most %.0f%%)" \
+    [expr {100 * $utilization}] [expr {100 * $::env(FLOORPLAN_MAX_UTILIZATION)}]] \
   [format "buffers left out        %9d" $buffers]]
 set report [open $::env(REPORTS_DIR)/2_outline.txt w]
 foreach line $lines {
@@ -76,6 +68,8 @@ foreach line $lines {
 }
 close $report
 
-if {$die_area > 7.0e6} {
-  utl::warn FLW 901 [format "The die of %.3f mm2 exceeds the 7 mm2 outline." [expr {$die_area / 1e6}]]
+# Stop when the netlist outgrows the outline
+if {$utilization > $::env(FLOORPLAN_MAX_UTILIZATION)} {
+  utl::error FLW 902 [format "The netlist needs %.1f%% of the frozen core, over the %.0f%% that it can take." \
+    [expr {100 * $utilization}] [expr {100 * $::env(FLOORPLAN_MAX_UTILIZATION)}]]
 }

@@ -11,9 +11,12 @@ from collections import defaultdict
 # Floorplan targets
 # The placed utilization may exceed the floorplan's 62% by the repair
 # buffers, up to 72%.
-DIE_LIMIT_UM2 = 7.0e6
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+# The outline was frozen at RTL freeze. Rows may start up to a site or a row
+# inside the core, where the core edge is off the site grid.
+FROZEN_DIE_UM = (0.0, 0.0, 3232.68, 2158.38)
+FROZEN_CORE_UM = (18.9, 18.9, 3213.78, 2139.48)
+OUTLINE_TOLERANCE_UM = 0.005
+SITE_WIDTH_UM = 0.48
 UTILIZATION_RANGE = (0.60, 0.72)
 PAIR_CHANNEL_RANGE = (40.0, 160.0)
 CLOCK_TOLERANCE_UM = 5.0
@@ -42,6 +45,8 @@ SETTINGS = {
     "GPL_TIMING_DRIVEN": "0",
     "REMOVE_ABC_BUFFERS": "1",
     "SKIP_CTS_REPAIR_TIMING": "1",
+    "DIE_AREA": "0 0 3232.68 2158.38",
+    "CORE_AREA": "18.9 18.9 3213.78 2139.48",
 }
 
 # DEF names of R90 and R270
@@ -226,9 +231,10 @@ def main():
 
     # Outline
     die_area = die_width * die_height
-    aspect = die_width / die_height
-    result.item("outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and die_area <= DIE_LIMIT_UM2,
-                f"die {die_width:.2f} x {die_height:.2f} um, {die_area / 1e6:.3f} mm2, aspect {aspect:.3f}")
+    die_ok = all(math.isclose(a, b, abs_tol=OUTLINE_TOLERANCE_UM) for a, b in zip(design["die"], FROZEN_DIE_UM))
+    result.item("outline", die_ok,
+                f"die {die_width:.2f} x {die_height:.2f} um, {die_area / 1e6:.3f} mm2, "
+                f"frozen {FROZEN_DIE_UM[2]:.2f} x {FROZEN_DIE_UM[3]:.2f} um")
 
     # Utilization
     if design["rows"]:
@@ -239,6 +245,17 @@ def main():
     else:
         core = design["die"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    if design["rows"]:
+        steps = (SITE_WIDTH_UM, row_height, SITE_WIDTH_UM, row_height)
+        inside = [core[i] >= FROZEN_CORE_UM[i] - OUTLINE_TOLERANCE_UM if i < 2 else core[i] <= FROZEN_CORE_UM[i] + OUTLINE_TOLERANCE_UM
+                  for i in range(4)]
+        near = [abs(core[i] - FROZEN_CORE_UM[i]) < steps[i] + OUTLINE_TOLERANCE_UM for i in range(4)]
+        result.item("core", all(inside) and all(near),
+                    f"rows span {core[0]:.2f} {core[1]:.2f} to {core[2]:.2f} {core[3]:.2f} um, "
+                    f"frozen core {FROZEN_CORE_UM[0]:.2f} {FROZEN_CORE_UM[1]:.2f} to "
+                    f"{FROZEN_CORE_UM[2]:.2f} {FROZEN_CORE_UM[3]:.2f} um")
+    else:
+        result.item("core", False, "no rows in the placement")
     cell_area = 0.0
     macro_area = 0.0
     for component in components.values():
