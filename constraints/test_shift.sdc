@@ -1,6 +1,8 @@
 # Test pins in shift
 
-# The tester holds test_mode and scan_en high for the whole shift, which
-# selects the scan input of every flop and opens every clock gate.
+# Hold the test mode
+# The tester holds test_mode high through shift and capture, which selects
+# the reset bypass and keeps the resets out of the scan paths. scan_en is not
+# held: the tester changes it between shift and capture, so it is timed as a
+# south-edge input to every scan enable and clock-gate test enable.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
