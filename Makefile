@@ -124,7 +124,9 @@ place: $(STAMPS)/place.done
 # or its own settings change.
 CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/post_cts.tcl flow/memory_clock.tcl flow/flow.sdc
 ROUTE_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/fastroute.tcl
-FINISH_INPUTS := $(STAMPS)/route.sha flow/config.mk
+ECO_INPUTS := $(STAMPS)/route.sha flow/config.mk flow/eco_hold.tcl flow/memory_clock.tcl flow/layer_rc.tcl \
+  flow/scale_spef.py flow/fastroute.tcl flow/flow.sdc $(CONSTRAINTS)
+FINISH_INPUTS := $(STAMPS)/eco.sha flow/config.mk
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done $(CTS_INPUTS) FORCE
 	$(call hash_inputs,$(CTS_INPUTS),)
@@ -140,7 +142,18 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha
 	$(ORFS) do-route
 	@touch $@
 
-$(STAMPS)/finish.sha: $(STAMPS)/route.done $(FINISH_INPUTS) FORCE
+# Hold ECO
+# Delay cells go in front of the memory inputs with the least hold slack on
+# the routed and extracted design, followed by an incremental route and new
+# fill. It reads the filled route and writes the stage's final database.
+$(STAMPS)/eco.sha: $(STAMPS)/route.done $(ECO_INPUTS) FORCE
+	$(call hash_inputs,$(ECO_INPUTS),)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+	@touch $@
+
+$(STAMPS)/finish.sha: $(STAMPS)/eco.done $(FINISH_INPUTS) FORCE
 	$(call hash_inputs,$(FINISH_INPUTS),)
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.sha
@@ -178,7 +191,7 @@ layout-picture: $(STAMPS)/finish.done
 	cp $(REPORTS)/6_final.png doc/layout.png
 
 cts: $(STAMPS)/cts.done
-route: $(STAMPS)/route.done
+route: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 # Routed timing
@@ -187,12 +200,12 @@ finish: $(STAMPS)/finish.done
 # session leaves none behind for the route check.
 ROUTE_TIMING_MODES := func mbist shift
 ROUTE_TIMING_CORNERS := slow fast
-ROUTE_TIMING_INPUTS := $(STAMPS)/route.sha flow/route_timing.tcl flow/layer_rc.tcl flow/scale_spef.py \
+ROUTE_TIMING_INPUTS := $(STAMPS)/eco.sha flow/route_timing.tcl flow/layer_rc.tcl flow/scale_spef.py \
   flow/memory_clock.tcl $(CONSTRAINTS)
 
 .PHONY: route-timing check-route check-route-bad
 
-$(STAMPS)/route_timing.sha: $(STAMPS)/route.done $(ROUTE_TIMING_INPUTS) FORCE
+$(STAMPS)/route_timing.sha: $(STAMPS)/eco.done $(ROUTE_TIMING_INPUTS) FORCE
 	$(call hash_inputs,$(ROUTE_TIMING_INPUTS),$(ROUTE_TIMING_MODES) $(ROUTE_TIMING_CORNERS) $(MODE_SDC_LISTS))
 
 $(STAMPS)/route_timing.done: $(STAMPS)/route_timing.sha

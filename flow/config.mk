@@ -77,7 +77,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+
+# Hold margin
+# Repair works on global-route wires. At a margin of 0.1 ns the routed memory
+# inputs kept only 0.033 to 0.056 ns at the fast corner; 0.15 left 0.089.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Wire parasitics
 # The estimates are scaled for each corner as sign-off extracts it.
@@ -91,6 +95,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.2
+
+# Hold ECO
+# Memory inputs under 0.12 ns of hold on the routed design get a delay cell,
+# as long as their setup slack stays above 0.5 ns. The margin covers the
+# 8 ps by which the flow's routed hold read better than sign-off's.
+export ECO_HOLD_MARGIN = 0.12
+export ECO_SETUP_FLOOR = 0.5
 
 # Fill
 # Decap cells are left out because they break Metal1 spacing (M1.b).

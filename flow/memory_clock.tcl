@@ -50,6 +50,32 @@ proc ::report_memory_clocks {path} {
   close $stream
 }
 
+# Put a buffer in front of a memory pin
+# Left where it was inserted, a clock delay buffer could stand 190 um from
+# the pin, and the routed wire then made the lead up to 0.14 ns shorter than
+# estimated. Beside the pin, outside the 5 um keep-out, the delay rests on
+# the cells.
+proc ::place_beside_memory_pin {macro buffer {pin_name A_CLK}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set memory [$block findInst $macro]
+  set pin [$memory findITerm $pin_name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "memory_clock: no shape for $macro/$pin_name"
+  }
+  set box [$memory getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set step [expr {8 * $dbu}]
+  set inst [$block findInst [get_full_name $buffer]]
+  if {$pin_x < $centre_x} {
+    set x [expr {[$box xMin] - $step - [[$inst getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $step}]
+  }
+  $inst setLocation $x $pin_y
+}
+
 # Delay a memory that the tree clocks too early
 # The plan wants each memory 0.2 to 0.4 ns ahead. Repair and routing after
 # the tree add up to 0.07 ns to the lead, so a memory more than 0.3 ns ahead
@@ -66,9 +92,11 @@ proc ::balance_memory_clocks {} {
       set name [string map {. _} $macro]_clock_delay
       set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [get_pins $macro/A_CLK] \
         -buffer_name $name -net_name ${name}_net]
+      ::place_beside_memory_pin $macro $buffer
       set best {}
       foreach size $sizes {
         replace_cell $buffer $size
+        ::place_beside_memory_pin $macro $buffer
         estimate_parasitics -placement
         set trial [lindex [::memory_clock_lead $macro] 0]
         set miss [expr {abs($trial - 0.25) + ($trial < 0.2 || $trial > 0.3 ? 1.0 : 0.0)}]
@@ -76,7 +104,16 @@ proc ::balance_memory_clocks {} {
           set best [list $size $trial $miss]
         }
       }
+      # Take the buffer out again when no size lands in the window and the
+      # lead without it is within the plan's 0.4 ns
+      if {[lindex $best 2] >= 1.0 && $lead <= 0.4} {
+        remove_buffers [get_cells [get_full_name $buffer]]
+        estimate_parasitics -placement
+        set lead [lindex [::memory_clock_lead $macro] 0]
+        break
+      }
       replace_cell $buffer [lindex $best 0]
+      ::place_beside_memory_pin $macro $buffer
       estimate_parasitics -placement
       set lead [lindex $best 1]
       lappend added [lindex $best 0]

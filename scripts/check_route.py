@@ -133,7 +133,7 @@ def read_memory_clocks(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reports", required=True, help="folder of 5_route_drc.rpt and 5_timing_MODE_CORNER.txt")
+    parser.add_argument("--reports", required=True, help="folder of 5_route_drc.rpt, 5_eco_drc.rpt and 5_timing_MODE_CORNER.txt")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--pending", help="pending list, one key and its reason a line")
@@ -147,19 +147,22 @@ def main():
     result.pending = read_pending(args.pending, result)
 
     # Router DRC
-    drc_path = os.path.join(args.reports, "5_route_drc.rpt")
+    # The main route and the hold ECO's incremental route each leave a report.
     drc_count = None
-    if not os.path.isfile(drc_path):
-        result.error(f"missing DRC report {drc_path}")
-    else:
+    for key, name in (("route_drc", "5_route_drc.rpt"), ("eco_drc", "5_eco_drc.rpt")):
+        drc_path = os.path.join(args.reports, name)
+        if not os.path.isfile(drc_path):
+            result.error(f"missing DRC report {drc_path}")
+            continue
         print(f"check_route: reading {drc_path}", flush=True)
         violations = read_drc(drc_path)
         if violations is None:
             result.error(f"{drc_path} holds no violation that can be read")
-        else:
-            drc_count = sum(violations.values())
-            detail = ", ".join(f"{kind} on {layer} {count}" for (kind, layer), count in sorted(violations.items()))
-            result.item("route_drc", drc_count == 0, f"{drc_count} violations" + (f" ({detail})" if detail else ""))
+            continue
+        count = sum(violations.values())
+        drc_count = count if drc_count is None else drc_count + count
+        detail = ", ".join(f"{kind} on {layer} {number}" for (kind, layer), number in sorted(violations.items()))
+        result.item(key, count == 0, f"{count} violations" + (f" ({detail})" if detail else ""))
 
     # Setup and hold by mode and corner
     timing = {}
