@@ -387,10 +387,13 @@ $(TRACE_DIR)/%/trace.vcd: $(TRACE_INPUTS)
 	echo "trace $*: simulator exit $$?, $$(grep -m1 -E '^BENCH (PASS|FAIL)' run.log || echo 'no result line')"; \
 	test -s trace.vcd || { echo "trace $*: no trace written, see $(@D)/run.log"; exit 1; }
 
+# The table of the windows names POWER_RUN, the commit unless a run is named.
+POWER_RUN ?= commit $(shell git rev-parse --short HEAD)
+
 power-windows: $(TRACE_DIR)/workload/trace.vcd
 	$(PYTHON) scripts/power_windows.py --netlist $(POWER_RESULTS)/6_final.v --spef $(POWER_RESULTS)/6_final.spef \
 	  --trace $(TRACE_DIR)/workload/trace.vcd $(TRACE_DIR)/workload/run.log --simulator $(SIM_RUN) \
-	  --threads $(SIM_THREADS) --out $(POWER_DIR)/windows
+	  --threads $(SIM_THREADS) --run "$(POWER_RUN)" --out $(POWER_DIR)/windows
 
 check-gating:
 	@mkdir -p $(POWER_DIR)
@@ -418,11 +421,18 @@ define expect_failure
 	echo "$(1): the bad case failed as expected"
 endef
 
+# The table must still be written, with both ratios marked as failing.
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 power-windows-bad:
 	$(call expect_failure,power_windows_bad,$(PYTHON) scripts/power_windows.py \
 	  --netlist tests/cases/power_windows_bad/netlist.v --top acq_power_bad \
 	  --sdc tests/cases/power_windows_bad/clocks.sdc --activity tests/cases/power_windows_bad \
-	  --out $(POWER_DIR)/power_windows_bad)
+	  --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --liberty $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	  --run bad --out $(POWER_DIR)/power_windows_bad)
+	@test "$$(grep -c ', fail$$' $(POWER_DIR)/power_windows_bad/table.rst)" -eq 2 || \
+	  { echo "power_windows_bad: the table does not mark both ratios as failing"; exit 1; }
+	@echo "power_windows_bad: the table marks both ratios as failing"
 
 check-gating-bad:
 	$(call expect_failure,check_gating_bad,$(PYTHON) scripts/check_gating.py \

@@ -12,6 +12,10 @@ import time
 import tomllib
 
 WINDOWS = ["idle", "partial", "full", "sweep"]
+WINDOW_NAMES = {"idle": "idle (burst loaded, waiting for a start, APB polling)",
+                "partial": "partial pass (one lane of three)",
+                "full": "full-lane pass",
+                "sweep": "detector sweep"}
 IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.45
 MIN_ANNOTATED = 0.95
@@ -340,6 +344,73 @@ def mode_sdc(config_path, mode):
     raise Failure(f"{config_path} has no mode {mode}")
 
 
+def corner_of(libraries):
+    """Name of the corner and whether every library is at its voltage and temperature."""
+    if not libraries or any(point == ["unknown"] for point in libraries.values()):
+        raise Failure("a library has no operating conditions, so the corner is unknown")
+    cells = next((name for name in libraries if "stdcell" in name), next(iter(libraries)))
+    match = re.search(r"((?:typ|slow|fast)_\w+)$", cells)
+    volts, degrees = (float(value) for value in libraries[cells])
+    name = f"{match.group(1) if match else cells}, {volts:.2f} V, {degrees:g} C"
+    apart = [library for library, (other_volts, other_degrees) in libraries.items()
+             if abs(float(other_volts) - volts) > 1e-3 or abs(float(other_degrees) - degrees) > 1e-3]
+    return name, apart
+
+
+def percent(value):
+    return f"{value * 100:,.0f}%" if value >= 10 else f"{value * 100:.1f}%"
+
+
+def write_table(path, run, corner, apart, table, verdicts, sram_source, parasitics):
+    """List table of the windows for the integration notes, with each estimate marked."""
+    full = table["full"]
+    rows = []
+    for window in WINDOWS:
+        values = table[window]
+        cells_mark = " (e)" if values["default_pins"] else ""
+        rows.append([WINDOW_NAMES[window],
+                     f"{(values['window_ns'][1] - values['window_ns'][0]) / 1000:,.1f}",
+                     f"{values['cells_mw']:.2f}{cells_mark}",
+                     f"{percent(values['cells_mw'] / full['cells_mw'])}{cells_mark}",
+                     verdicts.get(window, ""),
+                     f"{values['sram_mw']:.3f} (e)",
+                     f"{percent(values['sram_mw'] / full['sram_mw'])} (e)" if full["sram_mw"] else "none"])
+    header = ["Window", "Length (us)", "Standard cells (mW)", "Of the full pass", "Limit",
+              "SRAM (mW)", "Of the full pass"]
+    source = f"run {run}" if run else "this build"
+    lines = [f"Power of the workload windows of {source}, at the corner {corner}.", "",
+             ".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}".rstrip() for cell in row[1:]]
+    lines.append("")
+    if sram_source == "trace":
+        sram_note = ("The SRAM figures count each macro's accesses in the trace of the memory enables, with "
+                     "the energy of one clock edge for each enable state and the leakage from the macros' "
+                     "Liberty at this corner. That model has no dependence on data or address, so every "
+                     "SRAM figure is an estimate (e).")
+    else:
+        sram_note = ("The SRAM figures are the timer's, which takes the macro enables at their mean "
+                     "activity as independent and uses the macros' Liberty at this corner, so every SRAM "
+                     "figure is an estimate (e).")
+    defaulted = [window for window in WINDOWS if table[window]["default_pins"]]
+    if defaulted:
+        cells_note = (f"The timer gave its default activity to some pins in the {', '.join(defaulted)} "
+                      f"window, so those standard-cell figures are estimates (e).")
+    else:
+        cells_note = ("The timer took the simulated activity of every pin in every window, so no "
+                      "standard-cell figure rests on its default activity.")
+    wires = "the extracted parasitics" if parasitics else "no parasitics"
+    lines += [f"The standard-cell figures come from the timer with {wires} and the activity of a "
+              f"zero-delay simulation of the netlist, so glitches are not counted. {cells_note}",
+              "", sram_note, ""]
+    if apart:
+        lines += [f"The libraries {', '.join(apart)} are at another corner than the standard cells, so the "
+                  f"figures mix corners and the check fails.", ""]
+    with open(path, "w") as out:
+        out.write("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell and SRAM power of the workload's windows")
     parser.add_argument("--netlist", required=True)
@@ -357,6 +428,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each simulation and for timing")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--run", help="name of the run for the table")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -414,10 +486,13 @@ def main():
     with open(os.path.join(out_dir, "power.log"), "w") as log:
         log.write(report.stdout + report.stderr)
     power = {}
+    operating = {}
     annotated = 0
     unannotated = 0
     for line in report.stdout.splitlines():
         words = line.split()
+        if words[:2] == ["power_windows:", "library"]:
+            operating[words[2]] = words[3:]
         if words[:1] == ["saif"]:
             annotated = int(words[1])
         if words[:1] == ["unannotated"]:
@@ -425,6 +500,7 @@ def main():
         if words[:2] == ["power_windows:", "window"]:
             values = dict(zip(words[3::2], (float(word) for word in words[4::2])))
             values["annotated"] = annotated
+            values["default_pins"] = max(0, unannotated - constants)
             power[words[2]] = values
             if annotated < MIN_ANNOTATED * (annotated + unannotated - constants):
                 raise Failure(f"the timer took the activity of only {annotated} of "
@@ -433,6 +509,8 @@ def main():
         raise Failure(f"timing run failed (exit {report.returncode}), see {out_dir}/power.log")
     say(f"the timer took the activity of {annotated} of {annotated + unannotated - constants} pins in each "
         f"window, besides {constants} tied pins")
+    corner, apart = corner_of(operating)
+    say(f"corner {corner}")
 
     # Count the SRAM accesses
     # The timer takes the enables of a macro as independent, which undercounts
@@ -474,7 +552,7 @@ def main():
         table[window] = {"cells_mw": cells * 1e3, "sram_mw": memories * 1e3,
                          "total_mw": (cells + memories) * 1e3, "clock_mw": values["clock"] * 1e3,
                          "timer_sram_mw": values["macro"] * 1e3, "window_ns": list(bounds[window]),
-                         "annotated_pins": values["annotated"]}
+                         "annotated_pins": values["annotated"], "default_pins": values["default_pins"]}
         say(f"{window:<8} {cells * 1e3:>9.3f} {memories * 1e3:>8.3f} {(cells + memories) * 1e3:>9.3f} "
             f"{values['clock'] * 1e3:>9.3f} {values['macro'] * 1e3:>14.3f}")
     full = table["full"]["cells_mw"]
@@ -485,17 +563,27 @@ def main():
         f"of the full pass")
     say(f"heavier of the full pass and the sweep: {heavier} ({table[heavier]['total_mw']:.3f} mW)")
     with open(os.path.join(out_dir, "power_windows.json"), "w") as out:
-        json.dump({"windows": table, "idle_ratio": idle_ratio, "partial_ratio": partial_ratio,
-                   "heavier": heavier}, out, indent=2)
+        json.dump({"run": args.run, "corner": corner, "windows": table, "idle_ratio": idle_ratio,
+                   "partial_ratio": partial_ratio, "heavier": heavier}, out, indent=2)
 
     failed = []
+    if apart:
+        failed.append("corner")
+        say(f"FAIL corner: {', '.join(apart)} not at the corner {corner} of the standard cells")
     if idle_ratio > IDLE_LIMIT:
         failed.append("idle")
         say(f"FAIL idle: standard-cell power {idle_ratio:.1%} of the full pass, limit {IDLE_LIMIT:.0%}")
     if partial_ratio > PARTIAL_LIMIT:
         failed.append("partial")
         say(f"FAIL partial: standard-cell power {partial_ratio:.1%} of the full pass, limit {PARTIAL_LIMIT:.0%}")
-    summary = (f"idle {idle_ratio:.1%} (limit {IDLE_LIMIT:.0%}), partial {partial_ratio:.1%} "
+
+    # Write the table
+    verdicts = {window: f"at most {limit:.0%}, {'fail' if window in failed else 'pass'}"
+                for window, limit in (("idle", IDLE_LIMIT), ("partial", PARTIAL_LIMIT))}
+    table_path = os.path.join(out_dir, "table.rst")
+    write_table(table_path, args.run, corner, apart, table, verdicts, "trace" if sram else "timer", bool(args.spef))
+    say(f"wrote the table to {table_path}")
+    summary = (f"{'corner mixed, ' if apart else ''}idle {idle_ratio:.1%} (limit {IDLE_LIMIT:.0%}), partial {partial_ratio:.1%} "
                f"(limit {PARTIAL_LIMIT:.0%}) of {full:.3f} mW full-pass standard-cell power, "
                f"{time.time() - started:.0f} s")
     say(f"{'FAIL' if failed else 'PASS'} {summary}")

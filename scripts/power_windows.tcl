@@ -4,6 +4,14 @@
 foreach library $::env(POWER_LIBERTY) {
   read_liberty $library
 }
+foreach library [get_libs *] {
+  set conditions [$library default_operating_conditions]
+  if {$conditions eq "NULL"} {
+    puts "power_windows: library [get_name $library] unknown"
+    continue
+  }
+  puts "power_windows: library [get_name $library] [$conditions voltage] [$conditions temperature]"
+}
 read_verilog $::env(POWER_NETLIST)
 link_design $::env(POWER_TOP)
 foreach file $::env(POWER_SDC) {
