@@ -651,6 +651,109 @@ domain. The chains are stitched in layout, so ``scan_out`` is tied low in the
 RTL and driven by the last flop of each chain in the laid-out netlist. In
 ``shift`` the scan enable opens every clock gate through its test enable.
 
+Timing exceptions
+=================
+
+The constraints hold ten exceptions, each with its reason in a comment above
+it. Four are case analyses that fix the test pins of each mode. Six are path
+exceptions in ``crossings.sdc``, for the crossings between the two clocks and
+for the reset inputs, and every mode reads them. Each bound is one ``clk``
+period of the mode, 7.6368 ns in ``func`` and ``mbist`` and 40 ns in
+``shift``. The ``func`` and ``mbist`` modes read the same files, so their
+exceptions cover the same endpoints.
+
+Run F5 counts 10,004 excepted endpoints of 125,616 timed ones: 172 in
+``func``, 172 in ``mbist`` and 9,660 in ``shift``. The counts below are those
+of its ``exceptions`` check at the slow corner. The endpoints named in the
+tables were listed by timing the netlist of layout L14 with each mode's
+constraints, and their numbers agree with the run's counts.
+
+Case analyses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 12 42
+
+   * - File and lines
+     - Command
+     - Modes
+     - Reason
+   * - ``test_off.sdc``, 5 and 6
+     - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
+     - ``func``, ``mbist``
+     - Scan and the reset bypass are idle in functional use and during memory
+       BIST, so their muxes are fixed to the functional inputs.
+   * - ``test_shift.sdc``, 5 and 6
+     - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+     - ``shift``
+     - The tester holds ``test_mode`` and ``scan_en`` high for the whole
+       shift, which selects the scan input of every flop and opens every
+       clock gate.
+
+A case analysis removes paths rather than bounding them, so it adds no
+endpoint to the count.
+
+Path exceptions
+---------------
+
+Each crossing and each reset input has a pair of commands: a
+``set_max_delay -ignore_clock_latency`` of one period and a
+``set_false_path -hold`` on the same paths. Both commands of a pair cover the
+same endpoints, so the table gives each pair once with the count of each
+command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 38 6 6 6
+
+   * - Lines of ``crossings.sdc``
+     - Reason
+     - Endpoints covered
+     - ``func``
+     - ``mbist``
+     - ``shift``
+   * - 9 and 10, ``clk`` to ``pclk``
+     - ``clk`` and ``pclk`` are asynchronous. Every path between them ends in
+       a two-flop synchronizer or in a register that a synchronized
+       handshake loads while its data are held, so each gets one core period
+       and no hold check.
+     - ``u_apb.apb_prdata[31:0]`` and ``u_apb.apb_pslverr``, loaded from the
+       held answer, and the first flops of ``u_apb.u_ack_sync``,
+       ``u_apb.u_irq_sync`` and ``u_apb.u_reset_flag_sync``
+     - 36
+     - 36
+     - 35
+   * - 11 and 12, ``pclk`` to ``clk``
+     - as for lines 9 and 10
+     - ``u_apb.reg_addr[11:2]``, ``u_apb.reg_wdata[31:0]`` and
+       ``u_apb.reg_write``, loaded from the held transfer, and the first flop
+       of ``u_apb.u_req_sync``
+     - 44
+     - 44
+     - 44
+   * - 18 and 19, from ``rst_n`` and ``presetn``
+     - ``rst_n`` and ``presetn`` are asynchronous and enter reset
+       synchronizers, or pass the bypass straight to the reset tree in test
+       mode. They get one core period and no hold check.
+     - In ``func`` and ``mbist``, the first flops of ``u_clk_reset``,
+       ``u_pclk_reset`` and ``u_apb.u_bridge_reset`` and the bypass inputs of
+       the three reset-tree muxes, which end there while ``test_mode`` is 0.
+       In ``shift``, the asynchronous clear of each of the 4,748 flops that
+       have one, and the same three synchronizer flops.
+     - 6
+     - 6
+     - 4,751
+
+In ``shift`` the flag of the core reset is held by ``test_mode`` (it comes
+from ``mem_block``), so the path into ``u_apb.u_reset_flag_sync`` is not
+timed and lines 9 and 10 cover one endpoint fewer. Lines 18 and 19 cover
+95% of all excepted endpoints, because in ``shift`` the reset pins drive the
+reset trees through the bypass. Recovery to every asynchronous clear is then
+bounded by one 40 ns period, and removal is not checked. This matches the
+test procedure, in which the tester holds ``rst_n`` and ``presetn`` high
+through every shift.
+
 Clock gating
 ============
 
