@@ -385,8 +385,9 @@ def write_table(path, run, corner, apart, table, verdicts, sram_source, parasiti
         lines += [f"     - {cell}".rstrip() for cell in row[1:]]
     lines.append("")
     if sram_source == "trace":
-        sram_note = ("The SRAM figures count each macro's accesses in the trace of the memory enables, with "
-                     "the energy of one clock edge for each enable state and the leakage from the macros' "
+        sram_note = ("The SRAM figures count each macro's accesses in the trace of the memory enables from "
+                     "the workload's run on the RTL, with the energy of one clock edge for each enable state "
+                     "and the leakage from the macros' "
                      "Liberty at this corner. That model has no dependence on data or address, so every "
                      "SRAM figure is an estimate (e).")
     else:
