@@ -80,6 +80,19 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 
 floorplan: $(STAMPS)/floorplan.done
 
+# Show that the floorplan stops on a netlist that outgrows the outline
+# With the bound set under the utilization that the netlist gives, the
+# floorplan step must stop with its own error.
+FLOORPLAN_BAD_DIR := $(BUILD)/floorplan_bad
+.PHONY: floorplan-bad
+floorplan-bad: $(NETLIST_STAMP)
+	@rm -rf $(FLOORPLAN_BAD_DIR); mkdir -p $(FLOORPLAN_BAD_DIR); log=$(FLOORPLAN_BAD_DIR)/floorplan.log; status=0; \
+	$(ORFS) WORK_HOME=$(CURDIR)/$(FLOORPLAN_BAD_DIR) FLOORPLAN_MAX_UTILIZATION=0.50 \
+	  do-yosys do-1_synth do-2_1_floorplan > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "floorplan-bad: the floorplan did not stop"; exit 1; fi; \
+	grep "FLW-0902" $$log || { echo "floorplan-bad: stopped without the utilization error"; tail -5 $$log; exit 1; }; \
+	echo "floorplan-bad: the floorplan stopped as expected"
+
 # Timing modes
 # The modes and their constraint files are the sign-off configuration's.
 SIGNOFF_CONFIG := signoff/warminster_acq.toml
@@ -299,7 +312,7 @@ signoff-full: finish views
 # cases, then the bench, the flow through routing, the early sign-off on the
 # placed design and the equivalence of the routed netlist run at full size.
 ci:
-	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad
+	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-placement early
