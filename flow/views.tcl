@@ -15,11 +15,13 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Extract the final wires as sign-off does
+# The corner's SPEF is written to the views, so the timing view and the
+# parasitics handed off are the same.
 set ::layer_rc_corners [list $corner]
 source [file join [file dirname $::env(DESIGN_CONFIG)] layer_rc.tcl]
 set_cut_resistances
 set nominal $::env(OBJECTS_DIR)/6_views.spef
-set spef $::env(OBJECTS_DIR)/6_views_${corner}.spef
+set spef $views/warminster_acq_${corner}.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $nominal
@@ -44,6 +46,67 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/warminster_acq.lef
   lappend written $views/warminster_acq.lef
 }
+
+# Collect the clock arrival at every register
+set clock_of [dict create]
+set arrivals [dict create]
+set clock_ports {}
+foreach clock [lsort [lmap clock [all_clocks] {get_property $clock name}]] {
+  foreach source [get_property [get_clocks $clock] sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    dict set clock_of [get_full_name $pin] $clock
+    dict lappend arrivals $clock $time
+  }
+}
+
+# Write the clock insertion of each clock and port
+# A port's registers are those that launch an output or capture an input.
+# The clock ports are left out, and so are ports that reach no register,
+# such as the test pins under case analysis.
+set path $views/warminster_acq_${corner}_insertion.txt
+set stream [open $path w]
+puts $stream "# Clock insertion at the $corner corner, ns from the clock pin to the register clock pins"
+puts $stream [format "%-16s %9s %8s %8s %8s" clock registers min mean max]
+dict for {clock times} $arrivals {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $stream [format "%-16s %9d %8.3f %8.3f %8.3f" $clock [llength $times] \
+    [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+puts $stream ""
+puts $stream [format "%-16s %-9s %-6s %9s %8s %8s" port direction clock registers min max]
+foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+  set direction [get_property [get_ports $port] direction]
+  if {$port in $clock_ports} {
+    continue
+  } elseif {$direction eq "output"} {
+    set pins [get_fanin -to [get_ports $port] -startpoints_only -flat]
+  } elseif {$direction eq "input"} {
+    set pins [get_fanout -from [get_ports $port] -endpoints_only -flat]
+  } else {
+    continue
+  }
+  set times [dict create]
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      set name [get_full_name $clock_pin]
+      if {[dict exists $clock_of $name]} {
+        dict lappend times [dict get $clock_of $name] [get_property $clock_pin arrival_max_rise]
+      }
+    }
+  }
+  dict for {clock values} $times {
+    puts $stream [format "%-16s %-9s %-6s %9d %8.3f %8.3f" $port $direction $clock [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+close $stream
+lappend written $path
 
 # Take out the writer's stamp line
 # views/README.rst says how the views are made, and the stamp would tie the
