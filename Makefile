@@ -148,16 +148,18 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 	@touch $@
 
 # Hand-off views
-# The LEF abstract and one Liberty timing view a corner, each corner in a
-# session of its own, from the final layout with the functional clocks and
-# exceptions.
+# Each corner's Liberty, parasitics and clock insertion come from a session
+# of its own, with the functional clocks and exceptions, and the abstract
+# from the slow one. Each mode's constraints are then written with all three
+# corners loaded.
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := $(foreach entry,$(MODE_SDC_LISTS),$(firstword $(subst =, ,$(entry))))
 VIEW_SDC := constraints/clocks_func.sdc constraints/test_off.sdc constraints/crossings.sdc
-VIEW_INPUTS := $(STAMPS)/finish.sha flow/views.tcl flow/layer_rc.tcl flow/scale_spef.py $(VIEW_SDC)
+VIEW_INPUTS := $(STAMPS)/finish.sha flow/views.tcl flow/views_sdc.tcl flow/layer_rc.tcl flow/scale_spef.py $(CONSTRAINTS)
 
 $(STAMPS)/views.sha: $(STAMPS)/finish.done $(VIEW_INPUTS) FORCE
-	$(call hash_inputs,$(VIEW_INPUTS),$(VIEW_CORNERS))
+	$(call hash_inputs,$(VIEW_INPUTS),$(VIEW_CORNERS) $(MODE_SDC_LISTS))
 
 $(STAMPS)/views.done: $(STAMPS)/views.sha
 	rm -rf $(VIEW_DIR)
@@ -165,6 +167,13 @@ $(STAMPS)/views.done: $(STAMPS)/views.sha
 	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC="$(addprefix $(CURDIR)/,$(VIEW_SDC))" \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_CONFIG) $$mode)" || exit 1; \
+	  VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_MODE_SDC="$$sdc" \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_$$mode || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/warminster_acq.gds
+	cp $(RESULTS)/6_final.v $(VIEW_DIR)/warminster_acq.v
 	@touch $@
 
 .PHONY: views
