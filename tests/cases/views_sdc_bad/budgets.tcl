@@ -1,0 +1,2 @@
+# Port budget
+set budget 4.0
