@@ -68,7 +68,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_property $clock name}]] {
 # such as the test pins under case analysis.
 set path $views/warminster_acq_${corner}_insertion.txt
 set stream [open $path w]
-puts $stream "# Clock insertion at the $corner corner, ns from the clock pin to the register clock pins"
+puts $stream "# Clock insertion at the $corner corner, written by make views from the final layout"
+puts $stream "# ns from an ideal edge at the clock pin to the register clock pins"
 puts $stream [format "%-16s %9s %8s %8s %8s" clock registers min mean max]
 dict for {clock times} $arrivals {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
