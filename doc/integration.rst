@@ -179,7 +179,8 @@ at the block's port registers. The block's clock tree keeps every port
 register within 300 ps of that mean. You therefore treat the insertion delay
 from the clock pin to the port registers as part of your own clock tree, and
 you balance the chip's launching and capturing registers to that mean
-arrival. The insertion delay will be given by the Liberty views.
+arrival. The Liberty views and the clock insertion reports give the
+insertion delay at each corner (*Hand-off views*, section Clock insertion).
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +289,9 @@ are in *WARMINSTER-ACQ interface*, section Memory BIST.
 Hand-off views
 ==============
 
-The views that exist are built by ``make`` from the repository root, and the
-layout results are in ``build/flow/results/ihp-sg13g2/warminster_acq/base``.
+The views are built by ``make views`` from the repository root, from the
+final layout, and are written to ``build/views``. *Hand-off views* describes
+each of them, with its corners and how it was made.
 
 .. list-table::
    :header-rows: 1
@@ -300,25 +302,17 @@ layout results are in ``build/flow/results/ihp-sg13g2/warminster_acq/base``.
      - File
      - State
    * - layout
-     - ``make finish``
-     - ``6_final.gds``
-     - built
-   * - placed and routed design
-     - ``make finish``
-     - ``6_final.def``
-     - built
+     - ``make views``
+     - ``warminster_acq.gds``
+     - built, a copy of the flow's ``6_final.gds`` with the memories' layout
    * - netlist
-     - ``make finish``
-     - ``6_final.v``
+     - ``make views``
+     - ``warminster_acq.v``
      - built, with the scan chains and the clock tree
-   * - parasitics
-     - ``make finish``
-     - ``6_final.spef``
-     - built, one extraction for both corners
-   * - scan chain order
-     - ``make place``
-     - ``3_scan_chains.txt``
-     - built
+   * - parasitics, per corner
+     - ``make views``
+     - ``warminster_acq_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - built, each scaled for its corner
    * - LEF abstract
      - ``make views``
      - ``views/warminster_acq.lef``
@@ -327,20 +321,41 @@ layout results are in ``build/flow/results/ihp-sg13g2/warminster_acq/base``.
      - ``make views``
      - ``views/warminster_acq_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - built and committed, each corner in a session of its own
+   * - clock insertion, per corner
+     - ``make views``
+     - ``views/warminster_acq_slow_insertion.txt``, ``_typ``, ``_fast``
+     - built and committed
    * - SDC, per mode
-     -
-     - ``constraints/``
-     - one set of files for each mode, listed in the sign-off configuration
+     - ``make views``
+     - ``views/warminster_acq_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - built, read back and committed
+   * - placed and routed design
+     - ``make finish``
+     - ``6_final.def``
+     - built
+   * - scan chain order
+     - ``make place``
+     - ``3_scan_chains.txt``
+     - built
 
-``make synth`` writes the synthesized netlist to
-``build/synth/warminster_acq.v``, before scan insertion and layout. The
-constraints of each mode (``func``, ``mbist`` and ``shift``) are kept as
-separate files in ``constraints/``, and the sign-off configuration lists the
-files of each mode in the order in which they are read. The flow also writes
-``6_final.sdc``, which holds the layout's own constraints with the test pins
-left free and belongs to no mode. The timing views hold the block's own
-delays on its extracted wires, with the functional clocks and exceptions.
-Port budgets, drivers, loads and on-chip variation are left to your design,
-and the views give the clock insertion of each output and input check, so
-your clock tree can allow for it. The sign-off command holds the committed
-views equal to those built from the final layout.
+The last two are in the layout results,
+``build/flow/results/ihp-sg13g2/warminster_acq/base``. ``make synth`` writes
+the synthesized netlist to ``build/synth/warminster_acq.v``, before scan
+insertion and layout.
+
+The SDC of each mode (``func``, ``shift`` and ``mbist``) holds the
+constraints that the sign-off configuration lists for that mode, as the
+timer read them onto the final layout, with every port budget as a number
+against a reference register of the block. It reads on its own, without the
+sign-off installation or the flow. The source files stay in
+``constraints/``. The flow also writes ``6_final.sdc``, which holds the
+layout's own constraints with the test pins left free and belongs to no
+mode.
+
+The timing views hold the block's own delays on its extracted wires, with
+the functional clocks and exceptions. Port budgets, drivers, loads and
+on-chip variation are left to your design. The output arcs and input checks
+include the clock insertion of the registers behind them, and the clock pins
+carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, so your clock tree can allow for it. The sign-off command holds the
+committed views equal to those built from the final layout.
