@@ -136,7 +136,7 @@ place: $(STAMPS)/place.done
 # Each stage takes the one before as it stands and is redone when that one
 # or its own settings change.
 CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/post_cts.tcl flow/memory_clock.tcl flow/flow.sdc
-ROUTE_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/fastroute.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/fastroute.tcl flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route.sha flow/config.mk flow/eco_hold.tcl flow/memory_clock.tcl flow/layer_rc.tcl \
   flow/scale_spef.py flow/fastroute.tcl flow/flow.sdc $(CONSTRAINTS)
 FINISH_INPUTS := $(STAMPS)/eco.sha flow/config.mk
@@ -235,6 +235,15 @@ layout-picture: $(STAMPS)/finish.done
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final PICTURE_PIXELS=500 $(ORFS) run OPENROAD_EXE=$(VIEWER_EXE) \
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture
 	cp $(REPORTS)/6_final.png doc/layout.png
+
+# Picture of the global router's overflow
+# runs/ holds copies of it, named by run, for the run records.
+SRAM_LEFS := $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(memory).lef)
+.PHONY: congestion-picture
+congestion-picture: $(STAMPS)/route.done
+	$(PYTHON) scripts/congestion_map.py --report $(REPORTS)/congestion.rpt --def $(RESULTS)/3_place.def \
+	  --lef $(SRAM_LEFS) --out $(REPORTS)/congestion.png --title "global route"
 
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/eco.done
