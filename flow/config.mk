@@ -100,9 +100,10 @@ export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.2
 
 # Hold ECO
-# Memory inputs under 0.12 ns of hold on the routed design get a delay cell,
-# as long as their setup slack stays above 0.5 ns. The margin covers the
-# 8 ps by which the flow's routed hold read better than sign-off's.
+# Memory and register inputs under 0.12 ns of hold on the routed design get
+# a delay cell, as long as their setup slack stays above 0.5 ns. The margin
+# covers the 8 ps by which the flow's routed hold read better than
+# sign-off's.
 export ECO_HOLD_MARGIN = 0.12
 export ECO_SETUP_FLOOR = 0.5
 

@@ -36,23 +36,23 @@ source $flow_dir/flow.sdc
 set_propagated_clock [all_clocks]
 source $flow_dir/memory_clock.tcl
 
-# List the memory inputs short of the hold margin
-# Only data, address and enable pins are taken. The clock pins and the pins
-# that are tied off are left alone.
+# List the inputs short of the hold margin
+# Memory data, address and enable pins are taken, and then the data and scan
+# pins of the registers. Clock pins and pins that are tied off are left alone.
 proc ::hold_slack {pin} {
   return [get_property $pin slack_min]
 }
 proc ::setup_slack {pin} {
   return [get_property $pin slack_max]
 }
+proc ::driven {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==output"]] > 0}]
+}
 set short {}
 foreach macro [::memories] {
   foreach pin [get_pins $macro/*] {
-    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==output"]] == 0} {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock] || ![::driven $pin]} {
       continue
     }
     set slack [::hold_slack $pin]
@@ -61,8 +61,19 @@ foreach macro [::memories] {
     }
   }
 }
+set memory_count [llength $short]
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin is_clock] || ![::driven $pin]} {
+    continue
+  }
+  set slack [::hold_slack $pin]
+  if {$slack < $margin} {
+    lappend short [list [get_full_name $pin] $slack [::setup_slack $pin]]
+  }
+}
+puts [format "eco_hold: %d memory inputs and %d register inputs below %.3f ns of hold" \
+  $memory_count [expr {[llength $short] - $memory_count}] $margin]
 set short [lsort -real -index 1 $short]
-puts [format "eco_hold: %d memory inputs below %.3f ns of hold" [llength $short] $margin]
 
 # Open an incremental route
 source $flow_dir/fastroute.tcl
@@ -71,8 +82,8 @@ global_route -start_incremental
 
 # Put a delay cell in front of each short pin
 # Each pin gets the smallest delay cell that brings its hold slack to the
-# margin without taking its setup slack below the floor, placed beside the
-# pin outside the memory's keep-out.
+# margin without taking its setup slack below the floor, placed beside a
+# memory's pin outside its keep-out or on a register.
 set report_path $::env(REPORTS_DIR)/5_eco_hold.txt
 set report [open $report_path w]
 puts $report [format "%-44s %9s %9s %-22s %9s %9s" pin hold_ns setup_ns cell hold_after setup_after]
@@ -81,12 +92,18 @@ set touched {}
 foreach entry $short {
   lassign $entry name hold setup
   set pin [get_pins $name]
-  set macro [get_full_name [get_cells -of_objects $pin]]
+  set owner [get_cells -of_objects $pin]
   set old_net [get_full_name [get_nets -of_objects $pin]]
   set base eco_hold_$index
   set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
     -buffer_name $base -net_name ${base}_net]
-  ::place_beside_memory_pin $macro $buffer [get_property $pin lib_pin_name]
+  if {[get_property $owner is_memory]} {
+    ::place_beside_memory_pin [get_full_name $owner] $buffer [get_property $pin lib_pin_name]
+  } else {
+    set block [ord::get_db_block]
+    lassign [[$block findInst [get_full_name $owner]] getLocation] x y
+    [$block findInst [get_full_name $buffer]] setLocation $x $y
+  }
   set chosen ""
   foreach cell $delay_cells {
     replace_cell $buffer $cell
