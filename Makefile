@@ -545,11 +545,15 @@ check-power-sources-bad:
 # own check on the same layout. Every check runs even when one before it
 # fails; the target fails if any did. Misses that signoff/pending lists are
 # still printed and counted here, since this target shows the next work.
+# SIGNOFF_FLAGS passes more options to the sign-off command, such as
+# --release or --record.
 OWN_CHECKS := check-power-sources scan-shift xcheck power-windows check-gating check-mem-enables check-latency
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: finish views
 	@mkdir -p $(BUILD)/logs; status=0; \
-	$(SIGNOFF_RUN) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/logs/signoff_full.log || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/logs/signoff_full.log; \
+	tail -1 $(BUILD)/logs/signoff_full.log | grep -q '^SIGNOFF PASS' || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
