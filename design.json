@@ -54,6 +54,7 @@
     "files": [
       "model/acq_model_pkg.sv",
       "tb/acq_tb_pkg.sv",
+      "tb/acq_tb_sram_pkg.sv",
       "tb/acq_tb_if.sv",
       "tb/acq_tb_apb.sv",
       "tb/acq_tb_frontend.sv",

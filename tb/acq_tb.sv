@@ -45,6 +45,13 @@ module acq_tb;
     .mbist_fail(pins.mbist_fail)
   );
 
+  // Core reset state for the SRAM pin checks
+  always @(posedge clk) begin
+    if (pins.rst_n !== 1'b1) acq_tb_sram_pkg::reset_age = 0;
+    else if (acq_tb_sram_pkg::reset_age >= 0 && acq_tb_sram_pkg::reset_age < 1000) acq_tb_sram_pkg::reset_age++;
+    if (acq_tb_sram_pkg::reset_age >= acq_tb_sram_pkg::RESET_SETTLE) acq_tb_sram_pkg::armed = 1;
+  end
+
   initial begin : main
     acq_tb_env env;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";

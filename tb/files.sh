@@ -7,8 +7,6 @@ kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref
 
 echo "+define+FUNCTIONAL"
 echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
 echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 
@@ -19,6 +17,7 @@ for file in rtl/*.sv; do
 done
 
 echo "model/acq_model_pkg.sv"
-for file in acq_tb_pkg acq_tb_if acq_tb_apb acq_tb_frontend acq_tb_env acq_tb; do
+for file in acq_tb_pkg acq_tb_sram_pkg acq_tb_if acq_tb_apb acq_tb_frontend acq_tb_env acq_tb_sram_check \
+            acq_tb_sram_models acq_tb; do
   echo "tb/$file.sv"
 done
