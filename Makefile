@@ -282,11 +282,11 @@ signoff-full: finish views
 	$(SIGNOFF_RUN) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/logs/signoff_full.log
 
 # Continuous integration
-# The checks of the project's own scripts are first seen to fail on their bad
-# cases, then the bench, the flow through routing, the early sign-off on the
+# The checks of the project's own scripts and the testbench's SRAM pin checks
+# are first seen to fail on their bad cases, then the bench, the flow through routing, the early sign-off on the
 # placed design and the equivalence of the routed netlist run at full size.
 ci:
-	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad
+	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad sram-checker-bad
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-placement early
@@ -356,6 +356,36 @@ xcheck-bad:
 	  grep -Eq "^xcheck:  $$output .* FAIL$$" $$log || { echo "xcheck-bad: $$output was not X"; exit 1; }; \
 	done < $(XCHECK_BAD_CASE)/unknown_outputs.txt; \
 	echo "xcheck-bad: the register without reset failed as expected"
+
+# SRAM pin checks
+# Broken pin traffic on both macro models must fail in Verilator and in the
+# four-state simulator (exit 1) with exactly the rule violations that the
+# case lists. unknown.txt holds those that only four-state values can show.
+SRAM_BAD_CASE := tests/cases/sram_checker_bad
+SRAM_BAD_DIR := $(BUILD)/sram_checker_bad
+SRAM_BAD_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/acq_tb_pkg.sv tb/acq_tb_sram_pkg.sv tb/acq_tb_sram_check.sv tb/acq_tb_sram_models.sv \
+  $(SRAM_BAD_CASE)/acq_sram_bad_top.sv
+
+define sram_bad_expect
+	@log=$(SRAM_BAD_DIR)/$(1).log; status=0; $(2) > $$log 2>&1 || status=$$?; \
+	grep -E '^(\[[0-9.]* ns\]|BENCH|summary)' $$log; \
+	if [ $$status -ne 1 ]; then echo "sram-checker-bad: $(1) exit $$status, expected 1"; exit 1; fi; \
+	grep '^BENCH FAIL at' $$log | sed -e 's/^BENCH FAIL at [^:]*: acq_sram_bad_top\.//' -e 's/ (.*//' | sort > $$log.seen; \
+	cat $(3) | sort > $$log.expected; \
+	diff $$log.expected $$log.seen || { echo "sram-checker-bad: $(1) failed other rules than the case lists"; exit 1; }; \
+	echo "sram-checker-bad: $(1) failed the broken traffic as expected"
+endef
+
+.PHONY: sram-checker-bad
+sram-checker-bad:
+	@mkdir -p $(SRAM_BAD_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign 0 -j $(SIM_THREADS) \
+	  --top-module acq_sram_bad_top --Mdir $(SRAM_BAD_DIR)/obj -o acq_sram_bad $(SRAM_BAD_FILES) \
+	  > $(SRAM_BAD_DIR)/build.log 2>&1 || { tail -20 $(SRAM_BAD_DIR)/build.log; exit 1; }
+	$(call sram_bad_expect,verilator,$(SRAM_BAD_DIR)/obj/acq_sram_bad +verilator+error+limit+1000,$(SRAM_BAD_CASE)/failing.txt)
+	$(call sram_bad_expect,simulator,$(SIM_RTL_CMD) $(SRAM_BAD_FILES) --top acq_sram_bad_top,\
+	  $(SRAM_BAD_CASE)/failing.txt $(SRAM_BAD_CASE)/unknown.txt)
 
 # Power checks
 # The power windows take the routed netlist and its parasitics from
