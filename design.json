@@ -72,6 +72,7 @@
       "+test=reset_mem +seed=3",
       "+test=refusals",
       "+test=bist",
+      "+test=bist_fail",
       "+test=last_group",
       "+test=full_scale",
       "+test=detector +seed=4",

@@ -1938,6 +1938,68 @@ package acq_tb_env_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Memory BIST with faulty macros
+
+    // Place a fault in the macro models and check that exactly one takes it
+    task place_fault(input string macro, input acq_tb_sram_pkg::fault_kind_t kind, input int bit_index);
+      acq_tb_sram_pkg::place_fault(macro, kind, bit_index);
+      wait_clk(2);
+      check(acq_tb_sram_pkg::fault_hits == ((kind == acq_tb_sram_pkg::FAULT_NONE) ? 0 : 1),
+            $sformatf("fault '%s' placed in %0d macros named '%s'", acq_tb_sram_pkg::fault_name(kind, bit_index),
+                      acq_tb_sram_pkg::fault_hits, macro));
+    endtask
+
+    // Request BIST on the pin and follow it to the end. The count runs from
+    // the cycle that drives mbist_start high to the first cycle in which
+    // mbist_done reads 1 again.
+    task bist_run(input string what, input bit faulty, output longint cycles);
+      bit [31:0] value;
+      longint irq_cycles;
+      longint start;
+      bit fell = 0;
+      wait_clk(1);
+      start = vif.clk_count;
+      vif.mbist_start = 1;
+      wait_clk(3);
+      vif.mbist_start = 0;
+      while (!(fell && vif.mbist_done === 1'b1) && vif.clk_count - start < 2 * BIST_CYCLES) begin
+        if (vif.mbist_done === 1'b0) fell = 1;
+        wait_clk(1);
+      end
+      cycles = vif.clk_count - start;
+      check(fell && vif.mbist_done === 1'b1 && vif.mbist_fail === faulty,
+            $sformatf("%s: mbist_done falls and rises after %0d cycles, mbist_fail %b (expected %b)", what, cycles,
+                      vif.mbist_fail, faulty));
+      command_clk = vif.clk_count;
+      wait_done(IRQ_BIST, 200, what, irq_cycles);
+      status(value);
+      check(value[ST_BIST_FAIL] == faulty && !value[ST_BUSY] && !value[ST_BIST_REFUSED],
+            $sformatf("%s: STATUS 0x%08h, BIST_FAIL %b (expected %b)", what, value, value[ST_BIST_FAIL], faulty));
+    endtask
+
+    task test_bist_fail();
+      longint cycles;
+
+      note("bist_fail: BIST with a faulty macro of each type, then without a fault");
+      bring_up();
+
+      // A read data bit stuck at 1 in a 512x64 macro
+      place_fault("grid_mem_6.u_macro", acq_tb_sram_pkg::FAULT_DOUT_HIGH, 37);
+      bist_run("BIST with a stuck data bit in u_grid_mem_6", 1, cycles);
+
+      // An address bit stuck at 0 in the 512x32 macro
+      place_fault("scratch_mem.u_macro", acq_tb_sram_pkg::FAULT_ADDR_LOW, 4);
+      bist_run("BIST with a stuck address bit in u_scratch_mem", 1, cycles);
+
+      // The same macros without a fault
+      place_fault("", acq_tb_sram_pkg::FAULT_NONE, 0);
+      bist_run("BIST without a fault", 0, cycles);
+      check(cycles > BIST_CYCLES * 9 / 10 && cycles < BIST_CYCLES * 11 / 10,
+            $sformatf("BIST without a fault takes %0d cycles from mbist_start to mbist_done (about %0d)", cycles,
+                      BIST_CYCLES));
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Partly empty last group
 
     task test_last_group();
@@ -2352,6 +2414,7 @@ package acq_tb_env_pkg;
         "reset_mem":  test_reset_mem();
         "refusals":   test_refusals();
         "bist":       test_bist();
+        "bist_fail":  test_bist_fail();
         "last_group": test_last_group();
         "full_scale": test_full_scale();
         "detector":   test_detector();
