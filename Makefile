@@ -357,6 +357,30 @@ xcheck-bad:
 	done < $(XCHECK_BAD_CASE)/unknown_outputs.txt; \
 	echo "xcheck-bad: the register without reset failed as expected"
 
+# Bench runs on a netlist
+# One run of design.json, named by its test, on a netlist in place of the RTL
+# units, in the four-state simulator. The run must end with BENCH PASS.
+BENCH_NETLIST ?= $(RESULTS)/6_final.v
+BENCH_RUN ?= bist
+BENCH_NETLIST_DIR = $(BUILD)/bench_netlist/$(BENCH_RUN)
+
+ifeq ($(BENCH_NETLIST),$(RESULTS)/6_final.v)
+bench-netlist: $(STAMPS)/finish.done
+endif
+
+.PHONY: bench-netlist
+bench-netlist:
+	@mkdir -p $(BENCH_NETLIST_DIR)
+	tb/files.sh | awk -v netlist=$(abspath $(BENCH_NETLIST)) \
+	  '/^rtl\// && !/_pkg\.sv$$/ { if (!taken++) print netlist; next } { print }' > $(BENCH_NETLIST_DIR)/files.f
+	@plusargs="$$($(PYTHON) -c '$(RUN_PLUSARGS)' design.json $(BENCH_RUN))" || exit 1; \
+	echo "bench-netlist: $(BENCH_RUN) ($$plusargs) on $(BENCH_NETLIST)"; status=0; \
+	$(SIM_NETLIST_CMD) -f $(BENCH_NETLIST_DIR)/files.f --top acq_tb --cache $(BENCH_NETLIST_DIR)/cache $$plusargs \
+	  > $(BENCH_NETLIST_DIR)/run.log 2>&1 || status=$$?; \
+	result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_NETLIST_DIR)/run.log | tail -1); \
+	echo "bench-netlist: simulator exit $$status, $${result:-no result line}"; \
+	test $$status -eq 0 && test "$$result" = "BENCH PASS"
+
 # SRAM pin checks
 # Broken pin traffic on both macro models must fail in Verilator and in the
 # four-state simulator (exit 1) with exactly the rule violations that the
