@@ -881,6 +881,56 @@ and no interrupt is raised. A request is never queued.
 ``mbist_done`` and ``mbist_fail`` reset to 0 and hold their values until the
 next request.
 
+Memory macro pins
+=================
+
+You never reach the 17 macros directly, but their pins follow fixed rules,
+which the testbench checks at every macro in every simulation, on the RTL
+and on the netlists. The rules come from the datasheets of
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+and are narrowed where the design uses less than the macro allows. The
+functional pins (``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN``,
+``A_BM``) act while ``A_BIST_EN`` is 0, and the BIST pins (``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``,
+``A_BIST_BM``) while it is 1. Each rule holds at every rising edge of the
+macro clock from the fourth cycle after the first release of ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Rule
+     - Source
+   * - A read has the enable and read enable at 1 and the write enable at 0.
+       A write has the enable and write enable at 1 and the read enable at 0.
+     - datasheet
+   * - The enable is 1 only together with exactly one of the write and read
+       enables, so there is no enable without an access and no write-through.
+     - design, the datasheet allows write-through
+   * - The write and read enables are 0 while the enable is 0. While
+       ``rst_n`` is low and for 3 cycles after it rises, a strobe may stand
+       without its enable, because the wrappers hold the enables low ahead
+       of the reset with a request still in flight.
+     - design
+   * - ``A_MEN``, ``A_WEN`` and ``A_REN`` are 0 while ``A_BIST_EN`` is 1.
+     - datasheet, the macro ignores them
+   * - ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` are 0 while
+       ``A_BIST_EN`` is 0.
+     - datasheet, the macro ignores them
+   * - ``A_MEN`` and ``A_BIST_MEN`` are 0 at the edge before and the edge
+       after a change of ``A_BIST_EN``.
+     - datasheet
+   * - ``A_BM`` or ``A_BIST_BM`` is all ones at every write, and ``A_DLY``
+       is 1 at every access.
+     - design, full words only
+   * - The enables and ``A_BIST_EN`` are never unknown, nor is the address of
+       an access or the data of a write.
+     - design, seen in four-state simulation only
+
+The first three rules apply to the functional pins while ``A_BIST_EN`` is 0
+and to the BIST pins while it is 1. The hold of the enables ahead of a reset
+is described in *WARMINSTER-ACQ specification*, section Resets.
+
 Requests that meet
 ==================
 
