@@ -54,6 +54,7 @@
     "files": [
       "model/acq_model_pkg.sv",
       "tb/acq_tb_pkg.sv",
+      "tb/acq_tb_sram_pkg.sv",
       "tb/acq_tb_if.sv",
       "tb/acq_tb_apb.sv",
       "tb/acq_tb_frontend.sv",
@@ -71,6 +72,7 @@
       "+test=reset_mem +seed=3",
       "+test=refusals",
       "+test=bist",
+      "+test=bist_fail",
       "+test=last_group",
       "+test=full_scale",
       "+test=detector +seed=4",
