@@ -63,7 +63,8 @@ foreach macro [::memories] {
 }
 set memory_count [llength $short]
 foreach pin [all_registers -data_pins] {
-  if {[get_property $pin is_clock] || ![::driven $pin]} {
+  if {[get_property $pin is_clock] || ![::driven $pin]
+      || [get_property [get_cells -of_objects $pin] is_memory]} {
     continue
   }
   set slack [::hold_slack $pin]
