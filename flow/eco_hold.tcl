@@ -36,6 +36,36 @@ source $flow_dir/flow.sdc
 set_propagated_clock [all_clocks]
 source $flow_dir/memory_clock.tcl
 
+# Open an incremental route
+source $flow_dir/fastroute.tcl
+remove_fillers
+global_route -start_incremental
+
+# Repair slew and capacitance on the routed wires
+# Repair before routing works on global-route wires. In L16 a 660 um net from
+# a NOR3 to a clock gate's enable came out routed at 2.82 ns of slew against
+# the slow corner's limit of 2.51 ns. Cells that this adds or resizes are
+# legalized and their nets routed again with the delay cells.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set violations_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
+repair_design -slew_margin 10 -cap_margin 10
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend repaired $name
+  }
+}
+set violations_after [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
+puts [format "eco_hold: slew, capacitance and fanout violations %s before repair, %s after, %d cells added or resized" \
+  [join $violations_before /] [join $violations_after /] [llength $repaired]]
+
 # List the inputs short of the hold margin
 # Memory data, address and enable pins are taken, and then the data and scan
 # pins of the registers. Clock pins and pins that are tied off are left alone.
@@ -75,11 +105,6 @@ foreach pin [all_registers -data_pins] {
 puts [format "eco_hold: %d memory inputs and %d register inputs below %.3f ns of hold" \
   $memory_count [expr {[llength $short] - $memory_count}] $margin]
 set short [lsort -real -index 1 $short]
-
-# Open an incremental route
-source $flow_dir/fastroute.tcl
-remove_fillers
-global_route -start_incremental
 
 # Put a delay cell in front of each short pin
 # Each pin gets the smallest delay cell that brings its hold slack to the
@@ -131,15 +156,29 @@ foreach entry $short {
   lappend touched $old_net [get_full_name [get_nets -of_objects $pin]]
   incr index
 }
+puts $report [format "slew, capacitance and fanout violations %s before repair, %s after, %d cells added or resized" \
+  [join $violations_before /] [join $violations_after /] [llength $repaired]]
 close $report
 
 # Legalize the new cells only
-# Every other cell is locked, so that the routed wires of the rest still
-# reach their pins.
-set block [ord::get_db_block]
+# Every cell that was there before the ECO and kept its size is locked, so
+# that the routed wires of the rest still reach their pins.
+foreach name $repaired {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+}
 set moved {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend moved $inst
   }

@@ -57,7 +57,11 @@ set hold_count [sta::endpoint_violation_count min]
 set stream [open $report a]
 puts $stream "violating endpoints max $setup_count"
 puts $stream "violating endpoints min $hold_count"
+puts $stream "max slew violations [sta::max_slew_violation_count]"
+puts $stream "max capacitance violations [sta::max_capacitance_violation_count]"
+puts $stream "max fanout violations [sta::max_fanout_violation_count]"
 close $stream
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # List the worst paths of each path group
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3 >> $report

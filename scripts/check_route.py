@@ -15,6 +15,9 @@ FIGURES = {
     "hold_wns": (r"^worst slack min (\S+)$", float),
     "hold_tns": (r"^tns min (\S+)$", float),
     "hold_count": (r"^violating endpoints min (\d+)$", int),
+    "slew_count": (r"^max slew violations (\d+)$", int),
+    "capacitance_count": (r"^max capacitance violations (\d+)$", int),
+    "fanout_count": (r"^max fanout violations (\d+)$", int),
 }
 
 ENDPOINT = re.compile(r"^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \(VIOLATED\)$")
@@ -187,6 +190,9 @@ def main():
                 if worst:
                     detail += ", worst " + ", ".join(f"{name} {slack:.3f}" for slack, name in worst)
                 result.item(f"route_{side}_{mode}_{corner}", wns >= 0 and tns >= 0 and count == 0, detail)
+            counts = [figures[f"{kind}_count"] for kind in ("slew", "capacitance", "fanout")]
+            result.item(f"route_electrical_{mode}_{corner}", sum(counts) == 0,
+                        "pins over the limit of slew {}, capacitance {}, fanout {}".format(*counts))
 
     # Memory clock lead at the slow corner
     # The plan balances every memory's clock pin ahead of its own registers,
