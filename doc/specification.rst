@@ -654,19 +654,19 @@ RTL and driven by the last flop of each chain in the laid-out netlist. In
 Timing exceptions
 =================
 
-The constraints hold ten exceptions, each with its reason in a comment above
-it. Four are case analyses that fix the test pins of each mode. Six are path
+The constraints hold nine exceptions, each with its reason in a comment above
+it. Three are case analyses that fix the test pins of each mode. Six are path
 exceptions in ``crossings.sdc``, for the crossings between the two clocks and
 for the reset inputs, and every mode reads them. Each bound is one ``clk``
 period of the mode, 7.6368 ns in ``func`` and ``mbist`` and 40 ns in
 ``shift``. The ``func`` and ``mbist`` modes read the same files, so their
 exceptions cover the same endpoints.
 
-Run F5 counts 10,004 excepted endpoints of 125,616 timed ones: 172 in
-``func``, 172 in ``mbist`` and 9,660 in ``shift``. The counts below are those
-of its ``exceptions`` check at the slow corner. The endpoints named in the
-tables were listed by timing the netlist of layout L14 with each mode's
-constraints, and their numbers agree with the run's counts.
+Run F7 counts 10,170 excepted endpoints of 143,460 timed ones: 172 in
+``func``, 172 in ``mbist`` and 9,826 in ``shift``. The endpoints and their
+numbers in the tables were listed by timing the routed netlist of layout L18
+with each mode's constraints at the slow corner, and they add up to the
+run's count. Each command of a pair below counts its endpoints once.
 
 Case analyses
 -------------
@@ -684,12 +684,14 @@ Case analyses
      - ``func``, ``mbist``
      - Scan and the reset bypass are idle in functional use and during memory
        BIST, so their muxes are fixed to the functional inputs.
-   * - ``test_shift.sdc``, 5 and 6
-     - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+   * - ``test_shift.sdc``, 8
+     - ``set_case_analysis 1`` on ``test_mode``
      - ``shift``
-     - The tester holds ``test_mode`` and ``scan_en`` high for the whole
-       shift, which selects the scan input of every flop and opens every
-       clock gate.
+     - The tester holds ``test_mode`` high through shift and capture, which
+       selects the reset bypass and keeps the resets out of the scan paths.
+       ``scan_en`` is not held, since the tester changes it between shift
+       and capture, so it is timed as a south-edge input to every scan
+       enable and clock-gate test enable.
 
 A case analysis removes paths rather than bounding them, so it adds no
 endpoint to the count.
@@ -713,26 +715,30 @@ command.
      - ``func``
      - ``mbist``
      - ``shift``
-   * - 9 and 10, ``clk`` to ``pclk``
+   * - 13 and 14, ``clk`` to ``pclk``
      - ``clk`` and ``pclk`` are asynchronous. Every path between them ends in
        a two-flop synchronizer or in a register that a synchronized
        handshake loads while its data are held, so each gets one core period
-       and no hold check.
+       and no hold check. In shift mode the bound also covers ``scan_en``
+       into the scan enables of the bus-clock chain and the test enables of
+       its two clock gates.
      - ``u_apb.apb_prdata[31:0]`` and ``u_apb.apb_pslverr``, loaded from the
        held answer, and the first flops of ``u_apb.u_ack_sync``,
-       ``u_apb.u_irq_sync`` and ``u_apb.u_reset_flag_sync``
+       ``u_apb.u_irq_sync`` and ``u_apb.u_reset_flag_sync``. In ``shift``
+       also the scan enables of the 81 flops of chain 15 and the test
+       enables of ``u_apb.u_cg_hold`` and ``u_apb.u_cg_response``.
      - 36
      - 36
-     - 35
-   * - 11 and 12, ``pclk`` to ``clk``
-     - as for lines 9 and 10
+     - 118
+   * - 15 and 16, ``pclk`` to ``clk``
+     - as for lines 13 and 14
      - ``u_apb.reg_addr[11:2]``, ``u_apb.reg_wdata[31:0]`` and
        ``u_apb.reg_write``, loaded from the held transfer, and the first flop
        of ``u_apb.u_req_sync``
      - 44
      - 44
      - 44
-   * - 18 and 19, from ``rst_n`` and ``presetn``
+   * - 22 and 23, from ``rst_n`` and ``presetn``
      - ``rst_n`` and ``presetn`` are asynchronous and enter reset
        synchronizers, or pass the bypass straight to the reset tree in test
        mode. They get one core period and no hold check.
@@ -747,8 +753,11 @@ command.
 
 In ``shift`` the flag of the core reset is held by ``test_mode`` (it comes
 from ``mem_block``), so the path into ``u_apb.u_reset_flag_sync`` is not
-timed and lines 9 and 10 cover one endpoint fewer. Lines 18 and 19 cover
-95% of all excepted endpoints, because in ``shift`` the reset pins drive the
+timed. ``scan_en`` is timed against ``clk`` in ``shift``, so its paths to
+the bus-clock chain are crossings that lines 13 and 14 bound to one 40 ns
+period, and the tester changes it only between shift and capture. Lines 22
+and 23 cover 93% of all excepted endpoints, because in ``shift`` the reset
+pins drive the
 reset trees through the bypass. Recovery to every asynchronous clear is then
 bounded by one 40 ns period, and removal is not checked. This matches the
 test procedure, in which the tester holds ``rst_n`` and ``presetn`` high
