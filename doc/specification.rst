@@ -666,7 +666,7 @@ Run F7 counts 10,170 excepted endpoints of 143,460 timed ones: 172 in
 ``func``, 172 in ``mbist`` and 9,826 in ``shift``. The endpoints and their
 numbers in the tables were listed by timing the routed netlist of layout L18
 with each mode's constraints at the slow corner, and they add up to the
-run's count. Each command of a pair below counts its endpoints once.
+run's count.
 
 Case analyses
 -------------
