@@ -32,6 +32,12 @@ F4     5df0c4b   sign-off (part)    +0.334 ns    0          +0.044 ns  n/a      
 L13    3374e58   GDS                +0.349 ns    0          +0.062 ns  37,688    0      4.431 mm2, 65%         ``signoff-4.rst``
 L14    6ba854b   GDS                +0.316 ns    0          +0.056 ns  673       0      4.424 mm2, 65%         ``signoff-4.rst``
 F5     6ba854b   sign-off (all)     +0.323 ns    0          +0.048 ns  n/a       0      die 6.977 mm2          ``signoff-5.rst``
+L15    de345df   GDS                +0.342 ns    0          +0.092 ns  685       0      die 6.977 mm2          ``layout-15.rst``
+T1     de345df   sign-off (timing)  +0.351 ns    0          +0.102 ns  n/a       n/a    die 6.977 mm2          ``layout-15.rst``
+L16    705abf7   GDS                +0.303 ns    0          +0.098 ns  4         0      4.423 mm2, 65%         ``layout-15.rst``
+F6     705abf7   sign-off (part)    met          0          met        n/a       n/a    die 6.977 mm2          ``signoff-6.rst``
+L17    8c7f2d5   GDS                +0.303 ns    0          +0.098 ns  4         0      die 6.977 mm2          ``layout-15.rst``
+L18    6e775ef   GDS                +0.303 ns    0          +0.098 ns  4         0      die 6.977 mm2          ``signoff-6.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F5 are the sign-off command on the layouts of runs L2, L5, L6,
