@@ -37,19 +37,24 @@ T1     de345df   sign-off (timing)  +0.351 ns    0          +0.102 ns  n/a      
 L16    705abf7   GDS                +0.303 ns    0          +0.098 ns  4         0      4.423 mm2, 65%         ``layout-15.rst``
 F6     705abf7   sign-off (part)    met          0          met        n/a       n/a    die 6.977 mm2          ``signoff-6.rst``
 L17    8c7f2d5   GDS                +0.303 ns    0          +0.098 ns  4         0      die 6.977 mm2          ``layout-15.rst``
-L18    6e775ef   GDS                +0.303 ns    0          +0.098 ns  4         0      die 6.977 mm2          ``signoff-6.rst``
+L18    6e775ef   GDS                +0.303 ns    0          +0.098 ns  4         0      4.423 mm2, 65%         ``signoff-6.rst``
+F7     6e775ef   sign-off (part)    +0.308 ns    0          +0.114 ns  n/a       0      die 6.977 mm2          ``signoff-6.rst``
+F8     9d8f904   sign-off (all)     +0.308 ns    0          +0.114 ns  4         0      die 6.977 mm2          ``signoff-6.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
-Runs F1 to F5 are the sign-off command on the layouts of runs L2, L5, L6,
-L12 and L14; their slack is the sign-off command's, with its own extraction at
-maximum RC. F2 stopped during DRC without a verdict, F3 was stopped once
+Runs F1 to F8 are the sign-off command on the layouts of runs L2, L5, L6,
+L12, L14, L16, L18 and L18; their slack is the sign-off command's, with its
+own extraction at maximum RC. T1 is its timing checks alone on L15. F6 was
+stopped in DRC, and F7 ran every check but DRC, LVS, levels and faults with
+``--record``. F8 is the release run, ``make signoff`` from a fresh clone
+with an empty build folder, which rebuilt L18 bit for bit. F2 stopped during DRC without a verdict, F3 was stopped once
 L12 replaced L6, and F4 once L14 replaced L12, in both cases in the last DRC
 deck. Runs marked exp. ran on working trees between commits
 1234d4c and 5df0c4b, which took their results. From L7 on, the flow's own
 slack is read on wires extracted and scaled as sign-off reads them, so it is
 not comparable with the rows above L7, which read nominal wires.
 
-``signoff.csv`` holds the main figures of run F5 as the sign-off command
+``signoff.csv`` holds the main figures of run F7 as the sign-off command
 wrote them with ``--record``. A later whole run compares its own figures with
 it (within 2%, or 2% of the period for a slack), so it is written again and
 committed after any change that moves them.
