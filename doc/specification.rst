@@ -1151,7 +1151,8 @@ The self-checking testbench is written from this specification and
 *WARMINSTER-ACQ interface* and checks every result against the reference
 model. It drives the front end and the APB port as the chip does, and runs
 with random start states and on the netlists as well as the RTL. Every
-simulation asserts the ``A_BIST_EN`` rule at each macro.
+simulation checks the access rules of *WARMINSTER-ACQ interface*, section
+Memory macro pins, at the pins of every macro.
 
 .. list-table::
    :header-rows: 1
@@ -1188,6 +1189,10 @@ simulation asserts the ``A_BIST_EN`` rule at each macro.
        the modulus
    * - ``job_agc``
      - a satellite job, and a capture with the AGC running, against the model
+   * - ``bist_fail``
+     - BIST with a stuck data bit in one 512x64 macro and with a stuck
+       address bit in the 512x32 macro, each of which must raise
+       ``mbist_fail`` with ``mbist_done``, then BIST without a fault
 
 The ``workload`` run prints the cycle counts of the full-lane pass, the
 partial pass and the sweep (``FIGURE pass_cycles N``, ``partial_cycles`` and
