@@ -40,14 +40,17 @@ L17    8c7f2d5   GDS                +0.303 ns    0          +0.098 ns  4        
 L18    6e775ef   GDS                +0.303 ns    0          +0.098 ns  4         0      4.423 mm2, 65%         ``signoff-6.rst``
 F7     6e775ef   sign-off (part)    +0.308 ns    0          +0.114 ns  n/a       0      die 6.977 mm2          ``signoff-6.rst``
 F8     9d8f904   sign-off (all)     +0.308 ns    0          +0.114 ns  4         0      die 6.977 mm2          ``signoff-6.rst``
+F9     9d8f904   sign-off (DRC)     n/a          n/a        n/a        n/a       0      die 6.977 mm2          ``signoff-6.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
-Runs F1 to F8 are the sign-off command on the layouts of runs L2, L5, L6,
-L12, L14, L16, L18 and L18; their slack is the sign-off command's, with its
+Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
+L12, L14, L16, L18, L18 and L18; their slack is the sign-off command's, with its
 own extraction at maximum RC. T1 is its timing checks alone on L15. F6 was
 stopped in DRC, and F7 ran every check but DRC, LVS, levels and faults with
 ``--record``. F8 is the release run, ``make signoff`` from a fresh clone
-with an empty build folder, which rebuilt L18 bit for bit. F2 stopped during DRC without a verdict, F3 was stopped once
+with an empty build folder, which rebuilt L18 bit for bit. F9 is DRC
+alone with the kit's extra rules on the layout of F8; its DRC column counts
+the deck's markers. F2 stopped during DRC without a verdict, F3 was stopped once
 L12 replaced L6, and F4 once L14 replaced L12, in both cases in the last DRC
 deck. Runs marked exp. ran on working trees between commits
 1234d4c and 5df0c4b, which took their results. From L7 on, the flow's own

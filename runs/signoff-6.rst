@@ -1,4 +1,4 @@
-Sign-off 6 to 8: layouts 16 and 18, and release 1.0
+Sign-off 6 to 9: layouts 16 and 18, and release 1.0
 =====================================================
 
 Run F6 is the sign-off command's whole run on layout L16 (commit 705abf7),
@@ -94,8 +94,22 @@ What F8 left out
 ----------------
 
 The release bars ran the kit's DRC without its extra rules (590 rules
-against 862 in F5) and without the density check, as the command decides
-for a release of this size. The extra rules last ran on L14 in F5, clean,
-and L18 differs from it by the ECO's cells and the incremental routes that
-follow them. The global router's overflow is 4 tracks on L18, with detailed
-routing clean (*Layouts 15 to 17*).
+against 862 in F5), as the command decides for a release of over 10,000
+cells. The density rules ran in no run, since the configuration does not
+ask for them: the block carries filler cells but no metal or active fill,
+which the chip adds (integration notes, Known limits). The global router's
+overflow is 4 tracks on L18, with detailed routing clean (*Layouts 15 to
+17*).
+
+F9 on L18, DRC with the extra rules
+-----------------------------------
+
+F9 is ``signoff run signoff/warminster_acq.toml --only drc`` without the
+release bars, in the clone of F8 (commit 9d8f904) on the layout that F8
+built, with its own output folder. It ran the kit's main and extra rules,
+862 in all, on L18 and found nothing in 67 minutes::
+
+    PASS  drc          3 of 3 items passed, 3994 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL warminster_acq (not signed off): 1 passed; not run: lock, design, ...
