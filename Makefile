@@ -494,7 +494,7 @@ RUN_PLUSARGS := import json, sys; design = json.load(open(sys.argv[1])); \
   run = next(run for run in design["bench"]["plusargs"] if "+test=" + sys.argv[2] in run.split()); \
   print(run, "+period_ns=%s" % design["clocks"][0]["period_ns"])
 
-.PHONY: power-windows check-gating check-mem-enables check-latency ir-map
+.PHONY: power-windows power-breakdown check-gating check-mem-enables check-latency ir-map
 .PHONY: power-windows-bad check-gating-bad check-mem-enables-bad check-latency-bad ir-map-bad
 
 # Trace one run of the bench
@@ -518,6 +518,17 @@ power-windows: $(TRACE_DIR)/workload/trace.vcd
 	$(PYTHON) scripts/power_windows.py --netlist $(POWER_RESULTS)/6_final.v --spef $(POWER_RESULTS)/6_final.spef \
 	  --trace $(TRACE_DIR)/workload/trace.vcd $(TRACE_DIR)/workload/run.log --simulator $(SIM_RUN) \
 	  --threads $(SIM_THREADS) --run "$(POWER_RUN)" --out $(POWER_DIR)/windows
+
+# Breakdown of one window by group and unit
+# It takes the activity that power-windows left in its folder, so it runs
+# after that target on the same netlist.
+BREAKDOWN_WINDOW ?= full
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --netlist $(POWER_RESULTS)/6_final.v --spef $(POWER_RESULTS)/6_final.spef \
+	  --activity $(POWER_DIR)/windows --window $(BREAKDOWN_WINDOW) --run "$(POWER_RUN)" \
+	  --out $(POWER_DIR)/breakdown > $(POWER_DIR)/breakdown_$(BREAKDOWN_WINDOW).log 2>&1 || \
+	  { tail -5 $(POWER_DIR)/breakdown_$(BREAKDOWN_WINDOW).log; exit 1; }
+	cat $(POWER_DIR)/breakdown_$(BREAKDOWN_WINDOW).log
 
 check-gating:
 	@mkdir -p $(POWER_DIR)
