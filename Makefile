@@ -354,7 +354,8 @@ signoff-full: finish views
 # are first seen to fail on their bad cases, then the bench, the flow through routing, the early sign-off on the
 # placed design and the equivalence of the routed netlist run at full size.
 ci:
-	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad
+	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
+	  check-abstract-bad
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-placement early
@@ -594,6 +595,23 @@ check-power-sources-bad:
 	$(call expect_failure,check_power_sources_bad,$(PYTHON) scripts/check_power_sources.py \
 	  --def tests/cases/check_power_sources_bad/6_final.def --config tests/cases/check_power_sources_bad/config.toml)
 
+# Abstract
+# A later release takes the slot of release 1.0 in the chip, so the built
+# abstract must keep the outline, pins and supply taps of that release's
+# abstract. Obstructions and antenna figures may change and are not compared.
+ABSTRACT_REFERENCE := views/reference/warminster_acq-1.0.lef
+.PHONY: check-abstract check-abstract-bad
+check-abstract: $(STAMPS)/views.done
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_DIR)/warminster_acq.lef --reference $(ABSTRACT_REFERENCE)
+
+# The case's LEF is written by tests/cases/check_abstract_bad/make_lef.py.
+# Each fault must fail once, and nothing else.
+check-abstract-bad:
+	$(call expect_failure,check_abstract_bad,$(PYTHON) scripts/check_abstract.py \
+	  --lef tests/cases/check_abstract_bad/warminster_acq.lef --reference $(ABSTRACT_REFERENCE))
+	@test "$$(grep -c 'FAIL [^,]*:' $(POWER_DIR)/check_abstract_bad.log)" -eq "$$(grep -c . tests/cases/check_abstract_bad/failing.txt)" || \
+	  { echo "check_abstract_bad: other keys failed than the case lists"; exit 1; }
+
 # Whole sign-off
 # Rebuilds the layout to GDS, runs the sign-off command whole and then every
 # own check on the same layout. Every check runs even when one before it
@@ -601,7 +619,8 @@ check-power-sources-bad:
 # still printed and counted here, since this target shows the next work.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
-OWN_CHECKS := check-power-sources scan-shift xcheck power-windows check-gating check-mem-enables check-latency
+OWN_CHECKS := check-power-sources scan-shift xcheck power-windows check-gating check-mem-enables check-latency \
+  check-abstract
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: finish views
