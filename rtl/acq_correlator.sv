@@ -1,6 +1,7 @@
 // Correlator pair
 module acq_correlator (
   input  logic        clk,       // group clock, runs in cycles that accumulate or flush
+  input  logic        scan_en,
   input  logic        first,     // restart the sums, first sample of a millisecond
   input  logic [4:0]  wiped_i,   // zero in the flush cycle after the last sample
   input  logic [4:0]  wiped_q,
@@ -21,6 +22,8 @@ module acq_correlator (
   logic [1:0] carry_q;
   logic [9:0] next_i;
   logic [9:0] next_q;
+  logic       high_enable;
+  logic       high_clk;
 
   // Add the term, negated as ones' complement plus carry-in
   function automatic logic [9:0] add_low(input logic [7:0] low, input logic [4:0] wiped,
@@ -40,6 +43,21 @@ module acq_correlator (
     low_q <= next_q[7:0];
     carry_i <= next_i[9:8];
     carry_q <= next_q[9:8];
+  end
+
+  // Clock the high halves only for a pending carry or a restart
+  // A carry is pending in a few percent of the cycles, so the high halves
+  // would otherwise take most of the correlator's clock power to add zero.
+  assign high_enable = first || (carry_i != 2'd0) || (carry_q != 2'd0);
+
+  acq_clock_gate u_cg_high (
+    .clk         (clk),
+    .enable      (high_enable),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
     high_i <= first ? 9'd0 : high_i + {{7{carry_i[1]}}, carry_i};
     high_q <= first ? 9'd0 : high_q + {{7{carry_q[1]}}, carry_q};
   end

@@ -227,6 +227,7 @@ module acq_lane
     for (genvar k = 0; k < 8; k++) begin : gen_corr
       acq_correlator u_corr (
         .clk     (corr_clk[g]),
+        .scan_en (scan_en),
         .first   (array_first),
         .wiped_i (array_i),
         .wiped_q (array_q),
