@@ -41,14 +41,14 @@ module acq_correlator (
   always_ff @(posedge clk) begin
     low_i <= next_i[7:0];
     low_q <= next_q[7:0];
-    carry_i <= next_i[9:8];
-    carry_q <= next_q[9:8];
   end
 
-  // Clock the high halves only for a pending carry or a restart
-  // A carry is pending in a few percent of the cycles, so the high halves
-  // would otherwise take most of the correlator's clock power to add zero.
-  assign high_enable = first || (carry_i != 2'd0) || (carry_q != 2'd0);
+  // Clock the carries and high halves only round a carry or a restart
+  // A carry is pending in a few percent of the cycles. With the gate closed
+  // both carries and the next ones are zero, so holding them and the high
+  // halves equals loading them.
+  assign high_enable = first || (carry_i != 2'd0) || (carry_q != 2'd0)
+                    || (next_i[9:8] != 2'd0) || (next_q[9:8] != 2'd0);
 
   acq_clock_gate u_cg_high (
     .clk         (clk),
@@ -58,6 +58,8 @@ module acq_correlator (
   );
 
   always_ff @(posedge high_clk) begin
+    carry_i <= next_i[9:8];
+    carry_q <= next_q[9:8];
     high_i <= first ? 9'd0 : high_i + {{7{carry_i[1]}}, carry_i};
     high_q <= first ? 9'd0 : high_q + {{7{carry_q[1]}}, carry_q};
   end
