@@ -107,6 +107,12 @@ export SETUP_SLACK_MARGIN = 0.2
 export ECO_HOLD_MARGIN = 0.12
 export ECO_SETUP_FLOOR = 0.5
 
+# Setup ECO
+# Paths under this slack on the routed design are repaired before the delay
+# cells go in. The block keeps 0.30 ns at the slow corner, and sign-off read
+# L18 5 ps better than the flow.
+export ECO_SETUP_MARGIN = 0.35
+
 # Fill
 # Decap cells are left out because they break Metal1 spacing (M1.b).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

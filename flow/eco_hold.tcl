@@ -49,22 +49,38 @@ global_route -start_incremental
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set violations_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
   [sta::max_fanout_violation_count]]
 repair_design -slew_margin 10 -cap_margin 10
-set repaired {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend repaired $name
-  }
-}
 set violations_after [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
   [sta::max_fanout_violation_count]]
-puts [format "eco_hold: slew, capacitance and fanout violations %s before repair, %s after, %d cells added or resized" \
-  [join $violations_before /] [join $violations_after /] [llength $repaired]]
+puts [format "eco_hold: slew, capacitance and fanout violations %s before repair, %s after" \
+  [join $violations_before /] [join $violations_after /]]
+
+# Repair setup below the margin on the routed wires
+# In L19 a NAND4 in the register read mux drove 90 fF of routed wire at
+# 1.6 ns of slew and left 0.223 ns, below the 0.30 ns that the block keeps.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_before [worst_slack -max]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+set setup_after [worst_slack -max]
+puts [format "eco_hold: setup WNS %.3f ns before repair, %.3f ns after, margin %.3f ns" \
+  $setup_before $setup_after $setup_margin]
+
+# Collect the cells that repair added, resized or moved
+set repaired {}
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]
+      || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend repaired $name
+    dict set changed $name 1
+  }
+}
+puts [format "eco_hold: %d cells added, resized or moved by repair" [llength $repaired]]
 
 # List the inputs short of the hold margin
 # Memory data, address and enable pins are taken, and then the data and scan
@@ -156,8 +172,10 @@ foreach entry $short {
   lappend touched $old_net [get_full_name [get_nets -of_objects $pin]]
   incr index
 }
-puts $report [format "slew, capacitance and fanout violations %s before repair, %s after, %d cells added or resized" \
-  [join $violations_before /] [join $violations_after /] [llength $repaired]]
+puts $report [format "slew, capacitance and fanout violations %s before repair, %s after" \
+  [join $violations_before /] [join $violations_after /]]
+puts $report [format "setup WNS %.3f ns before repair, %.3f ns after, %d cells added, resized or moved" \
+  $setup_before $setup_after [llength $repaired]]
 close $report
 
 # Legalize the new cells only
@@ -178,7 +196,7 @@ set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && ![dict exists $changed $name]} {
     $inst setPlacementStatus LOCKED
     lappend moved $inst
   }
