@@ -113,7 +113,7 @@ endif
 # Placement
 # This covers the pre-placed cells, global placement, the scan stitch, repair
 # and detailed placement, then the picture and the timing by mode.
-PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/config.mk flow/preplace.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/config.mk flow/preplace.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/place_repair.tcl flow/placed.tcl flow/place_timing.tcl flow/picture.tcl $(CONSTRAINTS)
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.done $(PLACE_INPUTS) FORCE

@@ -1,0 +1,137 @@
+# Spare cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Cluster contents
+# The gates are those that the netlist uses most for logic, with a
+# multiplexer and a buffer. The clusters hold no flop, because the placement
+# check accepts a plain flop only in a synchronizer and the gating check
+# accepts a flop only on a clock tree.
+set cluster_cells {
+  inv     sg13g2_inv_2
+  nand2_a sg13g2_nand2_1
+  nand2_b sg13g2_nand2_1
+  nor2    sg13g2_nor2_1
+  aoi21   sg13g2_a21oi_1
+  oai21   sg13g2_o21ai_1
+  aoi22   sg13g2_a22oi_1
+  mux2    sg13g2_mux2_1
+  xnor2   sg13g2_xnor2_1
+  buf     sg13g2_buf_4
+}
+set tie_master sg13g2_tielo
+set tie_fanout 8
+set cluster_target 100
+
+# Collect the keep-outs
+# Clusters stay 40 um clear of every memory, as global placement's halo
+# does, and out of the soft blockages of the pair channels.
+set keep_out [expr {40 * $dbu}]
+set keep_outs {}
+foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  set box [[sta::sta_to_db_inst $memory] getBBox]
+  lappend keep_outs [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+    [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $keep_outs] < 17} {
+  utl::error FLW 970 "Found [llength $keep_outs] keep-outs, fewer than the 17 memories."
+}
+
+# Find the lattice points clear of the keep-outs
+# A point is the lower left corner of a cluster two rows high and 24 um
+# wide. The lattice is centred on the core.
+set cluster_width [expr {24 * $dbu}]
+set cluster_height [expr {2 * $row_height}]
+proc clear_points {pitch core width height keep_outs} {
+  set points {}
+  set x_first [expr {[$core xMin] + ([$core dx] % $pitch) / 2 + ($pitch - $width) / 2}]
+  set y_first [expr {[$core yMin] + ([$core dy] % $pitch) / 2 + ($pitch - $height) / 2}]
+  for {set y $y_first} {$y + $height <= [$core yMax]} {incr y $pitch} {
+    for {set x $x_first} {$x + $width <= [$core xMax]} {incr x $pitch} {
+      set clear 1
+      foreach box $keep_outs {
+        lassign $box left bottom right top
+        if {$x < $right && $x + $width > $left && $y < $top && $y + $height > $bottom} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
+# Choose the pitch
+# It shrinks in 1 um steps from 300 um until the clear points reach the
+# target count.
+set pitch [expr {300 * $dbu}]
+set points [clear_points $pitch $core $cluster_width $cluster_height $keep_outs]
+while {[llength $points] < $cluster_target} {
+  incr pitch [expr {-$dbu}]
+  set points [clear_points $pitch $core $cluster_width $cluster_height $keep_outs]
+}
+puts [format "spares: %d clusters on a %.0f um pitch" [llength $points] [expr {$pitch / double($dbu)}]]
+
+# Build the clusters
+# Cells stand side by side in two rows from the point, and detailed
+# placement legalizes them with the rest.
+set cluster 0
+foreach point $points {
+  set prefix [format "spare_%03d" $cluster]
+  lassign $point left bottom
+  set x $left
+  set y $bottom
+
+  # Place the cells
+  foreach {role master} $cluster_cells {
+    make_instance ${prefix}_$role $master
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    if {$x + $width > $left + $cluster_width} {
+      set x $left
+      incr y $row_height
+    }
+    place_inst -name ${prefix}_$role -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr x $width
+  }
+
+  # Tie the inputs low
+  # Each tie drives at most eight inputs, the kit's fanout limit.
+  set inputs [lsort [lmap pin [get_pins -of_objects [get_cells ${prefix}_*] -filter "direction == input"] {
+    get_full_name $pin
+  }]]
+  set tie_width [[[ord::get_db] findMaster $tie_master] getWidth]
+  for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
+    set tie ${prefix}_tie_[expr {$first / $tie_fanout}]
+    set net ${prefix}_low_[expr {$first / $tie_fanout}]
+    make_net $net
+    make_instance $tie $tie_master
+    connect_pin $net $tie/L_LO
+    foreach pin [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
+      connect_pin $net $pin
+    }
+    if {$x + $tie_width > $left + $cluster_width} {
+      set x $left
+      incr y $row_height
+    }
+    place_inst -name $tie -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr x $tie_width
+  }
+  incr cluster
+}
+
+# Keep the spares
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*]
+puts "spares: [llength [get_cells spare_*]] cells, [llength [get_cells spare_*_tie_*]] of them ties"
