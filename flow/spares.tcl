@@ -7,9 +7,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Cluster contents
 # The gates are those that the netlist uses most for logic, with a
-# multiplexer and a buffer. The clusters hold no flop, because the placement
-# check accepts a plain flop only in a synchronizer and the gating check
-# accepts a flop only on a clock tree.
+# multiplexer, a buffer and a plain flop with reset for a missed state bit.
 set cluster_cells {
   inv     sg13g2_inv_2
   nand2_a sg13g2_nand2_1
@@ -21,7 +19,9 @@ set cluster_cells {
   mux2    sg13g2_mux2_1
   xnor2   sg13g2_xnor2_1
   buf     sg13g2_buf_4
+  flop    sg13g2_dfrbpq_1
 }
+set flop_master sg13g2_dfrbpq_1
 set tie_master sg13g2_tielo
 set tie_fanout 8
 set cluster_target 100
@@ -47,10 +47,10 @@ if {[llength $keep_outs] < 17} {
 }
 
 # Find the lattice points clear of the keep-outs
-# A point is the lower left corner of a cluster two rows high and 24 um
+# A point is the lower left corner of a cluster three rows high and 24 um
 # wide. The lattice is centred on the core.
 set cluster_width [expr {24 * $dbu}]
-set cluster_height [expr {2 * $row_height}]
+set cluster_height [expr {3 * $row_height}]
 proc clear_points {pitch core width height keep_outs} {
   set points {}
   set x_first [expr {[$core xMin] + ([$core dx] % $pitch) / 2 + ($pitch - $width) / 2}]
@@ -85,7 +85,7 @@ while {[llength $points] < $cluster_target} {
 puts [format "spares: %d clusters on a %.0f um pitch" [llength $points] [expr {$pitch / double($dbu)}]]
 
 # Build the clusters
-# Cells stand side by side in two rows from the point, and detailed
+# Cells stand side by side in rows from the point, and detailed
 # placement legalizes them with the rest.
 set cluster 0
 foreach point $points {
@@ -132,6 +132,10 @@ foreach point $points {
 }
 
 # Keep the spares
-set_dont_touch [get_cells spare_*]
+# The flops stay free, because the tree builder stops on a register that is
+# marked dont_touch. With clock, data and reset tied low they hold 0 and
+# belong to no clock tree.
+set_dont_touch [get_cells spare_* -filter "ref_name != $flop_master"]
 set_dont_touch [get_nets spare_*]
-puts "spares: [llength [get_cells spare_*]] cells, [llength [get_cells spare_*_tie_*]] of them ties"
+puts "spares: [llength [get_cells spare_*]] cells, [llength [get_cells spare_*_tie_*]] of them ties,\
+  [llength [get_cells spare_* -filter "ref_name == $flop_master"]] flops"

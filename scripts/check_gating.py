@@ -195,11 +195,29 @@ def main():
             traced[below] = result
         return traced[start]
 
+    # Spare flops
+    # A spare flop waits for a metal-only fix with its clock tied and its
+    # outputs open, so no clock reaches it and it is left out of the share.
+    # Only a flop named spare_* with a tie cell on its clock and no load on
+    # its outputs counts as one.
+    loaded = Counter(net for cell, pins in instances.values() for pin, net in pins.items()
+                     if net is not None and pin not in cells[cell].outputs)
+
+    def is_spare(name, cell, pins):
+        clocks = [driver.get(pins.get(pin)) for pin in cells[cell].clock_pins]
+        tied = clocks and all(source and instances[source][0].startswith("sg13g2_tie") for source in clocks)
+        open_outputs = not any(loaded[pins.get(pin)] for pin in cells[cell].outputs if pins.get(pin))
+        return name.startswith("spare_") and tied and open_outputs
+
     flops = []
     problems = Counter()
     examples = {}
+    spares = 0
     for name, (cell, pins) in sorted(instances.items()):
         if cells[cell].kind != "flop":
+            continue
+        if is_spare(name, cell, pins):
+            spares += 1
             continue
         for pin in sorted(cells[cell].clock_pins):
             root, gates, levels = trace(pins.get(pin))
@@ -223,7 +241,8 @@ def main():
     gated = sum(1 for _, _, gates, _ in flops if gates)
     share = gated / total
     depths = Counter(len(gates) for _, _, gates, _ in flops)
-    say(f"{total} flops, {gated} behind a clock gate ({share:.2%}), {len(gate_rows)} clock gates")
+    say(f"{total} flops, {gated} behind a clock gate ({share:.2%}), {len(gate_rows)} clock gates, "
+        f"{spares} spare flops left out")
     say(f"{'gates above the flop':<22} {'flops':>7}")
     for depth in sorted(depths):
         say(f"{depth:<22} {depths[depth]:>7}")

@@ -438,9 +438,21 @@ def main():
             net = net_of.get((source, "A")) or net_of.get((source, "CLK"))
         return None
 
+    # Spare flops
+    # A spare flop waits for a metal-only fix with its clock tied and its
+    # outputs open, so it belongs to no chain. Only a plain flop named spare_*
+    # with a tie cell on its clock and no load on its outputs counts as one.
+    def is_spare(flop):
+        clock = driver.get(net_of.get((flop, "CLK")))
+        tied = clock is not None and clock[0] != "PIN" and components[clock[0]]["master"].startswith("sg13g2_tie")
+        loaded = any(loads.get(net_of.get((flop, pin))) for pin in ("Q", "Q_N"))
+        return flop.startswith("spare_") and tied and not loaded
+
     # Scan chains
     scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")}
     plain_flops = {n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])}
+    spare_flops = {flop for flop in plain_flops if is_spare(flop)}
+    plain_flops -= spare_flops
     chained = set()
     chain_lengths = []
     chain_errors = []
@@ -488,7 +500,8 @@ def main():
         stray = [flop for flop in plain_flops
                  if not any(flop.replace("/", ".").startswith(prefix) for prefix in prefixes)]
     result.item("scan coverage", not loose and not feeding and not stray and scan_flops,
-                f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(plain_flops)} plain flops, "
+                f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(plain_flops)} plain flops "
+                f"and {len(spare_flops)} spare flops, "
                 f"plain flops feeding a scan input: {feeding[:3] or 'none'}, "
                 f"plain flops outside synchronizers: {stray[:3] or 'none'}")
 

@@ -1,4 +1,4 @@
-Layouts 19 and 20: spare cells
+Layouts 22 and 23: spare cells
 ==============================
 
 Release 1.1 changes the base layers, so it carries spare gates for later
@@ -14,7 +14,7 @@ folder. Run T2 gave it the figures of F7 (setup +0.308 ns, hold +0.114 ns,
 Spare flops
 -----------
 
-L19 had one ``sg13g2_dfrbpq_1`` in each cluster beside the gates, with
+L22 had one ``sg13g2_dfrbpq_1`` in each cluster beside the gates, with
 clock, data and reset tied low and without dont_touch. The sign-off
 command's timing checks passed in run T3, and found no register clock pin
 without a clock::
@@ -33,18 +33,18 @@ those flops::
 The placement check takes a plain flop only in a synchronizer, and the
 gating check takes a flop only on a clock tree. A scan flop would have to
 join a chain. The flops were therefore taken out, and a ``sg13g2_mux2_1``
-took the flop's three tied inputs. L19 also came out with 2,107 more
-buffers and 191 more delay cells than L18, which L20 did not show; the
+took the flop's three tied inputs. L22 also came out with 2,107 more
+buffers and 191 more delay cells than L18, which L23 did not show; the
 cause was not looked into.
 
-Layout 20
+Layout 23
 ---------
 
-L20 is commit 5ea7a91: ten gates and three ties in every cluster, all
+L23 is commit 5ea7a91: ten gates and three ties in every cluster, all
 dont_touch. Every check that the spares could break passed on it:
 
 =============================  ==================  =======================  ==================
-Figure                         L18 (F8, T2)        L19 (T3)                 L20 (T4)
+Figure                         L18 (F8, T2)        L22 (T3)                 L23 (T4)
 =============================  ==================  =======================  ==================
 Setup, sign-off                +0.308 ns           +0.362 ns                +0.334 ns
 Hold, sign-off                 +0.114 ns           +0.111 ns                +0.105 ns
@@ -60,12 +60,12 @@ Router DRC                     0                   0                        0
 Equivalence with the RTL       equivalent          not run                  equivalent, 31 s
 =============================  ==================  =======================  ==================
 
-Besides the 1,300 spares, L20 has 100 cells fewer than L18, mostly buffers,
+Besides the 1,300 spares, L23 has 100 cells fewer than L18, mostly buffers,
 inverters and delay cells that repair and the hold ECO sized and placed
 differently. Equivalence ran as CI calls it, on ``6_final.v`` at 4 threads,
 and ended with exit 0, equivalent.
 
-Not run on L20: the sign-off checks other than the timing ones (among them
+Not run on L23: the sign-off checks other than the timing ones (among them
 ``structure``, ``equiv``, ``gatesim``, ``drc``, ``lvs``, ``power``, ``ir``
 and ``record``), ``scan-shift``, ``xcheck``, ``bench-netlist`` and
 ``make views``. The committed views are still those of L18.
