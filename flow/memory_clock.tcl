@@ -78,17 +78,20 @@ proc ::place_beside_memory_pin {macro buffer {pin_name A_CLK}} {
 
 # Delay a memory that the tree clocks too early
 # The plan wants each memory 0.2 to 0.4 ns ahead. Repair and routing after
-# the tree add up to 0.07 ns to the lead, so a memory more than 0.3 ns ahead
-# here gets buffers on its clock pin, one at a time and each of the size
-# that brings the lead nearest 0.25 ns, up to three. One that is less than
-# 0.2 ns ahead is left to the report, because it would need an earlier tap.
+# the tree add 0.02 to 0.08 ns to the lead, so a memory more than 0.32 ns
+# ahead here gets buffers on its clock pin, one at a time and each of the
+# size that brings the lead nearest 0.28 ns, up to three. The read data's
+# setup gains with every picosecond of lead, and in L24 a memory balanced
+# to 0.204 ns left its read path 0.271 ns, under the block's 0.30 ns. One
+# that is less than 0.2 ns ahead is left to the report, because it would
+# need an earlier tap.
 proc ::balance_memory_clocks {} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   foreach macro [::memories] {
     set lead [lindex [::memory_clock_lead $macro] 0]
     set start $lead
     set added {}
-    while {$lead > 0.3 && [llength $added] < 3} {
+    while {$lead > 0.32 && [llength $added] < 3} {
       set name [string map {. _} $macro]_clock_delay
       set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [get_pins $macro/A_CLK] \
         -buffer_name $name -net_name ${name}_net]
@@ -99,7 +102,7 @@ proc ::balance_memory_clocks {} {
         ::place_beside_memory_pin $macro $buffer
         estimate_parasitics -placement
         set trial [lindex [::memory_clock_lead $macro] 0]
-        set miss [expr {abs($trial - 0.25) + ($trial < 0.2 || $trial > 0.3 ? 1.0 : 0.0)}]
+        set miss [expr {abs($trial - 0.28) + ($trial < 0.24 || $trial > 0.32 ? 1.0 : 0.0)}]
         if {$best eq "" || $miss < [lindex $best 2]} {
           set best [list $size $trial $miss]
         }
@@ -124,5 +127,65 @@ proc ::balance_memory_clocks {} {
       puts [format "memory_clock: %s led by %.3f ns, %.3f ns after %s on its clock pin" \
         $macro $start $lead [join $added ", "]]
     }
+  }
+}
+
+# Measure the mean clock arrival at a memory's read registers
+proc ::memory_read_arrival {macro} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"]
+    if {[llength $clock_pins] != 1} {
+      continue
+    }
+    set sum [expr {$sum + [get_property [lindex $clock_pins 0] arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "memory_clock: no read registers found for $macro"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay the read registers of every memory
+# The read registers sit behind the wrapper's own gate, whose short branch
+# the tree clocks about 0.5 ns ahead of the registers that drive the memory.
+# Balanced to their mean, the routed memory then trailed its read registers
+# by 0.10 to 0.12 ns in L24 and L25, which came off the read data's setup
+# (0.271 and 0.299 ns). A buffer on the read gate's output, of the size
+# nearest 0.15 ns, moves them later. Their own paths onward keep over 2 ns
+# of setup. This runs before the memories are balanced, since the read
+# registers count among their own.
+proc ::delay_read_registers {} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set block [ord::get_db_block]
+  foreach macro [::memories] {
+    set wrapper [regsub {\.u_macro$} $macro {}]
+    set before [::memory_read_arrival $macro]
+    set gate [get_cells $wrapper.u_cg_rdata.u_cell]
+    set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+    set name [string map {. _} $wrapper]_read_clock_delay
+    set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -net $net -buffer_name $name -net_name ${name}_net]
+    lassign [[$block findInst [get_full_name $gate]] getLocation] x y
+    set inst [$block findInst [get_full_name $buffer]]
+    set best {}
+    foreach size $sizes {
+      replace_cell $buffer $size
+      $inst setLocation $x $y
+      estimate_parasitics -placement
+      set delay [expr {[::memory_read_arrival $macro] - $before}]
+      if {$best eq "" || abs($delay - 0.15) < abs([lindex $best 1] - 0.15)} {
+        set best [list $size $delay]
+      }
+    }
+    replace_cell $buffer [lindex $best 0]
+    $inst setLocation $x $y
+    estimate_parasitics -placement
+    puts [format "memory_clock: read registers of %s %.3f ns later after %s on their gate" \
+      $macro [lindex $best 1] [lindex $best 0]]
   }
 }

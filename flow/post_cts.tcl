@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 # Balance the memory clocks ahead of their registers
 estimate_parasitics -placement
 source [file join [file dirname [info script]] memory_clock.tcl]
+delay_read_registers
 balance_memory_clocks
 report_memory_clocks $::env(REPORTS_DIR)/4_memory_clock.txt
 
