@@ -41,11 +41,18 @@ L18    6e775ef   GDS                +0.303 ns    0          +0.098 ns  4        
 F7     6e775ef   sign-off (part)    +0.308 ns    0          +0.114 ns  n/a       0      die 6.977 mm2          ``signoff-6.rst``
 F8     9d8f904   sign-off (all)     +0.308 ns    0          +0.114 ns  4         0      die 6.977 mm2          ``signoff-6.rst``
 F9     9d8f904   sign-off (DRC)     n/a          n/a        n/a        n/a       0      die 6.977 mm2          ``signoff-6.rst``
+L19    c929cd1   GDS                +0.223 ns    0          +0.120 ns  n/a       0      n/a                    ``power-1.rst``
+L20    exp.      GDS                n/a          n/a        n/a        n/a       0      n/a                    ``power-1.rst``
+L21    9963641   GDS                +0.379 ns    0          +0.120 ns  5         0      4.453 mm2, 66%         ``power-1.rst``
+T5     9963641   sign-off (part)    +0.377 ns    0          +0.114 ns  n/a       n/a    die 6.977 mm2          ``power-1.rst``
 T2     2a00d57   sign-off (timing)  +0.308 ns    0          +0.114 ns  n/a       n/a    die 6.977 mm2          ``layout-22.rst``
 L22    exp.      GDS                +0.354 ns    0          +0.079 ns  n/a       0      n/a                    ``layout-22.rst``
 T3     exp.      sign-off (timing)  +0.362 ns    0          +0.111 ns  n/a       n/a    die 6.977 mm2          ``layout-22.rst``
 L23    5ea7a91   GDS                +0.336 ns    0          +0.105 ns  3         0      4.434 mm2, 65%         ``layout-22.rst``
 T4     5ea7a91   sign-off (timing)  +0.334 ns    0          +0.105 ns  n/a       n/a    die 6.977 mm2          ``layout-22.rst``
+L24    c4dad16   GDS                +0.271 ns    0          +0.119 ns  16        0      4.494 mm2, 66%         ``layout-24.rst``
+L25    exp.      GDS                +0.299 ns    0          +0.120 ns  n/a       0      n/a                    ``layout-24.rst``
+L26    eedc5a5   GDS                +0.404 ns    0          +0.121 ns  3         0      4.495 mm2, 66%         ``layout-24.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -57,7 +64,11 @@ with an empty build folder, which rebuilt L18 bit for bit. F9 is DRC
 alone with the kit's extra rules on the layout of F8; its DRC column counts
 the deck's markers. F2 stopped during DRC without a verdict, F3 was stopped once
 L12 replaced L6, and F4 once L14 replaced L12, in both cases in the last DRC
-deck. T2 to T4 are its timing checks alone (slack, electrical,
+deck. L19 to L21 and L24 to L26 carry the release 1.1 RTL. L20 ran the
+RTL of L19 with the setup ECO, and its routed timing was not read before
+L21 replaced it. T5 is the sign-off command on L21 with every check of the
+logic, timing and power groups but size and frozen, and gatesim. T2 to T4
+are its timing checks alone (slack, electrical,
 constrained, sdc and clocks) on L18 rebuilt at commit 2a00d57, on L22 and
 on L23. Runs marked exp. ran on working trees between commits 1234d4c and
 5df0c4b, which took their results, and L22 and T3 on the working tree
