@@ -158,10 +158,12 @@ proc ::memory_read_arrival {macro} {
 # by 0.10 to 0.12 ns in L24 and L25, which came off the read data's setup
 # (0.271 and 0.299 ns). A buffer on the read gate's output, of the size
 # nearest 0.15 ns, moves them later. Their own paths onward keep over 2 ns
-# of setup. This runs before the memories are balanced, since the read
+# of setup. The buffer switches in every cycle that reads the memory, so
+# the sizes stop at sg13g2_buf_4: with sg13g2_buf_16 on the twelve grid
+# memories the sweep drew 0.35 mW more. This runs before the memories are balanced, since the read
 # registers count among their own.
 proc ::delay_read_registers {} {
-  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
   set block [ord::get_db_block]
   foreach macro [::memories] {
     set wrapper [regsub {\.u_macro$} $macro {}]
