@@ -53,6 +53,8 @@ T4     5ea7a91   sign-off (timing)  +0.334 ns    0          +0.105 ns  n/a      
 L24    c4dad16   GDS                +0.271 ns    0          +0.119 ns  16        0      4.494 mm2, 66%         ``layout-24.rst``
 L25    exp.      GDS                +0.299 ns    0          +0.120 ns  n/a       0      n/a                    ``layout-24.rst``
 L26    eedc5a5   GDS                +0.404 ns    0          +0.121 ns  3         0      4.495 mm2, 66%         ``layout-24.rst``
+L27    c091a57   GDS                +0.353 ns    0          +0.120 ns  7         0      4.494 mm2, 66%         ``layout-24.rst``
+F10    bc33e56   sign-off (part)    +0.403 ns    0          +0.113 ns  n/a       n/a    die 6.977 mm2          ``signoff-7.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -67,7 +69,9 @@ L12 replaced L6, and F4 once L14 replaced L12, in both cases in the last DRC
 deck. L19 to L21 and L24 to L26 carry the release 1.1 RTL. L20 ran the
 RTL of L19 with the setup ECO, and its routed timing was not read before
 L21 replaced it. T5 is the sign-off command on L21 with every check of the
-logic, timing and power groups but size and frozen, and gatesim. T2 to T4
+logic, timing and power groups but size and frozen, and gatesim. F10 is
+every check but DRC, LVS, levels and faults on L27 with ``--record``, which
+wrote ``signoff.csv`` again. T2 to T4
 are its timing checks alone (slack, electrical,
 constrained, sdc and clocks) on L18 rebuilt at commit 2a00d57, on L22 and
 on L23. Runs marked exp. ran on working trees between commits 1234d4c and
@@ -76,7 +80,7 @@ before commit 5ea7a91. From L7 on, the flow's own
 slack is read on wires extracted and scaled as sign-off reads them, so it is
 not comparable with the rows above L7, which read nominal wires.
 
-``signoff.csv`` holds the main figures of run F7 as the sign-off command
+``signoff.csv`` holds the main figures of run F10 as the sign-off command
 wrote them with ``--record``. A later whole run compares its own figures with
 it (within 2%, or 2% of the period for a slack), so it is written again and
 committed after any change that moves them.

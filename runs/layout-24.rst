@@ -1,7 +1,7 @@
-Layouts 24 to 26: spare flops and the read registers' clock
+Layouts 24 to 27: spare flops and the read registers' clock
 ===========================================================
 
-Layouts L24 to L26 carry the release 1.1 RTL (commit 9963641), the setup
+Layouts L24 to L27 carry the release 1.1 RTL (commit 9963641), the setup
 ECO and the spare clusters of *Layouts 22 and 23*, now with a plain flop in
 each cluster. Each ran the whole flow at 8 threads in about 3 minutes.
 
@@ -63,9 +63,16 @@ L21   1.1 RTL, setup ECO, no spares         +0.379 ns  +0.120 ns  0.273-0.378 ns
 L24   spares with flops                     +0.271 ns  +0.119 ns  0.225-0.381 ns  88
 L25   balance aimed at 0.28 ns              +0.299 ns  +0.120 ns  0.275-0.371 ns  37
 L26   read registers delayed 0.15 ns        +0.404 ns  +0.121 ns  0.276-0.395 ns  32
+L27   delay buffers sg13g2_buf_4 at most    +0.353 ns  +0.120 ns  0.277-0.389 ns  21
 ====  ====================================  =========  =========  ==============  ==========
+
+L26 chose ``sg13g2_buf_16`` for most read gates, and its sweep drew
+35.49 mW of standard cells, above the 35.21 mW of release 1.0, because the
+buffers switch in every cycle that reads a memory. L27 (commit c091a57)
+keeps them at ``sg13g2_buf_4`` or smaller, which delays the read
+registers by 0.10 to 0.13 ns, and its sweep drew 35.17 mW.
 
 The slack is the flow's own, on extracted wires, in the worst mode. Router
 DRC was 0 in every run. The power of L24's full-lane pass was 63.26 mW, the
-partial pass 43.4% and idle 6.8% of it. Sign-off's figures for L26 are in
+partial pass 43.4% and idle 6.8% of it. Sign-off's figures for L27 are in
 *Sign-off of release 1.1*.
