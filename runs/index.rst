@@ -55,6 +55,7 @@ L25    exp.      GDS                +0.299 ns    0          +0.120 ns  n/a      
 L26    eedc5a5   GDS                +0.404 ns    0          +0.121 ns  3         0      4.495 mm2, 66%         ``layout-24.rst``
 L27    c091a57   GDS                +0.353 ns    0          +0.120 ns  7         0      4.494 mm2, 66%         ``layout-24.rst``
 F10    bc33e56   sign-off (part)    +0.403 ns    0          +0.113 ns  n/a       n/a    die 6.977 mm2          ``signoff-7.rst``
+F11    7f65f83   sign-off (all)     +0.403 ns    0          +0.113 ns  7         0      die 6.977 mm2          ``signoff-7.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -71,7 +72,8 @@ RTL of L19 with the setup ECO, and its routed timing was not read before
 L21 replaced it. T5 is the sign-off command on L21 with every check of the
 logic, timing and power groups but size and frozen, and gatesim. F10 is
 every check but DRC, LVS, levels and faults on L27 with ``--record``, which
-wrote ``signoff.csv`` again. T2 to T4
+wrote ``signoff.csv`` again. F11 is the release run of 1.1 on L27, rebuilt
+bit for bit from a fresh clone. T2 to T4
 are its timing checks alone (slack, electrical,
 constrained, sdc and clocks) on L18 rebuilt at commit 2a00d57, on L22 and
 on L23. Runs marked exp. ran on working trees between commits 1234d4c and

@@ -41,3 +41,34 @@ spare cells and their repair. A first run of the whole command with
 ``--record`` on layout L26 was stopped in its DRC decks with the kit's
 extra rules, once L26's sweep was seen to draw more than release 1.0's, and
 its figures were not kept.
+
+Run F11
+-------
+
+F11 is the release run of 1.1: ``make signoff SIGNOFF_FLAGS=--release`` at
+commit 7f65f83, from a fresh clone beside the locked limits with an empty
+build folder, at 10 threads (51 minutes, while a CI run of ``make ci`` at 4
+threads ran beside it and passed in 27 minutes). It rebuilt L27 bit for bit
+(the DEF's checksum equals that of the working build), ran the sign-off
+command with the release bars and then every own check::
+
+    PASS  drc          3 of 3 items passed, 2167 s
+    PASS  lvs          11 of 11 items passed, 2282 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS warminster_acq: 31 passed; not applicable: frozen, levels, faults
+    scan_shift: PASS, all 16 chains shift at their listed lengths (17552 scan flops, 3 s)
+    power_windows: PASS idle 6.8% (limit 15%), partial 43.4% (limit 45%) of 63.240 mW
+      full-pass standard-cell power
+    check_gating: PASS 99.33% of 17569 flops gated (limit 90%)
+    check_mem_enables: PASS 17 macros, 197006 cycles in 2 traces
+    check_latency: PASS 145 hypotheses of 8 sweeps measured, latency 6 to 6 cycles, limit 6
+    check_abstract: PASS, build/views/warminster_acq.lef keeps the outline, 137 pins and
+      their shapes of views/reference/warminster_acq-1.0.lef
+    ir_map: PASS worst static drop at 1.25 times the workload power: VDD 1.55%, VSS 1.68%
+
+The power sources, the reset X check on the RTL and the netlist, and the
+views' read-back passed as well. The kit's extra DRC rules were not run on
+L27. On the routed netlist of L27 the ``bist_fail`` run passes in the
+four-state simulator (``make bench-netlist BENCH_RUN=bist_fail``): BIST
+takes 10,262 cycles, raises ``mbist_fail`` on each planted fault and passes
+without one.
