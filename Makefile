@@ -94,8 +94,10 @@ floorplan-bad: $(NETLIST_STAMP)
 	echo "floorplan-bad: the floorplan stopped as expected"
 
 # Timing modes
-# The modes and their constraint files are the sign-off configuration's.
+# The modes and their constraint files are the sign-off settings that the
+# base and the ECO configurations share.
 SIGNOFF_CONFIG := signoff/warminster_acq.toml
+SIGNOFF_SETTINGS := signoff/warminster_acq.common.toml
 TIMING_MODES := func mbist
 MODE_SDC := import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
   print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2])))
@@ -105,9 +107,9 @@ MODE_SDC := import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["
 # redoes no layout stage.
 MODE_SDC_ALL := import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
   print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in modes))
-MODE_SDC_LISTS := $(shell $(PYTHON) -c '$(MODE_SDC_ALL)' $(SIGNOFF_CONFIG))
+MODE_SDC_LISTS := $(shell $(PYTHON) -c '$(MODE_SDC_ALL)' $(SIGNOFF_SETTINGS))
 ifeq ($(MODE_SDC_LISTS),)
-  $(error no modes read from $(SIGNOFF_CONFIG))
+  $(error no modes read from $(SIGNOFF_SETTINGS))
 endif
 
 # Placement
@@ -122,7 +124,7 @@ $(STAMPS)/place.sha: $(STAMPS)/floorplan.done $(PLACE_INPUTS) FORCE
 $(STAMPS)/place.done: $(STAMPS)/place.sha
 	$(ORFS) do-place
 	for mode in $(TIMING_MODES); do \
-	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_CONFIG) $$mode)" || exit 1; \
+	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) $$mode)" || exit 1; \
 	  TIMING_MODE=$$mode TIMING_SDC="$$sdc" $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl \
 	    RUN_LOG_NAME_STEM=3_timing_$$mode || exit 1; \
 	done
@@ -199,14 +201,14 @@ $(STAMPS)/views.done: $(STAMPS)/views.sha
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_CONFIG) $$mode)" || exit 1; \
+	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) $$mode)" || exit 1; \
 	  VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_MODE_SDC="$$sdc" \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_$$mode || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/warminster_acq.gds
 	cp $(RESULTS)/6_final.v $(VIEW_DIR)/warminster_acq.v
 	$(SDC_READBACK) --netlist $(VIEW_DIR)/warminster_acq.v --top warminster_acq --liberty $(SLOW_LIBS) \
-	  --config $(SIGNOFF_CONFIG) --sdc-dir $(VIEW_DIR) --work $(FLOW_DIR)/views_readback
+	  --config $(SIGNOFF_SETTINGS) --sdc-dir $(VIEW_DIR) --work $(FLOW_DIR)/views_readback
 	@touch $@
 
 .PHONY: views views-sdc-bad
@@ -266,7 +268,7 @@ $(STAMPS)/route_timing.sha: $(STAMPS)/eco.done $(ROUTE_TIMING_INPUTS) FORCE
 $(STAMPS)/route_timing.done: $(STAMPS)/route_timing.sha
 	rm -f $(REPORTS)/5_timing_*.txt
 	for mode in $(ROUTE_TIMING_MODES); do \
-	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_CONFIG) $$mode)" || exit 1; \
+	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) $$mode)" || exit 1; \
 	  for corner in $(ROUTE_TIMING_CORNERS); do \
 	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC="$$sdc" $(ORFS) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/route_timing.tcl RUN_LOG_NAME_STEM=5_timing_$${mode}_$$corner || exit 1; \
@@ -600,7 +602,7 @@ ir-map-bad:
 # the final layout, which move with the die.
 .PHONY: check-power-sources check-power-sources-bad
 check-power-sources: $(STAMPS)/finish.done
-	$(PYTHON) scripts/check_power_sources.py --def $(RESULTS)/6_final.def --config $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/check_power_sources.py --def $(RESULTS)/6_final.def --config $(SIGNOFF_SETTINGS)
 
 check-power-sources-bad:
 	$(call expect_failure,check_power_sources_bad,$(PYTHON) scripts/check_power_sources.py \
@@ -643,3 +645,22 @@ signoff: finish views
 	done; \
 	$(MAKE) --no-print-directory ir-map IR_DIR=$(BUILD)/signoff/full/ir || { echo "signoff: ir-map failed"; status=1; }; \
 	tail -1 $(BUILD)/logs/signoff_full.log; exit $$status
+
+# ECO sources
+# The ECO's RTL, model and testbench are copies of the frozen ones with the
+# patches of eco/ applied, so that make still rebuilds the base layout from
+# the frozen sources.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_INPUTS := $(RTL) $(sort $(wildcard tb/* model/*)) design.json $(ECO_PATCHES) scripts/eco_source.py
+
+.PHONY: eco-source
+$(STAMPS)/eco_source.sha: $(ECO_SOURCE_INPUTS) FORCE
+	$(call hash_inputs,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE))
+
+$(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sha
+	$(PYTHON) scripts/eco_source.py --out $(ECO_SOURCE) --patches $(ECO_PATCHES)
+	@touch $@
+
+eco-source: $(STAMPS)/eco_source.done

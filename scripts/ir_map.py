@@ -227,7 +227,7 @@ def draw_map(path, rows, drops, worst, sources, macros, die, full_scale):
 def main():
     parser = argparse.ArgumentParser(description="Worst static IR drop per rail at 1.25 times the workload power")
     parser.add_argument("--ir", required=True, help="folder with NET.voltage.csv of each supply net")
-    parser.add_argument("--config", default="signoff/warminster_acq.toml", help="for the supply sources")
+    parser.add_argument("--config", default="signoff/warminster_acq.common.toml", help="for the supply sources")
     parser.add_argument("--def", dest="def_path", help="final DEF, for the die, the macros and the supply pins")
     parser.add_argument("--lef", action="append", help="macro LEF files (default: the kit's SRAMs)")
     parser.add_argument("--run", help="name of the run for the table")

@@ -418,7 +418,7 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics of the netlist")
     parser.add_argument("--top", default="warminster_acq")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--config", default="signoff/warminster_acq.toml", help="for the mode's constraints")
+    parser.add_argument("--config", default="signoff/warminster_acq.common.toml", help="for the mode's constraints")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--sdc", action="append", help="constraints instead of the mode's")
     parser.add_argument("--liberty", action="append", help="timing libraries (default: the kit's typical)")
