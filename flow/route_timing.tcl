@@ -14,7 +14,7 @@ define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(TIMING_DB)
 
 # Extract the routed wires
 # The rules file holds a single nominal model. As at sign-off, the cuts take
@@ -46,7 +46,7 @@ set_propagated_clock [all_clocks]
 set report $::env(REPORTS_DIR)/5_timing_${mode}_${corner}.txt
 set stream [open $report w]
 puts $stream "mode $mode corner $corner"
-puts $stream "parasitics [file tail $::env(RCX_RULES)] extracted from 5_route.odb, capacitance scaled by $factor"
+puts $stream "parasitics [file tail $::env(RCX_RULES)] extracted from $::env(TIMING_DB), capacitance scaled by $factor"
 close $stream
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report

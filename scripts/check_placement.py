@@ -201,6 +201,7 @@ def main():
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; default the kit's")
     parser.add_argument("--sync", help="synchronizer instances, one path and module a line")
+    parser.add_argument("--eco-flops", help="CSV of the plain flops that a metal-only ECO put into use, with the reason")
     args = parser.parse_args()
 
     if not args.lef:
@@ -404,7 +405,7 @@ def main():
             net_of[connection] = net
 
     def is_buffer(component):
-        return re.match(r"sg13g2_(buf|inv)_", components[component]["master"]) is not None
+        return re.match(r"sg13g2_(buf|inv|dlygate4sd\d)_", components[component]["master"]) is not None
 
     def downstream(net, pin_name):
         """Loads on a pin of this name, through buffers and inverters."""
@@ -453,6 +454,27 @@ def main():
     plain_flops = {n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])}
     spare_flops = {flop for flop in plain_flops if is_spare(flop)}
     plain_flops -= spare_flops
+
+    # Flops of a metal-only ECO
+    # A spare flop that an ECO put into use keeps its plain cell, so it stays
+    # outside the chains. Only the flops that the list names are let off.
+    eco_flops = {}
+    eco_errors = []
+    if args.eco_flops:
+        with open(args.eco_flops) as stream:
+            header = stream.readline().strip()
+            if header != "instance,reason":
+                eco_errors.append(f"{args.eco_flops} does not start with instance,reason")
+            for line in stream:
+                if line.strip():
+                    instance, _, reason = line.strip().partition(",")
+                    eco_flops[instance] = reason
+        for flop, reason in eco_flops.items():
+            if flop not in plain_flops:
+                eco_errors.append(f"{flop} is no plain flop in use")
+            elif not reason:
+                eco_errors.append(f"{flop} has no reason")
+        plain_flops -= set(eco_flops)
     chained = set()
     chain_lengths = []
     chain_errors = []
@@ -499,9 +521,10 @@ def main():
         prefixes = [line.split()[0] + "." for line in open(args.sync) if line.strip()]
         stray = [flop for flop in plain_flops
                  if not any(flop.replace("/", ".").startswith(prefix) for prefix in prefixes)]
-    result.item("scan coverage", not loose and not feeding and not stray and scan_flops,
-                f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(plain_flops)} plain flops "
-                f"and {len(spare_flops)} spare flops, "
+    result.item("scan coverage", not loose and not feeding and not stray and not eco_errors and scan_flops,
+                f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(plain_flops)} plain flops, "
+                f"{len(spare_flops)} spare flops and {len(eco_flops)} ECO flops {sorted(eco_flops) or ''}, "
+                f"ECO list errors: {eco_errors[:3] or 'none'}, "
                 f"plain flops feeding a scan input: {feeding[:3] or 'none'}, "
                 f"plain flops outside synchronizers: {stray[:3] or 'none'}")
 

@@ -137,6 +137,7 @@ def read_memory_clocks(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, help="folder of 5_route_drc.rpt, 5_eco_drc.rpt and 5_timing_MODE_CORNER.txt")
+    parser.add_argument("--drc", nargs="+", help="DRC reports in place of the two in --reports, such as a metal-only ECO's own")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--pending", help="pending list, one key and its reason a line")
@@ -150,10 +151,12 @@ def main():
     result.pending = read_pending(args.pending, result)
 
     # Router DRC
-    # The main route and the hold ECO's incremental route each leave a report.
+    # The main route and the hold ECO's incremental route each leave a report,
+    # and a metal-only ECO adds its own. Each is checked under its name.
     drc_count = None
-    for key, name in (("route_drc", "5_route_drc.rpt"), ("eco_drc", "5_eco_drc.rpt")):
-        drc_path = os.path.join(args.reports, name)
+    drc_paths = args.drc or [os.path.join(args.reports, name) for name in ("5_route_drc.rpt", "5_eco_drc.rpt")]
+    for drc_path in drc_paths:
+        key = re.sub(r"^\d+_", "", os.path.basename(drc_path)).removesuffix(".rpt")
         if not os.path.isfile(drc_path):
             result.error(f"missing DRC report {drc_path}")
             continue

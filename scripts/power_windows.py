@@ -195,7 +195,7 @@ def write_file_list(path, netlist, root):
 def run_simulations(args, out_dir, plusargs):
     """Run the workload on the netlist once for its windows, then once for the activity of each window."""
     file_list = os.path.join(out_dir, "files.f")
-    write_file_list(file_list, os.path.abspath(args.netlist), os.getcwd())
+    write_file_list(file_list, os.path.abspath(args.netlist), os.path.abspath(args.source))
     cache = os.path.join(out_dir, "cache")
     simulator = shlex.split(args.simulator)
 
@@ -418,6 +418,7 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics of the netlist")
     parser.add_argument("--top", default="warminster_acq")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--source", default=".", help="folder of the bench's tb/files.sh, such as the ECO's copy")
     parser.add_argument("--config", default="signoff/warminster_acq.common.toml", help="for the mode's constraints")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--sdc", action="append", help="constraints instead of the mode's")
