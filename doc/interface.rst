@@ -553,7 +553,9 @@ IRQ_STATUS (0x010) and IRQ_ENABLE (0x014)
 
 Both registers have the same bits, and both accept writes in any state.
 Writing 1 to a bit of ``IRQ_STATUS`` clears it, and writing 0 leaves it.
-``IRQ_ENABLE`` is a plain read/write register.
+``IRQ_ENABLE`` is a plain read/write register. Bit 7 is present from release
+1.2 (the metal ECO) on. In release 1.1 it reads 0 in both registers and
+ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -584,6 +586,12 @@ Writing 1 to a bit of ``IRQ_STATUS`` clears it, and writing 0 leaves it.
      - BIST done
      - a memory BIST that ran has finished (a refused request does not set
        it)
+   * - [7]
+     - clamp (from release 1.2)
+     - an energy or a scratch sum clamps (as for ``SCRATCH_SAT``) or a lane
+       energy clamps in the grid update (as for ``GRID_SAT``), in every cycle
+       in which this happens, whether or not the ``STATUS`` bits are already
+       set
 
 ``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, passed through a
 synchronizer and a ``pclk`` register. It rises within 4 ``pclk`` cycles of
@@ -591,6 +599,11 @@ the event, and it falls within 2 ``pclk`` cycles after the end of the
 transfer that clears the last enabled bit. If an event sets a bit in the same
 cycle as a write clears it, the bit stays set. The same holds for the sticky
 bits of ``STATUS``.
+
+The clamp bit lets you stop a job as soon as its gain proves too high. Enable
+bit 7, and when ``irq`` shows a clamp during a JOB, write ABORT and capture
+again at a lower gain. A clamp sets bit 7 only. ``STATUS``, the done bits and
+every other register behave as in release 1.1.
 
 CAPTURE_CFG (0x020)
 -------------------
