@@ -94,7 +94,7 @@
        expect_read(REG_CAPTURE_CFG, 32'h0000_2008, 32'h0001_3F0F, what);
        expect_read(REG_AGC_CFG, (32'd590 << 16) | 32'd720, 32'h0FFF_0FFF, what);
        expect_read(REG_PRN, 1, 32'h3F, what);
-@@ -2406,6 +2410,456 @@
+@@ -2406,6 +2410,460 @@
        compare_grid(other, 500, 1, "other grid after the job");
      endtask
  
@@ -186,12 +186,14 @@
 +      bit second_clear;
 +      longint first_count;
 +      longint second_count;
++      realtime first;
++      realtime second;
 +      extra = -1;
 +      for (int k = 1; k <= 16; k++) begin
-+        realtime first = plan_base + (real'(k) + 1.5) * PCLK_PERIOD;
++        first = plan_base + (real'(k) + 1.5) * PCLK_PERIOD;
 +        first_count = rises_before(first, first_clear);
 +        for (int n = nominal - 1; n <= nominal + 2; n++) begin
-+          realtime second = first + real'(n) * PCLK_PERIOD;
++          second = first + real'(n) * PCLK_PERIOD;
 +          second_count = rises_before(second, second_clear);
 +          if (extra < 0 && first_clear && second_clear && second_count - first_count == offset) begin
 +            extra = k;
@@ -208,7 +210,8 @@
 +      repeat (extra) apb.cycle();
 +      reg_write(REG_COMMAND, CMD_PASS);
 +      command_clk = vif.clk_count;
-+      require(setup_time + PCLK_PERIOD / 2.0 == command_sample,
++      require(setup_time + PCLK_PERIOD / 2.0 - command_sample < 0.01 &&
++              command_sample - setup_time - PCLK_PERIOD / 2.0 < 0.01,
 +              $sformatf("%s: PASS sampled at %0.3f ns as planned (%0.3f ns)", what, setup_time + PCLK_PERIOD / 2.0,
 +                        command_sample));
 +    endtask
@@ -237,7 +240,8 @@
 +      timed_pass(extra, command_sample, what);
 +      while ($realtime < write_sample - 1.5 * PCLK_PERIOD - 1.0) apb.cycle();
 +      reg_write(addr, data);
-+      require(setup_time + PCLK_PERIOD / 2.0 == write_sample,
++      require(setup_time + PCLK_PERIOD / 2.0 - write_sample < 0.01 &&
++              write_sample - setup_time - PCLK_PERIOD / 2.0 < 0.01,
 +              $sformatf("%s: write sampled at %0.3f ns as planned (%0.3f ns)", what, setup_time + PCLK_PERIOD / 2.0,
 +                        write_sample));
 +
@@ -551,7 +555,7 @@
      task run(input string test_name);
        case (test_name)
          "workload":   test_workload();
-@@ -2419,6 +2873,7 @@
+@@ -2419,6 +2877,7 @@
          "full_scale": test_full_scale();
          "detector":   test_detector();
          "job_agc":    test_job_agc();
