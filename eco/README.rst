@@ -231,4 +231,4 @@ Weaknesses
   clamp on an offset that a ``pclk`` edge reaches together with the next one.
   Five consecutive scratch words always give one, but a seed whose model does
   not isolate each peak fails the run's model check instead. The search costs
-  10 of the run's 16 passes.
+  10 of the run's 14 passes.
