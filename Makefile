@@ -801,3 +801,30 @@ eco-layout: $(STAMPS)/eco_route.done
 eco-equivalence: $(STAMPS)/eco_synth.done $(STAMPS)/eco_route.done
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_STAGES=$(ECO_SYNTH_DIR)/stages \
 	  EQ_DIR=$(BUILD)/eco/eqcheck EQ_RTL="$(ECO_RTL_LIST)"
+
+# ECO report
+# The clock arrival on the leaves that the ECO joins is measured before and
+# after at both corners, from the routed timing's parasitics. eco/nets.csv,
+# eco/spares.csv and doc/spares.csv are generated here and committed, and
+# name the ECO's layout by ECO_RUN.
+ECO_RUN ?= L28
+ECO_CLOCK_NETS = $(shell awk -F, '$$2 == "CLK" { print $$4 }' $(ECO_TABLE))
+FUNC_SDC = $(shell $(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) func)
+.PHONY: eco-report
+eco-report: $(STAMPS)/eco_route.done
+	$(MAKE) --no-print-directory route-timing VARIANT=base
+	$(MAKE) --no-print-directory route-timing VARIANT=eco
+	for variant in base eco; do \
+	  database=$$([ $$variant = eco ] && echo 6_1_fill.odb || echo 5_route.odb); \
+	  for corner in $(ROUTE_TIMING_CORNERS); do \
+	    TIMING_CORNER=$$corner TIMING_DB=$$database TIMING_SDC="$(FUNC_SDC)" ECO_CLOCK_NETS="$(ECO_CLOCK_NETS)" \
+	      $(ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl \
+	      RUN_LOG_NAME_STEM=6_4_metal_clock_$$corner || exit 1; \
+	  done; \
+	done
+	$(PYTHON) scripts/eco_report.py --table $(ECO_TABLE) --base $(RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lengths $(ECO_REPORTS)/metal_lengths.csv \
+	  --clock $(REPORTS)/metal_clock_slow.txt $(REPORTS)/metal_clock_fast.txt \
+	    $(ECO_REPORTS)/metal_clock_slow.txt $(ECO_REPORTS)/metal_clock_fast.txt \
+	  --run $(ECO_RUN) --nets-out eco/nets.csv --spares-out eco/spares.csv
+	$(PYTHON) scripts/spare_list.py --def $(ECO_RESULTS)/6_final.def --run $(ECO_RUN) --used $(ECO_TABLE) --out doc/spares.csv
