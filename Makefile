@@ -804,9 +804,10 @@ eco-equivalence: $(STAMPS)/eco_synth.done $(STAMPS)/eco_route.done
 
 # ECO report
 # The clock arrival on the leaves that the ECO joins is measured before and
-# after at both corners, from the routed timing's parasitics. eco/nets.csv,
-# eco/spares.csv and doc/spares.csv are generated here and committed, and
-# name the ECO's layout by ECO_RUN.
+# after at both corners, with the leaves of the interrupt registers, from the
+# routed timing's parasitics. eco/nets.csv, eco/spares.csv, eco/clock.csv and
+# doc/spares.csv are generated here and committed, and name the ECO's layout
+# by ECO_RUN.
 ECO_RUN ?= L28
 ECO_CLOCK_NETS = $(shell awk -F, '$$2 == "CLK" { print $$4 }' $(ECO_TABLE))
 FUNC_SDC = $(shell $(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) func)
@@ -826,5 +827,5 @@ eco-report: $(STAMPS)/eco_route.done
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lengths $(ECO_REPORTS)/metal_lengths.csv \
 	  --clock $(REPORTS)/metal_clock_slow.txt $(REPORTS)/metal_clock_fast.txt \
 	    $(ECO_REPORTS)/metal_clock_slow.txt $(ECO_REPORTS)/metal_clock_fast.txt \
-	  --run $(ECO_RUN) --nets-out eco/nets.csv --spares-out eco/spares.csv
+	  --run $(ECO_RUN) --nets-out eco/nets.csv --spares-out eco/spares.csv --clock-out eco/clock.csv
 	$(PYTHON) scripts/spare_list.py --def $(ECO_RESULTS)/6_final.def --run $(ECO_RUN) --used $(ECO_TABLE) --out doc/spares.csv

@@ -17,6 +17,14 @@ foreach sdc $::env(TIMING_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# Add the leaves of the interrupt registers
+foreach pin [get_pins -hierarchical u_regs.irq_*/CLK] {
+  set leaf [get_full_name [get_nets -of_objects $pin]]
+  if {$leaf ni $leaves} {
+    lappend leaves $leaf
+  }
+}
+
 # List the arrival at every register on each leaf
 set stream [open $::env(REPORTS_DIR)/metal_clock_${corner}.txt w]
 puts $stream "corner $corner"
