@@ -1170,6 +1170,27 @@ that reason.
 Neither change moves a result, a cycle count or a port, so the outline and
 the testbench stay as they were frozen.
 
+Release 1.2 adds ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7, an interrupt on a
+clamp, as a metal-only ECO on the layout of release 1.1. The frozen RTL,
+model and testbench stay as they are, and make rebuilds that layout from
+them. The change is a patch in ``eco/`` that make applies to a copy, with a
+gate table that maps it onto spare cells of the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Patch
+     - Change
+     - Reason
+   * - ``eco/rtl.patch``
+     - ``IRQ_STATUS`` bit 7 set by the clamp pulses that set STATUS
+       ``SCRATCH_SAT`` and ``GRID_SAT``, ``IRQ_ENABLE`` bit 7, both read
+       back, and bit 7 in ``irq``
+     - a clamp in the first passes of a JOB is seen only at its end, after
+       the job's 6.60 mJ are spent; the interrupt lets the MCU abort at
+       once and recapture at a lower gain
+
 Verification
 ============
 
@@ -1219,6 +1240,15 @@ Memory macro pins, at the pins of every macro.
      - BIST with a stuck data bit in one 512x64 macro and with a stuck
        address bit in the 512x32 macro, each of which must raise
        ``mbist_fail`` with ``mbist_done``, then BIST without a fault
+   * - ``clamp_irq``
+     - release 1.2 only, in the ECO's patched testbench: ``IRQ_STATUS`` bit 7
+       set by each clamp source, cleared by a write of 1 and kept by a write
+       of 0, a clamp in the cycle of a clearing write, the enable into
+       ``irq`` with its rise and fall, each reset alone, and a JOB that the
+       MCU aborts on the clamp interrupt
+
+In the ECO's testbench the 1.1 runs also expect bit 7 wherever the model
+says that a pass clamped, and the reset checks cover bit 7.
 
 The ``workload`` run prints the cycle counts of the full-lane pass, the
 partial pass and the sweep (``FIGURE pass_cycles N``, ``partial_cycles`` and
