@@ -154,3 +154,86 @@ cases that held for the same plan.
        ``BIST_REFUSED``). An APB command or indirect access in the same
        cycle wins.
      - ``bist`` run
+
+Later changes
+=============
+
+The two changes after the first release were reviewed in the same way, by a
+review that had no part in them and worked cases through the specification,
+the interface, the patches, the gate table and both netlists: the third
+clock-gating level in every correlator (release 1.1) and the clamp interrupt,
+made as a metal-only ECO on spare cells (release 1.2). Rows E1 to E4 are the
+faults that it showed, and rows S5 to S7 cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The flops of ``irq_status[7]`` and ``irq_enable[7]`` join the leaves
+       ``clknet_leaf_122_clk`` and ``clknet_leaf_123_clk``, which clock
+       ``irq_status[0]``, ``[2]`` and ``[3:6]``. The new branches (about
+       120 um each) make these leaves 34 and 49 ps later at the slow corner.
+       Against the arrival of the interrupt leaves in release 1.1 (2.869 ns)
+       ``irq_enable[7]`` is then 52 ps late, against ``irq_status[1]`` on
+       leaf 121 47 ps, and against ``irq_pending`` 88 ps.
+     - moderate
+     - None in metal. Each new flop is within 4 ps of the status bits on its
+       own leaf. Every spare cluster lies 96 um or more from the interrupt
+       leaves, so any join lengthens a leaf by that much, and a spare buffer
+       as a leaf of its own would add a cell to the frozen clock tree. The
+       arrivals are tabulated and the paths keep their margins.
+     - ``eco/clock.csv`` and ``eco/nets.csv`` (``make eco-report``), setup
+       and hold of every mode in runs F12 and F13
+   * - E2
+     - The specification said that every flop but the 17 synchronizers is a
+       scan flop, which is false for release 1.2 with its two spare flops.
+     - minor
+     - The specification, the integration notes and the README name the two
+       flops and what scan no longer tests.
+     - placement check on the final layout with ``eco/plain_flops.csv``
+       (``make check-placement-final VARIANT=eco``) and its bad case
+   * - E3
+     - The interface said that ``irq`` is the OR of ``IRQ_STATUS`` and
+       ``IRQ_ENABLE``. With ``IRQ_STATUS`` 0x80 and ``IRQ_ENABLE`` 0x00 that
+       text gives ``irq`` 1, the RTL and the netlist 0.
+     - minor
+     - The text now says the OR over the bits of ``IRQ_STATUS`` AND
+       ``IRQ_ENABLE``.
+     - ``clamp_irq`` run, enable into ``irq``
+   * - E4
+     - The specification gave the 82,645 cells of RTL freeze as the netlist's
+       size, while the third gating level gives 83,553.
+     - minor
+     - The specification gives both figures.
+     - synthesis summary and the sign-off ``size`` check
+   * - S5
+     - A correlator's closed gate must hold what an open one loads. The term
+       ranges from -9 to 9 and the low half from 0 to 255, so the carry is
+       -1, 0 or +1, and with the gate closed the carry and next carry are 0.
+     - held
+     - none needed
+     - equivalence of every routed netlist, ``workload`` and ``full_scale``
+       runs
+   * - S6
+     - The third level must stay testable. All 192 high-half gates are
+       ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, and the 4,224
+       high-half and carry flops are scan flops.
+     - held
+     - none needed
+     - scan shift simulation through all 16 chains, gating check
+   * - S7
+     - The ECO must compute exactly the patched function. Simulated over
+       every 10-bit address, the next states of both new bits, the read of
+       bit 7 and ``irq_pending`` equal the patch's, and with both bits at 0
+       the read path equals release 1.1's. The resets come from the core
+       reset and every joined net keeps at most 8 loads.
+     - held
+     - none needed
+     - ``make eco-equivalence``, the sign-off ``equiv`` and ``rtl`` checks
+       and the gate-level runs of the patched bench in run F12

@@ -593,7 +593,7 @@ ignores writes.
        in which this happens, whether or not the ``STATUS`` bits are already
        set
 
-``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, passed through a
+``irq`` is the OR over the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, passed through a
 synchronizer and a ``pclk`` register. It rises within 4 ``pclk`` cycles of
 the event, and it falls within 2 ``pclk`` cycles after the end of the
 transfer that clears the last enabled bit. If an event sets a bit in the same
@@ -1056,8 +1056,8 @@ its done bit as usual, and the configuration stays.
 The slave leaves reset within 3 ``pclk`` cycles after ``presetn`` rises. A
 transfer that starts in the first cycle after the release waits with
 ``apb_pready`` low until then and is served normally, with no error caused by
-the reset. ``irq`` then shows the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
-again within 4 ``pclk`` cycles.
+the reset. ``irq`` then shows the OR over the bits of ``IRQ_STATUS`` AND
+``IRQ_ENABLE`` again within 4 ``pclk`` cycles.
 
 Both resets
 -----------

@@ -12,8 +12,8 @@ MCU reads code phases only and solves the coarse-time position itself.
 
 The block is hardened flat in IHP SG13G2 as the single level
 ``warminster_acq``. It runs at 130.944 MHz, 32 times the sample rate of
-4.092 Msps. The synthesized netlist has 82,645 cells, 17,569 of them flops,
-beside 17 SRAM macros. The MCU controls it over APB3. The ports, registers,
+4.092 Msps. The synthesized netlist of release 1.1 has 83,553 cells, 17,569
+of them flops, beside 17 SRAM macros (82,645 cells at RTL freeze). The MCU controls it over APB3. The ports, registers,
 commands and the outcome of every request that can meet another are given in
 *WARMINSTER-ACQ interface*. How the block is placed in the chip is given in
 *WARMINSTER-ACQ integration*.
@@ -645,7 +645,9 @@ no access may take place in the cycle before or after ``A_BIST_EN`` changes is
 kept by design (see `Memories`_) and checked by an assertion in every
 simulation.
 
-Every flop except the 17 synchronizer flops is a scan flop. There are 16
+Every flop except the 17 synchronizer flops is a scan flop. From release 1.2
+the two spare flops that hold ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7 are
+excepted too, because a spare flop has no scan input. There are 16
 chains, 15 on ``clk`` and one on ``pclk``, and no chain crosses a clock
 domain. The chains are stitched in layout, so ``scan_out`` is tied low in the
 RTL and driven by the last flop of each chain in the laid-out netlist. In
