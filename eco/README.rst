@@ -5,8 +5,8 @@ WARMINSTER-ACQ ECO: clamp interrupt
 Release 1.2 adds bit 7 to ``IRQ_STATUS`` and ``IRQ_ENABLE``. The bit is set
 in every cycle in which ``scratch_sat`` or ``grid_sat`` reaches the register
 file, so the MCU learns of a clamp while a JOB is still running and can abort
-it at once. The layout of release 1.1 is frozen, so the gates will be mapped by
-hand onto spare cells. The RTL, the reference model and the testbench of 1.1
+it at once. The layout of release 1.1 is frozen, so the gates are mapped by
+hand onto its spare cells (`Gate change`_). The RTL, the reference model and the testbench of 1.1
 stay as they are, and the change lives in the patches of this folder, which
 ``make eco-source`` applies to a copy in ``build/eco/source``.
 
@@ -115,6 +115,51 @@ satellite 3 with its last clamp 4,329 cycles after the COMMAND's execution.
 The W1C of ``IRQ_STATUS`` bit 7 at offset 4,329 left the bit set and at
 4,330 cleared it.
 
+Gate change
+===========
+
+No tool computes the patch. ``gates.csv`` maps it onto 13 spare cells of
+the clusters ``spare_043`` and ``spare_062``: each row is a pin of a cell,
+the net that it leaves (empty for a spare's output), the net that it joins
+and why. Before the choice, the slack of the two endpoints was measured on
+layout L27 with sign-off's parasitics of run F10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Endpoint, layout L27
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Choice
+   * - ``read_q[7]`` (read multiplexer of bit 7)
+     - 0.799
+     - 0.709
+     - new term on the NAND4 input with 2.508 ns
+   * - ``irq_pending``
+     - 5.685
+     - 0.915
+     - new term merged with bit 6's
+
+The read multiplexer's NAND4 of bit 7 has inputs with 2.508, 0.799, 2.443
+and 1.982 ns of setup slack, so bit 7's read term is ANDed into the first
+and the critical input keeps its path. ``irq_pending`` has slack to spare,
+and bit 7's term replaces bit 6's pair on its NAND4 through an AOI21 whose
+third input is bit 6's pair, inverted by an XNOR2 with one input tied low.
+The IRQ_ENABLE read select drives 8 loads in the base, so a spare NOR2
+makes a copy of it from the same two inputs.
+
+``make eco-layout`` builds the layout (L28) from the final base layout in
+under a minute. ``flow/eco_route.tcl`` moves the pins of the table, checks
+that no net exceeds 8 loads, holds every other net as special wiring and
+routes the 33 changed nets. ``scripts/eco_splice.py`` puts their wiring into
+the base DEF and stops if anything else differs. The flow's final report and
+GDS merge then run on the flow variant ``eco``. ``make eco-report`` writes
+``nets.csv`` (loads before and after, routed length, clock arrival),
+``spares.csv`` (each spare pin, its cluster and the distance to its net) and
+``clock.csv`` (the leaves of every interrupt register before and after).
+``plain_flops.csv`` names the two flops that stay outside the scan chains.
+
 Changes to the 1.1 bench
 ========================
 
@@ -192,8 +237,10 @@ all three patches with no fuzz and no offset.
      - ``BENCH PASS``, 83 checks, with the same offsets and times as in
        Verilator
 
-Not run for the ECO: the gate-level runs, since the ECO has no netlist yet,
-and the other runs in the four-state simulator.
+The gate-level runs of the patched bench ran in sign-off run F12, all 12
+runs on the resynthesized patched RTL and on the ECO's final netlist, from
+three random starts and from all ones (``gatesim``, 24 of 24 items). The
+other runs were not run in the four-state simulator.
 
 No mutant of the draw falls in the changed lines, so the run was also tried
 by hand on four wrong versions of the patched ``acq_regs``, each with one
