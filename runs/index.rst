@@ -56,6 +56,9 @@ L26    eedc5a5   GDS                +0.404 ns    0          +0.121 ns  3        
 L27    c091a57   GDS                +0.353 ns    0          +0.120 ns  7         0      4.494 mm2, 66%         ``layout-24.rst``
 F10    bc33e56   sign-off (part)    +0.403 ns    0          +0.113 ns  n/a       n/a    die 6.977 mm2          ``signoff-7.rst``
 F11    7f65f83   sign-off (all)     +0.403 ns    0          +0.113 ns  7         0      die 6.977 mm2          ``signoff-7.rst``
+L28    24ecf0f   GDS (metal ECO)    +0.347 ns    0          +0.120 ns  7 and 1   0      4.494 mm2, 66%         ``layout-28.rst``
+F12    7d3c611   sign-off (all)     +0.401 ns    0          +0.113 ns  n/a       0      die 6.977 mm2          ``signoff-8.rst``
+F13    97aff13   sign-off (all)     +0.401 ns    0          +0.113 ns  7 and 1   0      die 6.977 mm2          ``signoff-8.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -73,7 +76,13 @@ L21 replaced it. T5 is the sign-off command on L21 with every check of the
 logic, timing and power groups but size and frozen, and gatesim. F10 is
 every check but DRC, LVS, levels and faults on L27 with ``--record``, which
 wrote ``signoff.csv`` again. F11 is the release run of 1.1 on L27, rebuilt
-bit for bit from a fresh clone. T2 to T4
+bit for bit from a fresh clone. L28 is the metal-only ECO of release 1.2 on
+L27: its overflow column gives the base's global route and the ECO's own
+route of 33 nets, and its RTL column the commit of its gate table. F12 is
+every check of the ECO's configuration on L28 with ``--record``, DRC with
+the kit's extra rules included, and F13 the release run of 1.2, which
+rebuilt L27 and L28 from a fresh clone and signed off both
+configurations. T2 to T4
 are its timing checks alone (slack, electrical,
 constrained, sdc and clocks) on L18 rebuilt at commit 2a00d57, on L22 and
 on L23. Runs marked exp. ran on working trees between commits 1234d4c and
@@ -82,7 +91,7 @@ before commit 5ea7a91. From L7 on, the flow's own
 slack is read on wires extracted and scaled as sign-off reads them, so it is
 not comparable with the rows above L7, which read nominal wires.
 
-``signoff.csv`` holds the main figures of run F10 as the sign-off command
-wrote them with ``--record``. A later whole run compares its own figures with
+``signoff.csv`` holds the main figures of runs F10 (the base) and F12 (the
+ECO) as the sign-off command wrote them with ``--record``. A later whole run compares its own figures with
 it (within 2%, or 2% of the period for a slack), so it is written again and
 committed after any change that moves them.

@@ -1,5 +1,5 @@
 Layout 28: the clamp interrupt as a metal-only ECO
-=================================================
+==================================================
 
 L28 is layout L27, the layout of release 1.1, with ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` bit 7 added in metal. The base RTL, testbench, model and flow
