@@ -76,7 +76,8 @@
       "+test=last_group",
       "+test=full_scale",
       "+test=detector +seed=4",
-      "+test=job_agc +seed=5"
+      "+test=job_agc +seed=5",
+      "+test=clamp_irq +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -369,7 +369,7 @@ package acq_model_pkg;
     lane_field[16 +: LANES] = '1;
     if (is_phase_reg(addr)) return 32'h003F_FFFF;
     case (word_addr)
-      ADDR_IRQ_ENABLE: return 32'h0000_007F;
+      ADDR_IRQ_ENABLE: return 32'h0000_00FF;
       ADDR_CAPTURE_CFG: return 32'h0001_3F0F;
       ADDR_AGC_CFG: return 32'h0FFF_0FFF;
       ADDR_PRN: return 32'h0000_003F;

@@ -98,9 +98,8 @@ load_ff = 20
 figure = "bench_pass_cycles"
 max = 40000
 
-# Outline fixed at RTL freeze: die 3232.68 x 2158.38 um (6,977,352 um2),
-# 3:2, from 62% utilization of the scan-inserted cells plus the macros
+# Outline of the derivative: 3:2, from 70% starting utilization of the
+# scan-inserted cells, the spare cells and the macros (about 6.23 mm2)
 [[goal]]
 figure = "die_area_um2"
-min = 6977000
-max = 6977700
+max = 6260000

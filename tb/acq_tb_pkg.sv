@@ -53,7 +53,10 @@ package acq_tb_pkg;
   localparam int IRQ_SWEEP   = 4;
   localparam int IRQ_ABORT   = 5;
   localparam int IRQ_BIST    = 6;
+  localparam int IRQ_CLAMP   = 7;
+  // The done bits. The runs of release 1.1 leave the clamp bit disabled.
   localparam bit [31:0] IRQ_ALL = 32'h7F;
+  localparam bit [31:0] IRQ_BITS = 32'hFF;
 
   // STATUS bits
   localparam int ST_CAPTURE      = 0;

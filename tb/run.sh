@@ -21,7 +21,7 @@ else
   set -- "+test=workload +seed=1" "+test=reset_clk +seed=2" "+test=reset_apb +seed=3" \
          "+test=reset_mem +seed=4" "+test=refusals +seed=5" "+test=bist +seed=6" \
          "+test=bist_fail +seed=11" "+test=last_group +seed=7" "+test=full_scale +seed=8" \
-         "+test=detector +seed=9" "+test=job_agc +seed=10"
+         "+test=detector +seed=9" "+test=job_agc +seed=10" "+test=clamp_irq +seed=12"
 fi
 status=0
 for run in "$@"; do
