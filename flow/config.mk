@@ -32,14 +32,15 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # Floorplan
-# The outline is frozen: a core of 3194.88 x 2120.58 um inside five rows
-# (18.9 um) all round, for 62% utilization of the netlist at RTL freeze.
-# flow/floorplan.tcl reports the utilization that the netlist now gives and
-# stops above 66%, which would take the placed design past the 68% that the
-# memory channels were sized for.
-export DIE_AREA = 0 0 3232.68 2158.38
-export CORE_AREA = 18.9 18.9 3213.78 2139.48
-export FLOORPLAN_MAX_UTILIZATION = 0.66
+# The derivative's outline was sized by flow/floorplan.tcl for 70%
+# utilization, spare cells included, and is fixed here: a core of
+# 3018.24 x 1999.62 um inside five rows (18.9 um) all round. The step stops
+# above 72%, since placement adds about 3 points of repair and clock cells
+# and the placed design must stay within the placement check's 76%.
+export DIE_AREA = 0 0 3056.04 2037.42
+export CORE_AREA = 18.9 18.9 3037.14 2018.52
+export FLOORPLAN_TARGET_UTILIZATION = 0.70
+export FLOORPLAN_MAX_UTILIZATION = 0.72
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -72,6 +73,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/preplace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+
+# Spare cells
+# Each cluster holds the gates that the netlist uses most for logic, a
+# multiplexer, a buffer and the design's scan flop for a missed state bit.
+# The floorplan counts their area.
+export SPARE_CLUSTERS = 100
+export SPARE_CELLS = inv sg13g2_inv_2 nand2_a sg13g2_nand2_1 nand2_b sg13g2_nand2_1 nor2 sg13g2_nor2_1 \
+  aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 aoi22 sg13g2_a22oi_1 mux2 sg13g2_mux2_1 xnor2 sg13g2_xnor2_1 \
+  buf sg13g2_buf_4 flop sg13g2_sdfrbpq_1
+export SPARE_TIE = sg13g2_tielo
+
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed.tcl
 

@@ -5,26 +5,14 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Cluster contents
-# The gates are those that the netlist uses most for logic, with a
-# multiplexer, a buffer and a plain flop with reset for a missed state bit.
-set cluster_cells {
-  inv     sg13g2_inv_2
-  nand2_a sg13g2_nand2_1
-  nand2_b sg13g2_nand2_1
-  nor2    sg13g2_nor2_1
-  aoi21   sg13g2_a21oi_1
-  oai21   sg13g2_o21ai_1
-  aoi22   sg13g2_a22oi_1
-  mux2    sg13g2_mux2_1
-  xnor2   sg13g2_xnor2_1
-  buf     sg13g2_buf_4
-  flop    sg13g2_dfrbpq_1
-}
-set flop_master sg13g2_dfrbpq_1
-set tie_master sg13g2_tielo
+# Read the cluster contents
+# The layout settings list each cluster's cells by role, and the floorplan
+# counts the same list.
+set cluster_cells $::env(SPARE_CELLS)
+set flop_master [dict get $cluster_cells flop]
+set tie_master $::env(SPARE_TIE)
 set tie_fanout 8
-set cluster_target 100
+set cluster_target $::env(SPARE_CLUSTERS)
 
 # Collect the keep-outs
 # Clusters stay 40 um clear of every memory, as global placement's halo
@@ -82,7 +70,19 @@ while {[llength $points] < $cluster_target} {
   incr pitch [expr {-$dbu}]
   set points [clear_points $pitch $core $cluster_width $cluster_height $keep_outs]
 }
-puts [format "spares: %d clusters on a %.0f um pitch" [llength $points] [expr {$pitch / double($dbu)}]]
+# Keep the target count
+# The last pitch can give a few points too many, so points are taken evenly
+# from the list until the count is the one that the floorplan counted.
+set found [llength $points]
+set points [lmap index [lsearch -all $points *] {
+  if {$index * $cluster_target / $found != ($index + 1) * $cluster_target / $found} {
+    lindex $points $index
+  } else {
+    continue
+  }
+}]
+puts [format "spares: %d clusters from %d points on a %.0f um pitch" [llength $points] $found \
+  [expr {$pitch / double($dbu)}]]
 
 # Build the clusters
 # Cells stand side by side in rows from the point, and detailed
@@ -133,8 +133,8 @@ foreach point $points {
 
 # Keep the spares
 # The flops stay free, because the tree builder stops on a register that is
-# marked dont_touch. With clock, data and reset tied low they hold 0 and
-# belong to no clock tree.
+# marked dont_touch. With clock, data, scan input, scan enable and reset tied
+# low they hold 0 and belong to no clock tree or scan chain.
 set_dont_touch [get_cells spare_* -filter "ref_name != $flop_master"]
 set_dont_touch [get_nets spare_*]
 puts "spares: [llength [get_cells spare_*]] cells, [llength [get_cells spare_*_tie_*]] of them ties,\
