@@ -9,15 +9,16 @@ import sys
 from collections import defaultdict
 
 # Floorplan targets
-# The placed utilization may exceed the floorplan's 62% by the repair
-# buffers, up to 72%.
-# The outline was frozen at RTL freeze. Rows may start up to a site or a row
-# inside the core, where the core edge is off the site grid.
-FROZEN_DIE_UM = (0.0, 0.0, 3232.68, 2158.38)
-FROZEN_CORE_UM = (18.9, 18.9, 3213.78, 2139.48)
+# The outline was sized for 70% utilization and is fixed. Placement adds
+# about 4.5 points of repair, clock and hold cells, so a netlist at the
+# floorplan's 72% stop places at about 76.5%, within the 77% allowed here.
+# Rows may start up to a site or a row inside the core, where the core edge
+# is off the site grid.
+FIXED_DIE_UM = (0.0, 0.0, 3056.04, 2037.42)
+FIXED_CORE_UM = (18.9, 18.9, 3037.14, 2018.52)
 OUTLINE_TOLERANCE_UM = 0.005
 SITE_WIDTH_UM = 0.48
-UTILIZATION_RANGE = (0.60, 0.72)
+UTILIZATION_RANGE = (0.68, 0.77)
 PAIR_CHANNEL_RANGE = (40.0, 160.0)
 CLOCK_TOLERANCE_UM = 5.0
 CAPTURE_LIMIT_UM = 560.0
@@ -45,8 +46,8 @@ SETTINGS = {
     "GPL_TIMING_DRIVEN": "0",
     "REMOVE_ABC_BUFFERS": "1",
     "SKIP_CTS_REPAIR_TIMING": "1",
-    "DIE_AREA": "0 0 3232.68 2158.38",
-    "CORE_AREA": "18.9 18.9 3213.78 2139.48",
+    "DIE_AREA": "0 0 3056.04 2037.42",
+    "CORE_AREA": "18.9 18.9 3037.14 2018.52",
 }
 
 # DEF names of R90 and R270
@@ -232,10 +233,10 @@ def main():
 
     # Outline
     die_area = die_width * die_height
-    die_ok = all(math.isclose(a, b, abs_tol=OUTLINE_TOLERANCE_UM) for a, b in zip(design["die"], FROZEN_DIE_UM))
+    die_ok = all(math.isclose(a, b, abs_tol=OUTLINE_TOLERANCE_UM) for a, b in zip(design["die"], FIXED_DIE_UM))
     result.item("outline", die_ok,
                 f"die {die_width:.2f} x {die_height:.2f} um, {die_area / 1e6:.3f} mm2, "
-                f"frozen {FROZEN_DIE_UM[2]:.2f} x {FROZEN_DIE_UM[3]:.2f} um")
+                f"fixed {FIXED_DIE_UM[2]:.2f} x {FIXED_DIE_UM[3]:.2f} um")
 
     # Utilization
     if design["rows"]:
@@ -248,13 +249,13 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if design["rows"]:
         steps = (SITE_WIDTH_UM, row_height, SITE_WIDTH_UM, row_height)
-        inside = [core[i] >= FROZEN_CORE_UM[i] - OUTLINE_TOLERANCE_UM if i < 2 else core[i] <= FROZEN_CORE_UM[i] + OUTLINE_TOLERANCE_UM
+        inside = [core[i] >= FIXED_CORE_UM[i] - OUTLINE_TOLERANCE_UM if i < 2 else core[i] <= FIXED_CORE_UM[i] + OUTLINE_TOLERANCE_UM
                   for i in range(4)]
-        near = [abs(core[i] - FROZEN_CORE_UM[i]) < steps[i] + OUTLINE_TOLERANCE_UM for i in range(4)]
+        near = [abs(core[i] - FIXED_CORE_UM[i]) < steps[i] + OUTLINE_TOLERANCE_UM for i in range(4)]
         result.item("core", all(inside) and all(near),
                     f"rows span {core[0]:.2f} {core[1]:.2f} to {core[2]:.2f} {core[3]:.2f} um, "
-                    f"frozen core {FROZEN_CORE_UM[0]:.2f} {FROZEN_CORE_UM[1]:.2f} to "
-                    f"{FROZEN_CORE_UM[2]:.2f} {FROZEN_CORE_UM[3]:.2f} um")
+                    f"fixed core {FIXED_CORE_UM[0]:.2f} {FIXED_CORE_UM[1]:.2f} to "
+                    f"{FIXED_CORE_UM[2]:.2f} {FIXED_CORE_UM[3]:.2f} um")
     else:
         result.item("core", False, "no rows in the placement")
     cell_area = 0.0
@@ -440,20 +441,23 @@ def main():
         return None
 
     # Spare flops
-    # A spare flop waits for a metal-only fix with its clock tied and its
-    # outputs open, so it belongs to no chain. Only a plain flop named spare_*
-    # with a tie cell on its clock and no load on its outputs counts as one.
+    # A spare flop waits for a metal-only fix with its clock, scan input and
+    # scan enable tied and its outputs open, so it belongs to no chain. Only
+    # a scan flop named spare_* with a tie cell on each of those pins and no
+    # load on its outputs counts as one.
+    def tied(flop, pin):
+        source = driver.get(net_of.get((flop, pin)))
+        return source is not None and source[0] != "PIN" and components[source[0]]["master"].startswith("sg13g2_tie")
+
     def is_spare(flop):
-        clock = driver.get(net_of.get((flop, "CLK")))
-        tied = clock is not None and clock[0] != "PIN" and components[clock[0]]["master"].startswith("sg13g2_tie")
         loaded = any(loads.get(net_of.get((flop, pin))) for pin in ("Q", "Q_N"))
-        return flop.startswith("spare_") and tied and not loaded
+        return flop.startswith("spare_") and all(tied(flop, pin) for pin in ("CLK", "SCD", "SCE")) and not loaded
 
     # Scan chains
     scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")}
     plain_flops = {n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])}
-    spare_flops = {flop for flop in plain_flops if is_spare(flop)}
-    plain_flops -= spare_flops
+    spare_flops = {flop for flop in scan_flops if is_spare(flop)}
+    scan_flops -= spare_flops
 
     # Flops of a metal-only ECO
     # A spare flop that an ECO put into use keeps its plain cell, so it stays
