@@ -165,11 +165,14 @@ place: $(STAMPS)/place.done
 # Clock tree, routing and final reports
 # Each stage takes the one before as it stands and is redone when that one
 # or its own settings change.
+SRAM_GDS_FILES := $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(memory).gds)
+SRAM_GDS := $(FLOW_DIR)/sram/sram_macros.gds
 CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/post_cts.tcl flow/memory_clock.tcl flow/flow.sdc
 ROUTE_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/fastroute.tcl flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route.sha flow/config.mk flow/eco_hold.tcl flow/memory_clock.tcl flow/layer_rc.tcl \
   flow/scale_spef.py flow/fastroute.tcl flow/flow.sdc $(CONSTRAINTS)
-FINISH_INPUTS := $(STAMPS)/eco.sha flow/config.mk
+FINISH_INPUTS := $(STAMPS)/eco.sha flow/config.mk flow/merge_gds.py $(SRAM_GDS_FILES)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done $(CTS_INPUTS) FORCE
 	$(call hash_inputs,$(CTS_INPUTS),)
@@ -199,7 +202,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 $(STAMPS)/finish.sha: $(STAMPS)/eco.done $(FINISH_INPUTS) FORCE
 	$(call hash_inputs,$(FINISH_INPUTS),)
 
+# Memory GDS
+# The final stage reads the two memory libraries as one, merged with each
+# cell that both hold taken once, at the path that flow/config.mk gives.
 $(STAMPS)/finish.done: $(STAMPS)/finish.sha
+	@mkdir -p $(dir $(SRAM_GDS))
+	$(PYTHON) flow/merge_gds.py --out $(SRAM_GDS) $(SRAM_GDS_FILES)
 	$(ORFS) do-finish do-gds
 	@touch $@
 

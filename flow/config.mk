@@ -17,8 +17,12 @@ export SYNTH_NETLIST_FILES ?= $(abspath build/synth/warminster_acq.v)
 export SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
 
 # Macro views
+# The memories' GDS is one library that make merges from the kit's two
+# before the final stage, with each cell that both hold taken once. Read as
+# two files, every shared cell got its shapes twice, because the flow's GDS
+# merge adds a cell that it reads again to the one that it has.
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lef/$(memory).lef)
-export ADDITIONAL_GDS = $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/gds/$(memory).gds)
+export ADDITIONAL_GDS = $(WORK_HOME)/sram/sram_macros.gds
 export ADDITIONAL_TYP_LIBS = $(foreach memory,$(MEMORIES),$(SRAM_VIEWS)/lib/$(memory)_typ_1p20V_25C.lib)
 
 # Corners
