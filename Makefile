@@ -706,6 +706,27 @@ check-abstract-bad:
 	@test "$$(grep -c 'FAIL [^,]*:' $(POWER_DIR)/check_abstract_bad.log)" -eq "$$(grep -c . tests/cases/check_abstract_bad/failing.txt)" || \
 	  { echo "check_abstract_bad: other keys failed than the case lists"; exit 1; }
 
+# GDS cells
+# No two cells of the final GDS may share one content unless flow/same_cells.txt
+# lists them, and every cell that a kit library holds must come through as
+# that library has it.
+GDS_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(SRAM_GDS_FILES)
+GDS_CELLS_BAD_CASE := tests/cases/check_gds_cells_bad
+.PHONY: check-gds-cells check-gds-cells-bad
+check-gds-cells: $(LAYOUT_DONE)
+	$(PYTHON) scripts/check_gds_cells.py --gds $(FINAL_RESULTS)/6_final.gds --library $(GDS_LIBRARIES) \
+	  --known flow/same_cells.txt
+
+# The case's GDS files are written by tests/cases/check_gds_cells_bad/make_gds.py.
+# Every key that the case lists must fail, and no other.
+check-gds-cells-bad:
+	$(call expect_failure,check_gds_cells_bad,$(PYTHON) scripts/check_gds_cells.py \
+	  --gds $(GDS_CELLS_BAD_CASE)/cells.gds --library $(GDS_CELLS_BAD_CASE)/library.gds \
+	  --known $(GDS_CELLS_BAD_CASE)/known.txt)
+	@test "$$(grep -o '^FAIL [a-z]*:' $(POWER_DIR)/check_gds_cells_bad.log | sort -u | wc -l)" -eq \
+	  "$$(grep -c . $(GDS_CELLS_BAD_CASE)/failing.txt)" || \
+	  { echo "check_gds_cells_bad: other keys failed than the case lists"; exit 1; }
+
 # Whole sign-off
 # Rebuilds the base layout to GDS and applies the ECO, then, for each of the
 # two configurations, runs the sign-off command whole and every own check on
