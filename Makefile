@@ -432,12 +432,12 @@ early: $(STAMPS)/place.done
 # layout on the routed base and the equivalence of its netlist.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
-	  check-abstract-bad
+	  check-abstract-bad check-gds-cells-bad
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-placement early
 	$(MAKE) equivalence-bad
-	$(MAKE) finish check-route check-power-sources
+	$(MAKE) finish check-route check-power-sources check-gds-cells
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) function VARIANT=eco FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) check-placement-eco-bad
@@ -736,7 +736,7 @@ check-gds-cells-bad:
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
 OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck power-windows check-gating \
-  check-mem-enables check-latency check-abstract
+  check-mem-enables check-latency check-abstract check-gds-cells
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/$(if $(filter eco,$(VARIANT)),eco,full)
 SIGNOFF_LOG := $(BUILD)/logs/signoff$(VARIANT_STAMP).log
