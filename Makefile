@@ -165,11 +165,14 @@ place: $(STAMPS)/place.done
 # Clock tree, routing and final reports
 # Each stage takes the one before as it stands and is redone when that one
 # or its own settings change.
+SRAM_GDS_FILES := $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(memory).gds)
+SRAM_GDS := $(FLOW_DIR)/sram/sram_macros.gds
 CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/post_cts.tcl flow/memory_clock.tcl flow/flow.sdc
 ROUTE_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/fastroute.tcl flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route.sha flow/config.mk flow/eco_hold.tcl flow/memory_clock.tcl flow/layer_rc.tcl \
   flow/scale_spef.py flow/fastroute.tcl flow/flow.sdc $(CONSTRAINTS)
-FINISH_INPUTS := $(STAMPS)/eco.sha flow/config.mk
+FINISH_INPUTS := $(STAMPS)/eco.sha flow/config.mk flow/merge_gds.py $(SRAM_GDS_FILES)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done $(CTS_INPUTS) FORCE
 	$(call hash_inputs,$(CTS_INPUTS),)
@@ -199,7 +202,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 $(STAMPS)/finish.sha: $(STAMPS)/eco.done $(FINISH_INPUTS) FORCE
 	$(call hash_inputs,$(FINISH_INPUTS),)
 
+# Memory GDS
+# The final stage reads the two memory libraries as one, merged with each
+# cell that both hold taken once, at the path that flow/config.mk gives.
 $(STAMPS)/finish.done: $(STAMPS)/finish.sha
+	@mkdir -p $(dir $(SRAM_GDS))
+	$(PYTHON) flow/merge_gds.py --out $(SRAM_GDS) $(SRAM_GDS_FILES)
 	$(ORFS) do-finish do-gds
 	@touch $@
 
@@ -424,12 +432,12 @@ early: $(STAMPS)/place.done
 # layout on the routed base and the equivalence of its netlist.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
-	  check-abstract-bad
+	  check-abstract-bad check-gds-cells-bad
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-placement early
 	$(MAKE) equivalence-bad
-	$(MAKE) finish check-route check-power-sources
+	$(MAKE) finish check-route check-power-sources check-gds-cells
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) function VARIANT=eco FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) check-placement-eco-bad
@@ -698,6 +706,27 @@ check-abstract-bad:
 	@test "$$(grep -c 'FAIL [^,]*:' $(POWER_DIR)/check_abstract_bad.log)" -eq "$$(grep -c . tests/cases/check_abstract_bad/failing.txt)" || \
 	  { echo "check_abstract_bad: other keys failed than the case lists"; exit 1; }
 
+# GDS cells
+# No two cells of the final GDS may share one content unless flow/same_cells.txt
+# lists them, and every cell that a kit library holds must come through as
+# that library has it.
+GDS_LIBRARIES := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(SRAM_GDS_FILES)
+GDS_CELLS_BAD_CASE := tests/cases/check_gds_cells_bad
+.PHONY: check-gds-cells check-gds-cells-bad
+check-gds-cells: $(LAYOUT_DONE)
+	$(PYTHON) scripts/check_gds_cells.py --gds $(FINAL_RESULTS)/6_final.gds --library $(GDS_LIBRARIES) \
+	  --known flow/same_cells.txt
+
+# The case's GDS files are written by tests/cases/check_gds_cells_bad/make_gds.py.
+# Every key that the case lists must fail, and no other.
+check-gds-cells-bad:
+	$(call expect_failure,check_gds_cells_bad,$(PYTHON) scripts/check_gds_cells.py \
+	  --gds $(GDS_CELLS_BAD_CASE)/cells.gds --library $(GDS_CELLS_BAD_CASE)/library.gds \
+	  --known $(GDS_CELLS_BAD_CASE)/known.txt)
+	@test "$$(grep -o '^FAIL [a-z]*:' $(POWER_DIR)/check_gds_cells_bad.log | sort -u | wc -l)" -eq \
+	  "$$(grep -c . $(GDS_CELLS_BAD_CASE)/failing.txt)" || \
+	  { echo "check_gds_cells_bad: other keys failed than the case lists"; exit 1; }
+
 # Whole sign-off
 # Rebuilds the base layout to GDS and applies the ECO, then, for each of the
 # two configurations, runs the sign-off command whole and every own check on
@@ -707,7 +736,7 @@ check-abstract-bad:
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
 OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck power-windows check-gating \
-  check-mem-enables check-latency check-abstract
+  check-mem-enables check-latency check-abstract check-gds-cells
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/$(if $(filter eco,$(VARIANT)),eco,full)
 SIGNOFF_LOG := $(BUILD)/logs/signoff$(VARIANT_STAMP).log
