@@ -16,6 +16,7 @@ set capture_channel [expr {120 * $dbu}]
 set grid_channel [expr {140 * $dbu}]
 set ::pin_halo [expr {5 * $dbu}]
 set ::back_halo [expr {10 * $dbu}]
+set ::channel_density 25
 set ::band_halo [expr {10 * $dbu}]
 set back_gap [expr {2 * $::back_halo}]
 
@@ -85,16 +86,19 @@ proc place_memory {inst x y orient core_side} {
 }
 
 # Place a column pair
-# The west memory faces its pins east and the east one west. A soft blockage
-# keeps other logic out of the channel between them during global placement,
-# because the memory nets already crowd its mouths. The read registers are
-# fixed there before placement.
+# The west memory faces its pins east and the east one west. The read
+# registers are fixed in the channel between them before placement. Global
+# placement may fill the rest of the channel to a quarter of its area, so
+# that the logic beside the memories stays there without crowding the
+# memory nets at the channel's mouth. flow/spares.tcl removes the limit
+# before detailed placement.
 proc place_pair {west east x channel y tier} {
   place_memory $west $x $y R90 $tier
   place_memory $east [expr {$x + $::memory_width + $channel}] $y R270 $tier
-  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {$x + $::memory_width}] $y \
-    [expr {$x + $::memory_width + $channel}] [expr {$y + $::memory_height}]]
-  $blockage setSoft
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  create_blockage -region [list [expr {($x + $::memory_width) / double($dbu)}] [expr {$y / double($dbu)}] \
+    [expr {($x + $::memory_width + $channel) / double($dbu)}] [expr {($y + $::memory_height) / double($dbu)}]] \
+    -max_density $::channel_density
 }
 
 set north_y [expr {$core_uy - $::memory_height}]
@@ -107,14 +111,16 @@ set capture_ux [expr {$core_lx + 2 * $::memory_width + $capture_channel}]
 
 # Place the grid pairs against the east edge
 # Grids 0 to 5 form the north tier and 6 to 11 the south tier, west to east.
-set pair_width [expr {2 * $::memory_width + $grid_channel}]
-set grid_lx [expr {$core_ux - 3 * $pair_width - 2 * $back_gap}]
-for {set pair 0} {$pair < 3} {incr pair} {
-  set x [expr {$grid_lx + $pair * ($pair_width + $back_gap)}]
-  place_pair [lindex $grid [expr {2 * $pair}]] [lindex $grid [expr {2 * $pair + 1}]] \
-    $x $grid_channel $north_y north
-  place_pair [lindex $grid [expr {2 * $pair + 6}]] [lindex $grid [expr {2 * $pair + 7}]] \
-    $x $grid_channel $south_y south
+# The middle pair's channel is 30 um wider, because the grid read data and
+# the phase generators of all twelve grids meet at its mouths.
+set channels [list $grid_channel [expr {$grid_channel + 30 * $dbu}] $grid_channel]
+set grid_width [expr {6 * $::memory_width + [tcl::mathop::+ {*}$channels] + 2 * $back_gap}]
+set grid_lx [expr {$core_ux - $grid_width}]
+set x $grid_lx
+foreach pair {0 1 2} channel $channels {
+  place_pair [lindex $grid [expr {2 * $pair}]] [lindex $grid [expr {2 * $pair + 1}]] $x $channel $north_y north
+  place_pair [lindex $grid [expr {2 * $pair + 6}]] [lindex $grid [expr {2 * $pair + 7}]] $x $channel $south_y south
+  set x [expr {$x + 2 * $::memory_width + $channel + $back_gap}]
 }
 
 # Place the scratch on the array's east side

@@ -5,6 +5,15 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Remove the channel density limits
+# They serve global placement only, and detailed placement refuses the read
+# registers fixed under them.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Read the cluster contents
 # The layout settings list each cluster's cells by role, and the floorplan
 # counts the same list.
@@ -16,19 +25,13 @@ set cluster_target $::env(SPARE_CLUSTERS)
 
 # Collect the keep-outs
 # Clusters stay 40 um clear of every memory, as global placement's halo
-# does, and out of the soft blockages of the pair channels.
+# does.
 set keep_out [expr {40 * $dbu}]
 set keep_outs {}
 foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   set box [[sta::sta_to_db_inst $memory] getBBox]
   lappend keep_outs [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
     [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
-}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
 }
 if {[llength $keep_outs] < 17} {
   utl::error FLW 970 "Found [llength $keep_outs] keep-outs, fewer than the 17 memories."
