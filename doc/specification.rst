@@ -879,43 +879,55 @@ Floorplan
 Die and utilization
 -------------------
 
-The die is a 3:2 rectangle, wide east to west, whose core is sized for 62%
-utilization. Utilization is counted as the standard-cell area of the
-scan-inserted netlist plus the macro area, over the core area. Synthesis
-buffers are left out of the count because layout removes them, and every flop
-counts with the area of its scan twin. A margin of five rows (18.90 um) is
-kept round the core for the supply ring, which takes 16.5 um, and the pin
-wiring.
+The die is a 3:2 rectangle, wide east to west. Release 2.0 is a derivative
+on a smaller slot, so its core is sized for 70% utilization, against 62% for
+releases 1.0 to 1.2. Utilization is counted as the standard-cell area of the
+scan-inserted netlist, plus the spare cells, plus the macro area, over the
+core area. Synthesis buffers are left out of the count because layout
+removes them, and every flop counts with the area of its scan twin. A margin
+of five rows (18.90 um) is kept round the core for the supply ring, which
+takes 16.5 um, and the pin wiring.
 
-A 7 mm2 outline with no margin would allow at most
-0.62 x 7.0 - 2.481 = 1.859 mm2 of cells. The five-row margin takes about
-0.20 mm2 of a 7 mm2 die, which lowers the ceiling to about 1.73 mm2. The
-floorplan script solves the 3:2 die for the core that the netlist needs and
-rounds the core to whole sites and rows. For the frozen netlist of 82,645
-cells it gives:
+The floorplan script solves the 3:2 die for the core that the count needs
+and rounds the core up to whole sites and rows. The outline that it gave is
+fixed in the layout settings, and the placement check holds the layout to it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Item
-     - Value
+     - Release 2.0
+     - Releases 1.0 to 1.2
    * - cells without synthesis buffers
+     - 1.468 mm2
      - 1.456 mm2
-   * - scan increment (17,569 flops)
-     - 0.255 mm2
+   * - scan increment
+     - 0.255 mm2 (17,571 flops)
+     - 0.255 mm2 (17,569 flops)
+   * - spare cells
+     - 0.020 mm2 (100 clusters)
+     - not counted
    * - memories
      - 2.481 mm2
+     - 2.481 mm2
+   * - target utilization
+     - 70%
+     - 62%
    * - core
+     - 3018.24 x 1999.62 um
      - 3194.88 x 2120.58 um
    * - die
+     - 3056.04 x 2037.42 um, 6.226 mm2
      - 3232.68 x 2158.38 um, 6.977 mm2
    * - utilization once placed
+     - 72.4%
      - 64.0%
 
-The die must stay within 7 mm2. It has 0.023 mm2 to spare, which at 62%
-leaves room for about 0.014 mm2 of added cells. Placement adds the repair
-buffers, which raises the utilization from 62% to 64.0%.
+The die must stay within 6.26 mm2, the slot of the next tag chip. It has
+0.034 mm2 to spare. The floorplan step stops above 72%, because placement
+adds about 4.5 points of repair, clock and hold cells, and a netlist at 72%
+would then reach the 77% that the placement check allows.
 
 Macros
 ------
@@ -925,8 +937,8 @@ and 784.48 um tall. They sit in two tiers, flush with the north and south
 core edges, in column pairs whose pin edges face a common vertical channel.
 The channel holds the read registers, the collars and, in the grid block, the
 transport and phase registers. The two tiers take 2 x 784.48 = 1,568.96 um of
-the 2,116.80 um core height and leave 547.84 um between them. With a 10 um
-halo on each tier, 527.84 um of that middle band is placeable. The band
+the 1,999.62 um core height and leave 430.66 um between them. With a 10 um
+halo on each tier, 410.66 um of that middle band is placeable. The band
 carries the data flow from west to east.
 
 The floorplan script derives every position from the macros' LEF sizes, the
@@ -947,26 +959,82 @@ on the core edge.
        their read registers and collars, the front-end port and capture
        logic in the middle band
    * - array
-     - about 1,064, what the core leaves between the two blocks and their
+     - 857.22, what the core leaves between the two blocks and their
        10 um halos
      - the lanes, tap line, replay and energy unit, ``u_scratch_mem`` in the
        north tier at the east end, back to back with the first grid pair
    * - grid pairs
-     - 3 x (2 x 191.34 + 140) + 2 x 20 = 1,608.04, to the east core edge
+     - 6 x 191.34 + 140 + 170 + 140 + 2 x 20 = 1,638.04, to the east core
+       edge
      - three pairs of ``u_grid_mem`` in each tier (0 to 5 north, 6 to 11
-       south), 140 um channels with read, transport and phase registers,
-       address registers, phase generators and collars, then the adder tree,
+       south), with read, transport and phase registers, address registers,
+       phase generators and collars in the channels, then the adder tree,
        peak list and APB bridge in the middle band
 
 The grid block stands against the east edge, and the array takes what is
-left. A lane is about 0.29 mm2 of cells and 0.33 mm2 with scan, so the three
-lanes fill about 1.6 mm2 of the array's 2.1 mm2 at 62%.
+left. Each channel carries the interfaces of two memories to the middle
+band, so its width is set by routing, not by the cells in it. In 1.x the
+channels were kept free of logic during global placement. On the smaller
+core that left the array and the grid block's middle band too full, so in
+2.0 global placement may fill each channel to a quarter of its area. The
+middle grid pair's channel is 30 um wider than the outer ones, because the
+read data and the phase generators of all twelve grids meet at its mouths.
 
-Each channel carries the interfaces of two memories to the middle band, so
-its width is set by routing, not by the cells in it. With channels of 60 and
-100 um the global router found nearly all of its overflow in the channels
-and at their mouths. At 120 and 140 um that overflow is gone, for 0.28 mm2
-of rows taken from the array.
+Region budget
+~~~~~~~~~~~~~
+
+Before the first layout of 2.0, the cells that layout L27 of release 1.2
+placed in each region were set against that region's free area in the new
+core. With the arrangement of 1.x the array would reach 71% and the grid
+block's middle band 65%, while the grid channels held 14%. Run L29 confirmed
+it and overflowed by 1,215 tracks in that band. The table gives the free
+area of each region in 2.0 (the core less the macros and their halos), the
+cells placed there and the density, at placement and in the final layout,
+from layout L37. Every region stays near 70% or under it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Region
+     - Free area, mm2
+     - Placed cells, mm2
+     - Placed density
+     - Final density
+   * - array
+     - 1.634
+     - 1.073
+     - 65.7%
+     - 68.1%
+   * - grid block, middle band
+     - 0.672
+     - 0.454
+     - 67.6%
+     - 72.8%
+   * - capture block, middle band
+     - 0.206
+     - 0.135
+     - 65.6%
+     - 67.9%
+   * - grid channels and back gaps
+     - 0.620
+     - 0.171
+     - 27.6%
+     - 30.0%
+   * - capture channels
+     - 0.158
+     - 0.049
+     - 31.0%
+     - 33.0%
+   * - whole core
+     - 3.293
+     - 1.883
+     - 57.2%
+     - 60.1%
+
+The arrangements that were compared, each at the flow's global route after
+the clock tree and its repair, are recorded in *Layouts 29 to 38* in
+``runs/``.
 
 Every net that spans a region (tap line, wiped samples, readout, grid data) is
 driven by a register at each end of its span and has the whole cycle.
@@ -1172,26 +1240,30 @@ that reason.
 Neither change moves a result, a cycle count or a port, so the outline and
 the testbench stay as they were frozen.
 
-Release 1.2 adds ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7, an interrupt on a
-clamp, as a metal-only ECO on the layout of release 1.1. The frozen RTL,
-model and testbench stay as they are, and make rebuilds that layout from
-them. The change is a patch in ``eco/`` that make applies to a copy, with a
-gate table that maps it onto spare cells of the layout.
+Release 1.2 added ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7, an interrupt on a
+clamp, as a metal-only ECO on the layout of release 1.1, with the frozen RTL
+left as it was. Release 2.0 is laid out again on all layers, so the change
+now stands in the RTL, the reference model and the testbench, and the
+interface keeps bit 7 as release 1.2 specified it.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 46 40
 
-   * - Patch
+   * - Commit
      - Change
      - Reason
-   * - ``eco/rtl.patch``
+   * - b6748cb
      - ``IRQ_STATUS`` bit 7 set by the clamp pulses that set STATUS
        ``SCRATCH_SAT`` and ``GRID_SAT``, ``IRQ_ENABLE`` bit 7, both read
        back, and bit 7 in ``irq``
-     - a clamp in the first passes of a JOB is seen only at its end, after
-       the job's 6.60 mJ are spent; the interrupt lets the MCU abort at
-       once and recapture at a lower gain
+     - release 1.2's ECO, now in the RTL: a clamp in the first passes of a
+       JOB is seen only at its end, after the job's 6.60 mJ are spent, and
+       the interrupt lets the MCU abort at once and recapture at a lower
+       gain
+
+The outline of 2.0 is the one given under `Die and utilization`_, fixed
+after that change.
 
 Verification
 ============
