@@ -690,18 +690,29 @@ check-power-sources-bad:
 	  --def tests/cases/check_power_sources_bad/6_final.def --config tests/cases/check_power_sources_bad/config.toml)
 
 # Abstract
-# A later release takes the slot of release 1.0 in the chip, so the built
-# abstract must keep the outline, pins and supply taps of that release's
-# abstract. Obstructions and antenna figures may change and are not compared.
+# Release 2.0 takes the slot of release 1.0 in a smaller outline, so the
+# built abstract must keep 1.0's pins with their layers and sizes, their
+# edges and order, clk at mid-west and the supply taps' fractions of the
+# width. Obstructions and antenna figures may change and are not compared.
 ABSTRACT_REFERENCE := views/reference/warminster_acq-1.0.lef
+# Release 2.0's abstract, which later releases must keep shape by shape.
+# The exact comparison runs once this file is committed.
+ABSTRACT_EXACT_REFERENCE := views/reference/warminster_acq-2.0.lef
 .PHONY: check-abstract check-abstract-bad
 check-abstract: $(STAMPS)/views$(VARIANT_STAMP).done
-	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_DIR)/warminster_acq.lef --reference $(ABSTRACT_REFERENCE)
+	$(PYTHON) scripts/check_abstract.py --mode derivative --lef $(VIEW_DIR)/warminster_acq.lef \
+	  --reference $(ABSTRACT_REFERENCE)
+	@if [ -f $(ABSTRACT_EXACT_REFERENCE) ]; then \
+	  $(PYTHON) scripts/check_abstract.py --mode exact --lef $(VIEW_DIR)/warminster_acq.lef \
+	    --reference $(ABSTRACT_EXACT_REFERENCE); \
+	else \
+	  echo "check-abstract: no $(ABSTRACT_EXACT_REFERENCE), exact comparison not run"; \
+	fi
 
 # The case's LEF is written by tests/cases/check_abstract_bad/make_lef.py.
 # Each fault must fail once, and nothing else.
 check-abstract-bad:
-	$(call expect_failure,check_abstract_bad,$(PYTHON) scripts/check_abstract.py \
+	$(call expect_failure,check_abstract_bad,$(PYTHON) scripts/check_abstract.py --mode exact \
 	  --lef tests/cases/check_abstract_bad/warminster_acq.lef --reference $(ABSTRACT_REFERENCE))
 	@test "$$(grep -c 'FAIL [^,]*:' $(POWER_DIR)/check_abstract_bad.log)" -eq "$$(grep -c . tests/cases/check_abstract_bad/failing.txt)" || \
 	  { echo "check_abstract_bad: other keys failed than the case lists"; exit 1; }
