@@ -432,7 +432,7 @@ early: $(STAMPS)/place.done
 # layout on the routed base and the equivalence of its netlist.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
-	  check-abstract-bad check-gds-cells-bad
+	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-placement early
@@ -698,7 +698,7 @@ ABSTRACT_REFERENCE := views/reference/warminster_acq-1.0.lef
 # Release 2.0's abstract, which later releases must keep shape by shape.
 # The exact comparison runs once this file is committed.
 ABSTRACT_EXACT_REFERENCE := views/reference/warminster_acq-2.0.lef
-.PHONY: check-abstract check-abstract-bad
+.PHONY: check-abstract check-abstract-bad check-abstract-derivative-bad check-abstract-scaled
 check-abstract: $(STAMPS)/views$(VARIANT_STAMP).done
 	$(PYTHON) scripts/check_abstract.py --mode derivative --lef $(VIEW_DIR)/warminster_acq.lef \
 	  --reference $(ABSTRACT_REFERENCE)
@@ -716,6 +716,20 @@ check-abstract-bad:
 	  --lef tests/cases/check_abstract_bad/warminster_acq.lef --reference $(ABSTRACT_REFERENCE))
 	@test "$$(grep -c 'FAIL [^,]*:' $(POWER_DIR)/check_abstract_bad.log)" -eq "$$(grep -c . tests/cases/check_abstract_bad/failing.txt)" || \
 	  { echo "check_abstract_bad: other keys failed than the case lists"; exit 1; }
+
+# Both LEFs of the derivative case are written by its make_lef.py, the
+# scaled one without faults. Each fault must fail once, and nothing else.
+ABSTRACT_DERIVATIVE_CASE := tests/cases/check_abstract_derivative_bad
+check-abstract-derivative-bad:
+	$(call expect_failure,check_abstract_derivative_bad,$(PYTHON) scripts/check_abstract.py --mode derivative \
+	  --lef $(ABSTRACT_DERIVATIVE_CASE)/warminster_acq.lef --reference $(ABSTRACT_REFERENCE))
+	@test "$$(grep -c 'FAIL [^,]*:' $(POWER_DIR)/check_abstract_derivative_bad.log)" -eq \
+	  "$$(grep -c . $(ABSTRACT_DERIVATIVE_CASE)/failing.txt)" || \
+	  { echo "check_abstract_derivative_bad: other keys failed than the case lists"; exit 1; }
+
+check-abstract-scaled:
+	$(PYTHON) scripts/check_abstract.py --mode derivative --lef $(ABSTRACT_DERIVATIVE_CASE)/scaled.lef \
+	  --reference $(ABSTRACT_REFERENCE)
 
 # GDS cells
 # No two cells of the final GDS may share one content unless flow/same_cells.txt
