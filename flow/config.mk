@@ -82,6 +82,14 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
+# Clock cells
+# The cells are named, because the tree builder otherwise picks them by a
+# measure of the whole netlist. The spare gates and flops took that past its
+# limit, and it then kept to the buffers alone: the tree of L27 came out
+# 0.5 ns later than that of L21.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+
 # Hold margin
 # Repair works on global-route wires. At a margin of 0.1 ns the routed memory
 # inputs kept only 0.033 to 0.056 ns at the fast corner; 0.15 left 0.089.
