@@ -59,7 +59,7 @@ F11    7f65f83   sign-off (all)     +0.403 ns    0          +0.113 ns  7        
 L28    24ecf0f   GDS (metal ECO)    +0.347 ns    0          +0.120 ns  7 and 1   0      4.494 mm2, 66%         ``layout-28.rst``
 F12    7d3c611   sign-off (all)     +0.401 ns    0          +0.113 ns  n/a       0      die 6.977 mm2          ``signoff-8.rst``
 F13    97aff13   sign-off (all)     +0.401 ns    0          +0.113 ns  7 and 1   0      die 6.977 mm2          ``signoff-8.rst``
-L29    539a244   GDS                +0.425 ns    0          +0.120 ns  19        0      4.484 mm2, 66%         ``layout-29.rst``
+L39    539a244   GDS                +0.425 ns    0          +0.120 ns  19        0      4.484 mm2, 66%         ``layout-39.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -90,7 +90,7 @@ on L23. Runs marked exp. ran on working trees between commits 1234d4c and
 5df0c4b, which took their results, and L22 and T3 on the working tree
 before commit 5ea7a91. From L7 on, the flow's own
 slack is read on wires extracted and scaled as sign-off reads them, so it is
-not comparable with the rows above L7, which read nominal wires. L29
+not comparable with the rows above L7, which read nominal wires. L39
 carries the RTL of commit b6748cb, which holds the clamp interrupt.
 
 ``signoff.csv`` holds the main figures of runs F10 (the base) and F12 (the

@@ -1,4 +1,4 @@
-Layout 29: the clock tree and the spare cells
+Layout 39: the clock tree and the spare cells
 =============================================
 
 The tree of ``clk`` grew about 0.5 ns later when the spare clusters came
@@ -58,15 +58,15 @@ The fix names the clock cells for the tree builder (``CTS_BUF_LIST`` in
 ``_16``). It then builds the tree of both kinds whatever the netlist holds,
 also with scan flops in the clusters. The spares stay as they are.
 
-Layout 29
+Layout 39
 ---------
 
-L29 is ``make finish`` and ``make route-timing`` at 4 threads at commit
+L39 is ``make finish`` and ``make route-timing`` at 4 threads at commit
 539a244, in about 5 minutes. Its RTL holds the clamp interrupt that the
 commit before it folded in, so its netlist is not L27's.
 
 ==========================  =====================  =====================
-Figure                      L27                    L29
+Figure                      L27                    L39
 ==========================  =====================  =====================
 Tree latency, ``clk``       2.112 to 2.756 ns      1.775 to 2.377 ns
 Clock buffers, depth        3,968, 10 to 14        4,167, 9 to 16
@@ -80,7 +80,7 @@ Router DRC                  0                      0
 Standard-cell area          4.494 mm2, 66%         4.484 mm2, 66%
 ==========================  =====================  =====================
 
-The route check passed on L29::
+The route check passed on L39::
 
     check_route: summary: setup WNS 0.425 ns (func slow), TNS 0.00 ns, hold WNS 0.120 ns (func fast), hold TNS 0.00 ns, DRC 0
     check_route: routed design passes
@@ -91,7 +91,7 @@ chains.
 Open and not run
 ----------------
 
-L29's tree is still 0.23 ns later than the same placement gives without its
+L39's tree is still 0.23 ns later than the same placement gives without its
 spare cells (1.543 to 2.130 ns, 4,654 buffers), and later than L21's. On
 this placement the tree builder does not keep to buffers, but with the
 spares present its leaves drive up to eight registers with edges of up to
@@ -104,11 +104,11 @@ and 7) and cluster diameter (80 um), and a clock-path transition limit in
 the constraints, each made the tree later. A diameter of 40 um took 9,108
 buffers, and the load derate changed nothing.
 
-On L29's placement even 2,000 added NAND2 cells did not keep the tree to
+On L39's placement even 2,000 added NAND2 cells did not keep the tree to
 buffers, so the limit is not simply an area of logic. The ``pclk`` tree of
-L29 is 0.16 ns later than L27's, which was not looked into. The scan flop
+L39 is 0.16 ns later than L27's, which was not looked into. The scan flop
 was tried only by changing the spare flops' master in the database, and
 ``flow/spares.tcl`` still places ``sg13g2_dfrbpq_1``. The sign-off command,
-equivalence, ``make eco-layout`` and ``make ci`` were not run on L29. Note
+equivalence, ``make eco-layout`` and ``make ci`` were not run on L39. Note
 that the flow no longer rebuilds L27, the base of the ECO of release 1.2,
 whose clock leaves ``eco/`` names.
