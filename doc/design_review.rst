@@ -237,3 +237,78 @@ faults that it showed, and rows S5 to S7 cases that held.
      - none needed
      - ``make eco-equivalence``, the sign-off ``equiv`` and ``rtl`` checks
        and the gate-level runs of the patched bench in run F12
+
+Release 2.0
+===========
+
+Release 2.0 lays the block out again on a smaller outline, with the clamp
+interrupt in the RTL and scan flops in the spare clusters. Its plan was
+reviewed once in the same way, against the requirements, the released
+specification, flow, placement check, sign-off configurations, run records
+and insertion views. Rows D1 to D5 are the faults that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At 72% the capture block (502.68 um) and the grid block keep their
+       widths in two tiers of upright memories, so the array is about
+       834 um wide, about 1.56 mm2 after the scratch memory. The three
+       lanes place at about 1.16 mm2, 74% of that array against 53% in 1.x,
+       before replay, energy and code generator.
+     - serious
+     - The outline is sized for 70% (6.226 mm2, within the 6.26 mm2
+       ceiling). The specification budgets each region's placed density,
+       the channels take logic up to a quarter of their area during global
+       placement, and the middle grid channel is 170 um.
+     - placement check (utilization, outline), the region budget of the
+       specification from the placed layout, global-route overflow and
+       router DRC of every layout of 2.0
+   * - D2
+     - The spare flops' inputs are tied low, reset included, so a flop
+       stitched by scan input, scan enable and clock alone holds 0 and
+       every later bit of its chain shifts out as 0. Most clock leaves
+       already drive eight flops, so a ninth sink fails the fanout check.
+     - serious
+     - Each cluster's flop is the design's scan flop. The stitch trial also
+       joins the core reset, every net that it joins has seven loads or
+       fewer before the join, the scan-shift check reads the new chain
+       order, and the trial's timing covers shift mode.
+     - the stitch trial's scan-shift run and its sign-off timing in every
+       mode
+   * - D3
+     - 1.0's slow insertion view gives ``clk`` 1.995 ns minimum, 2.279 ns
+       mean and 2.467 ns maximum, so a bar of 2.27 ns at the worst register
+       fails a tree as good as 1.0's by 0.2 ns.
+     - serious
+     - The bar is 2.28 ns mean and 2.47 ns at the worst register.
+     - 2.0's slow insertion view
+   * - D4
+     - In this flow global routing follows the clock tree and the post-tree
+       repair, which put about 4,000 clock buffers and 15,000 repair cells
+       into the same bands. 1.x's 7 tracks were counted after both (4 at
+       global route, 7 after), so arrangements ranked by a route before the
+       tree are ranked on the wrong demand.
+     - serious
+     - Arrangements are compared at the flow's global route after the tree
+       and the repair, by overflow and the router's fill.
+     - *Layouts 29 to 38* in ``runs/``
+   * - D5
+     - The ``[frozen]`` table lives in the ECO configuration, which 2.0
+       retires, so the ECO trials would have no check of moved cells or
+       rerouted nets and no ``except`` for the stitched flop.
+     - serious
+     - A trial configuration keeps ``[frozen]``, starts from 2.0's rebuilt
+       final DEF and has the trials' own goals.
+     - ``frozen`` and ``goals`` on both trials
+
+The review also moved two lesser points into the plan: the density
+comparison takes both releases' figures without halos (57% against 47% of
+the free core), and the floorplan's stop and the placement check's cap move
+with the outline, each with its reason.
