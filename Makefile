@@ -16,33 +16,10 @@ RESULTS := $(call STAGE_DIR,results)
 REPORTS := $(call STAGE_DIR,reports)
 OBJECTS := $(call STAGE_DIR,objects)
 
-# Layout variant
-# VARIANT=eco points the checks of the final layout, its views, traces and
-# sign-off at the metal-only ECO on the base layout, whose sources are the
-# frozen ones with the patches of eco/ applied.
-VARIANT ?= base
-ifeq ($(filter base eco,$(VARIANT)),)
-  $(error VARIANT must be base or eco, not $(VARIANT))
-endif
-VARIANT_DIR = $(FLOW_DIR)/$(1)/ihp-sg13g2/warminster_acq/$(VARIANT)
-FINAL_RESULTS := $(call VARIANT_DIR,results)
-FINAL_REPORTS := $(call VARIANT_DIR,reports)
-ECO_SOURCE := $(BUILD)/eco/source
-ifeq ($(VARIANT),eco)
-  VARIANT_STAMP := _eco
-  LAYOUT_DONE := $(STAMPS)/eco_route.done
-  LAYOUT_SHA := $(STAMPS)/eco_route.sha
-  SOURCE_DIR := $(ECO_SOURCE)
-  SOURCE_DONE := $(STAMPS)/eco_source.done
-  VARIANT_BUILD := $(BUILD)/eco
-else
-  VARIANT_STAMP :=
-  LAYOUT_DONE := $(STAMPS)/finish.done
-  LAYOUT_SHA := $(STAMPS)/finish.sha
-  SOURCE_DIR := .
-  SOURCE_DONE :=
-  VARIANT_BUILD := $(BUILD)
-endif
+FINAL_RESULTS := $(RESULTS)
+FINAL_REPORTS := $(REPORTS)
+LAYOUT_DONE := $(STAMPS)/finish.done
+LAYOUT_SHA := $(STAMPS)/finish.sha
 
 # Netlist
 # NETLIST may name another netlist, which the layout then takes as it is.
@@ -122,9 +99,8 @@ floorplan-bad: $(NETLIST_STAMP)
 	echo "floorplan-bad: the floorplan stopped as expected"
 
 # Timing modes
-# The modes and their constraint files are the sign-off settings that the
-# base and the ECO configurations share.
-SIGNOFF_CONFIG := signoff/warminster_acq$(VARIANT_STAMP).toml
+# The modes and their constraint files are the shared sign-off settings.
+SIGNOFF_CONFIG := signoff/warminster_acq.toml
 SIGNOFF_SETTINGS := signoff/warminster_acq.common.toml
 TIMING_MODES := func mbist
 MODE_SDC := import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
@@ -208,7 +184,7 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 # of its own, with the functional clocks and exceptions, and the abstract
 # from the slow one. Each mode's constraints are then written with all three
 # corners loaded and read back onto the final netlist at the slow corner.
-VIEW_DIR := $(VARIANT_BUILD)/views
+VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := $(foreach entry,$(MODE_SDC_LISTS),$(firstword $(subst =, ,$(entry))))
 VIEW_SDC := constraints/clocks_func.sdc constraints/test_off.sdc constraints/crossings.sdc
@@ -219,28 +195,28 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 SDC_READBACK = $(PYTHON) scripts/check_sdc_views.py --jobs $(NUM_CORES)
 
-$(STAMPS)/views$(VARIANT_STAMP).sha: $(LAYOUT_DONE) $(VIEW_INPUTS) FORCE
+$(STAMPS)/views.sha: $(LAYOUT_DONE) $(VIEW_INPUTS) FORCE
 	$(call hash_inputs,$(VIEW_INPUTS),$(VIEW_CORNERS) $(MODE_SDC_LISTS))
 
-$(STAMPS)/views$(VARIANT_STAMP).done: $(STAMPS)/views$(VARIANT_STAMP).sha
+$(STAMPS)/views.done: $(STAMPS)/views.sha
 	rm -rf $(VIEW_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC="$(addprefix $(CURDIR)/,$(VIEW_SDC))" \
-	    $(ORFS) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
 	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) $$mode)" || exit 1; \
 	  VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_MODE_SDC="$$sdc" \
-	    $(ORFS) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_$$mode || exit 1; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_$$mode || exit 1; \
 	done
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEW_DIR)/warminster_acq.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEW_DIR)/warminster_acq.v
 	$(SDC_READBACK) --netlist $(VIEW_DIR)/warminster_acq.v --top warminster_acq --liberty $(SLOW_LIBS) \
-	  --config $(SIGNOFF_SETTINGS) --sdc-dir $(VIEW_DIR) --work $(FLOW_DIR)/views_readback$(VARIANT_STAMP)
+	  --config $(SIGNOFF_SETTINGS) --sdc-dir $(VIEW_DIR) --work $(FLOW_DIR)/views_readback
 	@touch $@
 
 .PHONY: views views-sdc-bad
-views: $(STAMPS)/views$(VARIANT_STAMP).done
+views: $(STAMPS)/views.done
 
 # Show that the read-back fails on bad constraints
 # The check must end with exit 1 and fail exactly the modes and checks that
@@ -285,32 +261,27 @@ finish: $(STAMPS)/finish.done
 # session leaves none behind for the route check.
 ROUTE_TIMING_MODES := func mbist shift
 ROUTE_TIMING_CORNERS := slow fast
-ROUTE_TIMING_INPUTS := $(if $(filter eco,$(VARIANT)),$(LAYOUT_SHA),$(STAMPS)/eco.sha) flow/route_timing.tcl flow/layer_rc.tcl flow/scale_spef.py \
+ROUTE_TIMING_INPUTS := $(STAMPS)/eco.sha flow/route_timing.tcl flow/layer_rc.tcl flow/scale_spef.py \
   flow/memory_clock.tcl $(CONSTRAINTS)
 
 .PHONY: route-timing check-route check-route-bad
 
-# The ECO's layout is timed from the database that its final report starts
-# from, since it has no routing stage of its own.
-ROUTE_TIMING_DB := $(if $(filter eco,$(VARIANT)),6_1_fill.odb,5_route.odb)
+$(STAMPS)/route_timing.sha: $(STAMPS)/eco.done $(ROUTE_TIMING_INPUTS) FORCE
+	$(call hash_inputs,$(ROUTE_TIMING_INPUTS),$(ROUTE_TIMING_MODES) $(ROUTE_TIMING_CORNERS) $(MODE_SDC_LISTS) 5_route.odb)
 
-$(STAMPS)/route_timing$(VARIANT_STAMP).sha: $(if $(filter eco,$(VARIANT)),$(LAYOUT_DONE),$(STAMPS)/eco.done) \
-  $(ROUTE_TIMING_INPUTS) FORCE
-	$(call hash_inputs,$(ROUTE_TIMING_INPUTS),$(ROUTE_TIMING_MODES) $(ROUTE_TIMING_CORNERS) $(MODE_SDC_LISTS) $(ROUTE_TIMING_DB))
-
-$(STAMPS)/route_timing$(VARIANT_STAMP).done: $(STAMPS)/route_timing$(VARIANT_STAMP).sha
+$(STAMPS)/route_timing.done: $(STAMPS)/route_timing.sha
 	rm -f $(FINAL_REPORTS)/5_timing_*.txt
 	for mode in $(ROUTE_TIMING_MODES); do \
 	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) $$mode)" || exit 1; \
 	  for corner in $(ROUTE_TIMING_CORNERS); do \
-	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC="$$sdc" TIMING_DB=$(ROUTE_TIMING_DB) \
-	      $(ORFS) FLOW_VARIANT=$(VARIANT) run \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC="$$sdc" TIMING_DB=5_route.odb \
+	      $(ORFS) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/route_timing.tcl RUN_LOG_NAME_STEM=5_timing_$${mode}_$$corner || exit 1; \
 	  done; \
 	done
 	@touch $@
 
-route-timing: $(STAMPS)/route_timing$(VARIANT_STAMP).done
+route-timing: $(STAMPS)/route_timing.done
 route: route-timing
 
 # Placement check
@@ -333,41 +304,17 @@ check-placement-bad:
 	echo "check-placement-bad: the bad placement failed as expected"
 
 # Placement check on the final layout
-# The ECO's layout lets off the spare flops that it put into use, and only
-# those that eco/plain_flops.csv names.
-ECO_FLOPS := eco/plain_flops.csv
+.PHONY: check-placement-final
 check-placement-final: $(LAYOUT_DONE)
 	$(PYTHON) scripts/check_placement.py --def $(FINAL_RESULTS)/6_final.def --config flow/config.mk \
-	  --sync $(OBJECTS)/sync_instances.txt $(if $(filter eco,$(VARIANT)),--eco-flops $(ECO_FLOPS))
-
-# Show that the check fails on an ECO flop that the list leaves out
-# The case's list names only one of the ECO's two flops, so that on the
-# ECO's layout the scan coverage rule must fail on the other and no other
-# rule may fail.
-ECO_FLOPS_BAD_CASE := tests/cases/check_placement_eco_bad
-.PHONY: check-placement-final check-placement-eco-bad
-check-placement-eco-bad: $(STAMPS)/eco_route.done
-	@mkdir -p $(FLOW_DIR); log=$(FLOW_DIR)/check_placement_eco_bad.log; status=0; \
-	$(PYTHON) scripts/check_placement.py --def $(FLOW_DIR)/results/ihp-sg13g2/warminster_acq/eco/6_final.def \
-	  --config flow/config.mk --sync $(OBJECTS)/sync_instances.txt \
-	  --eco-flops $(ECO_FLOPS_BAD_CASE)/plain_flops.csv > $$log || status=$$?; \
-	cat $$log; \
-	if [ $$status -ne 1 ]; then echo "check-placement-eco-bad: exit $$status, expected 1"; exit 1; fi; \
-	while read -r rule; do \
-	  grep -q "FAIL $$rule:" $$log || { echo "check-placement-eco-bad: rule '$$rule' did not fail"; exit 1; }; \
-	done < $(ECO_FLOPS_BAD_CASE)/failing_rules.txt; \
-	if [ $$(grep -c "FAIL " $$log) -ne $$(grep -c . $(ECO_FLOPS_BAD_CASE)/failing_rules.txt) ]; then \
-	  echo "check-placement-eco-bad: other rules failed than the case lists"; exit 1; fi; \
-	echo "check-placement-eco-bad: the unlisted ECO flop failed as expected"
+	  --sync $(OBJECTS)/sync_instances.txt
 
 # Route check
 # Router DRC violations and negative slack fail unless signoff/pending lists
 # them.
-# The ECO's layout adds the DRC report of its own route to the base's.
-ROUTE_DRC_REPORTS := $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_eco_drc.rpt \
-  $(if $(filter eco,$(VARIANT)),$(FINAL_REPORTS)/metal_route_drc.rpt)
+ROUTE_DRC_REPORTS := $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_eco_drc.rpt
 
-check-route: $(STAMPS)/route_timing$(VARIANT_STAMP).done
+check-route: $(STAMPS)/route_timing.done
 	$(PYTHON) scripts/check_route.py --reports $(FINAL_REPORTS) --drc $(ROUTE_DRC_REPORTS) --modes $(ROUTE_TIMING_MODES) \
 	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 17
 
@@ -404,11 +351,11 @@ endef
 
 .PHONY: function early signoff-full ci
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function: $(SOURCE_DONE)
+function:
 	@mkdir -p $(BUILD)/logs
-	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function$(VARIANT_STAMP) 2>&1 | \
-	  tee $(BUILD)/logs/function$(VARIANT_STAMP).log
-	$(call signoff_verdict,$(BUILD)/logs/function$(VARIANT_STAMP).log)
+	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function 2>&1 | \
+	  tee $(BUILD)/logs/function.log
+	$(call signoff_verdict,$(BUILD)/logs/function.log)
 
 early: $(STAMPS)/place.done
 	@mkdir -p $(BUILD)/logs
@@ -420,8 +367,7 @@ early: $(STAMPS)/place.done
 # The checks of the project's own scripts and the testbench's SRAM pin checks
 # are first seen to fail on their bad cases, then the bench, the flow through
 # routing, the early sign-off on the placed design and the equivalence of the
-# routed netlist run at full size. The ECO follows with its patched bench, its
-# layout on the routed base and the equivalence of its netlist.
+# routed netlist run at full size.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
 	  check-abstract-bad
@@ -431,10 +377,6 @@ ci:
 	$(MAKE) equivalence-bad
 	$(MAKE) finish check-route check-power-sources
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/6_final.v
-	$(MAKE) function VARIANT=eco FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) check-placement-eco-bad
-	$(MAKE) check-route check-placement-final VARIANT=eco
-	$(MAKE) eco-equivalence
 
 # Simulation checks
 include tools/sim.mk
@@ -455,7 +397,7 @@ scan-shift scan-shift-bad: $(LAYOUT_DONE)
 endif
 
 scan-shift:
-	$(SCAN_SHIFT) --work $(VARIANT_BUILD)/scan_shift
+	$(SCAN_SHIFT) --work $(BUILD)/scan_shift
 
 # Show that the shift check fails on broken chains
 # A copy of the netlist with the case's faults must fail in exactly the
@@ -481,9 +423,9 @@ ifeq ($(XCHECK_NETLIST),$(FINAL_RESULTS)/6_final.v)
 xcheck: $(LAYOUT_DONE)
 endif
 
-xcheck: $(SOURCE_DONE)
-	$(PYTHON) scripts/xcheck.py --simulator "$(SIM_RTL_CMD)" --work $(VARIANT_BUILD)/xcheck/rtl --rtl $(SOURCE_DIR)/rtl
-	$(if $(XCHECK_NETLIST),$(PYTHON) scripts/xcheck.py --simulator "$(SIM_NETLIST_CMD)" --work $(VARIANT_BUILD)/xcheck/netlist \
+xcheck:
+	$(PYTHON) scripts/xcheck.py --simulator "$(SIM_RTL_CMD)" --work $(BUILD)/xcheck/rtl --rtl rtl
+	$(if $(XCHECK_NETLIST),$(PYTHON) scripts/xcheck.py --simulator "$(SIM_NETLIST_CMD)" --work $(BUILD)/xcheck/netlist \
 	  --netlist $(XCHECK_NETLIST) --chains $(XCHECK_CHAINS))
 
 # Show that the reset check fails on a register without reset
@@ -504,18 +446,18 @@ xcheck-bad:
 # units, in the four-state simulator. The run must end with BENCH PASS.
 BENCH_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 BENCH_RUN ?= bist
-BENCH_NETLIST_DIR = $(VARIANT_BUILD)/bench_netlist/$(BENCH_RUN)
+BENCH_NETLIST_DIR = $(BUILD)/bench_netlist/$(BENCH_RUN)
 
 ifeq ($(BENCH_NETLIST),$(FINAL_RESULTS)/6_final.v)
 bench-netlist: $(LAYOUT_DONE)
 endif
 
 .PHONY: bench-netlist
-bench-netlist: $(SOURCE_DONE)
+bench-netlist:
 	@mkdir -p $(BENCH_NETLIST_DIR)
-	(cd $(SOURCE_DIR) && tb/files.sh) | sed 's#^\([a-z]\)#$(abspath $(SOURCE_DIR))/\1#' | awk -v netlist=$(abspath $(BENCH_NETLIST)) \
+	tb/files.sh | sed 's#^\([a-z]\)#$(CURDIR)/\1#' | awk -v netlist=$(abspath $(BENCH_NETLIST)) \
 	  '/\/rtl\/[^\/]*$$/ && !/_pkg\.sv$$/ { if (!taken++) print netlist; next } { print }' > $(BENCH_NETLIST_DIR)/files.f
-	@plusargs="$$($(PYTHON) -c '$(RUN_PLUSARGS)' $(SOURCE_DIR)/design.json $(BENCH_RUN))" || exit 1; \
+	@plusargs="$$($(PYTHON) -c '$(RUN_PLUSARGS)' design.json $(BENCH_RUN))" || exit 1; \
 	echo "bench-netlist: $(BENCH_RUN) ($$plusargs) on $(BENCH_NETLIST)"; status=0; \
 	$(SIM_NETLIST_CMD) -f $(BENCH_NETLIST_DIR)/files.f --top acq_tb --cache $(BENCH_NETLIST_DIR)/cache $$plusargs \
 	  > $(BENCH_NETLIST_DIR)/run.log 2>&1 || status=$$?; \
@@ -557,14 +499,13 @@ sram-checker-bad:
 # The power windows take the routed netlist and its parasitics from
 # POWER_RESULTS, the memory enable and latency checks take traces of the
 # bench's runs on the RTL, and the IR map takes a sign-off run's drop.
-POWER_DIR := $(VARIANT_BUILD)/power
+POWER_DIR := $(BUILD)/power
 POWER_RESULTS ?= $(FINAL_RESULTS)
 SIM_RUN := tools/sim_run.sh
 IR_DIR ?= $(BUILD)/signoff/power/ir
 TRACE_DIR := $(POWER_DIR)/trace
 TRACE_TOP := tests/power/acq_trace_top.sv
-TRACE_INPUTS := $(if $(SOURCE_DONE),$(SOURCE_DONE),$(RTL) $(wildcard tb/*.sv) tb/files.sh model/acq_model_pkg.sv design.json) \
-  $(TRACE_TOP)
+TRACE_INPUTS := $(RTL) $(wildcard tb/*.sv) tb/files.sh model/acq_model_pkg.sv design.json $(TRACE_TOP)
 RUN_PLUSARGS := import json, sys; design = json.load(open(sys.argv[1])); \
   run = next(run for run in design["bench"]["plusargs"] if "+test=" + sys.argv[2] in run.split()); \
   print(run, "+period_ns=%s" % design["clocks"][0]["period_ns"])
@@ -577,8 +518,8 @@ RUN_PLUSARGS := import json, sys; design = json.load(open(sys.argv[1])); \
 # trace stops here. The checks read the run's own result from its log.
 $(TRACE_DIR)/%/trace.vcd: $(TRACE_INPUTS)
 	@mkdir -p $(@D)
-	(cd $(SOURCE_DIR) && tb/files.sh) | sed 's#^\([a-z]\)#$(abspath $(SOURCE_DIR))/\1#' > $(@D)/files.f
-	plusargs="$$($(PYTHON) -c '$(RUN_PLUSARGS)' $(SOURCE_DIR)/design.json $*)" || exit 1; \
+	tb/files.sh | sed 's#^\([a-z]\)#$(CURDIR)/\1#' > $(@D)/files.f
+	plusargs="$$($(PYTHON) -c '$(RUN_PLUSARGS)' design.json $*)" || exit 1; \
 	cd $(@D) && rm -f trace.vcd && $(CURDIR)/$(SIM_RUN) -j $(SIM_THREADS) -c cache files.f acq_trace_top \
 	  $(CURDIR)/$(TRACE_TOP) -- $$plusargs > run.log 2>&1; \
 	echo "trace $*: simulator exit $$?, $$(grep -m1 -E '^BENCH (PASS|FAIL)' run.log || echo 'no result line')"; \
@@ -592,7 +533,7 @@ IR_RUN ?= $(POWER_RUN)
 power-windows: $(TRACE_DIR)/workload/trace.vcd
 	$(PYTHON) scripts/power_windows.py --netlist $(POWER_RESULTS)/6_final.v --spef $(POWER_RESULTS)/6_final.spef \
 	  --trace $(TRACE_DIR)/workload/trace.vcd $(TRACE_DIR)/workload/run.log --simulator $(SIM_RUN) \
-	  --source $(SOURCE_DIR) --design $(SOURCE_DIR)/design.json \
+	  --source . --design design.json \
 	  --threads $(SIM_THREADS) --run "$(POWER_RUN)" --out $(POWER_DIR)/windows
 
 # Breakdown of one window by group and unit
@@ -687,7 +628,7 @@ check-power-sources-bad:
 # abstract. Obstructions and antenna figures may change and are not compared.
 ABSTRACT_REFERENCE := views/reference/warminster_acq-1.0.lef
 .PHONY: check-abstract check-abstract-bad
-check-abstract: $(STAMPS)/views$(VARIANT_STAMP).done
+check-abstract: $(STAMPS)/views.done
 	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_DIR)/warminster_acq.lef --reference $(ABSTRACT_REFERENCE)
 
 # The case's LEF is written by tests/cases/check_abstract_bad/make_lef.py.
@@ -699,9 +640,8 @@ check-abstract-bad:
 	  { echo "check_abstract_bad: other keys failed than the case lists"; exit 1; }
 
 # Whole sign-off
-# Rebuilds the base layout to GDS and applies the ECO, then, for each of the
-# two configurations, runs the sign-off command whole and every own check on
-# that configuration's layout. Every check runs even when one before it
+# Rebuilds the layout to GDS, then runs the sign-off command whole and every
+# own check on the final layout. Every check runs even when one before it
 # fails; the target fails if any did. Misses that signoff/pending lists are
 # still printed and counted here, since this target shows the next work.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
@@ -709,62 +649,19 @@ check-abstract-bad:
 OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck power-windows check-gating \
   check-mem-enables check-latency check-abstract
 SIGNOFF_FLAGS ?=
-SIGNOFF_OUT := $(BUILD)/signoff/$(if $(filter eco,$(VARIANT)),eco,full)
-SIGNOFF_LOG := $(BUILD)/logs/signoff$(VARIANT_STAMP).log
-.PHONY: signoff signoff-variant
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-variant VARIANT=base || status=1; \
-	$(MAKE) --no-print-directory signoff-variant VARIANT=eco || status=1; \
-	echo "signoff: base $$(tail -1 $(BUILD)/logs/signoff.log)"; \
-	echo "signoff: eco $$(tail -1 $(BUILD)/logs/signoff_eco.log)"; \
-	exit $$status
-
-signoff-variant: $(LAYOUT_DONE) views $(if $(filter eco,$(VARIANT)),$(STAMPS)/eco_synth.done)
+SIGNOFF_OUT := $(BUILD)/signoff/full
+SIGNOFF_LOG := $(BUILD)/logs/signoff.log
+.PHONY: signoff
+signoff: $(LAYOUT_DONE) views
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
 	tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory ir-map VARIANT=$(VARIANT) IR_DIR=$(SIGNOFF_OUT)/ir || { echo "signoff: ir-map failed"; status=1; }; \
-	echo "signoff: $(VARIANT) own checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	$(MAKE) --no-print-directory ir-map IR_DIR=$(SIGNOFF_OUT)/ir || { echo "signoff: ir-map failed"; status=1; }; \
+	echo "signoff: own checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	tail -1 $(SIGNOFF_LOG); exit $$status
-
-# ECO sources
-# The ECO's RTL, model and testbench are copies of the frozen ones with the
-# patches of eco/ applied, so that make still rebuilds the base layout from
-# the frozen sources.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE_INPUTS := $(RTL) $(sort $(wildcard tb/* model/*)) design.json $(ECO_PATCHES) scripts/eco_source.py
-
-.PHONY: eco-source eco-synth eco-layout eco-equivalence
-$(STAMPS)/eco_source.sha: $(ECO_SOURCE_INPUTS) FORCE
-	$(call hash_inputs,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE))
-
-$(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sha
-	$(PYTHON) scripts/eco_source.py --out $(ECO_SOURCE) --patches $(ECO_PATCHES)
-	@touch $@
-
-eco-source: $(STAMPS)/eco_source.done
-
-# ECO synthesis
-# The patched RTL is synthesized as the base is, for the equivalence of the
-# ECO's netlist and for sign-off's comparison with the resynthesized RTL.
-# The copy's file list is read when a recipe runs, since the copy may not
-# exist yet when make starts.
-ECO_SYNTH_DIR := $(BUILD)/eco/synth
-ECO_RTL_LIST = $(ECO_SOURCE)/rtl/acq_pkg.sv $$(ls $(ECO_SOURCE)/rtl/*.sv | grep -v /acq_pkg.sv | tr '\n' ' ')
-ECO_SYNTH_INPUTS := $(STAMPS)/eco_source.sha $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
-
-$(STAMPS)/eco_synth.sha: $(STAMPS)/eco_source.done $(ECO_SYNTH_INPUTS) FORCE
-	$(call hash_inputs,$(ECO_SYNTH_INPUTS),$(SYNTH_CMD))
-
-$(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sha
-	$(SYNTH_CMD) $(ECO_SYNTH_DIR) $(ECO_RTL_LIST)
-	@touch $@
-
-eco-synth: $(STAMPS)/eco_synth.done
 
 # Metal-only ECO
 # The ECO starts from the final base layout as it stands. It moves the pins
@@ -795,37 +692,5 @@ $(STAMPS)/eco_route.done: $(STAMPS)/eco_route.sha
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	@touch $@
 
+.PHONY: eco-layout
 eco-layout: $(STAMPS)/eco_route.done
-
-# Prove the ECO's netlist equal to the patched RTL
-eco-equivalence: $(STAMPS)/eco_synth.done $(STAMPS)/eco_route.done
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_STAGES=$(ECO_SYNTH_DIR)/stages \
-	  EQ_DIR=$(BUILD)/eco/eqcheck EQ_RTL="$(ECO_RTL_LIST)"
-
-# ECO report
-# The clock arrival on the leaves that the ECO joins is measured before and
-# after at both corners, with the leaves of the interrupt registers, from the
-# routed timing's parasitics. eco/nets.csv, eco/spares.csv, eco/clock.csv and
-# doc/spares.csv are generated here and committed, and name the ECO's layout
-# by ECO_RUN.
-ECO_RUN ?= L28
-ECO_CLOCK_NETS = $(shell awk -F, '$$2 == "CLK" { print $$4 }' $(ECO_TABLE))
-FUNC_SDC = $(shell $(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) func)
-.PHONY: eco-report
-eco-report: $(STAMPS)/eco_route.done
-	$(MAKE) --no-print-directory route-timing VARIANT=base
-	$(MAKE) --no-print-directory route-timing VARIANT=eco
-	for variant in base eco; do \
-	  database=$$([ $$variant = eco ] && echo 6_1_fill.odb || echo 5_route.odb); \
-	  for corner in $(ROUTE_TIMING_CORNERS); do \
-	    TIMING_CORNER=$$corner TIMING_DB=$$database TIMING_SDC="$(FUNC_SDC)" ECO_CLOCK_NETS="$(ECO_CLOCK_NETS)" \
-	      $(ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl \
-	      RUN_LOG_NAME_STEM=6_4_metal_clock_$$corner || exit 1; \
-	  done; \
-	done
-	$(PYTHON) scripts/eco_report.py --table $(ECO_TABLE) --base $(RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lengths $(ECO_REPORTS)/metal_lengths.csv \
-	  --clock $(REPORTS)/metal_clock_slow.txt $(REPORTS)/metal_clock_fast.txt \
-	    $(ECO_REPORTS)/metal_clock_slow.txt $(ECO_REPORTS)/metal_clock_fast.txt \
-	  --run $(ECO_RUN) --nets-out eco/nets.csv --spares-out eco/spares.csv --clock-out eco/clock.csv
-	$(PYTHON) scripts/spare_list.py --def $(ECO_RESULTS)/6_final.def --run $(ECO_RUN) --used $(ECO_TABLE) --out doc/spares.csv

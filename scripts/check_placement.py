@@ -201,7 +201,6 @@ def main():
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; default the kit's")
     parser.add_argument("--sync", help="synchronizer instances, one path and module a line")
-    parser.add_argument("--eco-flops", help="CSV of the plain flops that a metal-only ECO put into use, with the reason")
     args = parser.parse_args()
 
     if not args.lef:
@@ -455,26 +454,6 @@ def main():
     spare_flops = {flop for flop in plain_flops if is_spare(flop)}
     plain_flops -= spare_flops
 
-    # Flops of a metal-only ECO
-    # A spare flop that an ECO put into use keeps its plain cell, so it stays
-    # outside the chains. Only the flops that the list names are let off.
-    eco_flops = {}
-    eco_errors = []
-    if args.eco_flops:
-        with open(args.eco_flops) as stream:
-            header = stream.readline().strip()
-            if header != "instance,reason":
-                eco_errors.append(f"{args.eco_flops} does not start with instance,reason")
-            for line in stream:
-                if line.strip():
-                    instance, _, reason = line.strip().partition(",")
-                    eco_flops[instance] = reason
-        for flop, reason in eco_flops.items():
-            if flop not in plain_flops:
-                eco_errors.append(f"{flop} is no plain flop in use")
-            elif not reason:
-                eco_errors.append(f"{flop} has no reason")
-        plain_flops -= set(eco_flops)
     chained = set()
     chain_lengths = []
     chain_errors = []
@@ -521,10 +500,9 @@ def main():
         prefixes = [line.split()[0] + "." for line in open(args.sync) if line.strip()]
         stray = [flop for flop in plain_flops
                  if not any(flop.replace("/", ".").startswith(prefix) for prefix in prefixes)]
-    result.item("scan coverage", not loose and not feeding and not stray and not eco_errors and scan_flops,
+    result.item("scan coverage", not loose and not feeding and not stray and scan_flops,
                 f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(plain_flops)} plain flops, "
-                f"{len(spare_flops)} spare flops and {len(eco_flops)} ECO flops {sorted(eco_flops) or ''}, "
-                f"ECO list errors: {eco_errors[:3] or 'none'}, "
+                f"{len(spare_flops)} spare flops, "
                 f"plain flops feeding a scan input: {feeding[:3] or 'none'}, "
                 f"plain flops outside synchronizers: {stray[:3] or 'none'}")
 
