@@ -396,8 +396,9 @@ ifeq ($(SCAN_NETLIST),$(FINAL_RESULTS)/6_final.v)
 scan-shift scan-shift-bad: $(LAYOUT_DONE)
 endif
 
+SCAN_WORK ?= $(BUILD)/scan_shift
 scan-shift:
-	$(SCAN_SHIFT) --work $(BUILD)/scan_shift
+	$(SCAN_SHIFT) --work $(SCAN_WORK)
 
 # Show that the shift check fails on broken chains
 # A copy of the netlist with the case's faults must fail in exactly the
@@ -664,22 +665,29 @@ signoff: $(LAYOUT_DONE) views
 	tail -1 $(SIGNOFF_LOG); exit $$status
 
 # Metal-only ECO
-# The ECO starts from the final base layout as it stands. It moves the pins
-# that eco/gates.csv lists onto their new nets, routes only those nets with
-# every other wire held, splices their wiring into the base DEF and writes
-# the result as the flow variant eco, with its own final report and GDS.
-ECO_TABLE := eco/gates.csv
-ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/warminster_acq/eco
-ECO_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/warminster_acq/eco
-ECO_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/warminster_acq/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-ECO_ROUTE_INPUTS := $(STAMPS)/finish.sha $(ECO_TABLE) flow/config.mk flow/eco_route.tcl flow/eco_load.tcl \
+# The ECO starts from the final layout as it stands. It moves the pins that
+# the gate table ECO_TABLE lists onto their new nets, routes only those nets
+# with every other wire held, splices their wiring into the final DEF and
+# writes the result as the flow variant ECO_VARIANT, with its own final
+# report and GDS. The stamp hashes the final DEF itself, so a final layout
+# that was copied into the build folder can be taken as it stands with
+# ECO_BASE_DONE left empty.
+ECO_TABLE ?=
+ECO_VARIANT ?= eco
+ECO_BASE_DONE ?= $(STAMPS)/finish.done
+ECO_DIR = $(FLOW_DIR)/$(1)/ihp-sg13g2/warminster_acq/$(ECO_VARIANT)
+ECO_RESULTS = $(call ECO_DIR,results)
+ECO_REPORTS = $(call ECO_DIR,reports)
+ECO_LOGS = $(call ECO_DIR,logs)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_ROUTE_INPUTS = $(RESULTS)/6_final.def $(ECO_TABLE) flow/config.mk flow/eco_route.tcl flow/eco_load.tcl \
   flow/fastroute.tcl scripts/eco_splice.py
 
-$(STAMPS)/eco_route.sha: $(STAMPS)/finish.done $(ECO_ROUTE_INPUTS) FORCE
-	$(call hash_inputs,$(ECO_ROUTE_INPUTS),)
+$(STAMPS)/eco_$(ECO_VARIANT).sha: $(ECO_BASE_DONE) FORCE
+	@test -n "$(ECO_TABLE)" || { echo "eco-layout: name the gate table, ECO_TABLE=FILE"; exit 1; }
+	$(call hash_inputs,$(ECO_ROUTE_INPUTS),$(ECO_VARIANT))
 
-$(STAMPS)/eco_route.done: $(STAMPS)/eco_route.sha
+$(STAMPS)/eco_$(ECO_VARIANT).done: $(STAMPS)/eco_$(ECO_VARIANT).sha
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_TABLE=$(abspath $(ECO_TABLE)) ECO_BASE_DEF=$(abspath $(RESULTS)/6_final.def) \
@@ -693,4 +701,84 @@ $(STAMPS)/eco_route.done: $(STAMPS)/eco_route.sha
 	@touch $@
 
 .PHONY: eco-layout
-eco-layout: $(STAMPS)/eco_route.done
+eco-layout: $(STAMPS)/eco_$(ECO_VARIANT).done
+
+# ECO trials
+# Two gate tables exercise the ECO stage on the final layout. The ring
+# table joins every pin of every spare cell, and the stitch table puts one
+# spare scan flop into a scan chain. Each has its own flow variant and
+# sign-off configuration, and neither is part of make signoff or make ci.
+TRIAL ?= ring
+ifeq ($(filter ring stitch,$(TRIAL)),)
+  $(error TRIAL must be ring or stitch, not $(TRIAL))
+endif
+TRIAL_TABLE := eco/trial_$(TRIAL).csv
+TRIAL_CONFIG := signoff/warminster_acq_trial_$(TRIAL).toml
+TRIAL_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/warminster_acq/trial_$(TRIAL)
+TRIAL_SIGNOFF := $(BUILD)/signoff/trial_$(TRIAL)
+TRIAL_LOGS := $(BUILD)/logs/trial_$(TRIAL)
+
+# Write a trial's table from the final DEF
+# The table names the layout TRIAL_LAYOUT, the commit unless a run is named.
+TRIAL_LAYOUT ?= $(shell git rev-parse --short HEAD)
+.PHONY: trial-ring-table trial-stitch-table trial-layout trial-signoff trial-frozen trial-timing trial-scan-shift
+trial-ring-table: $(ECO_BASE_DONE)
+	$(PYTHON) scripts/eco_ring_table.py --def $(RESULTS)/6_final.def --run "$(TRIAL_LAYOUT)" --out eco/trial_ring.csv
+
+trial-stitch-table: $(ECO_BASE_DONE)
+	$(PYTHON) scripts/eco_stitch_table.py --def $(RESULTS)/6_final.def --chains $(RESULTS)/3_scan_chains.txt \
+	  --run "$(TRIAL_LAYOUT)" --out eco/trial_stitch.csv
+
+trial-layout:
+	$(MAKE) --no-print-directory eco-layout ECO_TABLE=$(TRIAL_TABLE) ECO_VARIANT=trial_$(TRIAL)
+
+# Check the configuration against the table
+# The bound on rerouted nets must be the table's net count, and the
+# configuration must let off exactly the flops that the table puts on the
+# clock tree. The bench and the placement check run with the frozen layers
+# and the goals, since the locked goals take their figures from them.
+TRIAL_AGREES := import sys, tomllib; sys.path.insert(0, "scripts"); from eco_def import read_table; \
+  rows = read_table(sys.argv[1]); config = tomllib.load(open(sys.argv[2], "rb")); \
+  nets = {row[key] for row in rows for key in ("leaves", "joins")} - {""}; \
+  bound = [(goal.get("min"), goal.get("max")) for goal in config["goal"] if goal["figure"] == "nets_rerouted"]; \
+  flops = sorted({row["instance"] for row in rows if row["pin"] == "CLK" and row["joins"].startswith("clknet_")}); \
+  excepted = sorted(config["frozen"].get("except", [])); \
+  print("trial:", len(nets), "nets in", sys.argv[1], "- bound", bound, "- flops joining the clock tree", flops, "- except", excepted); \
+  sys.exit(0 if bound == [(len(nets), len(nets))] and flops == excepted else 1)
+
+trial-frozen: trial-layout
+	@mkdir -p $(TRIAL_LOGS)
+	@$(PYTHON) -c '$(TRIAL_AGREES)' $(TRIAL_TABLE) $(TRIAL_CONFIG) || \
+	  { echo "trial-frozen: $(TRIAL_CONFIG) does not agree with $(TRIAL_TABLE)"; exit 1; }
+	signoff run $(TRIAL_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --only frozen,goals,bench,placement \
+	  --out $(TRIAL_SIGNOFF)/frozen 2>&1 | \
+	  tee $(TRIAL_LOGS)/frozen.log
+	$(call signoff_verdict,$(TRIAL_LOGS)/frozen.log)
+
+# Timing of the stitch trial
+# Every mode of the shared settings is timed, and the run must have judged
+# slack in shift mode.
+SHIFT_TIMED := import json, sys; items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]; \
+  sys.exit(0 if any("/shift/" in item["name"] for item in items) else 1)
+trial-timing: trial-layout
+	@mkdir -p $(TRIAL_LOGS)
+	signoff run $(TRIAL_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --only timing --out $(TRIAL_SIGNOFF)/timing 2>&1 | \
+	  tee $(TRIAL_LOGS)/timing.log
+	$(call signoff_verdict,$(TRIAL_LOGS)/timing.log)
+	@$(PYTHON) -c '$(SHIFT_TIMED)' $(TRIAL_SIGNOFF)/timing/report.json || \
+	  { echo "trial-timing: the timing run has no slack item in shift mode"; exit 1; }
+
+# Shift of the stitched chain
+# The chain order file takes the stitched flop at its new place, so its
+# chain must shift at one flop more than before.
+trial-scan-shift: trial-layout
+	$(PYTHON) scripts/eco_chain_order.py --chains $(RESULTS)/3_scan_chains.txt --table $(TRIAL_TABLE) \
+	  --out $(TRIAL_RESULTS)/3_scan_chains.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(TRIAL_RESULTS)/6_final.v \
+	  SCAN_CHAINS=$(TRIAL_RESULTS)/3_scan_chains.txt SCAN_WORK=$(BUILD)/trial_$(TRIAL)/scan_shift
+
+ifeq ($(TRIAL),stitch)
+trial-signoff: trial-frozen trial-timing trial-scan-shift
+else
+trial-signoff: trial-frozen
+endif

@@ -1,4 +1,4 @@
-# Metal-only ECO on the routed base layout
+# Metal-only ECO on the routed layout
 
 set table_path $::env(ECO_TABLE)
 set base_def $::env(ECO_BASE_DEF)
@@ -15,15 +15,17 @@ set block [ord::get_db_block]
 
 # Read the gate table
 # Each row moves one pin from the net it leaves to the net it joins. An
-# output pin of a spare leaves no net.
+# output pin of a spare leaves no net. A generated table names its
+# generator in comment lines above the header.
 set stream [open $table_path]
-set header [gets $stream]
+set header "#"
+while {[string match "#*" $header] && [gets $stream header] >= 0} {}
 if {![string match "instance,pin,leaves,joins,*" $header]} {
   utl::error FLW 980 "$table_path does not start with the columns instance,pin,leaves,joins."
 }
 set rows {}
 while {[gets $stream line] >= 0} {
-  if {[string trim $line] eq ""} continue
+  if {[string trim $line] eq "" || [string match "#*" $line]} continue
   set fields [split $line ,]
   if {[llength $fields] < 5} {
     utl::error FLW 981 "$table_path: row without a reason: $line"
