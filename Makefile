@@ -144,7 +144,7 @@ place: $(STAMPS)/place.done
 SRAM_GDS_FILES := $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(memory).gds)
 SRAM_GDS := $(FLOW_DIR)/sram/sram_macros.gds
-CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/post_cts.tcl flow/memory_clock.tcl flow/flow.sdc
+CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/post_cts.tcl flow/memory_clock.tcl flow/flow.sdc tools/tools.mk
 ROUTE_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/fastroute.tcl flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route.sha flow/config.mk flow/eco_hold.tcl flow/memory_clock.tcl flow/layer_rc.tcl \
   flow/scale_spef.py flow/fastroute.tcl flow/flow.sdc $(CONSTRAINTS)

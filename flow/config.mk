@@ -106,6 +106,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
   sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 
+# Tree arguments
+# The stock arguments are spelled out so that the layout tool's own options
+# (CTS_TOOL_ARGS, from the tools' make include) can follow them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
+
 # Hold margin
 # Repair works on global-route wires. At a margin of 0.1 ns the routed memory
 # inputs kept only 0.033 to 0.056 ns at the fast corner; 0.15 left 0.089.
