@@ -788,17 +788,21 @@ trial-layout:
 
 # Check the configuration against the table
 # The bound on rerouted nets must be the table's net count, and the
-# configuration must let off exactly the flops that the table puts on the
-# clock tree. The bench and the placement check run with the frozen layers
-# and the goals, since the locked goals take their figures from them.
-TRIAL_AGREES := import sys, tomllib; sys.path.insert(0, "scripts"); from eco_def import read_table; \
+# configuration must let off exactly the flops whose clock pin the table
+# moves: each such flop matches a pattern of except, and each pattern
+# matches such a flop. The bench and the placement check run with the
+# frozen layers and the goals, since the locked goals take their figures
+# from them.
+TRIAL_AGREES := import fnmatch, sys, tomllib; sys.path.insert(0, "scripts"); from eco_def import read_table; \
   rows = read_table(sys.argv[1]); config = tomllib.load(open(sys.argv[2], "rb")); \
   nets = {row[key] for row in rows for key in ("leaves", "joins")} - {""}; \
   bound = [(goal.get("min"), goal.get("max")) for goal in config["goal"] if goal["figure"] == "nets_rerouted"]; \
-  flops = sorted({row["instance"] for row in rows if row["pin"] == "CLK" and row["joins"].startswith("clknet_")}); \
-  excepted = sorted(config["frozen"].get("except", [])); \
-  print("trial:", len(nets), "nets in", sys.argv[1], "- bound", bound, "- flops joining the clock tree", flops, "- except", excepted); \
-  sys.exit(0 if bound == [(len(nets), len(nets))] and flops == excepted else 1)
+  flops = sorted({row["instance"] for row in rows if row["pin"] == "CLK"}); \
+  excepted = config["frozen"].get("except", []); \
+  covered = all(any(fnmatch.fnmatchcase(flop, pattern) for pattern in excepted) for flop in flops); \
+  used = all(any(fnmatch.fnmatchcase(flop, pattern) for flop in flops) for pattern in excepted); \
+  print("trial:", len(nets), "nets in", sys.argv[1], "- bound", bound, "-", len(flops), "flops with a moved clock pin", flops[:3], "- except", excepted); \
+  sys.exit(0 if bound == [(len(nets), len(nets))] and covered and used else 1)
 
 trial-frozen: trial-layout
 	@mkdir -p $(TRIAL_LOGS)

@@ -80,13 +80,15 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 
 # Spare cells
 # Each cluster holds the gates that the netlist uses most for logic, a
-# multiplexer, a buffer and the design's scan flop for a missed state bit.
-# The floorplan counts their area.
+# multiplexer, a buffer and the design's scan flop for a missed state bit,
+# with tie cells on the inputs and an antenna diode on each output. The
+# floorplan counts their area.
 export SPARE_CLUSTERS = 100
 export SPARE_CELLS = inv sg13g2_inv_2 nand2_a sg13g2_nand2_1 nand2_b sg13g2_nand2_1 nor2 sg13g2_nor2_1 \
   aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 aoi22 sg13g2_a22oi_1 mux2 sg13g2_mux2_1 xnor2 sg13g2_xnor2_1 \
   buf sg13g2_buf_4 flop sg13g2_sdfrbpq_1
 export SPARE_TIE = sg13g2_tielo
+export SPARE_DIODE = sg13g2_antennanp
 
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed.tcl

@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 
 # Add the spare cells
 # The spare clusters go in during placement, so their area is counted here
-# from the cluster list, with one tie cell for every eight inputs.
+# from the cluster list, with one tie cell for every eight inputs and one
+# diode for each output.
 set spare_area 0.0
 set spare_inputs 0
 foreach {role name} $::env(SPARE_CELLS) {
@@ -55,7 +56,10 @@ foreach {role name} $::env(SPARE_CELLS) {
 }
 set tie [$db findMaster $::env(SPARE_TIE)]
 set ties [expr {($spare_inputs + 7) / 8}]
-set spare_area [expr {$::env(SPARE_CLUSTERS) * ($spare_area + $ties * [$tie getWidth] * [$tie getHeight] / double($dbu * $dbu))}]
+set diode [$db findMaster $::env(SPARE_DIODE)]
+set diodes [expr {[llength $::env(SPARE_CELLS)] / 2}]
+set spare_area [expr {$::env(SPARE_CLUSTERS) * ($spare_area + $ties * [$tie getWidth] * [$tie getHeight] / double($dbu * $dbu)
+  + $diodes * [$diode getWidth] * [$diode getHeight] / double($dbu * $dbu))}]
 
 # Size the outline
 # The die is a 3:2 rectangle whose core, five rows in from each edge, gives

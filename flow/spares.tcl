@@ -20,6 +20,7 @@ foreach blockage [$block getBlockages] {
 set cluster_cells $::env(SPARE_CELLS)
 set flop_master [dict get $cluster_cells flop]
 set tie_master $::env(SPARE_TIE)
+set diode_master $::env(SPARE_DIODE)
 set tie_fanout 8
 set cluster_target $::env(SPARE_CLUSTERS)
 
@@ -131,6 +132,31 @@ foreach point $points {
     place_inst -name $tie -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr x $tie_width
   }
+
+  # Route each output to a diode
+  # A metal-only fix routes its nets with every other wire held, and an open
+  # output that other wires cover has no access point: 46 of 1,100 had none
+  # on layout L41. Each output therefore drives an antenna diode beside it,
+  # so that routing keeps a way out of every output pin. A fix moves the
+  # output and its diode onto the new net together.
+  set diode_width [[[ord::get_db] findMaster $diode_master] getWidth]
+  foreach {role master} $cluster_cells {
+    set output [get_pins -of_objects [get_cells ${prefix}_$role] -filter "direction == output"]
+    if {[llength $output] != 1} {
+      utl::error FLW 972 "Spare cell ${prefix}_$role has [llength $output] outputs, not one."
+    }
+    set net ${prefix}_${role}_out
+    make_net $net
+    connect_pin $net [get_full_name $output]
+    make_instance ${prefix}_${role}_diode $diode_master
+    connect_pin $net ${prefix}_${role}_diode/A
+    if {$x + $diode_width > $left + $cluster_width} {
+      set x $left
+      incr y $row_height
+    }
+    place_inst -name ${prefix}_${role}_diode -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr x $diode_width
+  }
   incr cluster
 }
 
@@ -141,4 +167,4 @@ foreach point $points {
 set_dont_touch [get_cells spare_* -filter "ref_name != $flop_master"]
 set_dont_touch [get_nets spare_*]
 puts "spares: [llength [get_cells spare_*]] cells, [llength [get_cells spare_*_tie_*]] of them ties,\
-  [llength [get_cells spare_* -filter "ref_name == $flop_master"]] flops"
+  [llength [get_cells spare_*_diode]] diodes, [llength [get_cells spare_* -filter "ref_name == $flop_master"]] flops"

@@ -197,11 +197,11 @@ def main():
 
     # Spare flops
     # A spare flop waits for a metal-only fix with its clock tied and its
-    # outputs open, so no clock reaches it and it is left out of the share.
-    # Only a flop named spare_* with a tie cell on its clock and no load on
-    # its outputs counts as one.
+    # output on an antenna diode alone, so no clock reaches it and it is left
+    # out of the share. Only a flop named spare_* with a tie cell on its clock
+    # and no other load on its outputs counts as one.
     loaded = Counter(net for cell, pins in instances.values() for pin, net in pins.items()
-                     if net is not None and pin not in cells[cell].outputs)
+                     if net is not None and pin not in cells[cell].outputs and not cell.startswith("sg13g2_antenna"))
 
     def is_spare(name, cell, pins):
         clocks = [driver.get(pins.get(pin)) for pin in cells[cell].clock_pins]

@@ -441,15 +441,17 @@ def main():
 
     # Spare flops
     # A spare flop waits for a metal-only fix with its clock, scan input and
-    # scan enable tied and its outputs open, so it belongs to no chain. Only
-    # a scan flop named spare_* with a tie cell on each of those pins and no
-    # load on its outputs counts as one.
+    # scan enable tied and its output on an antenna diode alone, so it
+    # belongs to no chain. Only a scan flop named spare_* with a tie cell on
+    # each of those pins and no other load on its outputs counts as one.
     def tied(flop, pin):
         source = driver.get(net_of.get((flop, pin)))
         return source is not None and source[0] != "PIN" and components[source[0]]["master"].startswith("sg13g2_tie")
 
     def is_spare(flop):
-        loaded = any(loads.get(net_of.get((flop, pin))) for pin in ("Q", "Q_N"))
+        outputs = [net_of.get((flop, pin)) for pin in ("Q", "Q_N")]
+        loaded = any(not components[load[0]]["master"].startswith("sg13g2_antenna")
+                     for net in outputs if net for load in loads.get(net, []) if load[0] != "PIN")
         return flop.startswith("spare_") and all(tied(flop, pin) for pin in ("CLK", "SCD", "SCE")) and not loaded
 
     # Scan chains

@@ -40,7 +40,7 @@ def main():
     clusters = defaultdict(list)
     for instance, (master, _, _) in layout.cells.items():
         match = SPARE.match(instance)
-        if match and not master.startswith("sg13g2_tie"):
+        if match and not master.startswith(("sg13g2_tie", "sg13g2_antenna")):
             clusters[match.group(1)].append(instance)
     if not clusters:
         say("ERROR no spare cells in the DEF")
@@ -63,10 +63,13 @@ def main():
             following_role = SPARE.match(following).group(2)
             ring_net = f"eco_ring_{cluster}_{role}"
             output_net = layout.net_of.get((cell, outputs[0]), "")
-            if output_net:
-                errors.append(f"{cell}/{outputs[0]} already drives {output_net}")
-            rows.append((cell, outputs[0], "", ring_net, f"{role} drives the ring net into {following_role}"))
+            diode = f"{cell}_diode"
+            if output_net != f"{cell}_out" or layout.net_of.get((diode, "A")) != output_net:
+                errors.append(f"{cell}/{outputs[0]} is on '{output_net}', not on {cell}_out with {diode}")
+            rows.append((cell, outputs[0], output_net, ring_net, f"{role} drives the ring net into {following_role}"))
+            rows.append((diode, "A", output_net, ring_net, f"the diode of {role} follows its output"))
             nets.add(ring_net)
+            nets.add(output_net)
             for pin in inputs:
                 tie_net = layout.net_of.get((following, pin), "")
                 if not TIE.match(tie_net):

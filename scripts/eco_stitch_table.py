@@ -173,9 +173,15 @@ def main():
         return 2
     stitched = f"eco_stitch_{spare}"
     number = chain["number"]
+    diode = f"{spare}_diode"
+    output_net = layout.net_of.get((spare, "Q"), "")
+    if output_net != f"{spare}_out" or layout.net_of.get((diode, "A")) != output_net:
+        say(f"ERROR {spare}/Q is on '{output_net}', not on {spare}_out with {diode}")
+        return 2
     rows = [
         (spare, "SCD", tie["SCD"], scan_net, f"scan input from {earlier} (chain {number} flop {position - 1})"),
-        (spare, "Q", "", stitched, f"scan output into {later}"),
+        (spare, "Q", output_net, stitched, f"scan output into {later}"),
+        (diode, "A", output_net, stitched, "the output's diode follows it"),
         (later, "SCD", scan_net, stitched, f"chain {number} flop {position} now follows the stitched flop"),
         (spare, "SCE", tie["SCE"], enable, "scan enable"),
         (spare, "CLK", tie["CLK"], leaf, f"clock from the leaf of {leaf_flop}"),

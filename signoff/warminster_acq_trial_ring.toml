@@ -13,12 +13,16 @@ def = "$build/flow/results/ihp-sg13g2/warminster_acq/trial_ring/6_final.def"
 gds = "$build/flow/results/ihp-sg13g2/warminster_acq/trial_ring/6_final.gds"
 
 # Frozen base layers
-# The ECO routes below TopVia1 only. The spare flops are clocked by ring
-# nets, so the clock tree gains no sink.
+# The ECO routes below TopVia1 only. Each spare flop takes its clock from a
+# ring net, so the sign-off counts the gate before it as a clock tree cell.
+# The flops are let off for that, and the tree of clk and pclk keeps every
+# cell and sink.
 [frozen]
 start = "$build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_*_flop"]
+reason = "the ring joins each spare flop's clock pin to the output of the cell before it in its cluster, so the spare flops gain a clock from logic and no clock tree of clk or pclk changes"
 
 # Trial targets
 # No cell is added, removed, moved or resized, and only the table's nets
