@@ -95,11 +95,11 @@ def main():
     area = defaultdict(float)
     count = defaultdict(int)
     for _, _, master, _, _ in spares:
-        kind = "tie" if master.startswith("sg13g2_tie") else "spare"
+        kind = "tie" if master.startswith("sg13g2_tie") else "diode" if master.startswith("sg13g2_antenna") else "spare"
         area[kind] += sizes[master][0] * sizes[master][1]
         count[kind] += 1
-    say(f"{len(clusters)} clusters, {count['spare']} spare cells ({area['spare']:.1f} um2) "
-        f"and {count['tie']} ties ({area['tie']:.1f} um2)")
+    say(f"{len(clusters)} clusters, {count['spare']} spare cells ({area['spare']:.1f} um2), "
+        f"{count['tie']} ties ({area['tie']:.1f} um2) and {count['diode']} diodes ({area['diode']:.1f} um2)")
     by_master = defaultdict(int)
     for _, _, master, _, _ in spares:
         by_master[master] += 1
@@ -109,7 +109,7 @@ def main():
         left = defaultdict(int)
         left_area = 0.0
         for _, name, master, _, _ in spares:
-            if name not in used and not master.startswith("sg13g2_tie"):
+            if name not in used and not master.startswith(("sg13g2_tie", "sg13g2_antenna")):
                 left[master] += 1
                 left_area += sizes[master][0] * sizes[master][1]
         say(f"{len(used)} spare cells used, {sum(left.values())} left ({left_area:.1f} um2)")

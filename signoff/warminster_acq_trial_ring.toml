@@ -14,20 +14,20 @@ gds = "$build/flow/results/ihp-sg13g2/warminster_acq/trial_ring/6_final.gds"
 
 # Frozen base layers
 # The ECO routes below TopVia1 only. Each spare flop takes its clock from a
-# ring net, so the sign-off counts the gate before it as a clock tree cell.
-# The flops are let off for that, and the tree of clk and pclk keeps every
-# cell and sink.
+# ring net, so every spare gate of its cluster enters the fan-in of a clock
+# pin and the sign-off counts it as a clock tree cell. The spare cells are
+# let off for that, and the trees of clk and pclk keep every cell and sink.
 [frozen]
 start = "$build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_*_flop"]
-reason = "the ring joins each spare flop's clock pin to the output of the cell before it in its cluster, so the spare flops gain a clock from logic and no clock tree of clk or pclk changes"
+except = ["spare_*"]
+reason = "the ring joins each spare flop's clock pin to the gates of its cluster, which the sign-off then counts as clock tree cells, while no cell or sink of the trees of clk and pclk changes"
 
 # Trial targets
 # No cell is added, removed, moved or resized, and only the table's nets
-# are routed again: one ring net for each spare cell and the tie nets that
-# the inputs leave.
+# are routed again: one ring net for each spare cell, the diode net that
+# each output leaves and the tie nets that the inputs leave.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,5 +46,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 1500
-max = 1500
+min = 2600
+max = 2600

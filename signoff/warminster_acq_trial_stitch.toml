@@ -14,18 +14,19 @@ gds = "$build/flow/results/ihp-sg13g2/warminster_acq/trial_stitch/6_final.gds"
 
 # Frozen base layers
 # The ECO routes below TopVia1 only. The stitched flop joins the clock leaf
-# of the chain flop after it, so the tree gains that one sink.
+# of the chain flop before it, so the tree gains that one sink.
 [frozen]
 start = "$build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_043_flop"]
-reason = "spare_043_flop is stitched into chain 11 between flops 605 and 606 and joins clknet_leaf_0__001158_, the leaf of flop 606"
+except = ["spare_072_flop"]
+reason = "spare_072_flop is stitched into chain 13 between flops 76 and 77 and joins clknet_leaf_3__001144_, the leaf of flop 76"
 
 # Trial targets
-# No cell is added, removed, moved or resized, and only the table's 6 nets
+# No cell is added, removed, moved or resized, and only the table's 7 nets
 # are routed again: the earlier flop's output, the new net into the later
-# flop, the flop's tie net, the scan enable, the clock leaf and the reset.
+# flop, the flop's tie net, the diode net that its output leaves, the scan
+# enable, the clock leaf and the reset.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -44,5 +45,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 6
-max = 6
+min = 7
+max = 7
