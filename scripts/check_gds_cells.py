@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import fnmatch
 import os
 import sys
 
@@ -95,17 +96,25 @@ def by_name(layout, hashes):
 
 
 # Read the known sets
-known = set()
+# A line gives a set by cell names or name patterns. A set of cells with
+# one content is known when a line's patterns match every cell of it.
+known = []
 if args.known:
     if not os.path.isfile(args.known):
         error(f"no file {args.known}")
     for line in open(args.known):
-        names = line.split("#")[0].split()
-        if len(names) == 1:
-            error(f"{args.known}: a set needs two cells or more: {line.strip()}")
-        if names:
-            known.add(frozenset(names))
+        patterns = line.split("#")[0].split()
+        if patterns:
+            known.append(tuple(patterns))
     print(f"check_gds_cells: {len(known)} known sets in {args.known}")
+
+
+def known_line(names):
+    for patterns in known:
+        if all(any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns) for name in names):
+            return patterns
+    return None
+
 
 # Hash the layout
 print(f"check_gds_cells: reading {args.gds}")
@@ -123,15 +132,19 @@ for index, value in hashes.items():
         groups.setdefault(value, []).append(layout.cell(index).name)
 sets = [sorted(names) for names in groups.values() if len(names) > 1]
 known_seen = 0
+used = set()
 for names in sorted(sets):
-    if frozenset(names) in known:
+    patterns = known_line(names)
+    if patterns:
         known_seen += 1
+        used.add(patterns)
         continue
     print(f"FAIL duplicate: {', '.join(names)} have the same content")
     failures += 1
 print(f"check_gds_cells: {len(sets)} sets of cells with the same content, {known_seen} of them known")
-for names in sorted(sorted(names) for names in known - {frozenset(names) for names in sets}):
-    print(f"check_gds_cells: note, the known set {' '.join(names)} is not in the layout")
+for patterns in known:
+    if patterns not in used:
+        print(f"check_gds_cells: note, the known set {' '.join(patterns)} is not in the layout")
 
 # Compare the cells with the libraries
 # Each cell that a library holds must have the same tree as there, though
