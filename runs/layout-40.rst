@@ -87,7 +87,17 @@ flop 77's scan input, its scan enable on a scan-enable net of 7 loads, its
 clock on ``clknet_leaf_3__001144_`` (flop 76's leaf, 4 loads) and its reset
 on a core reset net of 4 loads. The 7 nets took 602 um of wire with no
 violation. ``frozen`` passed its 12 items with the flop under ``except``,
-and every goal passed. Its timing and scan shift are given below.
+and every goal passed. The sign-off timing of the stitched layout passed
+in every mode, shift included, and the scan-shift simulation read the
+chain at its new length::
+
+    PASS  slack        60 of 60 items passed, 252 s
+    figures: period_ns=7.6368 setup_slack_ns=0.4744 hold_slack_ns=0.1175 timed_endpoints=1.4425e+05
+    scan_shift:     13  clk      1166      1166      2461           0        0  pass
+    scan_shift: PASS, all 16 chains shift at their listed lengths (17555 scan flops, 2 s)
+
+Hold in shift mode is +0.199 ns at the typical corner at its worst, on a
+path that the stitch does not touch.
 
 Open after these runs: 11 tracks of global-route overflow, against 7 in
 1.x and the 7 that 2.0 keeps as a bar. They sit at the west corner of the
