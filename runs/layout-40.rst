@@ -96,8 +96,8 @@ chain at its new length::
     scan_shift:     13  clk      1166      1166      2461           0        0  pass
     scan_shift: PASS, all 16 chains shift at their listed lengths (17555 scan flops, 2 s)
 
-Hold in shift mode is +0.199 ns at the typical corner at its worst, on a
-path that the stitch does not touch.
+Hold in shift mode is +0.118 ns at the fast corner at its worst, on a scan
+path in chain 7 that the stitch does not touch.
 
 Open after these runs: 11 tracks of global-route overflow, against 7 in
 1.x and the 7 that 2.0 keeps as a bar. They sit at the west corner of the
