@@ -60,6 +60,24 @@ L28    24ecf0f   GDS (metal ECO)    +0.347 ns    0          +0.120 ns  7 and 1  
 F12    7d3c611   sign-off (all)     +0.401 ns    0          +0.113 ns  n/a       0      die 6.977 mm2          ``signoff-8.rst``
 F13    97aff13   sign-off (all)     +0.401 ns    0          +0.113 ns  7 and 1   0      die 6.977 mm2          ``signoff-8.rst``
 L39    539a244   GDS                +0.425 ns    0          +0.120 ns  19        0      4.484 mm2, 66%         ``layout-39.rst``
+L29    exp.      global route       n/a          n/a        n/a        1,215     n/a    die 6.226 mm2          ``layout-30.rst``
+L30    exp.      global route       n/a          n/a        n/a        238       n/a    die 6.226 mm2          ``layout-30.rst``
+L31    exp.      global route       n/a          n/a        n/a        497       n/a    die 6.226 mm2          ``layout-30.rst``
+L32    exp.      global route       n/a          n/a        n/a        313       n/a    die 6.226 mm2          ``layout-30.rst``
+L33    exp.      global route       n/a          n/a        n/a        1,239     n/a    die 6.226 mm2          ``layout-30.rst``
+L34    exp.      global route       n/a          n/a        n/a        801       n/a    die 6.226 mm2          ``layout-30.rst``
+L35    exp.      global route       n/a          n/a        n/a        105       n/a    die 6.226 mm2          ``layout-30.rst``
+L36    exp.      global route       n/a          n/a        n/a        194       n/a    die 6.226 mm2          ``layout-30.rst``
+L37    d4ffdc6   GDS                +0.423 ns    0          +0.118 ns  39        0      1.978 mm2, 74%         ``layout-30.rst``
+T6     d4ffdc6   sign-off (timing)  +0.385 ns    0          +0.116 ns  n/a       n/a    die 6.226 mm2          ``layout-30.rst``
+L38    exp.      global route       n/a          n/a        n/a        635       n/a    die 6.226 mm2          ``layout-30.rst``
+L40    9d40def   GDS                +0.426 ns    0          +0.119 ns  n/a       0      die 6.226 mm2          ``layout-40.rst``
+L41    6e579fa   GDS                +0.472 ns    0          +0.120 ns  39        0      die 6.226 mm2          ``layout-40.rst``
+L42    exp.      detailed route     n/a          n/a        n/a        n/a       3,669  die 6.226 mm2          ``layout-40.rst``
+L43    66b9eb5   GDS                +0.470 ns    0          +0.120 ns  11        0      2.004 mm2, 74%         ``layout-40.rst``
+L44    f1a3528   GDS (metal ECO)    n/a          n/a        n/a        n/a       0      die 6.226 mm2          ``layout-40.rst``
+L45    f1a3528   GDS (metal ECO)    +0.474 ns    0          +0.118 ns  n/a       0      die 6.226 mm2          ``layout-40.rst``
+L46    exp.      global route       n/a          n/a        n/a        39        n/a    die 6.226 mm2          ``layout-30.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -91,7 +109,13 @@ on L23. Runs marked exp. ran on working trees between commits 1234d4c and
 before commit 5ea7a91. From L7 on, the flow's own
 slack is read on wires extracted and scaled as sign-off reads them, so it is
 not comparable with the rows above L7, which read nominal wires. L39
-carries the RTL of commit b6748cb, which holds the clamp interrupt.
+carries the RTL of commit b6748cb, which holds the clamp interrupt, on the
+outline of 1.x. L29 to L46 are release 2.0's, on its smaller outline. Runs
+marked exp. ran in working trees between commits 2519640 and f1a3528 with
+the change that their record gives; L29 to L36, L38 and L46 stopped after
+the global route that ranked them. T6 is the sign-off command's timing
+checks on L37. L44 and L45 are the ring and stitch trials of the metal-only ECO on L43, whose
+slack is the sign-off command's. L43 is the layout of release 2.0.
 
 ``signoff.csv`` holds the main figures of runs F10 (the base) and F12 (the
 ECO) as the sign-off command wrote them with ``--record``. A later whole run compares its own figures with
