@@ -1,4 +1,4 @@
-# WARMINSTER-ACQ sign-off settings shared by the base and the ECO
+# WARMINSTER-ACQ sign-off settings shared by the block and its ECO trials
 
 # Modes
 # The BIST ports of the macros are checked against A_BIST_CLK, which is clk as
@@ -156,16 +156,16 @@ from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
 mode = "func"
 sources.VDD = [
-  ["TopMetal1", 533.24, 2153.38],
-  ["TopMetal1", 1610.72, 2153.38],
-  ["TopMetal1", 2688.2, 2153.38],
-  ["TopMetal1", 802.61, 5.0],
-  ["TopMetal1", 2418.83, 5.0],
+  ["TopMetal1", 503.81, 2032.42],
+  ["TopMetal1", 1522.43, 2032.42],
+  ["TopMetal1", 2541.05, 2032.42],
+  ["TopMetal1", 758.465, 5.0],
+  ["TopMetal1", 2286.395, 5.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 544.24, 2153.38],
-  ["TopMetal1", 1621.72, 2153.38],
-  ["TopMetal1", 2699.2, 2153.38],
-  ["TopMetal1", 813.61, 5.0],
-  ["TopMetal1", 2429.83, 5.0],
+  ["TopMetal1", 514.81, 2032.42],
+  ["TopMetal1", 1533.43, 2032.42],
+  ["TopMetal1", 2552.05, 2032.42],
+  ["TopMetal1", 769.465, 5.0],
+  ["TopMetal1", 2297.395, 5.0],
 ]
