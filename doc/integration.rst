@@ -3,7 +3,7 @@ WARMINSTER-ACQ integration
 ==========================
 
 WARMINSTER-ACQ is delivered to the chip as one hard block, ``warminster_acq``,
-laid out flat in IHP SG13G2. The block is 3232.68 x 2158.38 um (6.977 mm2).
+laid out flat in IHP SG13G2. The block is 3056.04 x 2037.42 um (6.226 mm2).
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, which can route
 over the whole block on that layer. The front-end port and ``clk`` are on the
 west edge, the APB slave, ``pclk`` and ``irq`` on the east edge, and the test
@@ -11,38 +11,50 @@ and memory BIST pins on the south edge. The north edge carries supply taps
 only. What each port does is given in *WARMINSTER-ACQ interface*, and the
 derivation of the outline and budgets in *WARMINSTER-ACQ specification*.
 
-The figures in these notes come from layout L28, the layout of release 1.2,
-and from the sign-off runs F12 and F13 on it, unless they name another run.
-L28 is layout L27 of release 1.1 with a metal-only ECO that adds an
-interrupt on a clamp (`Later fixes`_). Releases 1.1 and 1.2 take the slot of
-release 1.0 with the same outline, pins and supply taps. *Runs* in
-``runs/index.rst`` lists the commit of each run.
+The figures in these notes come from layout L43, the layout of release 2.0,
+and from the sign-off run F14 on it, unless they name another run. Release
+2.0 takes a smaller slot than releases 1.0 to 1.2. It keeps the pins of
+1.0 in their order and on their edges, and the supply taps at the same
+fractions of the width. *Runs* in ``runs/index.rst`` lists the commit of
+each run.
 
 Outline
 =======
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 24 40 36
 
    * - Item
-     - Value
+     - Release 2.0
+     - Releases 1.0 to 1.2
    * - die
-     - 3232.68 x 2158.38 um, origin at the south-west corner
+     - 3056.04 x 2037.42 um, 6.226 mm2, origin at the south-west corner
+     - 3232.68 x 2158.38 um, 6.977 mm2
    * - core
-     - 3194.88 x 2120.58 um, 18.90 um (five rows) inside the die edge
+     - 3018.24 x 1999.62 um, 18.90 um (five rows) inside the die edge
+     - 3194.88 x 2120.58 um, the same margin
+   * - utilization
+     - 70.1% at the floorplan, 74% in the final layout
+     - 62.1% at the floorplan, 66% in layout L27
    * - supply ring
      - Metal5 and TopMetal1, 5 um wide, 4.5 um outside the core
+     - the same
    * - signal routing
      - Metal2 to Metal5
+     - the same
    * - power grid
      - Metal1 rails, Metal5 and TopMetal1 straps
+     - the same
    * - free for the chip
      - TopMetal2
+     - the same
 
-The outline was frozen at RTL freeze, sized for 62% utilization of the
-netlist, and is set in the layout settings. The positions below are those of
-layout L18, and they are the same in every layout of the frozen outline.
+The outline is sized for 70% utilization of the scan-inserted netlist with
+its spare cells and the macros, and is fixed in the layout settings. The
+final figure counts every placed cell and macro (4.485 mm2). The positions
+below are those of layout L43, and ``make check-abstract`` holds every later
+layout of this outline to them shape by shape.
 
 Pins
 ====
@@ -66,25 +78,26 @@ south edge. Each bus runs from bit 0 up.
        ``fe_capture_en``, ``fe_agc_gain[0..5]``
      - Metal3
      - 5.04
-     - y = 1,049.16 to 1,114.68, ``clk`` at 1,079.40 (mid-height)
+     - y = 988.68 to 1,054.20, ``clk`` at 1,018.92 (mid-height)
    * - east
      - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr[0..11]``, ``apb_pwdata[0..31]``, ``apb_prdata[0..31]``,
        ``apb_pready``, ``apb_pslverr``, ``irq``
      - Metal3
      - 4.2
-     - y = 905.10 to 1,253.70, centred on the middle band
+     - y = 844.62 to 1,193.22, centred on the middle band
    * - south
      - ``test_mode``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]``
        side by side for i = 0 to 15, then ``mbist_start``, ``mbist_done``,
        ``mbist_fail``
      - Metal2
      - 19.68
-     - x = 709.44 to 1,417.92, between the capture and grid memories
+     - x = 606.24 to 1,314.72, between the capture and grid memories
 
 The west pins are 14, the east pins 84 and the south pins 37. The east pins
-stand in the middle band between the memory tiers, and the south pins in the
-stretch of the edge that no memory touches.
+stand in the middle band between the memory tiers (y = 803.38 to 1,234.04),
+and the south pins in the stretch of the edge that no memory touches
+(x = 521.88 to 1,398.92).
 
 Supply
 ======
@@ -105,29 +118,30 @@ every pin with TopVia2.
      - VSS x (um)
    * - 1/6
      - north
-     - 533.24
-     - 544.24
+     - 503.810
+     - 514.810
    * - 1/2
      - north
-     - 1,610.72
-     - 1,621.72
+     - 1,522.430
+     - 1,533.430
    * - 5/6
      - north
-     - 2,688.20
-     - 2,699.20
+     - 2,541.050
+     - 2,552.050
    * - 1/4
      - south
-     - 802.61
-     - 813.61
+     - 758.465
+     - 769.465
    * - 3/4
      - south
-     - 2,418.83
-     - 2,429.83
+     - 2,286.395
+     - 2,297.395
 
-The positions are the pin centres of layout L18. The north pins are centred
-at y = 2,153.38 um and the south pins at y = 5.00 um. You must connect all
-five pins of each net, because the block's grid is fed through these pins
-only.
+The positions are the pin centres in the abstract of layout L43, and the
+middle of each pair lies within 0.2 um of its fraction of the width. The
+north pins are centred at y = 2,032.42 um and the south pins at y = 5.00 um.
+You must connect all five pins of each net, because the block's grid is fed
+through these pins only.
 
 IR drop
 -------
@@ -225,9 +239,7 @@ delay from an ideal edge at the clock pin to the clock pin of every
 register, and to the registers behind each port. The port budgets count from
 the mean arrival at the port registers. Your clock tree must add the delay
 of the cell that drives the clock pin (the constraints take a
-``sg13g2_buf_2``) to these figures. The figures are those of layout L28,
-release 1.2. Against release 1.0 the tree is about 0.2 ns deeper at the
-slow corner.
+``sg13g2_buf_2``) to these figures. The figures are those of layout L43.
 
 .. list-table::
    :header-rows: 1
@@ -239,39 +251,31 @@ slow corner.
      - ``pclk``, all registers (ns)
      - ``pclk``, port registers (ns)
    * - slow, 1.08 V, 125 C
-     - 2.176 to 2.636, mean 2.487
-     - 2.382 to 2.561
-     - 0.809 to 0.845, mean 0.827
-     - 0.809 to 0.845
+     - 1.639 to 2.180, mean 1.970
+     - 1.892 to 2.083
+     - 1.066 to 1.106, mean 1.084
+     - 1.066 to 1.106
    * - typical, 1.20 V, 25 C
-     - 1.382 to 1.694, mean 1.588
-     - 1.518 to 1.639
-     - 0.507 to 0.541, mean 0.525
-     - 0.507 to 0.541
+     - 1.073 to 1.400, mean 1.272
+     - 1.222 to 1.346
+     - 0.678 to 0.702, mean 0.691
+     - 0.678 to 0.702
    * - fast, 1.32 V, -40 C
-     - 0.926 to 1.151, mean 1.069
-     - 1.016 to 1.119
-     - 0.341 to 0.368, mean 0.355
-     - 0.342 to 0.368
+     - 0.751 to 0.954, mean 0.876
+     - 0.828 to 0.930
+     - 0.459 to 0.484, mean 0.471
+     - 0.459 to 0.484
 
 The Liberty views carry the same insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins, against the transition at
 the pin, and their output arcs and input checks include it.
 
-The complete insertion reports of releases 1.1 (``views/release-1.1``) and
-1.2 differ only where the ECO touched the tree. Two leaf nets gained a sink:
-``clknet_leaf_122_clk`` the flop of ``irq_status[7]`` and
-``clknet_leaf_123_clk`` that of ``irq_enable[7]``. Both leaves were routed
-again with their new sink, and their registers now arrive 34 and 49 ps later
-at the slow corner and 12 and 17 ps later at the fast one (``eco/nets.csv``).
-The latest ``clk`` register arrives later too, at 2.636 ns against 2.626 ns
-at the slow corner, 1.694 ns against 1.681 ns at the typical and 1.151 ns
-against 1.145 ns at the fast. The register count of ``clk`` rises from
-17,496 to 17,498. The registers behind ``scan_in[8]``, ``scan_in[10]``,
-``scan_out[7]``, ``scan_out[9]``, ``scan_out[10]`` and ``scan_out[14]`` (and
-``presetn`` at the typical corner) moved by 1 to 3 ps, which lies within
-the figures above. The least and the mean arrival, every ``pclk`` figure and
-every other port are unchanged.
+Against release 1.2 the ``clk`` tree arrives about 0.5 ns earlier at the
+slow corner (2.180 ns at the latest register against 2.636 ns), and the
+``pclk`` tree about 0.26 ns later (mean 1.084 ns against 0.827 ns). The
+register counts are unchanged, 17,498 on ``clk`` and 90 on ``pclk``. If your
+floorplan balanced its registers to the block of 1.x, you must balance them
+again to these figures.
 
 Resets
 ======
@@ -333,12 +337,16 @@ The minimum external delay is 0 ns on every port. The block is timed with an
 cells and wires. Every west input is registered in the first flop it meets,
 and every west and east output leaves a register.
 
+In run F14, in the functional mode, the front-end port keeps at least
+1.14 ns of setup at the slow corner (``fe_agc_gain[3]`` out, 1.16 ns on the
+inputs) and 0.20 ns of hold at the fast corner, with the budgets above.
+
 Scan test
 =========
 
-Every flop except the 17 synchronizer flops and the two flops of the
-release 1.2 ECO is a scan flop. The chains are stitched in layout, and no
-chain crosses a clock domain.
+Every flop except the 17 synchronizer flops is a scan flop, and all of them
+but the 100 spare flops (`Later fixes`_) are in the chains. The chains are
+stitched in layout, and no chain crosses a clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -349,19 +357,22 @@ chain crosses a clock domain.
      - Pins
    * - 0 to 14
      - ``clk``
-     - 1,164 or 1,165
+     - 1,165, or 1,164 in chains 0 and 7
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``pclk``
      - 81
      - ``scan_in[15]``, ``scan_out[15]``
 
-The lengths are those of the netlist of 17,569 flops, so a shift of 1,165
-cycles loads every chain. The chain order, in shift order, is written to
-``3_scan_chains.txt`` in the layout results. Each chain has a buffer at its
-input and output pin. In layout L14 the scan shift simulation of the routed
-netlist passed a pattern through all 16 chains at exactly these lengths
-(17,552 flops), and run F11 repeats it on layout L27.
+The lengths are those of layout L43, whose netlist has 17,571 flops and
+17,554 of them in the chains, so a shift of 1,165 cycles loads every chain.
+The clamp interrupt's bits are ordinary chained flops, ``irq_status[7]`` and
+``irq_enable[7]`` both in chain 9. The chain order, in shift order, is
+written to ``3_scan_chains.txt`` in the layout results. Each chain has a
+buffer at its input and output pin. No scan shift simulation of the routed
+netlist is recorded for L43 itself. On layout L45, the stitch trial on L43
+(`Later fixes`_), it passed a pattern through all 16 chains at these
+lengths, with chain 13 one flop longer (1,166).
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate
 through its test enable. ``test_mode`` bypasses the reset synchronizers and
@@ -380,26 +391,21 @@ accesses a macro. A test runs as follows:
 The test inputs and outputs have 16 ns of external delay in shift.
 ``scan_en`` is timed in shift mode to the scan enable of every flop and the
 test enable of every clock gate, at both corners, so you may change it at
-any ``clk`` edge within that budget. In run F10 every shift path, these
-included, keeps at least 12.6 ns of setup at the slow corner. Its paths to the 81 flops of chain 15 and
-the two ``pclk`` gates are bounded to one 40 ns period with no hold check,
-because ``scan_en`` is timed against ``clk``, so you must change it only
-between shift and capture, away from any ``pclk`` edge. Only shift is timed
-as a test mode. Capture with ``test_mode`` high is timed in no mode, at the
-functional rate or at the shift rate.
+any ``clk`` edge within that budget. In run F14 every shift path, these
+included, keeps at least 11.7 ns of setup at the slow corner. Its paths to
+the 81 flops of chain 15 and the two ``pclk`` gates are bounded to one 40 ns
+period with no hold check, because ``scan_en`` is timed against ``clk``, so
+you must change it only between shift and capture, away from any ``pclk``
+edge. Only shift is timed as a test mode. Capture with ``test_mode`` high is
+timed in no mode, at the functional rate or at the shift rate.
 
-The ECO of release 1.2 holds ``irq_status[7]`` and ``irq_enable[7]`` in
-spare flops (``spare_043_flop`` and ``spare_062_flop``), which are plain
-flops with no scan input, so they are in no chain. Scan therefore neither
-sets nor observes these two bits. Their next-state gates, the read-back of
-bit 7 and bit 7's term of the interrupt are tested only where they meet
-chained flops: the read term reaches ``read_q[7]`` and the interrupt term
-reaches ``irq_pending``, but with the two flops outside the chains their
-values in capture are those that the functional logic left, not a pattern.
-The placement check names exactly these two flops (``eco/plain_flops.csv``)
-and fails on any other plain flop outside the synchronizers. The next
-base-layer release should make its spare flops scan flops, so that a fix
-that uses them stays testable.
+The spare flops are ``sg13g2_sdfrbpq_1``, the design's own scan flop, with
+data, scan input, scan enable, clock and reset tied low and the output on an
+antenna diode alone. They hold 0 and stay outside the chains until a
+metal-only fix stitches one in. The placement check leaves out a scan flop
+only when it is named ``spare_*``, a tie drives its clock, scan input and
+scan enable, and nothing but the diode loads its output. It fails on any
+other flop outside the chains and the synchronizers.
 
 ``scan_out`` is driven by the chains. In functional use each ``scan_out[i]``
 carries the last flop of chain i and toggles with it, and it is not held low.
@@ -438,13 +444,14 @@ waits for done sees a failure. BIST overwrites every macro. The full rules
 are in *WARMINSTER-ACQ interface*, section Memory BIST.
 
 A test takes 10,262 ``clk`` cycles (78.4 us at 130.944 MHz) from the rising
-edge of ``mbist_start`` to the rise of ``mbist_done``, on the RTL and on the
-routed netlist of layout L27 (``bist_fail`` run, ``make bench-netlist``).
-The specification derives about 10,300 cycles from two March C- passes of
-10,240 cycles and the switching of the BIST ports. Set your tester's
-time-out above it. A test that finds a fault takes as long, and the same
-run shows ``mbist_fail`` rising with ``mbist_done`` for a stuck data bit in
-a 512x64 macro and a stuck address bit in the 512x32 macro.
+edge of ``mbist_start`` to the rise of ``mbist_done``, on the RTL in run F14
+(``bist_fail`` run). The routed netlist of layout L27 gave the same count
+(``make bench-netlist``), which is not recorded for L43. The specification
+derives about 10,300 cycles from two March C- passes of 10,240 cycles and
+the switching of the BIST ports. Set your tester's time-out above it. A
+test that finds a fault takes as long, and the same run shows
+``mbist_fail`` rising with ``mbist_done`` for a stuck data bit in a 512x64
+macro and a stuck address bit in the 512x32 macro.
 
 Power
 =====
@@ -537,7 +544,7 @@ Hand-off views
 Every view is built by ``make`` from the repository root. The layout results
 are in ``build/flow/results/ihp-sg13g2/warminster_acq/base`` and the
 extraction of each corner in ``build/flow/objects/ihp-sg13g2/warminster_acq/base``.
-The committed views in ``views/`` are those of layout L27, and the sign-off
+The committed views in ``views/`` are those of layout L43, and the sign-off
 command holds them equal to the views built from the final layout.
 
 .. list-table::
@@ -551,7 +558,8 @@ command holds them equal to the views built from the final layout.
    * - layout
      - ``make views``
      - ``warminster_acq.gds``
-     - built, a copy of the flow's ``6_final.gds`` with the memories' layout
+     - built, a copy of the flow's ``6_final.gds`` with the memories' layout,
+       each memory leaf cell once
    * - netlist
      - ``make views``
      - ``warminster_acq.v``
@@ -590,16 +598,22 @@ The last two are in the layout results,
 the synthesized netlist to ``build/synth/warminster_acq.v``, before scan
 insertion and layout.
 
-A later release of the block takes the slot of release 1.0 in your
-floorplan, and release 2.0 does so in a smaller 3:2 outline.
-``make check-abstract`` holds its LEF abstract to that of release 1.0 and
-fails on a change of a pin's name, direction, use, ports, layers or shape
-sizes, on a signal pin that leaves its edge or its order along it, on
-``clk`` away from the middle of the west edge by more than half the west
-pitch, and on a supply tap that leaves its edge or moves more than 30 um
-from its fraction of the width. Positions scale with the die. Once release
-2.0's abstract is committed, later releases are also held to it shape by
-shape. Only the obstructions and the antenna figures may differ.
+The abstract of release 2.0 is kept as
+``views/reference/warminster_acq-2.0.lef``, and a later release takes its
+slot in your floorplan. ``make check-abstract`` holds the built abstract to
+it shape by shape, and to that of release 1.0 with the positions scaled to
+the die. Against 1.0 it fails on a change of a pin's name, direction, use,
+ports, layers or shape sizes, on a signal pin that leaves its edge or its
+order along it, on ``clk`` away from the middle of the west edge by more
+than half the west pitch, and on a supply tap that leaves its edge or moves
+more than 30 um from its fraction of the width. Only the obstructions and
+the antenna figures may differ.
+
+The kit's two memory libraries share 134 leaf cells. The build merges them
+into one library before the final stage, so the GDS holds each shared cell
+once, and in L43 each of them has exactly the kit's shapes. ``make
+check-gds-cells`` fails on two cells of the GDS with one content that
+``flow/same_cells.txt`` does not list.
 
 The SDC of each mode (``func``, ``shift`` and ``mbist``) holds the
 constraints that the sign-off configuration lists for that mode, as the
@@ -624,17 +638,16 @@ holds the committed views equal to those built from the final layout.
 Later fixes
 ===========
 
-The block carries spare cells for metal-only fixes after release 1.1. They
-stand in 100 clusters on a lattice of 168 um over the standard-cell area:
-the array region between the capture and the grid memories, and the middle
-band between the memory tiers. Every cluster is at least 40 um clear of
-each memory and out of the channels of the memory pairs, where the read
-registers and the memory nets already crowd the rows. Each cluster holds
-the following cells.
+The block carries spare cells for metal-only fixes. They stand in 100
+clusters, taken from 108 points of a 167 um lattice over the core that lie
+at least 40 um clear of every memory. Of the 100 clusters 37 stand in the
+array region, 50 in the middle band between the memory tiers and 13 in the
+channels of the capture pairs and of the eastern grid pair. Each cluster
+holds the following cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 66
+   :widths: 20 18 62
 
    * - Cell
      - Instance
@@ -666,174 +679,110 @@ the following cells.
    * - ``sg13g2_buf_4``
      - ``buf``
      - a wire split for fanout or a long net for timing
-   * - ``sg13g2_dfrbpq_1``
+   * - ``sg13g2_sdfrbpq_1``
      - ``flop``
-     - a missed state bit, a retimed signal or a delayed enable, with reset
+     - a missed state bit, a retimed signal or a delayed enable, with reset,
+       which a fix can also stitch into a scan chain
+   * - ``sg13g2_tielo``
+     - ``tie_0`` to ``tie_3``
+     - the low level on the inputs, each tie driving at most 8 of them
+   * - ``sg13g2_antennanp``
+     - ``CELL_diode``, 11
+     - a diode on the output of each of the cells above
 
-The mix follows the netlist, which is a register-heavy datapath with its
-control. Among its logic cells the most frequent are ``sg13g2_a22oi_1``
-(10,446, its form of a multiplexer), ``sg13g2_nand2_1`` (6,917),
-``sg13g2_xnor2_1`` (6,427), ``sg13g2_o21ai_1`` (4,680), ``sg13g2_nor2_1``
-(4,368) and ``sg13g2_a21oi_1`` (2,050), in layout L18. A fix in control
-logic therefore most often needs a NAND, NOR or AND-OR term, and one in the
-datapath a select or a compare.
+Of the logic cells of layout L43 the clusters carry the most frequent
+kinds: ``sg13g2_a22oi_1`` (10,396, its form of a multiplexer),
+``sg13g2_nand2_1`` (6,737), ``sg13g2_xnor2_1`` (6,346),
+``sg13g2_o21ai_1`` (4,972), ``sg13g2_nor2_1`` (4,734) and
+``sg13g2_a21oi_1`` (2,859). A fix in control logic most often needs a NAND,
+NOR or AND-OR term, and one in the datapath a select or a compare.
 
-Every input of a spare is tied low by an ``sg13g2_tielo`` of its own
-cluster. Each cluster has four ties, and each tie drives at most 8 inputs,
-the kit's fanout limit. The outputs are left open. The spares are made after
-global placement and the scan stitch, so no chain contains them, and
-detailed placement legalizes them with the rest of the logic. The gates and
-the tie nets are marked dont_touch, so that no repair in the flow sizes,
-buffers or removes them. The flop is left free, because the clock tree
-builder stops on a register marked dont_touch. With its clock, data and
-reset tied low it holds 0, belongs to no clock tree and draws only leakage.
-It is the plain twin of the design's scan flop, so a fix that uses it adds
-a state bit outside the scan chains. The placement check and the gating
-check leave out a flop only when it is named ``spare_*``, a tie drives its
-clock and its outputs have no load. The names follow one pattern:
-``spare_NNN_CELL`` for the cells (``spare_042_mux2``), ``spare_NNN_tie_K``
-for the ties and ``spare_NNN_low_K`` for their nets, with NNN from 000 to
-099.
-
-To use a spare, you take its inputs off the tie net and join them and its
-output to the nets of the fix. A tie that loses all its loads can stay. A
-spare flop's clock must then come from a leaf of the clock tree nearby, and
-its timing must be checked on the new wires.
+Every input of a spare is tied low by a tie of its own cluster. Each output
+drives its own antenna diode, so the router keeps a way out of every output
+pin while it lays the other wires. The spares are made after global
+placement and the scan stitch, and detailed placement legalizes them with
+the rest of the logic. The gates, ties, diodes and their nets are marked
+dont_touch, so that no repair in the flow sizes, buffers or removes them.
+The flop is left free, because the clock tree builder stops on a register
+marked dont_touch. With every input tied low it holds 0, belongs to no
+clock tree or chain and draws only leakage. The names follow one pattern:
+``spare_NNN_CELL`` for the cells (``spare_042_mux2``),
+``spare_NNN_CELL_diode`` for the diodes and ``spare_NNN_CELL_out`` for the
+output nets, ``spare_NNN_tie_K`` for the ties and ``spare_NNN_low_K`` for
+their nets, with NNN from 000 to 099.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Spares placed in layout L27
+   * - Spares placed in layout L43
      - Cells
      - Area (um2)
    * - spare gates and flops
      - 1,100
-     - 15,422.4
+     - 16,873.9
    * - ties
      - 400
      - 2,903.0
+   * - diodes
+     - 1,100
+     - 5,987.5
    * - all spares
-     - 1,500
-     - 18,325.4
+     - 2,600
+     - 25,764.5
+
+``doc/spares.csv`` lists every spare of layout L43 with its cluster, cell
+and the lower left corner of its placement in um from the die origin.
+``make spare-list SPARE_RUN=L43`` writes it from the final DEF
+(``scripts/spare_list.py``).
+
+A fix is written as a gate table of pin moves and routed by ``make
+eco-layout ECO_TABLE=FILE``, with every other wire held. *WARMINSTER-ACQ
+metal-only ECO flow* (``eco/README.rst``) gives the table's columns, the
+steps and the checks. An input of a spare leaves its tie net for the net of
+the fix, and a tie that loses all its loads can stay. An output leaves its
+``spare_NNN_CELL_out`` net together with its diode, and both join the new
+net, where the diode protects the new wire. A spare flop takes its clock
+from a nearby leaf of the clock tree and its reset from the core reset
+tree. Every net that a fix joins must have seven loads or fewer before the
+join, because the kit's fanout limit is 8, and the timing of the fix must
+be checked on its new wires.
+
+Two trials ran the stage on L43 (*Layouts 40 to 46* in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Run
+     - Change
+     - Result
+   * - L44, ring
+     - in each cluster the cells in a ring, each output driving every
+       input of the next cell, the flop included (5,000 pins on 2,600 nets)
+     - router clean, 22,627 um of new wire, no cell added, removed,
+       resized or moved and only the table's nets routed again
+   * - L45, stitch
+     - ``spare_072_flop`` into chain 13 between flops 76 and 77, with scan
+       input, output and diode, scan enable, clock leaf and core reset on
+       7 nets
+     - router clean, 602 um of new wire, the same goals met, timing of
+       every mode passed (setup +0.474 ns, hold +0.118 ns) and every chain
+       flushed, chain 13 at 1,166
+
+The ring shows that the router reaches every pin of every spare while the
+other wiring is held, and the stitch that a spare flop can join a chain and
+keep it testable.
 
 The clamp interrupt of release 1.2
 ----------------------------------
 
-Release 1.2 adds ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7 as a metal-only
-ECO on layout L27, which gives layout L28. It takes 13 spare cells of the
-clusters ``spare_043`` (1946, 994 um) and ``spare_062`` (1956, 1160 um),
-the two clusters nearest the register file's interrupt logic, and changes
-no cell, place or layer below Metal1. ``eco/gates.csv`` gives each pin that
-the ECO moves, the net it leaves and joins, and why.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - Function
-     - Cells
-     - Joins
-   * - ``irq_status[7]``
-     - ``spare_043_flop``, next state from ``nand2_a``, ``nand2_b``,
-       ``nor2`` and ``oai21`` of ``spare_043``
-     - the clamp pulses ``u_energy.scratch_sat`` and ``u_gridupd.grid_sat``,
-       the ``IRQ_STATUS`` write strobe, ``wdata[7]``
-   * - ``irq_enable[7]``
-     - ``spare_062_flop``, next state from ``spare_043_mux2``
-     - the ``IRQ_ENABLE`` write strobe, ``wdata[7]``
-   * - read-back of bit 7
-     - ``aoi22``, ``aoi21`` and ``inv`` of ``spare_043``, ``spare_062_nor2``
-     - the read selects of both registers, an input of the read
-       multiplexer's NAND4 of bit 7
-   * - bit 7 in ``irq``
-     - ``xnor2`` and ``aoi21`` of ``spare_062``
-     - bit 6's term of the NAND4 before ``irq_pending``
-
-The read term joins the NAND4 input with 2.51 ns of setup slack at the
-slow corner, against 0.80 ns on the input that limits that bit, so the
-critical path of the read multiplexer keeps its gates. Both flops take the
-core reset from the buffer that resets ``irq_status[6]``, and their clocks
-come from leaves that clock ``irq_status[6:0]``, within 4 ps of those
-registers. No joined net, clock leaf, reset or tie included, has more than
-8 loads. ``eco/nets.csv`` lists the 33 nets that the ECO routes again (20
-that gain or lose a pin, 13 new, 4,739 um of wire), with their loads
-before and after and the clock arrivals, and ``eco/spares.csv`` each spare
-pin with its distance to the net it joins. The two flops are outside the
-scan chains (`Scan test`_).
-
-The ECO leaves the following spares in layout L28.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 14 14
-
-   * - Cell
-     - Placed
-     - Used
-     - Left
-   * - ``sg13g2_nand2_1``
-     - 200
-     - 2
-     - 198
-   * - ``sg13g2_nor2_1``
-     - 100
-     - 2
-     - 98
-   * - ``sg13g2_a21oi_1``
-     - 100
-     - 2
-     - 98
-   * - ``sg13g2_dfrbpq_1``
-     - 100
-     - 2
-     - 98
-   * - ``sg13g2_inv_2``
-     - 100
-     - 1
-     - 99
-   * - ``sg13g2_o21ai_1``
-     - 100
-     - 1
-     - 99
-   * - ``sg13g2_a22oi_1``
-     - 100
-     - 1
-     - 99
-   * - ``sg13g2_mux2_1``
-     - 100
-     - 1
-     - 99
-   * - ``sg13g2_xnor2_1``
-     - 100
-     - 1
-     - 99
-   * - ``sg13g2_buf_4``
-     - 100
-     - 0
-     - 100
-   * - spare gates and flops
-     - 1,100 (15,422.4 um2)
-     - 13 (205.0 um2)
-     - 1,087 (15,217.4 um2)
-
-Clusters ``spare_043`` and ``spare_062`` keep 2 and 7 unused cells. The
-inverter and the multiplexer of ``spare_062`` could not be used, because the
-wires of other nets cover their outputs, and such a cell is usable only if
-those nets are routed again. The tie ``spare_043_tie_1`` now drives nothing.
-
-``doc/spares.csv`` lists every spare of layout L28 with its cluster, cell,
-the lower left corner of its placement in um from the die origin, and
-whether the ECO uses it. ``scripts/spare_list.py`` writes it from the final
-DEF, and ``make eco-report`` runs it::
-
-    python3 scripts/spare_list.py --run L28 --used eco/gates.csv --out doc/spares.csv \
-      --def build/flow/results/ihp-sg13g2/warminster_acq/eco/6_final.def
-
-A later ECO starts from L28 in the same way: rebuild the base and the ECO
-with make, add the rows of the new change to a table, and hold the nets
-that it does not touch. *WARMINSTER-ACQ ECO: clamp interrupt*
-(``eco/README.rst``) gives the steps and the checks.
+The clamp interrupt (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7) is part of
+the RTL since release 2.0, as the specification's section RTL freeze
+records, and its flops are ordinary scan flops. Release 1.2 built it as a
+metal-only ECO on layout L27 of release 1.1. That ECO and its figures are
+recorded in *Layout 28: the clamp interrupt as a metal-only ECO* in
+``runs/``.
 
 Known limits
 ============
@@ -847,9 +796,10 @@ Known limits
 * Scan capture with ``test_mode`` high is not timed, ``scan_en`` has no hold
   check into the ``pclk`` chain, and ``scan_out`` toggles in functional use
   (`Scan test`_).
-* The GDS holds the shapes of the 134 cells that the two SRAM layouts share
-  twice, at the same places, because the flow's merge reads both files. The
-  geometry is the kit's, and DRC and LVS pass on it.
+* The global router leaves 11 tracks over its reserved capacity in layout
+  L43, against the 7 tracks of 1.x that release 2.0 keeps as its bar. They
+  sit at the west corner of the middle grid pair's mouths. Detailed routing
+  ends with no violation.
 * The GDS has filler cells but no metal or active fill, and the kit's
   density rules were not run on it. Fill the block's area with the chip's
   fill, and run the density rules on the chip.
