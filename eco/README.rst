@@ -4,9 +4,10 @@ WARMINSTER-ACQ metal-only ECO flow
 
 A metal-only ECO changes the logic of a routed ``warminster_acq`` on its
 spare cells, with the base layers left as they are. Every cluster
-``spare_NNN`` of the final layout holds eleven gates and a flop with their
-inputs tied low, so a fix moves pins of these cells and of existing cells
-onto other nets and routes only the nets that it changes. No cell is added,
+``spare_NNN`` of the final layout holds ten gates and a scan flop with their
+inputs tied low and each output on an antenna diode, so a fix moves pins of
+these cells and of existing cells onto other nets and routes only the nets
+that it changes. No cell is added,
 removed, resized or moved.
 
 Running the ECO
@@ -46,8 +47,8 @@ Column      Content
 ==========  ===================================================================
 instance    instance name as in the DEF, such as ``spare_043_nor2``
 pin         pin name of the cell, such as ``A1`` or ``Y``
-leaves      net that the pin is on now, which must match the DEF; empty for an
-            unconnected pin such as a spare's output
+leaves      net that the pin is on now, which must match the DEF, such as
+            ``spare_NNN_low_K`` for a spare's input
 joins       net that the pin moves to; a name that the DEF lacks makes a new net
 reason      what the connection is for
 ==========  ===================================================================
@@ -58,15 +59,18 @@ its generator and the layout that it was generated from. ``gates.csv`` is
 the hand-written table of release 1.2, which applies to layout L27 only.
 A spare's input leaves its cluster's tie net (``spare_NNN_low_K``). An input
 of a spare gate that the fix does not need can stay on its tie net, which
-turns an AOI21 into a NAND2 or an XNOR2 into an inverter.
+turns an AOI21 into a NAND2 or an XNOR2 into an inverter. A spare's output
+leaves its diode net (``spare_NNN_CELL_out``), and the diode's pin ``A``
+takes a row of its own that moves it onto the same net, so that the diode
+protects the new wire.
 
 Choosing the cells
 ==================
 
 Take spares from the cluster nearest the nets that the fix joins, and join
-each new load to a net with seven loads or fewer. A spare whose output
-pin is covered by the wiring of other nets cannot be reached while that
-wiring is held, and the router then stops with DRT-0073. A spare flop joins
+each new load to a net with seven loads or fewer. Every output pin is
+reachable while the other wiring is held, because routing laid the diode's
+wire out of it (the ring trial below). A spare flop joins
 a clock-tree leaf net, whose added sink shows in the sign-off check
 ``frozen`` as a change of the clock tree. List that flop under ``except``
 in the ECO's sign-off configuration.
