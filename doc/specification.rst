@@ -905,8 +905,8 @@ fixed in the layout settings, and the placement check holds the layout to it.
    * - scan increment
      - 0.255 mm2 (17,571 flops)
      - 0.255 mm2 (17,569 flops)
-   * - spare cells
-     - 0.020 mm2 (100 clusters)
+   * - spare cells, with their ties and diodes
+     - 0.026 mm2 (100 clusters)
      - not counted
    * - memories
      - 2.481 mm2
@@ -920,12 +920,17 @@ fixed in the layout settings, and the placement check holds the layout to it.
    * - die
      - 3056.04 x 2037.42 um, 6.226 mm2
      - 3232.68 x 2158.38 um, 6.977 mm2
+   * - utilization of the netlist at the floorplan
+     - 70.1%
+     - 62.1%
    * - utilization once placed
      - 72.4%
      - 64.0%
 
-The die must stay within 6.26 mm2, the slot of the next tag chip. It has
-0.034 mm2 to spare. The floorplan step stops above 72%, because placement
+The outline was sized and fixed before each spare output got its antenna
+diode, which added 0.006 mm2 of cells, so the netlist now gives 70.1% in
+it. The die must stay within 6.26 mm2, the slot of the next tag chip. It
+has 0.034 mm2 to spare. The floorplan step stops above 72%, because placement
 adds about 4.5 points of repair, clock and hold cells, and a netlist at 72%
 would then reach the 77% that the placement check allows.
 
@@ -990,7 +995,9 @@ block's middle band 65%, while the grid channels held 14%. Run L29 confirmed
 it and overflowed by 1,215 tracks in that band. The table gives the free
 area of each region in 2.0 (the core less the macros and their halos), the
 cells placed there and the density, at placement and in the final layout,
-from layout L37. Every region stays near 70% or under it.
+from layout L43. Every region stays under 70% once placed. The grid
+block's middle band ends at 73.5%, with the clock buffers, repair and hold
+cells that the later stages add.
 
 .. list-table::
    :header-rows: 1
@@ -1003,34 +1010,34 @@ from layout L37. Every region stays near 70% or under it.
      - Final density
    * - array
      - 1.634
-     - 1.073
-     - 65.7%
-     - 68.1%
+     - 1.077
+     - 65.9%
+     - 69.1%
    * - grid block, middle band
      - 0.672
-     - 0.454
-     - 67.6%
-     - 72.8%
+     - 0.456
+     - 67.8%
+     - 73.5%
    * - capture block, middle band
      - 0.206
-     - 0.135
-     - 65.6%
-     - 67.9%
+     - 0.136
+     - 65.8%
+     - 69.3%
    * - grid channels and back gaps
      - 0.620
      - 0.171
-     - 27.6%
-     - 30.0%
+     - 27.7%
+     - 30.2%
    * - capture channels
      - 0.158
      - 0.049
-     - 31.0%
-     - 33.0%
+     - 31.3%
+     - 33.4%
    * - whole core
      - 3.293
-     - 1.883
-     - 57.2%
-     - 60.1%
+     - 1.889
+     - 57.3%
+     - 60.8%
 
 The arrangements that were compared, each at the flow's global route after
 the clock tree and its repair, are recorded in *Layouts 29 to 38* in
