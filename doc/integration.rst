@@ -445,8 +445,9 @@ are in *WARMINSTER-ACQ interface*, section Memory BIST.
 
 A test takes 10,262 ``clk`` cycles (78.4 us at 130.944 MHz) from the rising
 edge of ``mbist_start`` to the rise of ``mbist_done``, on the RTL in run F14
-(``bist_fail`` run). The routed netlist of layout L27 gave the same count
-(``make bench-netlist``), which is not recorded for L43. The specification
+(``bist_fail`` run). The routed netlist of layout L43 gives the same count
+in the four-state simulator (``make bench-netlist BENCH_RUN=bist_fail``),
+and fails on a stuck data bit and on a stuck address bit. The specification
 derives about 10,300 cycles from two March C- passes of 10,240 cycles and
 the switching of the BIST ports. Set your tester's time-out above it. A
 test that finds a fault takes as long, and the same run shows

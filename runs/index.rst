@@ -77,7 +77,10 @@ L42    exp.      detailed route     n/a          n/a        n/a        n/a      
 L43    66b9eb5   GDS                +0.470 ns    0          +0.120 ns  11        0      2.004 mm2, 74%         ``layout-40.rst``
 L44    f1a3528   GDS (metal ECO)    n/a          n/a        n/a        n/a       0      die 6.226 mm2          ``layout-40.rst``
 L45    f1a3528   GDS (metal ECO)    +0.474 ns    0          +0.118 ns  n/a       0      die 6.226 mm2          ``layout-40.rst``
-L46    exp.      global route       n/a          n/a        n/a        39        n/a    die 6.226 mm2          ``layout-30.rst``
+L46    exp.      global route       n/a          n/a        n/a        39        n/a    die 6.226 mm2          ``layout-40.rst``
+F14    975b01c   sign-off (all)     +0.474 ns    0          +0.117 ns  11        0      die 6.226 mm2          ``signoff-9.rst``
+T7     d66527c   sign-off (ir)      n/a          n/a        n/a        n/a       n/a    die 6.226 mm2          ``signoff-9.rst``
+F15    de42d99   sign-off (all)     +0.474 ns    0          +0.117 ns  11        0      die 6.226 mm2          ``signoff-9.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -115,9 +118,14 @@ marked exp. ran in working trees between commits 2519640 and f1a3528 with
 the change that their record gives; L29 to L36, L38 and L46 stopped after
 the global route that ranked them. T6 is the sign-off command's timing
 checks on L37. L44 and L45 are the ring and stitch trials of the metal-only ECO on L43, whose
-slack is the sign-off command's. L43 is the layout of release 2.0.
+slack is the sign-off command's. L43 is the layout of release 2.0. F14 is
+every check on L43 with ``--record``, its static drop stopped on 1.x's power
+sources, and T7 the drop alone once they were moved. F15 is the release run
+of 2.0, which rebuilt L43 from a fresh clone.
 
-``signoff.csv`` holds the main figures of runs F10 (the base) and F12 (the
-ECO) as the sign-off command wrote them with ``--record``. A later whole run compares its own figures with
+``signoff.csv`` holds the main figures of run F14 (``warminster_acq``) as
+the sign-off command wrote them with ``--record``. Its rows of
+``warminster_acq_eco`` are those of run F12, from the ECO configuration of
+release 1.2, which 2.0 retired. A later whole run compares its own figures with
 it (within 2%, or 2% of the period for a slack), so it is written again and
 committed after any change that moves them.
