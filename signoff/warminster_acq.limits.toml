@@ -99,7 +99,7 @@ figure = "bench_pass_cycles"
 max = 40000
 
 # Outline of the derivative: 3:2, from 70% starting utilization of the
-# scan-inserted cells, the spare cells and the macros (about 6.23 mm2)
+# scan-inserted cells, the spare cells and 14 macros (about 6.08 mm2)
 [[goal]]
 figure = "die_area_um2"
-max = 6260000
+max = 6115000
