@@ -19,6 +19,7 @@
     "rtl/acq_replay.sv",
     "rtl/acq_reset_sync.sv",
     "rtl/acq_seq.sv",
+    "rtl/acq_sram_2048x64.sv",
     "rtl/acq_sram_512x32.sv",
     "rtl/acq_sram_512x64.sv",
     "rtl/acq_sync.sv",
@@ -83,6 +84,7 @@
   "spec": "doc/specification.rst",
   "model": "model/acq_model_pkg.sv",
   "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],

@@ -28,9 +28,9 @@ module acq_capture
   output logic        done,
 
   // capture memory writes
-  output logic [3:0]  cap_men,
-  output logic [3:0]  cap_wen,
-  output logic [8:0]  cap_addr,
+  output logic        cap_men,
+  output logic        cap_wen,
+  output logic [CAP_WORD_BITS-1:0] cap_addr,
   output logic [63:0] cap_din
 );
 
@@ -147,8 +147,8 @@ module acq_capture
       cap_men <= '0;
       cap_wen <= '0;
     end else if (write_next && !abort) begin
-      cap_men <= 4'b0001 << word_index[10:9];
-      cap_wen <= 4'b0001 << word_index[10:9];
+      cap_men <= 1'b1;
+      cap_wen <= 1'b1;
     end else begin
       cap_men <= '0;
       cap_wen <= '0;
@@ -157,7 +157,7 @@ module acq_capture
 
   acq_clock_gate u_cg_request (
     .clk         (clk),
-    .enable      (write_next || cap_men != '0),
+    .enable      (write_next || cap_men),
     .test_enable (scan_en),
     .gclk        (request_clk)
   );
@@ -167,7 +167,7 @@ module acq_capture
       cap_addr <= '0;
       cap_din <= '0;
     end else if (write_next && !abort) begin
-      cap_addr <= word_index[8:0];
+      cap_addr <= word_index;
       cap_din <= next_word;
     end else begin
       cap_addr <= '0;

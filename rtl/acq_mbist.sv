@@ -1,5 +1,7 @@
 // Memory BIST controller
-module acq_mbist (
+module acq_mbist
+  import acq_pkg::*;
+(
   input  logic        clk,
   input  logic        engine_clk,
   input  logic        rst_n,
@@ -21,11 +23,11 @@ module acq_mbist (
   output logic        bist_men,
   output logic        bist_wen,
   output logic        bist_ren,
-  output logic [8:0]  bist_addr,
+  output logic [CAP_WORD_BITS-1:0] bist_addr,
   output logic [1:0]  bist_background,
   output logic        bist_compare,
   output logic        bist_expect_invert,
-  input  logic [16:0] bist_fail
+  input  logic [MACROS-1:0] bist_fail
 );
 
   // Cycles for the collars to switch A_BIST_EN and to empty their compare
@@ -49,7 +51,8 @@ module acq_mbist (
   logic [2:0]    settle_count;
   logic [2:0]    element;
   logic          second_op;
-  logic [8:0]    address;
+  logic          spacing;
+  logic [CAP_WORD_BITS-1:0] address;
   logic          checkerboard;
   logic          result_fail;
   logic          op_write;
@@ -104,10 +107,12 @@ module acq_mbist (
   end
 
   // March C- elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
-  // up r0. The first and last elements have a single operation.
+  // up r0. The first and last elements have a single operation. The rows
+  // span the capture macro, and the 512-word collars drop the rows above
+  // theirs.
   assign element_up = (element != 3'd3) && (element != 3'd4);
   assign last_op = (element == 3'd0) || (element == 3'd5) || second_op;
-  assign last_address = element_up ? (address == 9'd511) : (address == 9'd0);
+  assign last_address = element_up ? (&address) : (address == '0);
   assign op_write = (element == 3'd0) || second_op;
   assign op_value = (element == 3'd0) ? 1'b0 : !(element[0] ^ second_op);
 
@@ -118,6 +123,7 @@ module acq_mbist (
       settle_count <= '0;
       element <= '0;
       second_op <= 1'b0;
+      spacing <= 1'b0;
       address <= '0;
       checkerboard <= 1'b0;
       result_fail <= 1'b0;
@@ -144,6 +150,7 @@ module acq_mbist (
             settle_count <= SETTLE_CYCLES;
             element <= '0;
             second_op <= 1'b0;
+            spacing <= 1'b0;
             address <= '0;
             checkerboard <= 1'b0;
             engine_state <= E_SWITCH_ON;
@@ -157,30 +164,35 @@ module acq_mbist (
           end
         end
 
+        // Leave a free cycle after every operation. The capture macro's
+        // access outlasts one period, so it takes one access in two cycles.
         E_MARCH: begin
-          bist_men <= 1'b1;
-          bist_wen <= op_write;
-          bist_ren <= !op_write;
-          bist_addr <= address;
-          bist_background <= {checkerboard, 1'b0};
-          bist_compare <= !op_write;
-          bist_expect_invert <= op_value;
-          if (!last_op) begin
-            second_op <= 1'b1;
-          end else begin
-            second_op <= 1'b0;
-            if (!last_address) begin
-              address <= element_up ? address + 9'd1 : address - 9'd1;
-            end else if (element != 3'd5) begin
-              element <= element + 3'd1;
-              address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
-            end else if (!checkerboard) begin
-              element <= '0;
-              address <= '0;
-              checkerboard <= 1'b1;
+          spacing <= !spacing;
+          if (!spacing) begin
+            bist_men <= 1'b1;
+            bist_wen <= op_write;
+            bist_ren <= !op_write;
+            bist_addr <= address;
+            bist_background <= {checkerboard, 1'b0};
+            bist_compare <= !op_write;
+            bist_expect_invert <= op_value;
+            if (!last_op) begin
+              second_op <= 1'b1;
             end else begin
-              settle_count <= SETTLE_CYCLES;
-              engine_state <= E_DRAIN;
+              second_op <= 1'b0;
+              if (!last_address) begin
+                address <= element_up ? address + 1'b1 : address - 1'b1;
+              end else if (element != 3'd5) begin
+                element <= element + 3'd1;
+                address <= (element == 3'd2 || element == 3'd3) ? '1 : '0;
+              end else if (!checkerboard) begin
+                element <= '0;
+                address <= '0;
+                checkerboard <= 1'b1;
+              end else begin
+                settle_count <= SETTLE_CYCLES;
+                engine_state <= E_DRAIN;
+              end
             end
           end
         end

@@ -1,5 +1,10 @@
 // Memory BIST collar
-module acq_mbist_collar (
+module acq_mbist_collar
+  import acq_pkg::*;
+#(
+  parameter int ADDR_BITS = 9,
+  parameter int READ_EDGES = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -10,7 +15,7 @@ module acq_mbist_collar (
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
-  input  logic [8:0]  bist_addr,
+  input  logic [CAP_WORD_BITS-1:0] bist_addr,
   input  logic [1:0]  bist_background,
   input  logic        bist_compare,
   input  logic        bist_expect_invert,
@@ -18,7 +23,7 @@ module acq_mbist_collar (
   output logic        macro_bist_men,
   output logic        macro_bist_wen,
   output logic        macro_bist_ren,
-  output logic [8:0]  macro_bist_addr,
+  output logic [ADDR_BITS-1:0] macro_bist_addr,
   output logic [63:0] macro_bist_din,
   output logic        hold_enables,
   output logic        bist_fail
@@ -31,13 +36,13 @@ module acq_mbist_collar (
   logic       men_q;
   logic       wen_q;
   logic       ren_q;
-  logic [8:0] addr_q;
+  logic       in_range;
+  logic [ADDR_BITS-1:0] addr_q;
   logic [1:0] background_q;
   logic       invert_q;
   logic       compare_q;
-  logic [1:0] check_read;
-  logic [3:0] check_data;
-  logic [3:0] check_expect;
+  logic [READ_EDGES:0] check_read;
+  logic [READ_EDGES:0][3:0] check_data;
   logic       fail_q;
   logic       quiet;
   logic       switch_now;
@@ -69,6 +74,9 @@ module acq_mbist_collar (
     end
   end
 
+  // Drop the rows above a shallower macro
+  assign in_range = (bist_addr >> ADDR_BITS) == '0;
+
   // Register the broadcast bus at the macro
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,13 +88,13 @@ module acq_mbist_collar (
       invert_q <= 1'b0;
       compare_q <= 1'b0;
     end else begin
-      men_q <= bist_men;
-      wen_q <= bist_wen;
-      ren_q <= bist_ren;
-      addr_q <= bist_addr;
+      men_q <= bist_men && in_range;
+      wen_q <= bist_wen && in_range;
+      ren_q <= bist_ren && in_range;
+      addr_q <= bist_addr[ADDR_BITS-1:0];
       background_q <= bist_background;
       invert_q <= bist_expect_invert;
-      compare_q <= bist_compare;
+      compare_q <= bist_compare && in_range;
     end
   end
 
@@ -99,16 +107,15 @@ module acq_mbist_collar (
   assign hold_enables = switch_hold;
 
   // Carry the expected pattern along with the read. The macro reads one
-  // edge after stage A and the wrapper register takes A_DOUT one edge later.
+  // edge after stage A and the wrapper register takes A_DOUT READ_EDGES
+  // edges later.
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_read <= '0;
       check_data <= '0;
-      check_expect <= '0;
     end else begin
-      check_read <= {check_read[0], compare_q && men_q && ren_q};
-      check_data <= {background_q, addr_q[0], invert_q};
-      check_expect <= check_data;
+      check_read <= {check_read[READ_EDGES-1:0], compare_q && men_q && ren_q};
+      check_data <= {check_data[READ_EDGES-1:0], {background_q, addr_q[0], invert_q}};
     end
   end
 
@@ -118,7 +125,8 @@ module acq_mbist_collar (
       fail_q <= 1'b0;
     end else if (bist_active && !active_seen) begin
       fail_q <= 1'b0;
-    end else if (check_read[1] && rdata != pattern(check_expect[3:2], check_expect[1], check_expect[0])) begin
+    end else if (check_read[READ_EDGES] && rdata != pattern(check_data[READ_EDGES][3:2], check_data[READ_EDGES][1],
+                                                            check_data[READ_EDGES][0])) begin
       fail_q <= 1'b1;
     end
   end

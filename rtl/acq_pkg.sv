@@ -22,4 +22,13 @@ package acq_pkg;
   localparam int GRID_MEMORY_FIRST = 5;
   localparam int MEMORIES = GRID_MEMORY_FIRST + NUM_SATS;
 
+  // Capture macro, memory 0 to 3 at row 512 x memory + word
+  localparam int CAP_WORD_BITS = 11;
+
+  // Macro numbering of the BIST results
+  localparam int CAP_MACRO = 0;
+  localparam int SCRATCH_MACRO = 1;
+  localparam int GRID_MACRO_FIRST = 2;
+  localparam int MACROS = GRID_MACRO_FIRST + NUM_SATS;
+
 endpackage

@@ -69,7 +69,7 @@ module acq_regs
   output logic [MEMORIES-1:0]             mem_ren,
   output logic [8:0]                      mem_addr,
   output logic [63:0]                     mem_din,
-  input  logic [3:0][63:0]                cap_rdata,
+  input  logic [63:0]                     cap_rdata,
   input  logic [31:0]                     scratch_rdata,
   input  logic [NUM_SATS-1:0][63:0]       grid_rdata,
 
@@ -130,6 +130,7 @@ module acq_regs
     R_PEAK,
     R_MEM_REQUEST,
     R_MEM_MACRO,
+    R_MEM_WAIT,
     R_MEM_DATA,
     R_MEM_SELECT
   } regs_state_t;
@@ -335,7 +336,12 @@ module acq_regs
         R_MEM_REQUEST: begin
           state <= R_MEM_MACRO;
         end
+        // Wait for the capture macro, whose register takes the word at the
+        // second edge after the read
         R_MEM_MACRO: begin
+          state <= R_MEM_WAIT;
+        end
+        R_MEM_WAIT: begin
           state <= R_MEM_DATA;
         end
         R_MEM_DATA: begin
@@ -354,8 +360,8 @@ module acq_regs
 
   // Keep the BIST request away from a command or an indirect access
   assign regs_claim = (state == R_EXECUTE && write && (addr == A_COMMAND || addr == A_MEM_CMD))
-                   || cmd_valid || state == R_MEM_REQUEST || state == R_MEM_MACRO || state == R_MEM_DATA
-                   || state == R_MEM_SELECT;
+                   || cmd_valid || state == R_MEM_REQUEST || state == R_MEM_MACRO || state == R_MEM_WAIT
+                   || state == R_MEM_DATA || state == R_MEM_SELECT;
 
   // Read the peak list through its registered mux
   assign peak_sel = addr[8:2];
@@ -595,10 +601,8 @@ module acq_regs
   // registered near their side first.
   always_comb begin
     west_value = '0;
-    for (int m = 0; m < CAP_MEMORIES; m++) begin
-      if (mem_select == 5'(m)) begin
-        west_value = cap_rdata[m];
-      end
+    if (mem_select < 5'(CAP_MEMORIES)) begin
+      west_value = cap_rdata;
     end
     if (mem_select == 5'(SCRATCH_MEMORY)) begin
       west_value = {32'd0, scratch_rdata};

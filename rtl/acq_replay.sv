@@ -11,13 +11,13 @@ module acq_replay
   input  logic        abort,
   input  logic [3:0]  burst_ms,
 
-  // capture memory reads
-  output logic [3:0]  rep_men,
-  output logic [3:0]  rep_ren,
-  output logic [8:0]  rep_addr,
-  input  logic [3:0][63:0] cap_rdata,
+  // capture memory reads, at most one in two cycles
+  output logic        rep_men,
+  output logic        rep_ren,
+  output logic [CAP_WORD_BITS-1:0] rep_addr,
+  input  logic [63:0] cap_rdata,
 
-  // samples to the lanes and the code generator, first one in cycle start+5
+  // samples to the lanes and the code generator, first one in cycle start+6
   output logic        sample_valid,
   output logic        sample_first,
   output logic [1:0]  sample_i,
@@ -56,9 +56,7 @@ module acq_replay
   logic [11:0]  ms_sample;
   logic [3:0]   nibble;
   logic [3:0]   count;
-  logic [3:0]   pending;
   logic [63:0]  word;
-  logic [63:0]  fetched;
   logic [15:0]  burst_samples;
   logic         emit;
   logic         load;
@@ -71,7 +69,7 @@ module acq_replay
   // Emit a sample while running, and straight after a readout
   assign emit = (state == RUN) || (state == WAIT && readout_done && ms_left != 4'd1);
   assign load = (state == LOAD && count == 4'd1) || (emit && nibble == 4'd15);
-  assign issue = start || (state == FETCH) || (emit && nibble == 4'd15 && read_word <= last_word);
+  assign issue = start || (state == FETCH && count == 4'd1) || (emit && nibble == 4'd15 && read_word <= last_word);
 
   // Step through fetch, run, drain, wait and flush
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,7 +81,6 @@ module acq_replay
       ms_sample <= '0;
       nibble <= '0;
       count <= '0;
-      pending <= '0;
       first_ms <= 1'b0;
       ms_done <= 1'b0;
       done <= 1'b0;
@@ -98,7 +95,6 @@ module acq_replay
       count <= count + 4'd1;
       if (issue) begin
         read_word <= start ? 11'd1 : read_word + 11'd1;
-        pending <= 4'b0001 << (start ? 2'd0 : read_word[10:9]);
       end
       if (emit) begin
         nibble <= nibble + 4'd1;
@@ -113,12 +109,17 @@ module acq_replay
         ms_left <= burst_ms;
         ms_sample <= '0;
         nibble <= '0;
+        count <= '0;
         first_ms <= 1'b1;
       end else begin
         case (state)
+          // Read word 1 one cycle after word 0 has left the macro's
+          // access, and load word 0 at the second edge after its read
           FETCH: begin
-            state <= LOAD;
-            count <= '0;
+            if (count == 4'd1) begin
+              state <= LOAD;
+              count <= '0;
+            end
           end
           LOAD: begin
             if (count == 4'd1) begin
@@ -166,9 +167,9 @@ module acq_replay
       rep_ren <= '0;
       rep_addr <= '0;
     end else if (issue && !abort) begin
-      rep_men <= 4'b0001 << (start ? 2'd0 : read_word[10:9]);
-      rep_ren <= 4'b0001 << (start ? 2'd0 : read_word[10:9]);
-      rep_addr <= start ? 9'd0 : read_word[8:0];
+      rep_men <= 1'b1;
+      rep_ren <= 1'b1;
+      rep_addr <= start ? '0 : read_word;
     end else begin
       rep_men <= '0;
       rep_ren <= '0;
@@ -176,17 +177,8 @@ module acq_replay
     end
   end
 
-  // Take the prefetched word from its macro. It waits in the wrapper's read
-  // register, which holds until that macro is read again.
-  always_comb begin
-    fetched = '0;
-    for (int m = 0; m < 4; m++) begin
-      if (pending[m]) begin
-        fetched = fetched | cap_rdata[m];
-      end
-    end
-  end
-
+  // Take the prefetched word from the wrapper's read register, which holds
+  // until the macro is read again
   // Unpack the current word, sample 16w at bits 3:0
   acq_clock_gate u_cg_word (
     .clk         (clk),
@@ -196,7 +188,7 @@ module acq_replay
   );
 
   always_ff @(posedge word_clk) begin
-    word <= load ? fetched : {4'd0, word[63:4]};
+    word <= load ? cap_rdata : {4'd0, word[63:4]};
   end
 
   // Present the sample

@@ -1,5 +1,7 @@
 // SRAM wrapper, 512 x 64
-module acq_sram_512x64 (
+module acq_sram_512x64
+  import acq_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -15,7 +17,7 @@ module acq_sram_512x64 (
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
-  input  logic [8:0]  bist_addr,
+  input  logic [CAP_WORD_BITS-1:0] bist_addr,
   input  logic [1:0]  bist_background,
   input  logic        bist_compare,
   input  logic        bist_expect_invert,

@@ -148,20 +148,20 @@ module warminster_acq
   logic                            bist_men;
   logic                            bist_wen;
   logic                            bist_ren;
-  logic [8:0]                      bist_addr;
+  logic [CAP_WORD_BITS-1:0]        bist_addr;
   logic [1:0]                      bist_background;
   logic                            bist_compare;
   logic                            bist_expect_invert;
-  logic [MEMORIES-1:0]             bist_fail;
+  logic [MACROS-1:0]               bist_fail;
 
   // Memory requests per unit
-  logic [3:0]                      cap_men;
-  logic [3:0]                      cap_wen;
-  logic [8:0]                      cap_addr;
+  logic                            cap_men;
+  logic                            cap_wen;
+  logic [CAP_WORD_BITS-1:0]        cap_addr;
   logic [63:0]                     cap_din;
-  logic [3:0]                      rep_men;
-  logic [3:0]                      rep_ren;
-  logic [8:0]                      rep_addr;
+  logic                            rep_men;
+  logic                            rep_ren;
+  logic [CAP_WORD_BITS-1:0]        rep_addr;
   logic                            energy_scratch_men;
   logic                            energy_scratch_wen;
   logic                            energy_scratch_ren;
@@ -185,12 +185,13 @@ module warminster_acq
   logic [63:0]                     mem_din;
 
   // Merged requests and read data per macro
-  logic [3:0]                      cap_mem_men;
-  logic [3:0]                      cap_mem_wen;
-  logic [3:0]                      cap_mem_ren;
-  logic [3:0][8:0]                 cap_mem_addr;
-  logic [3:0][63:0]                cap_mem_din;
-  logic [3:0][63:0]                cap_rdata;
+  logic                            cap_mem_men;
+  logic                            cap_mem_wen;
+  logic                            cap_mem_ren;
+  logic [CAP_WORD_BITS-1:0]        cap_mem_addr;
+  logic [CAP_WORD_BITS-1:0]        cap_mem_indirect;
+  logic [63:0]                     cap_mem_din;
+  logic [63:0]                     cap_rdata;
   logic                            scratch_mem_men;
   logic                            scratch_mem_wen;
   logic                            scratch_mem_ren;
@@ -604,13 +605,13 @@ module warminster_acq
   // accesses and the sequencer gives each macro one owner at a time, so the
   // OR acts as a multiplexer. The register file shares one address and data
   // bus, nonzero only during an indirect access while every unit is idle.
-  for (genvar m = 0; m < CAP_MEMORIES; m++) begin : gen_cap_merge
-    assign cap_mem_men[m] = cap_men[m] || rep_men[m] || mem_men[m];
-    assign cap_mem_wen[m] = cap_wen[m] || mem_wen[m];
-    assign cap_mem_ren[m] = rep_ren[m] || mem_ren[m];
-    assign cap_mem_addr[m] = cap_addr | rep_addr | mem_addr;
-    assign cap_mem_din[m] = cap_din | mem_din;
-  end
+  // Memory numbers 0 to 3 reach row 512 x memory + word of the capture macro
+  assign cap_mem_indirect = {mem_men[2] || mem_men[3], mem_men[1] || mem_men[3], mem_addr};
+  assign cap_mem_men = cap_men || rep_men || (|mem_men[CAP_MEMORIES-1:0]);
+  assign cap_mem_wen = cap_wen || (|mem_wen[CAP_MEMORIES-1:0]);
+  assign cap_mem_ren = rep_ren || (|mem_ren[CAP_MEMORIES-1:0]);
+  assign cap_mem_addr = cap_addr | rep_addr | cap_mem_indirect;
+  assign cap_mem_din = cap_din | mem_din;
 
   assign scratch_mem_men = energy_scratch_men || gridupd_scratch_men || mem_men[SCRATCH_MEMORY];
   assign scratch_mem_wen = energy_scratch_wen || mem_wen[SCRATCH_MEMORY];
@@ -626,19 +627,19 @@ module warminster_acq
     assign grid_mem_din[s] = gridupd_din[s] | mem_din;
   end
 
-  // Capture memories
-  acq_sram_512x64 u_cap_mem_0 (
+  // Capture memory
+  acq_sram_2048x64 u_cap_mem (
     .clk                (clk),
     .rst_n              (clk_rst_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .mem_block          (mem_block),
-    .men                (cap_mem_men[0]),
-    .wen                (cap_mem_wen[0]),
-    .ren                (cap_mem_ren[0]),
-    .addr               (cap_mem_addr[0]),
-    .din                (cap_mem_din[0]),
-    .rdata              (cap_rdata[0]),
+    .men                (cap_mem_men),
+    .wen                (cap_mem_wen),
+    .ren                (cap_mem_ren),
+    .addr               (cap_mem_addr),
+    .din                (cap_mem_din),
+    .rdata              (cap_rdata),
     .bist_active        (bist_active),
     .bist_men           (bist_men),
     .bist_wen           (bist_wen),
@@ -647,76 +648,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[0])
-  );
-
-  acq_sram_512x64 u_cap_mem_1 (
-    .clk                (clk),
-    .rst_n              (clk_rst_n),
-    .scan_en            (scan_en),
-    .test_mode          (test_mode),
-    .mem_block          (mem_block),
-    .men                (cap_mem_men[1]),
-    .wen                (cap_mem_wen[1]),
-    .ren                (cap_mem_ren[1]),
-    .addr               (cap_mem_addr[1]),
-    .din                (cap_mem_din[1]),
-    .rdata              (cap_rdata[1]),
-    .bist_active        (bist_active),
-    .bist_men           (bist_men),
-    .bist_wen           (bist_wen),
-    .bist_ren           (bist_ren),
-    .bist_addr          (bist_addr),
-    .bist_background    (bist_background),
-    .bist_compare       (bist_compare),
-    .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[1])
-  );
-
-  acq_sram_512x64 u_cap_mem_2 (
-    .clk                (clk),
-    .rst_n              (clk_rst_n),
-    .scan_en            (scan_en),
-    .test_mode          (test_mode),
-    .mem_block          (mem_block),
-    .men                (cap_mem_men[2]),
-    .wen                (cap_mem_wen[2]),
-    .ren                (cap_mem_ren[2]),
-    .addr               (cap_mem_addr[2]),
-    .din                (cap_mem_din[2]),
-    .rdata              (cap_rdata[2]),
-    .bist_active        (bist_active),
-    .bist_men           (bist_men),
-    .bist_wen           (bist_wen),
-    .bist_ren           (bist_ren),
-    .bist_addr          (bist_addr),
-    .bist_background    (bist_background),
-    .bist_compare       (bist_compare),
-    .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[2])
-  );
-
-  acq_sram_512x64 u_cap_mem_3 (
-    .clk                (clk),
-    .rst_n              (clk_rst_n),
-    .scan_en            (scan_en),
-    .test_mode          (test_mode),
-    .mem_block          (mem_block),
-    .men                (cap_mem_men[3]),
-    .wen                (cap_mem_wen[3]),
-    .ren                (cap_mem_ren[3]),
-    .addr               (cap_mem_addr[3]),
-    .din                (cap_mem_din[3]),
-    .rdata              (cap_rdata[3]),
-    .bist_active        (bist_active),
-    .bist_men           (bist_men),
-    .bist_wen           (bist_wen),
-    .bist_ren           (bist_ren),
-    .bist_addr          (bist_addr),
-    .bist_background    (bist_background),
-    .bist_compare       (bist_compare),
-    .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[3])
+    .bist_fail          (bist_fail[CAP_MACRO])
   );
 
   // Scratch memory
@@ -740,7 +672,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[4])
+    .bist_fail          (bist_fail[SCRATCH_MACRO])
   );
 
   // Grid memories
@@ -764,7 +696,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[5])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 0])
   );
 
   acq_sram_512x64 u_grid_mem_1 (
@@ -787,7 +719,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[6])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 1])
   );
 
   acq_sram_512x64 u_grid_mem_2 (
@@ -810,7 +742,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[7])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 2])
   );
 
   acq_sram_512x64 u_grid_mem_3 (
@@ -833,7 +765,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[8])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 3])
   );
 
   acq_sram_512x64 u_grid_mem_4 (
@@ -856,7 +788,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[9])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 4])
   );
 
   acq_sram_512x64 u_grid_mem_5 (
@@ -879,7 +811,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[10])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 5])
   );
 
   acq_sram_512x64 u_grid_mem_6 (
@@ -902,7 +834,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[11])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 6])
   );
 
   acq_sram_512x64 u_grid_mem_7 (
@@ -925,7 +857,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[12])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 7])
   );
 
   acq_sram_512x64 u_grid_mem_8 (
@@ -948,7 +880,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[13])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 8])
   );
 
   acq_sram_512x64 u_grid_mem_9 (
@@ -971,7 +903,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[14])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 9])
   );
 
   acq_sram_512x64 u_grid_mem_10 (
@@ -994,7 +926,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[15])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 10])
   );
 
   acq_sram_512x64 u_grid_mem_11 (
@@ -1017,7 +949,7 @@ module warminster_acq
     .bist_background    (bist_background),
     .bist_compare       (bist_compare),
     .bist_expect_invert (bist_expect_invert),
-    .bist_fail          (bist_fail[16])
+    .bist_fail          (bist_fail[GRID_MACRO_FIRST + 11])
   );
 
 endmodule

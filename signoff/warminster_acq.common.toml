@@ -73,6 +73,10 @@ load_ff = 20
 # the access rules at the macro pins and with the faults of the bist_fail
 # run, so that both act on the RTL and on every netlist.
 [[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = ["tb/acq_tb_sram_models.sv", "tb/acq_tb_sram_check.sv"]
+
+[[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/acq_tb_sram_models.sv", "tb/acq_tb_sram_check.sv"]
 
