@@ -2885,9 +2885,9 @@ package acq_tb_env_pkg;
             $sformatf("APB: %0d transfers, %0d timed out, %0d unknown, %0d outside the ready cycle, waits %0.1f on average, %0d at most",
                       apb.transfers, apb.timeouts, apb.unknown_responses, apb.protocol_faults,
                       real'(apb.wait_cycles) / apb.transfers, apb.longest_wait));
-      check(acq_tb_sram_pkg::macros_watched == MEMORIES && acq_tb_sram_pkg::armed && acq_tb_sram_pkg::violations == 0,
+      check(acq_tb_sram_pkg::macros_watched == MACRO_COUNT && acq_tb_sram_pkg::armed && acq_tb_sram_pkg::violations == 0,
             $sformatf("SRAM pins: %0d of %0d macros watched, %0d accesses, %0d rule violations",
-                      acq_tb_sram_pkg::macros_watched, MEMORIES, acq_tb_sram_pkg::accesses,
+                      acq_tb_sram_pkg::macros_watched, MACRO_COUNT, acq_tb_sram_pkg::accesses,
                       acq_tb_sram_pkg::violations));
     endtask
 

@@ -78,12 +78,15 @@ package acq_tb_pkg;
   // Marker word, neither zero nor a solid or checkerboard background
   localparam bit [63:0] MARK_WORD = 64'h0123_4567_89AB_CDEF;
 
+  // SRAM macros
+  localparam int MACRO_COUNT = 14;
+
   // Timing
   localparam realtime PCLK_PERIOD = 31.25;
   localparam realtime RESET_MIN = 125.0;
   localparam int CAPTURE_MS_SAMPLES = 4092;
   localparam int PASS_BUDGET = 40000;
-  localparam int BIST_CYCLES = 10300;
+  localparam int BIST_CYCLES = 82000;
   localparam int PASS_END_LEAD = 59;
   localparam int PASS_END_WINDOW = 3;
 

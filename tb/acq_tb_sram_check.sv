@@ -1,13 +1,15 @@
 // SRAM pin checks
 `timescale 1ns/1ps
 module acq_tb_sram_check #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter int ADDR_BITS = 9,
+  parameter bit SLOW_READ = 0
 ) (
   input logic             clock,
   input logic             men,
   input logic             wen,
   input logic             ren,
-  input logic [8:0]       addr,
+  input logic [ADDR_BITS-1:0] addr,
   input logic [WIDTH-1:0] din,
   input logic [WIDTH-1:0] bm,
   input logic             dly,
@@ -16,7 +18,7 @@ module acq_tb_sram_check #(
   input logic             bist_men,
   input logic             bist_wen,
   input logic             bist_ren,
-  input logic [8:0]       bist_addr,
+  input logic [ADDR_BITS-1:0] bist_addr,
   input logic [WIDTH-1:0] bist_din,
   input logic [WIDTH-1:0] bist_bm
 );
@@ -56,6 +58,11 @@ module acq_tb_sram_check #(
           if (wen && bm !== '1) violation(path, "partial write mask", $sformatf("A_BM %h", bm));
         end
       end
+
+      // A slow macro takes no access at the edge after an access
+      if (SLOW_READ && (men || bist_men) && (men_before || bist_men_before))
+        violation(path, "access in the cycle after an access",
+                  $sformatf("A_MEN %b then %b, A_BIST_MEN %b then %b", men_before, men, bist_men_before, bist_men));
 
       // No access at the edge before or the edge after A_BIST_EN changes
       if (bist_en !== bist_en_before && (men || bist_men || men_before || bist_men_before))

@@ -3,13 +3,15 @@
 
 // Kit core, pin checks and the bench's faults
 module acq_tb_sram_macro #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter int ADDR_BITS = 9,
+  parameter bit SLOW_READ = 0
 ) (
   input  logic             A_CLK,
   input  logic             A_MEN,
   input  logic             A_WEN,
   input  logic             A_REN,
-  input  logic [8:0]       A_ADDR,
+  input  logic [ADDR_BITS-1:0] A_ADDR,
   input  logic [WIDTH-1:0] A_DIN,
   input  logic             A_DLY,
   output logic [WIDTH-1:0] A_DOUT,
@@ -19,7 +21,7 @@ module acq_tb_sram_macro #(
   input  logic             A_BIST_MEN,
   input  logic             A_BIST_WEN,
   input  logic             A_BIST_REN,
-  input  logic [8:0]       A_BIST_ADDR,
+  input  logic [ADDR_BITS-1:0] A_BIST_ADDR,
   input  logic [WIDTH-1:0] A_BIST_DIN,
   input  logic [WIDTH-1:0] A_BIST_BM
 );
@@ -28,13 +30,14 @@ module acq_tb_sram_macro #(
 
   logic [WIDTH-1:0] core_dout;
   logic [WIDTH-1:0] dout_stuck = '0;
-  logic [8:0]       addr_stuck = '0;
+  logic [ADDR_BITS-1:0] addr_stuck = '0;
+  logic             read_early = 1'b0;
   string            path;
   int               fault_seen = 0;
 
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (WIDTH),
-    .P_ADDR_WIDTH (9)
+    .P_ADDR_WIDTH (ADDR_BITS)
   ) u_core (
     .A_CLK       (A_CLK),
     .A_MEN       (A_MEN),
@@ -55,10 +58,18 @@ module acq_tb_sram_macro #(
     .A_BIST_BM   (A_BIST_BM)
   );
 
-  assign A_DOUT = core_dout | dout_stuck;
+  // A slow macro shows a false word, the inverse of the one read, until
+  // the edge after the read
+  always @(posedge A_CLK) begin
+    read_early <= SLOW_READ && (A_BIST_EN ? (A_BIST_MEN && A_BIST_REN) : (A_MEN && A_REN));
+  end
+
+  assign A_DOUT = (read_early ? ~core_dout : core_dout) | dout_stuck;
 
   acq_tb_sram_check #(
-    .WIDTH (WIDTH)
+    .WIDTH     (WIDTH),
+    .ADDR_BITS (ADDR_BITS),
+    .SLOW_READ (SLOW_READ)
   ) u_check (
     .clock      (A_CLK),
     .men        (A_MEN),
@@ -94,6 +105,34 @@ module acq_tb_sram_macro #(
       end
     end
   end
+
+endmodule
+
+module RM_IHPSG13_1P_2048x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [10:0] A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [10:0] A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  acq_tb_sram_macro #(
+    .WIDTH     (64),
+    .ADDR_BITS (11),
+    .SLOW_READ (1)
+  ) u_model (.*);
 
 endmodule
 
