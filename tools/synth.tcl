@@ -19,7 +19,7 @@ set_thread_count 8
 # Read the slow corner
 # The standard cells come first, since the first library sets the units.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set memories {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach memory $memories {
   read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
@@ -64,7 +64,7 @@ read_rtl -top warminster_acq -ignore_assertions {*}$sources
 if {$by_unit} {
   set_keep_hierarchy {
     acq_apb acq_regs acq_seq acq_capture acq_replay acq_codegen acq_lane
-    acq_energy acq_gridupd acq_detector acq_mbist acq_sram_512x64 acq_sram_512x32
+    acq_energy acq_gridupd acq_detector acq_mbist acq_sram_2048x64 acq_sram_512x64 acq_sram_512x32
   }
 }
 link_design
