@@ -31,7 +31,7 @@ endif
 
 RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-SRAM_LIBS := $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+SRAM_LIBS := $(foreach memory,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_typ_1p20V_25C.lib)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -141,7 +141,7 @@ place: $(STAMPS)/place.done
 # Clock tree, routing and final reports
 # Each stage takes the one before as it stands and is redone when that one
 # or its own settings change.
-SRAM_GDS_FILES := $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+SRAM_GDS_FILES := $(foreach memory,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(memory).gds)
 SRAM_GDS := $(FLOW_DIR)/sram/sram_macros.gds
 CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/post_cts.tcl flow/memory_clock.tcl flow/flow.sdc tools/tools.mk
@@ -199,7 +199,7 @@ VIEW_SDC := constraints/clocks_func.sdc constraints/test_off.sdc constraints/cro
 VIEW_INPUTS := $(LAYOUT_SHA) flow/views.tcl flow/views_sdc.tcl flow/layer_rc.tcl flow/scale_spef.py \
   scripts/check_sdc_views.py scripts/sdc_readback.tcl $(CONSTRAINTS)
 SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+  $(foreach memory,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 SDC_READBACK = $(PYTHON) scripts/check_sdc_views.py --jobs $(NUM_CORES)
 
@@ -260,7 +260,7 @@ layout-picture: $(STAMPS)/finish.done
 
 # Picture of the global router's overflow
 # runs/ holds copies of it, named by run, for the run records.
-SRAM_LEFS := $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+SRAM_LEFS := $(foreach memory,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(memory).lef)
 .PHONY: congestion-picture
 congestion-picture: $(STAMPS)/route.done

@@ -2,7 +2,7 @@
 
 FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG)))
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+MEMORIES := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # Design
 export DESIGN_NAME = warminster_acq
