@@ -71,7 +71,7 @@ link_design
 puts "synth: design linked"
 
 # Read the functional constraints
-foreach sdc {clocks_func test_off environment west east south crossings} {
+foreach sdc {clocks_func test_off environment west east south crossings capture_memory} {
   read_sdc -read_dir /opt/signoff constraints/$sdc.sdc
 }
 
