@@ -195,7 +195,7 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := $(foreach entry,$(MODE_SDC_LISTS),$(firstword $(subst =, ,$(entry))))
-VIEW_SDC := constraints/clocks_func.sdc constraints/test_off.sdc constraints/crossings.sdc
+VIEW_SDC := constraints/clocks_func.sdc constraints/test_off.sdc constraints/crossings.sdc constraints/capture_memory.sdc
 VIEW_INPUTS := $(LAYOUT_SHA) flow/views.tcl flow/views_sdc.tcl flow/layer_rc.tcl flow/scale_spef.py \
   scripts/check_sdc_views.py scripts/sdc_readback.tcl $(CONSTRAINTS)
 SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

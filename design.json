@@ -98,7 +98,8 @@
       "constraints/west.sdc",
       "constraints/east.sdc",
       "constraints/south.sdc",
-      "constraints/crossings.sdc"
+      "constraints/crossings.sdc",
+      "constraints/capture_memory.sdc"
     ]
   },
   "goal": {

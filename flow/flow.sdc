@@ -3,7 +3,7 @@
 # Read the functional clocks and interfaces
 # No case analysis holds the test pins, so the layout times both the data and
 # the scan input of every flop, and hold repair reaches the shift paths.
-foreach part {clocks_func environment west east south crossings} {
+foreach part {clocks_func environment west east south crossings capture_memory} {
   source constraints/$part.sdc
 }
 

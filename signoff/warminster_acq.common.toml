@@ -15,6 +15,7 @@ sdc = [
   "constraints/east.sdc",
   "constraints/south.sdc",
   "constraints/crossings.sdc",
+  "constraints/capture_memory.sdc",
 ]
 
 [[mode]]
@@ -39,6 +40,7 @@ sdc = [
   "constraints/east.sdc",
   "constraints/south.sdc",
   "constraints/crossings.sdc",
+  "constraints/capture_memory.sdc",
 ]
 
 # Pins that the specification's budgets leave out
