@@ -881,7 +881,7 @@ A request is served only when no operation runs and no ``COMMAND`` or
 ``MEM_CMD`` write is executed, and no indirect access is in progress, in the
 cycle in which the request arrives. BIST then starts. ``mbist_done`` falls,
 STATUS BIST busy is set, and every command but ABORT and every indirect access
-is refused until BIST ends, about 10,300 cycles later. At the end
+is refused until BIST ends, about 82,000 cycles later. At the end
 ``mbist_done`` rises, ``mbist_fail`` and STATUS ``BIST_FAIL`` show whether any
 macro miscompared, IRQ BIST done is set and STATUS burst loaded is cleared.
 BIST overwrites every macro.
@@ -897,11 +897,15 @@ next request.
 Memory macro pins
 =================
 
-You never reach the 17 macros directly, but their pins follow fixed rules,
+You never reach the 14 macros directly, but their pins follow fixed rules,
 which the testbench checks at every macro in every simulation, on the RTL
-and on the netlists. The rules come from the datasheets of
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-and are narrowed where the design uses less than the macro allows. The
+and on the netlists. The macros are one ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+for the burst, twelve ``RM_IHPSG13_1P_512x64_c2_bm_bist`` for the grids and
+one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` for the energy sums. The rules come
+from the datasheets of these three macros and are narrowed where the design
+uses less than the macro allows. ``MEM_ADDR`` keeps its 17 memory numbers:
+memory 0 to 3 with word a reaches row 512 x memory + a of the capture macro,
+so word w of a burst is row w. The
 functional pins (``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN``,
 ``A_BM``) act while ``A_BIST_EN`` is 0, and the BIST pins (``A_BIST_MEN``,
 ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``,
@@ -939,9 +943,17 @@ macro clock from the fourth cycle after the first release of ``rst_n``.
    * - The enables and ``A_BIST_EN`` are never unknown, nor is the address of
        an access or the data of a write.
      - design, seen in four-state simulation only
+   * - The 2048x64 capture macro takes at most one access, read or write, in
+       any two consecutive cycles: ``A_MEN`` and ``A_BIST_MEN`` are both 0
+       at the edge after an access. Its read data are taken at the second
+       edge after the read.
+     - design, the slow clock-to-output (8.9 to 9.3 ns) outlasts the
+       7.6368 ns period and the datasheet gives a one-cycle access
 
 The first three rules apply to the functional pins while ``A_BIST_EN`` is 0
-and to the BIST pins while it is 1. The hold of the enables ahead of a reset
+and to the BIST pins while it is 1. The memory BIST tests every word of
+every macro once in each March C- element, with both backgrounds, in about
+82,000 ``clk`` cycles (0.63 ms). The hold of the enables ahead of a reset
 is described in *WARMINSTER-ACQ specification*, section Resets.
 
 Requests that meet

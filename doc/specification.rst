@@ -12,8 +12,9 @@ MCU reads code phases only and solves the coarse-time position itself.
 
 The block is hardened flat in IHP SG13G2 as the single level
 ``warminster_acq``. It runs at 130.944 MHz, 32 times the sample rate of
-4.092 Msps. The synthesized netlist of release 1.1 has 83,553 cells, 17,569
-of them flops, beside 17 SRAM macros (82,645 cells at RTL freeze). The MCU controls it over APB3. The ports, registers,
+4.092 Msps. The synthesized netlist of release 3.0 has 82,757 cells, 17,287
+of them flops, beside 14 SRAM macros (release 1.1: 83,553 cells beside 17
+macros, 82,645 cells at RTL freeze). The MCU controls it over APB3. The ports, registers,
 commands and the outcome of every request that can meet another are given in
 *WARMINSTER-ACQ interface*. How the block is placed in the chip is given in
 *WARMINSTER-ACQ integration*.
@@ -140,6 +141,13 @@ are frozen during the stall, so every coherent interval is exactly 4,092
 samples long, and the first sample after the stall restarts the
 accumulators.
 
+The replay reads one capture word in 16 cycles and keeps the next word in the
+capture wrapper's read register. At the start of a pass it reads word 0 in
+the cycle after the start and word 1 two cycles later, because the capture
+macro takes one access in two cycles (see `Memories`_), and it loads word 0
+at the second edge after its read. The first sample reaches the lanes in
+cycle start+6.
+
 The code generator slews its G1 and G2 registers to chip 32p of the pass's
 code block p and prefills the tap line before the replay starts. The tap line
 moves one stage per replayed sample. Tap k carries the code for correlator k
@@ -234,7 +242,11 @@ spends one cycle decoding each request and registering the read word before
 it executes the request, because the readback of the 48 detector phase
 registers crosses the die. For the same reason an indirect read registers
 the word of the addressed macro near its own side first (west, north or
-south) and selects among the three sides in the next cycle. ``acq_apb``
+south) and selects among the three sides in the next cycle. It takes that
+word one cycle after a read of a 512-word macro would allow, since the
+capture macro's read register loads at the second edge after the read, and
+the indirect access, with the signal that keeps BIST out, lasts that cycle
+longer. ``acq_apb``
 contains the APB3 slave in the ``pclk`` domain and both halves of the
 bridge. The bridge uses a four-phase request and acknowledge handshake, each
 direction through an ``acq_sync``. The ``pclk`` side holds address, direction
@@ -246,14 +258,25 @@ output register.
 Memory BIST
 -----------
 
-``acq_mbist`` runs a March C- test on all 17 macros in parallel, once with a
-solid background and once with a checkerboard. March C- takes 10 operations
-per address, so the two backgrounds take 2 x 10 x 512 = 10,240 cycles, and
-with the switching of ``A_BIST_EN`` and the pipeline a test takes about 10,300
-cycles. Each collar expands the two-bit background into the macro's data
-width, registers the broadcast bus at the macro and compares the wrapper's
-read register two cycles after each read, so only an address, a few controls
-and a sticky fail bit cross the die.
+``acq_mbist`` runs a March C- test on all 14 macros in parallel, once with a
+solid background and once with a checkerboard. The engine broadcasts an
+11-bit row over the 2,048 rows of the capture macro, and the 512-word collars
+drop every operation above row 511, so each word of each macro is tested once
+in each element. The engine issues one operation every other cycle, because
+the capture macro takes one access in two cycles. March C- takes 10
+operations per row, so the two backgrounds take
+
+    2 x 10 x 2,048 x 2 = 81,920 cycles,
+
+and with the switching of ``A_BIST_EN`` on and off (6 cycles each), the
+drain of the compare pipeline (6 cycles) and the request and done
+synchronization a test takes 81,956 cycles on the RTL, about eight times the
+10,262 of release 2.0. The testbench expects about 82,000 (``BIST_CYCLES``).
+Each collar expands the two-bit background into the macro's data width,
+registers the broadcast bus at the macro and compares the wrapper's read
+register after each read, two cycles after the read in a 512-word collar and
+three in the capture collar, whose register loads one edge later. Only an
+address, a few controls and a sticky fail bit cross the die.
 
 Arithmetic
 ==========
@@ -447,14 +470,15 @@ Pass timing
 A pass over a burst of B milliseconds with La active lanes takes, from the
 execution of the command to pass done, at most
 
-    T = 1,023 + 128 + B x (4,092 + 64 La + 8) + 32 La + 38 cycles.
+    T = 1,023 + 128 + 1 + B x (4,092 + 64 La + 8) + 32 La + 38 cycles.
 
 The terms are the code slew to chip 32p (at most 1,023), the tap line prefill
-(128), and for each millisecond the samples, the readout of 64 correlators per
+(128), the cycle that spaces the first two capture reads (1), and for each
+millisecond the samples, the readout of 64 correlators per
 active lane and about 8 cycles of pipeline. The grid update reads 32 scratch
 words per active lane and needs about 38 more cycles for its pipeline and the
 16 grid read-modify-writes. For a full-lane pass over an 8 ms burst this is
-T = 33,989 + 544 x ``LANES`` = 35,621 cycles, against the limit of 40,000.
+T = 33,990 + 544 x ``LANES`` = 35,622 cycles, against the limit of 40,000.
 
 .. list-table::
    :header-rows: 1
@@ -471,30 +495,33 @@ T = 33,989 + 544 x ``LANES`` = 35,621 cycles, against the limit of 40,000.
      - 4,292
      - 34,336
      - 134
-     - 35,621
+     - 35,622
      - 35,171
    * - 1 (partial load)
      - 64
      - 4,164
      - 33,312
      - 70
-     - 34,533
+     - 34,534
      - 34,082
 
-The full-lane pass leaves 4,379 cycles to the limit. The measured figures are
-those of the ``workload`` run, counted from the end of the COMMAND transfer
-to the rise of ``irq``.
+The full-lane pass leaves 4,378 cycles to the limit. The measured figures are
+those of the ``workload`` run on the RTL of release 3.0, counted from the end
+of the COMMAND transfer to the rise of ``irq``. They equal release 2.0's,
+because ``irq`` leaves a ``pclk`` register, so the count moves in steps of
+about four ``clk`` cycles, and the one cycle at the start does not carry the
+rise of ``irq`` past the next ``pclk`` edge in this run.
 
 A satellite job runs 32 x ``NUM_GROUPS`` = 384 passes. The 36 bins make
 exactly 12 groups of 3, so with every lane enabled each pass of a job has
 three active lanes. Each pass of a job starts one cycle after the previous
-one ends, so a job over an 8 ms burst takes at most 384 x 35,622 =
-13,678,848 cycles (104.5 ms), and twelve jobs take at most 1.25 s.
+one ends, so a job over an 8 ms burst takes at most 384 x 35,623 =
+13,679,232 cycles (104.5 ms), and twelve jobs take at most 1.25 s.
 
 A sweep takes NA x NB x NC cycles plus the 6-cycle pipeline and a few cycles
 to start, at most 2^24 cycles (128 ms). The ``workload`` run measured 4,101
 cycles for a sweep of 4,096 hypotheses, counted as for a pass. A grid clear
-takes 512 cycles and a BIST about 10,300.
+takes 512 cycles and a BIST about 82,000 (see `Memory BIST`_).
 
 Clocks
 ======
@@ -656,10 +683,12 @@ RTL and driven by the last flop of each chain in the laid-out netlist. In
 Timing exceptions
 =================
 
-The constraints hold nine exceptions, each with its reason in a comment above
-it. Three are case analyses that fix the test pins of each mode. Six are path
-exceptions in ``crossings.sdc``, for the crossings between the two clocks and
-for the reset inputs, and every mode reads them. Each bound is one ``clk``
+The constraints hold eleven exceptions, each with its reason in a comment
+above it. Three are case analyses that fix the test pins of each mode. Six
+are path exceptions in ``crossings.sdc``, for the crossings between the two
+clocks and for the reset inputs, and every mode reads them. Two are the
+multicycle of the capture memory's reads in ``capture_memory.sdc``, which the
+``func`` and ``mbist`` modes read. Each bound is one ``clk``
 period of the mode, 7.6368 ns in ``func`` and ``mbist`` and 40 ns in
 ``shift``. The ``func`` and ``mbist`` modes read the same files, so their
 exceptions cover the same endpoints.
@@ -765,6 +794,39 @@ bounded by one 40 ns period, and removal is not checked. This matches the
 test procedure, in which the tester holds ``rst_n`` and ``presetn`` high
 through every shift.
 
+Multicycle paths
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 38 6 6 6
+
+   * - Lines of ``capture_memory.sdc``
+     - Reason
+     - Endpoints covered
+     - ``func``
+     - ``mbist``
+     - ``shift``
+   * - 13 and 14, ``set_multicycle_path -setup 2`` and ``-hold 1`` from
+       ``u_cap_mem.u_macro``
+     - The capture macro's clock-to-output at the slow corner (8.9 to
+       9.3 ns) outlasts one period. The macro takes at most one access in
+       any two consecutive cycles and its read register loads only at the
+       second edge after the read, so setup is checked at that edge and hold
+       at the launching edge.
+     - ``u_cap_mem.rdata[63:0]``, the data inputs of the capture read
+       register and nothing else
+     - 64
+     - 64
+     - 0
+
+A multicycle inside one clock needs a proof. The testbench's model of the
+2048x64 macro drives the inverse of the word read on ``A_DOUT`` from the read
+edge to the next edge, and the true word only from then on, and fails every
+run on an access at the edge after an access. The wrapper asserts the same
+access rule. A design whose read register took the word one edge early
+fails the bench (run record *Early read of the capture memory*).
+
 Clock gating
 ============
 
@@ -774,8 +836,8 @@ at the die centre, one gate for each unit and lane, enabled by ``acq_seq``:
 capture, replay, code generator, each lane, energy, grid update, detector and
 BIST. The second level gates register banks, such as each group of eight
 correlators, each NCO, the peak list, each register group of the register
-file, the SRAM read registers (loaded only in the cycle after a read) and the
-collars. A third level sits in every correlator. Its 8-bit low halves load in
+file, the SRAM read registers (loaded only at the edge that takes the read
+word) and the collars. A third level sits in every correlator. Its 8-bit low halves load in
 every accumulating cycle, while the pending carries and the 9-bit high halves
 are clocked only when a carry is pending, the next carry is nonzero or a
 millisecond restarts, which is about 5% of the cycles. At least 90% of the
@@ -797,9 +859,9 @@ Memories
      - Size (um)
      - Memory index
      - Use
-   * - ``u_cap_mem[0..3]``
-     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-     - 784.48 x 191.34
+   * - ``u_cap_mem``
+     - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+     - 784.48 x 626.70
      - 0 to 3
      - burst
    * - ``u_scratch_mem``
@@ -813,12 +875,26 @@ Memories
      - 5 to 16
      - grids
 
-The sixteen 512x64 macros cover 2.402 mm2 and the scratch 0.080 mm2, so the
-macros take 2.481 mm2. Every macro sits in an ``acq_sram_512x64`` or
+The capture macro covers 0.492 mm2, the twelve 512x64 grids 1.801 mm2 and the
+scratch 0.080 mm2, so the 14 macros take 2.373 mm2 (release 2.0: 17 macros,
+2.481 mm2). Memory numbers 0 to 3 of ``MEM_ADDR`` all reach the capture macro,
+memory m with word a at row 512 x m + a, and word w of a burst is row w.
+Every macro sits in an ``acq_sram_2048x64``, ``acq_sram_512x64`` or
 ``acq_sram_512x32`` wrapper with its read register and collar. Every access is
 a full word, so ``A_BM`` and ``A_BIST_BM`` are tied high, and ``A_DLY`` is
 tied to 1. A unit requests an access at edge t, the macro performs it at edge
-t+1, and the wrapper's read register holds the data after edge t+2.
+t+1, and a 512-word wrapper's read register holds the data after edge t+2.
+
+The capture macro's clock-to-output at the slow corner is 8.9 to 9.3 ns,
+above the 7.6368 ns period, and its datasheet gives a one-cycle access with
+no minimum cycle time. It therefore takes at most one access, read or write,
+in any two consecutive cycles, with ``A_MEN`` and ``A_BIST_MEN`` both low in
+the cycle after an access, and its read register takes the data at edge t+3.
+Capture writes one word in 512 cycles, the replay reads one in 16 and spaces
+its first two reads, an indirect access is a single access, and the BIST
+engine issues one operation every other cycle, so every owner keeps the rule.
+The wrapper asserts it in simulation, and the testbench's model of the macro
+fails on an access in the cycle after an access.
 
 Each memory enable follows the access strobe, so a macro is enabled only in
 the cycles in which it is accessed, and none is enabled in idle.
@@ -860,7 +936,7 @@ sequencer never grants a macro twice.
      - ``acq_detector`` (enabled)
      - indirect access
 
-During BIST ``acq_mbist`` owns all 17 macros through their BIST ports. The
+During BIST ``acq_mbist`` owns all 14 macros through their BIST ports. The
 register file reaches a macro only when no operation runs. While any
 operation runs, every command but ABORT and every indirect access is refused
 with an error and no effect, so no request ever has to wait for a macro.
@@ -870,8 +946,9 @@ BIST and ``A_BIST_EN``
 
 BIST starts only when the engine is idle. Each collar switches
 ``A_BIST_EN`` only in a cycle in which both memory enables were low at the
-edge before, and it holds them low at the edge after. BIST overwrites every
-macro, so a loaded burst is lost.
+edge before, and it holds them low at the edge after. This holds for the
+capture macro too, whose first BIST access follows the switch by six cycles.
+BIST overwrites every macro, so a loaded burst is lost.
 
 Floorplan
 =========
@@ -1109,12 +1186,19 @@ registers.
 SRAM read path
 --------------
 
-At the slow corner the macros' clock-to-output is 6.42 to 6.56 ns. With the
-5% derate the worst case is 6.89 ns, and with 230 ps of uncertainty and the
-read register's setup about 0.4 ns is left for the route. Read data therefore
-go straight into read registers beside the pins, with no logic in front. The
-SRAM clock pins are balanced 0.2 to 0.4 ns ahead of their own registers, which
-moves that much slack from the paths into the macro to the read path.
+At the slow corner the 512-word macros' clock-to-output is 6.42 to 6.56 ns.
+With the 5% derate the worst case is 6.89 ns, and with 230 ps of uncertainty
+and the read register's setup about 0.4 ns is left for the route. Read data
+therefore go straight into read registers beside the pins, with no logic in
+front. The clock pins of the grid and scratch macros are balanced 0.2 to
+0.4 ns ahead of their own registers, which moves that much slack from the
+paths into the macro to the read path.
+
+The capture macro's clock-to-output is 8.9 to 9.3 ns at the slow corner
+(9.44 ns with its load on the synthesized netlist), so its read register
+loads at the second edge after the read, under a multicycle of two periods
+(see `Timing exceptions`_). Its read path then has about 5.4 ns to spare and
+needs no clock lead.
 
 SRAM hold
 ---------
@@ -1271,6 +1355,30 @@ interface keeps bit 7 as release 1.2 specified it.
 
 The outline of 2.0 is the one given under `Die and utilization`_, fixed
 after that change.
+
+Release 3.0 keeps the function, the register map, the pins, the clocks and
+the modes, and stores the burst in one 2048x64 macro in place of four
+512x64 macros. The testbench files that the macro touches changed with it
+(its model with the access rule, the address width of the pin checks, the
+BIST length and the count of macros at the end of each run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - e4ad9a1
+     - ``u_cap_mem`` (``RM_IHPSG13_1P_2048x64_c2_bm_bist``) in place of
+       ``u_cap_mem_0`` to ``u_cap_mem_3``, with one access in two cycles and
+       the read register at the second edge after the read; the replay
+       spaces its first two reads, an indirect access waits one cycle more,
+       and the BIST runs over 2,048 rows at one operation every other cycle
+       with the 512-word collars idle above row 511
+     - the cost-down tag chip wants fewer macros and a smaller slot (0.492
+       against 0.600 mm2 of capture macros), and the macro's slow
+       clock-to-output of 8.9 to 9.3 ns outlasts the period
 
 Verification
 ============
