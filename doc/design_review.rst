@@ -312,3 +312,87 @@ The review also moved two lesser points into the plan: the density
 comparison takes both releases' figures without halos (57% against 47% of
 the free core), and the floorplan's stop and the placement check's cap move
 with the outline, each with its reason.
+
+Release 3.0
+===========
+
+Release 3.0 stores the burst in one 2048x64 macro in place of four 512x64
+macros, on a smaller outline. Its plan was reviewed once in the same way,
+against the requirements, the plan, the released specification, interface,
+capture, replay, BIST and wrapper RTL, constraints, floorplan scripts and
+arrangement records, the locked testbench, and the kit's datasheets,
+Liberty, LEF and models of both 64-bit macros. Rows M1 to M4 are the faults
+that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Every run ends by comparing the macros watched with ``MEMORIES`` (17,
+       from the RTL package), which also counts the memory numbers of
+       ``MEM_ADDR``. With one capture macro 14 are watched, so all twelve
+       runs fail on the RTL and on every netlist, while the file with that
+       check stayed locked.
+     - serious
+     - ``tb/acq_tb_env.sv`` is opened for that one comparison, which takes
+       the number of macros (``MACRO_COUNT``, 14), beside the macro models,
+       the pin checks and ``BIST_CYCLES``. ``MEM_ADDR`` keeps its 17 memory
+       numbers.
+     - every bench run (14 of 14 macros watched) and the diff of the four
+       opened files in the commit that changed them
+   * - M2
+     - ``acq_replay.sv`` issues word 0 in the start cycle and word 1 in the
+       next, and loads word 0 at the third edge after its request, so the
+       capture macro would read at consecutive edges and the load would come
+       one edge before the word.
+     - serious
+     - The replay spaces its first two reads by one cycle and loads word 0
+       one cycle later. The pass formula gains one cycle (35,622 at most).
+     - the 2048x64 model's access check in every run, and the pass length
+       that the ``workload`` run measures (35,171 cycles)
+   * - M3
+     - The datasheet gives a one-cycle access and the slow Liberty a
+       clock-to-output of 8.9 to 9.3 ns with no minimum cycle time.
+       Forbidding only a read after a read lets every (r, w) pair of March
+       C- write 7.64 ns after the read while that read still runs. The kit
+       model leaves the output unchanged on a write, so no simulation or
+       timing run would show it.
+     - serious
+     - At most one access of any kind in any two consecutive cycles, with
+       both memory enables low in the cycle after an access, checked by the
+       testbench model and asserted in the wrapper, and given as the reason
+       of the multicycle.
+     - the model's check in every bench run, ``make sram-checker-bad``, and
+       the run record *Early read of the capture memory*
+   * - M4
+     - The engine broadcast a 9-bit address and ended each element at row
+       511, and the collars compared two edges after a read. Widened to
+       2,047 rows, each 512-word macro would see every word four times per
+       element and fail on the second visit of an up (r0, w1) element, the
+       last (r0) element would read every cycle, and the capture collar
+       would compare one edge early. The planned length of about three times
+       10,300 cycles was wrong, and a ``BIST_CYCLES`` near it would fail the
+       locked windows of 0.8 to 1.2 and 0.9 to 1.1 times.
+     - serious
+     - The 512-word collars drop the rows above 511, the capture collar
+       compares at the second edge after its read, the engine issues one
+       operation every other cycle, and the specification derives the
+       length (2 x 10 x 2,048 x 2 = 81,920 cycles of March, 81,956 in all).
+       ``BIST_CYCLES`` is 82,000 and the integration notes give the tester's
+       time-out.
+     - the locked ``bist`` and ``bist_fail`` runs, and the own
+       capture-fault BIST testbench on the RTL (``make ci``) and on the
+       final netlist (``make signoff``)
+
+The review also moved lesser points into the plan: the global-route
+overflow bar stays at 7 tracks, the die (not the core) is 3:2 so the
+ceiling is 6,115,000 um2, the grid block's middle band is rearranged before
+the first run, the capture macro's clock lead is set by its input hold, the
+indirect access's busy signal covers the extra cycle, and the read energy of
+the new macro goes into the power table.
