@@ -20,6 +20,18 @@ module acq_sram_bad_top;
   logic [63:0] dout_wide;
   logic [31:0] dout_narrow;
 
+  // The capture macro has pins of its own
+  logic        deep_men = 0;
+  logic        deep_wen = 0;
+  logic        deep_ren = 0;
+  logic [10:0] deep_addr = 0;
+  logic        deep_bist_en = 0;
+  logic        deep_bist_men = 0;
+  logic        deep_bist_wen = 0;
+  logic        deep_bist_ren = 0;
+  logic [63:0] dout_deep;
+  logic [63:0] early_word;
+
   always #4 clock = ~clock;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_wide (
@@ -63,6 +75,26 @@ module acq_sram_bad_top;
     .A_BIST_BM   ('1)
   );
 
+  RM_IHPSG13_1P_2048x64_c2_bm_bist u_deep (
+    .A_CLK       (clock),
+    .A_MEN       (deep_men),
+    .A_WEN       (deep_wen),
+    .A_REN       (deep_ren),
+    .A_ADDR      (deep_addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout_deep),
+    .A_BM        ('1),
+    .A_BIST_CLK  (clock),
+    .A_BIST_EN   (deep_bist_en),
+    .A_BIST_MEN  (deep_bist_men),
+    .A_BIST_WEN  (deep_bist_wen),
+    .A_BIST_REN  (deep_bist_ren),
+    .A_BIST_ADDR (deep_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ('1)
+  );
+
   task automatic cycles(input int count);
     repeat (count) @(negedge clock);
   endtask
@@ -75,6 +107,21 @@ module acq_sram_bad_top;
     cycles(1);
     {men, wen, ren} = 3'b000;
     {bist_men, bist_wen, bist_ren} = 3'b000;
+    cycles(3);
+  endtask
+
+  // Drive the capture macro's pins at two edges in a row, then return to quiet
+  task automatic deep_pair(input string what, input logic [2:0] first_functional, input logic [2:0] first_bist,
+                           input logic [2:0] second_functional, input logic [2:0] second_bist);
+    note($sformatf("case: %s", what));
+    {deep_men, deep_wen, deep_ren} = first_functional;
+    {deep_bist_men, deep_bist_wen, deep_bist_ren} = first_bist;
+    cycles(1);
+    {deep_men, deep_wen, deep_ren} = second_functional;
+    {deep_bist_men, deep_bist_wen, deep_bist_ren} = second_bist;
+    cycles(1);
+    {deep_men, deep_wen, deep_ren} = 3'b000;
+    {deep_bist_men, deep_bist_wen, deep_bist_ren} = 3'b000;
     cycles(3);
   endtask
 
@@ -99,9 +146,30 @@ module acq_sram_bad_top;
     pulse("legal BIST write", 3'b000, 3'b110);
     pulse("legal BIST read", 3'b000, 3'b101);
     switch_bist(0);
-    check(acq_tb_sram_pkg::violations == 0 && dout_wide === '1 && dout_narrow === '1,
-          $sformatf("legal traffic: %0d violations, BIST reads 0x%016h and 0x%08h", acq_tb_sram_pkg::violations,
-                    dout_wide, dout_narrow));
+
+    // Capture macro, one access in two cycles on either port
+    deep_addr = 11'd1500;
+    deep_pair("legal write to the capture macro", 3'b110, 3'b000, 3'b000, 3'b000);
+    note("case: legal read of the capture macro");
+    {deep_men, deep_ren} = 2'b11;
+    cycles(1);
+    {deep_men, deep_ren} = 2'b00;
+    early_word = dout_deep;
+    cycles(1);
+    check(early_word === ~din && dout_deep === din,
+          $sformatf("legal read of the capture macro shows 0x%016h until the edge after the read, then 0x%016h",
+                    early_word, dout_deep));
+    cycles(2);
+    deep_bist_en = 1;
+    cycles(3);
+    deep_addr = 11'd2047;
+    deep_pair("legal BIST write to the capture macro", 3'b000, 3'b110, 3'b000, 3'b000);
+    deep_pair("legal BIST read of the capture macro", 3'b000, 3'b101, 3'b000, 3'b000);
+    deep_bist_en = 0;
+    cycles(3);
+    check(acq_tb_sram_pkg::violations == 0 && dout_wide === '1 && dout_narrow === '1 && dout_deep === '1,
+          $sformatf("legal traffic: %0d violations, BIST reads 0x%016h, 0x%08h and 0x%016h",
+                    acq_tb_sram_pkg::violations, dout_wide, dout_narrow, dout_deep));
 
     // Functional port
     pulse("write strobe without A_MEN", 3'b010, 3'b000);
@@ -128,6 +196,27 @@ module acq_sram_bad_top;
     pulse("A_BIST_MEN without a strobe", 3'b000, 3'b100);
     pulse("BIST write strobe without A_BIST_MEN", 3'b000, 3'b010);
     switch_bist(0);
+
+    // Capture macro, an access at the edge after an access
+    deep_pair("capture macro: functional read, then write", 3'b101, 3'b000, 3'b110, 3'b000);
+    deep_bist_en = 1;
+    cycles(3);
+    deep_pair("capture macro: BIST read, then read", 3'b000, 3'b101, 3'b000, 3'b101);
+    deep_bist_en = 0;
+    cycles(3);
+
+    // The BIST read also meets the switch of A_BIST_EN, a second violation
+    note("case: capture macro: functional read, then BIST read");
+    {deep_men, deep_ren} = 2'b11;
+    cycles(1);
+    {deep_men, deep_ren} = 2'b00;
+    deep_bist_en = 1;
+    {deep_bist_men, deep_bist_ren} = 2'b11;
+    cycles(1);
+    {deep_bist_men, deep_bist_ren} = 2'b00;
+    cycles(3);
+    deep_bist_en = 0;
+    cycles(3);
 
     // Unknown values, seen by the four-state simulator only
     addr = 'x;
