@@ -380,14 +380,15 @@ early: $(STAMPS)/place.done
 
 
 # Continuous integration
-# The checks of the project's own scripts and the testbench's SRAM pin checks
-# are first seen to fail on their bad cases, then the bench, the flow through
-# routing, the early sign-off on the placed design and the equivalence of the
-# routed netlist run at full size.
+# The checks of the project's own scripts, the testbench's SRAM pin checks
+# and the capture BIST bench are first seen to fail on their bad cases, then
+# the bench, the capture BIST on the RTL, the flow through routing, the early
+# sign-off on the placed design and the equivalence of the routed netlist run
+# at full size.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
-	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad
-	$(MAKE) function
+	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad bist-capture-bad
+	$(MAKE) function bist-capture
 	$(MAKE) place
 	$(MAKE) check-placement early
 	$(MAKE) equivalence-bad
@@ -482,9 +483,44 @@ bench-netlist:
 	echo "bench-netlist: simulator exit $$status, $${result:-no result line}"; \
 	test $$status -eq 0 && test "$$result" = "BENCH PASS"
 
+# Capture macro BIST
+# The bench of tests/bist_capture requests three BISTs on the pins: with a
+# data bit of the capture macro stuck at 1, with its address bit 10 stuck at
+# 0, and without a fault. It runs on the RTL in Verilator, and on a netlist
+# in the four-state simulator from an X start.
+BIST_CAPTURE := tests/bist_capture/run.sh
+BIST_CAPTURE_DIR := $(BUILD)/bist_capture
+BIST_CAPTURE_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+BIST_CAPTURE_BAD_CASE := tests/cases/bist_capture_bad
+
+.PHONY: bist-capture bist-capture-netlist bist-capture-bad
+bist-capture:
+	JOBS=$(SIM_THREADS) $(BIST_CAPTURE) $(BIST_CAPTURE_DIR)/rtl rtl
+
+ifeq ($(BIST_CAPTURE_NETLIST),$(FINAL_RESULTS)/6_final.v)
+bist-capture-netlist: $(LAYOUT_DONE)
+endif
+
+bist-capture-netlist:
+	$(BIST_CAPTURE) $(BIST_CAPTURE_DIR)/netlist $(BIST_CAPTURE_NETLIST) $(SIM_NETLIST_CMD)
+
+# Show that the bench fails on a collar that never compares
+# A copy of the RTL whose capture collar never compares must fail (exit 1)
+# exactly the checks that the case lists, the two BISTs with a fault.
+bist-capture-bad:
+	@dir=$(BIST_CAPTURE_DIR)/bad; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	patch -s -d $$dir -p1 < $(BIST_CAPTURE_BAD_CASE)/no_compare.patch || \
+	  { echo "bist-capture-bad: the patch does not apply"; exit 1; }; \
+	status=0; JOBS=$(SIM_THREADS) $(BIST_CAPTURE) $$dir $$dir/rtl || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "bist-capture-bad: exit $$status, expected 1"; exit 1; fi; \
+	grep '^BENCH FAIL at' $$dir/run.log | sed -e 's/^BENCH FAIL at [^:]*: //' -e 's/ (.*//' | sort > $$dir/failed.txt; \
+	sort $(BIST_CAPTURE_BAD_CASE)/failing.txt | diff - $$dir/failed.txt || \
+	  { echo "bist-capture-bad: other checks failed than the case lists"; exit 1; }; \
+	echo "bist-capture-bad: the collar without compares failed as expected"
+
 # SRAM pin checks
-# Broken pin traffic on both macro models must fail in Verilator and in the
-# four-state simulator (exit 1) with exactly the rule violations that the
+# Broken pin traffic on the three macro models must fail in Verilator and in
+# the four-state simulator (exit 1) with exactly the rule violations that the
 # case lists. unknown.txt holds those that only four-state values can show.
 SRAM_BAD_CASE := tests/cases/sram_checker_bad
 SRAM_BAD_DIR := $(BUILD)/sram_checker_bad
@@ -709,8 +745,8 @@ check-gds-cells-bad:
 # still printed and counted here, since this target shows the next work.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
-OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck power-windows check-gating \
-  check-mem-enables check-latency check-abstract check-gds-cells
+OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck bist-capture-netlist power-windows \
+  check-gating check-mem-enables check-latency check-abstract check-gds-cells
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
