@@ -380,14 +380,15 @@ early: $(STAMPS)/place.done
 
 
 # Continuous integration
-# The checks of the project's own scripts, the testbench's SRAM pin checks
-# and the capture BIST bench are first seen to fail on their bad cases, then
-# the bench, the capture BIST on the RTL, the flow through routing, the early
-# sign-off on the placed design and the equivalence of the routed netlist run
-# at full size.
+# The checks of the project's own scripts, the testbench's SRAM pin checks,
+# the capture BIST bench and the bench on an early capture read are first
+# seen to fail on their bad cases, then the bench, the capture BIST on the
+# RTL, the flow through routing, the early sign-off on the placed design and
+# the equivalence of the routed netlist run at full size.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
-	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad bist-capture-bad
+	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad bist-capture-bad \
+	  early-read-bad
 	$(MAKE) function bist-capture
 	$(MAKE) place
 	$(MAKE) check-placement early
@@ -517,6 +518,34 @@ bist-capture-bad:
 	sort $(BIST_CAPTURE_BAD_CASE)/failing.txt | diff - $$dir/failed.txt || \
 	  { echo "bist-capture-bad: other checks failed than the case lists"; exit 1; }; \
 	echo "bist-capture-bad: the collar without compares failed as expected"
+
+# Early read of the capture word
+# A copy of the RTL whose capture read register loads at the first edge
+# after the read must fail the locked bench run EARLY_READ_RUN (exit 1) in
+# exactly the checks that the case lists. The bench's scripts take the RTL
+# from rtl/, so the copy sits in a tree of its own with links to tb/ and
+# model/.
+EARLY_READ_CASE := tests/cases/early_read
+EARLY_READ_DIR := $(BUILD)/early_read
+EARLY_READ_RUN := +test=full_scale +seed=8
+
+.PHONY: early-read-bad
+early-read-bad:
+	@rm -rf $(EARLY_READ_DIR); mkdir -p $(EARLY_READ_DIR)/tree; cp -r rtl $(EARLY_READ_DIR)/tree/rtl; \
+	ln -s $(CURDIR)/tb $(CURDIR)/model $(EARLY_READ_DIR)/tree/; \
+	patch -s -d $(EARLY_READ_DIR)/tree -p1 < $(EARLY_READ_CASE)/early_read.patch || \
+	  { echo "early-read-bad: the patch does not apply"; exit 1; }; \
+	echo "early-read-bad: $(EARLY_READ_RUN) with the capture word read one edge early"; \
+	status=0; (cd $(EARLY_READ_DIR)/tree && BUILD=$(abspath $(EARLY_READ_DIR))/tb JOBS=$(SIM_THREADS) \
+	  tb/run.sh $(EARLY_READ_RUN) +verilator+error+limit+1000) || status=$$?; \
+	log=$$(ls $(EARLY_READ_DIR)/tb/test=*.log 2>/dev/null); \
+	test -n "$$log" || { echo "early-read-bad: the bench did not run"; exit 1; }; \
+	grep '^BENCH FAIL' $$log; \
+	if [ $$status -ne 1 ]; then echo "early-read-bad: exit $$status, expected 1"; exit 1; fi; \
+	grep '^BENCH FAIL at' $$log | sed -e 's/^BENCH FAIL at [^:]*: //' -e 's/ (.*//' | sort > $(EARLY_READ_DIR)/failed.txt; \
+	sort $(EARLY_READ_CASE)/failing.txt | diff - $(EARLY_READ_DIR)/failed.txt || \
+	  { echo "early-read-bad: other checks failed than the case lists"; exit 1; }; \
+	echo "early-read-bad: the early read failed the bench as expected"
 
 # SRAM pin checks
 # Broken pin traffic on the three macro models must fail in Verilator and in
