@@ -81,6 +81,7 @@ L46    exp.      global route       n/a          n/a        n/a        39       
 F14    975b01c   sign-off (all)     +0.474 ns    0          +0.117 ns  11        0      die 6.226 mm2          ``signoff-9.rst``
 T7     d66527c   sign-off (ir)      n/a          n/a        n/a        n/a       n/a    die 6.226 mm2          ``signoff-9.rst``
 F15    de42d99   sign-off (all)     +0.474 ns    0          +0.117 ns  11        0      die 6.226 mm2          ``signoff-9.rst``
+B1     bf7985c   bench (RTL copy)   n/a          n/a        n/a        n/a       n/a    n/a                    ``early-read.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -121,7 +122,9 @@ checks on L37. L44 and L45 are the ring and stitch trials of the metal-only ECO 
 slack is the sign-off command's. L43 is the layout of release 2.0. F14 is
 every check on L43 with ``--record``, its static drop stopped on 1.x's power
 sources, and T7 the drop alone once they were moved. F15 is the release run
-of 2.0, which rebuilt L43 from a fresh clone.
+of 2.0, which rebuilt L43 from a fresh clone. B1 is the bench's
+``full_scale`` run on a copy of the RTL with the 2048x64 capture macro, in
+which the capture read register loads one edge early. It must fail.
 
 ``signoff.csv`` holds the main figures of run F14 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. Its rows of
