@@ -1,5 +1,5 @@
-Early read of the capture word
-==============================
+Early read of the capture memory
+================================
 
 The capture macro's access outlasts one clock period, so ``A_DOUT`` of
 ``u_cap_mem.u_macro`` settles only in the cycle after the read. The wrapper
