@@ -36,6 +36,7 @@ def kit_models():
     library = os.path.join(kit, "ihp-sg13g2", "libs.ref")
     models = []
     for model in ("sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+                  "sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v",
                   "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
                   "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
                   "sg13g2_stdcell/verilog/sg13g2_udp.v",
