@@ -616,9 +616,13 @@ check-gating-bad:
 	$(call expect_failure,check_gating_bad,$(PYTHON) scripts/check_gating.py \
 	  --netlist tests/cases/check_gating_bad/netlist.v --clock clk)
 
+# Every key that the case lists must fail, and no other.
 check-mem-enables-bad:
 	$(call expect_failure,check_mem_enables_bad,$(PYTHON) scripts/check_mem_enables.py \
 	  --trace tests/cases/check_mem_enables_bad/trace.vcd tests/cases/check_mem_enables_bad/run.log)
+	@test "$$(grep -c '^check_mem_enables: FAIL [a-z]*:' $(POWER_DIR)/check_mem_enables_bad.log)" -eq \
+	  "$$(grep -c . tests/cases/check_mem_enables_bad/failing.txt)" || \
+	  { echo "check_mem_enables_bad: other keys failed than the case lists"; exit 1; }
 
 check-latency-bad:
 	$(call expect_failure,check_latency_bad,$(PYTHON) scripts/check_latency.py \

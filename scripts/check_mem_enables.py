@@ -6,10 +6,11 @@ import re
 import sys
 from collections import Counter
 
-CAPTURE_MEMORIES = 4
 GRID_MEMORIES = 12
-MACROS = ([f"u_cap_mem_{index}" for index in range(CAPTURE_MEMORIES)] + ["u_scratch_mem"]
-          + [f"u_grid_mem_{index}" for index in range(GRID_MEMORIES)])
+MACROS = ["u_cap_mem", "u_scratch_mem"] + [f"u_grid_mem_{index}" for index in range(GRID_MEMORIES)]
+# The 2048x64 capture macro takes at most one access, on either port, in any
+# two consecutive cycles, because its read outlasts the clock period.
+SPACED = {"u_cap_mem"}
 PINS = ["A_MEN", "A_WEN", "A_REN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN"]
 PORTS = {"functional": ("A_MEN", "A_WEN", "A_REN"), "BIST": ("A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN")}
 FIGURE = re.compile(r"^FIGURE (\w+) (\S+)\s*$")
@@ -60,7 +61,7 @@ def read_header(vcd):
     return names, unit_ns
 
 
-def check_trace(vcd_path, clock, idle, enabled, failures, examples):
+def check_trace(vcd_path, clock, idle, enabled, failures, examples, gaps):
     """Sample every macro pin just before each rising clock edge of one trace."""
     say(f"reading {vcd_path}")
     vcd = open(vcd_path, errors="replace")
@@ -82,6 +83,7 @@ def check_trace(vcd_path, clock, idle, enabled, failures, examples):
 
     value = {code: "x" for code in names}
     known = False
+    last_access = {}
     edges = 0
     idle_edges = 0
     time = 0
@@ -105,6 +107,14 @@ def check_trace(vcd_path, clock, idle, enabled, failures, examples):
             in_idle = idle is not None and idle[0] < now <= idle[1]
             idle_edges += in_idle
             for macro in MACROS:
+                if any(pins[(macro, port[0])] == "1" for port in PORTS.values()):
+                    if macro in last_access:
+                        gap = edges - last_access[macro]
+                        gaps[macro] = min(gaps.get(macro, gap), gap)
+                        if macro in SPACED and gap < 2:
+                            fail(f"spacing:{macro}", f"accesses at two consecutive edges, the second at "
+                                                     f"{now:.1f} ns in {vcd_path}")
+                    last_access[macro] = edges
                 for port, (enable, write, read) in PORTS.items():
                     bit = pins[(macro, enable)]
                     if known and bit not in "01":
@@ -154,6 +164,7 @@ def main():
     args = parser.parse_args()
 
     enabled = Counter()
+    gaps = {}
     failures = Counter()
     examples = {}
     edges = 0
@@ -166,7 +177,7 @@ def main():
         if "idle_start_ns" in figures and "idle_end_ns" in figures:
             idle = (figures["idle_start_ns"], figures["idle_end_ns"])
             say(f"idle window {idle[0]:.0f} to {idle[1]:.0f} ns")
-        trace_edges, trace_idle = check_trace(vcd_path, args.clock, idle, enabled, failures, examples)
+        trace_edges, trace_idle = check_trace(vcd_path, args.clock, idle, enabled, failures, examples, gaps)
         edges += trace_edges
         idle_edges += trace_idle
     if not idle_edges:
@@ -174,9 +185,11 @@ def main():
         return 2
 
     # Judge the traces
-    say(f"{'macro':<16} {'functional':>11} {'BIST':>8}   enabled cycles")
+    say(f"{'macro':<16} {'functional':>11} {'BIST':>8} {'gap':>5}   enabled cycles, least cycles between accesses")
     for macro in MACROS:
-        say(f"{macro:<16} {enabled[(macro, 'functional')]:>11} {enabled[(macro, 'BIST')]:>8}")
+        gap = f"{gaps[macro]:>5}" if macro in gaps else f"{'-':>5}"
+        rule = ", at least 2" if macro in SPACED else ""
+        say(f"{macro:<16} {enabled[(macro, 'functional')]:>11} {enabled[(macro, 'BIST')]:>8} {gap}{rule}")
     for port in PORTS:
         unused = [macro for macro in MACROS if not enabled[(macro, port)]]
         if unused:
@@ -187,7 +200,8 @@ def main():
 
     kinds = Counter(key.split(":")[0] for key in failures)
     summary = (f"{len(MACROS)} macros, {edges} cycles in {len(args.trace)} traces, idle window {idle_edges} "
-               f"cycles; macros failing: idle {kinds['idle']}, access {kinds['access']}, unknown {kinds['unknown']}")
+               f"cycles; macros failing: idle {kinds['idle']}, access {kinds['access']}, unknown {kinds['unknown']}, "
+               f"spacing {kinds['spacing']}")
     if failures:
         say(f"FAIL {summary}")
         return 1

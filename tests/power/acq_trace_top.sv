@@ -16,10 +16,7 @@ module acq_trace_top;
     $dumpvars(0, bench.dut.clk);
 
     // Memory enables
-    `ACQ_TRACE_MACRO(u_cap_mem_0);
-    `ACQ_TRACE_MACRO(u_cap_mem_1);
-    `ACQ_TRACE_MACRO(u_cap_mem_2);
-    `ACQ_TRACE_MACRO(u_cap_mem_3);
+    `ACQ_TRACE_MACRO(u_cap_mem);
     `ACQ_TRACE_MACRO(u_scratch_mem);
     `ACQ_TRACE_MACRO(u_grid_mem_0);
     `ACQ_TRACE_MACRO(u_grid_mem_1);

@@ -3,8 +3,7 @@
 
 CYCLES = 40
 PERIOD_PS = 8000
-MACROS = ([f"u_cap_mem_{index}" for index in range(4)] + ["u_scratch_mem"]
-          + [f"u_grid_mem_{index}" for index in range(12)])
+MACROS = ["u_cap_mem", "u_scratch_mem"] + [f"u_grid_mem_{index}" for index in range(12)]
 PINS = ["A_MEN", "A_WEN", "A_REN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN"]
 
 # Read once on each functional port and write once on each BIST port
@@ -19,7 +18,14 @@ for macro in MACROS:
 high[("u_grid_mem_3", "A_MEN")].add(12)
 high[("u_grid_mem_3", "A_REN")].add(12)
 high[("u_scratch_mem", "A_MEN")].add(5)
-high[("u_cap_mem_1", "A_BIST_MEN")].add(36)
+high[("u_cap_mem", "A_BIST_MEN")].add(36)
+
+# Write the capture macro in the cycle before its BIST write, and read a grid
+# macro twice in a row, which only the capture macro may not do
+for pin in ("A_MEN", "A_WEN"):
+    high[("u_cap_mem", pin)].add(33)
+for pin in ("A_MEN", "A_REN"):
+    high[("u_grid_mem_5", pin)].add(3)
 
 # Trace header
 codes = {}
