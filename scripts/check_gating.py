@@ -11,6 +11,7 @@ from collections import Counter, defaultdict
 MIN_GATED = 0.90
 TOP_GATE = re.compile(r"^((gen|g)_\w+\[\d+\]\.)*u_cg_\w+\.u_cell$")
 KIT_LIBERTY = ["sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+               "sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib",
                "sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib",
                "sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib"]
 
