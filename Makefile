@@ -707,19 +707,26 @@ check-gds-cells-bad:
 	  { echo "check_gds_cells_bad: other keys failed than the case lists"; exit 1; }
 
 # Whole sign-off
-# Rebuilds the layout to GDS, then runs the sign-off command whole and every
-# own check on the final layout. Every check runs even when one before it
-# fails; the target fails if any did. Misses that signoff/pending lists are
-# still printed and counted here, since this target shows the next work.
+# Rebuilds the layout to GDS and holds the sign-off power sources to its
+# supply pins first, so that a stale source stops the target in seconds,
+# before the views and the sign-off command, whose static drop would fail on
+# it only at the end of the run. Then the views are written and the
+# sign-off command runs whole, followed by every other own check on the
+# final layout. These checks run even when one before them fails; the target
+# fails if any did. Misses that signoff/pending lists are still printed and
+# counted here, since this target shows the next work.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
-OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck power-windows check-gating \
+OWN_CHECKS := check-placement-final scan-shift xcheck power-windows check-gating \
   check-mem-enables check-latency check-abstract check-gds-cells
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 .PHONY: signoff
-signoff: $(LAYOUT_DONE) views
+signoff: $(LAYOUT_DONE)
+	@$(MAKE) --no-print-directory check-power-sources || \
+	  { echo "signoff: check-power-sources failed, so the sign-off command was not run"; exit 1; }
+	@$(MAKE) --no-print-directory views
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
 	tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || status=1; \
