@@ -124,8 +124,9 @@ sources, and T7 the drop alone once they were moved. F15 is the release run
 of 2.0, which rebuilt L43 from a fresh clone.
 
 ``signoff.csv`` holds the main figures of run F14 (``warminster_acq``) as
-the sign-off command wrote them with ``--record``. Its rows of
-``warminster_acq_eco`` are those of run F12, from the ECO configuration of
-release 1.2, which 2.0 retired. A later whole run compares its own figures with
-it (within 2%, or 2% of the period for a slack), so it is written again and
-committed after any change that moves them.
+the sign-off command wrote them with ``--record``. The rows of
+``warminster_acq_eco``, run F12's figures from the ECO configuration of
+release 1.2, which 2.0 retired, were taken out for release 3.0. A later whole
+run compares its own figures with it (within 2%, or 2% of the period for a
+slack), so it is written again and committed after any change that moves
+them.

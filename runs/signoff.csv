@@ -23,27 +23,3 @@ warminster_acq,setup_slack_ns,0.474401
 warminster_acq,synth_cells,83502
 warminster_acq,timed_endpoints,144244
 warminster_acq,wire_length_um,7.35665e+06
-warminster_acq_eco,bench_full_end_ns,561932
-warminster_acq_eco,bench_full_start_ns,293354
-warminster_acq_eco,bench_idle_end_ns,292870
-warminster_acq_eco,bench_idle_start_ns,287651
-warminster_acq_eco,bench_partial_cycles,34082
-warminster_acq_eco,bench_partial_end_ns,889745
-warminster_acq_eco,bench_partial_start_ns,629479
-warminster_acq_eco,bench_pass_cycles,35171
-warminster_acq_eco,bench_sweep_cycles,4100
-warminster_acq_eco,bench_sweep_end_ns,1.00759e+06
-warminster_acq_eco,bench_sweep_start_ns,976260
-warminster_acq_eco,cell_area_um2,2.01237e+06
-warminster_acq_eco,core_area_um2,6.77398e+06
-warminster_acq_eco,die_area_um2,6.97735e+06
-warminster_acq_eco,excepted_endpoints,10174
-warminster_acq_eco,exceptions,9
-warminster_acq_eco,hold_slack_ns,0.11337
-warminster_acq_eco,max_delays_ns,47.6368
-warminster_acq_eco,period_ns,7.6368
-warminster_acq_eco,power_mw,142.048
-warminster_acq_eco,setup_slack_ns,0.401487
-warminster_acq_eco,synth_cells,83502
-warminster_acq_eco,timed_endpoints,144236
-warminster_acq_eco,wire_length_um,7.50544e+06
