@@ -179,8 +179,9 @@ $(STAMPS)/finish.sha: $(STAMPS)/eco.done $(FINISH_INPUTS) FORCE
 	$(call hash_inputs,$(FINISH_INPUTS),)
 
 # Memory GDS
-# The final stage reads the two memory libraries as one, merged with each
-# cell that both hold taken once, at the path that flow/config.mk gives.
+# The final stage reads the three memory libraries as one, merged with each
+# cell that more than one holds taken once, at the path that flow/config.mk
+# gives.
 $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 	@mkdir -p $(dir $(SRAM_GDS))
 	$(PYTHON) flow/merge_gds.py --out $(SRAM_GDS) $(SRAM_GDS_FILES)
@@ -307,11 +308,13 @@ check-placement: $(STAMPS)/place.done
 
 # Show that the check fails on a bad placement
 # The check must end with failing rules (exit 1), among them every rule that
-# the case lists, and not with an error.
+# the case lists, and not with an error. The case holds the 2048x64 capture
+# macro, so it names every memory's abstract.
 BAD_CASE := tests/cases/bad_placement
 check-placement-bad:
 	@mkdir -p $(FLOW_DIR); status=0; $(PYTHON) scripts/check_placement.py --def $(BAD_CASE)/3_place.def \
-	  --config $(BAD_CASE)/config.mk > $(FLOW_DIR)/check_placement_bad.log || status=$$?; \
+	  --config $(BAD_CASE)/config.mk --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(SRAM_LEFS)) > $(FLOW_DIR)/check_placement_bad.log || status=$$?; \
 	cat $(FLOW_DIR)/check_placement_bad.log; \
 	if [ $$status -ne 1 ]; then echo "check-placement-bad: exit $$status, expected 1"; exit 1; fi; \
 	while read -r rule; do \
@@ -332,7 +335,7 @@ ROUTE_DRC_REPORTS := $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_eco_drc.rpt
 
 check-route: $(STAMPS)/route_timing.done
 	$(PYTHON) scripts/check_route.py --reports $(FINAL_REPORTS) --drc $(ROUTE_DRC_REPORTS) --modes $(ROUTE_TIMING_MODES) \
-	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 17
+	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 14
 
 # Show that the route check fails on a bad route
 # The check must end with exactly the failures that the case lists (exit 1),

@@ -8,7 +8,7 @@ ROW ROW_0 CoreSite 30240 30240 N DO 2000 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 30240 34020 FS DO 2000 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 30240 1400000 N DO 2000 BY 1 STEP 480 0 ;
 COMPONENTS 8 ;
-    - u_cap_mem_0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 200000 600000 ) N ;
+    - u_cap_mem.u_macro RM_IHPSG13_1P_2048x64_c2_bm_bist + FIXED ( 200000 100000 ) N ;
     - u_grid_mem_0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 200000 900000 ) N + HALO 10000 10000 5000 0 ;
     - chain_first sg13g2_sdfrbpq_1 + PLACED ( 40320 30240 ) N ;
     - chain_second sg13g2_sdfrbpq_1 + PLACED ( 80640 30240 ) N ;
