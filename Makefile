@@ -389,7 +389,7 @@ early: $(STAMPS)/place.done
 # routed netlist run at full size.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
-	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad
+	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad check-gds-cells-sram
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-placement early
@@ -697,6 +697,18 @@ GDS_CELLS_BAD_CASE := tests/cases/check_gds_cells_bad
 .PHONY: check-gds-cells check-gds-cells-bad
 check-gds-cells: $(LAYOUT_DONE)
 	$(PYTHON) scripts/check_gds_cells.py --gds $(FINAL_RESULTS)/6_final.gds --library $(GDS_LIBRARIES) \
+	  --known flow/same_cells.txt
+
+# The merged memories alone
+# The three memory libraries are merged as the final stage merges them, and
+# the result is checked against them with the same known sets, so that a
+# change of the kit or of the merge shows before any layout exists.
+SRAM_GDS_CHECK := $(BUILD)/sram_gds/sram_macros.gds
+.PHONY: check-gds-cells-sram
+check-gds-cells-sram:
+	@mkdir -p $(dir $(SRAM_GDS_CHECK))
+	$(PYTHON) flow/merge_gds.py --out $(SRAM_GDS_CHECK) $(SRAM_GDS_FILES)
+	$(PYTHON) scripts/check_gds_cells.py --gds $(SRAM_GDS_CHECK) --library $(SRAM_GDS_FILES) \
 	  --known flow/same_cells.txt
 
 # The case's GDS files are written by tests/cases/check_gds_cells_bad/make_gds.py.
