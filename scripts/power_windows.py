@@ -19,11 +19,14 @@ WINDOW_NAMES = {"idle": "idle (burst loaded, waiting for a start, APB polling)",
 IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.45
 MIN_ANNOTATED = 0.95
+# Enable states (A_MEN, A_WEN, A_REN) of a read and a write
+READ, WRITE = (1, 0, 1), (1, 1, 0)
 SCOPE = "acq_tb.dut"
 FIGURE = re.compile(r"^FIGURE (\w+) (\S+)\s*$")
 SAIF_NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)(?: \(TZ \d+\))? \(TC (\d+)\)")
 SAIF_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$.\[\]]*$")
 KIT_LIBERTY = ["sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+               "sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib",
                "sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib",
                "sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib"]
 
@@ -361,7 +364,7 @@ def percent(value):
     return f"{value * 100:,.0f}%" if value >= 10 else f"{value * 100:.1f}%"
 
 
-def write_table(path, run, corner, apart, table, verdicts, sram_source, parasitics):
+def write_table(path, run, corner, apart, table, verdicts, sram_source, parasitics, energies):
     """List table of the windows for the integration notes, with each estimate marked."""
     full = table["full"]
     rows = []
@@ -385,11 +388,14 @@ def write_table(path, run, corner, apart, table, verdicts, sram_source, parasiti
         lines += [f"     - {cell}".rstrip() for cell in row[1:]]
     lines.append("")
     if sram_source == "trace":
+        reads = ", ".join(f"{read * 1e12:.1f} pJ in {cell} ({library})"
+                          for cell, (read, library) in sorted(energies.items(), key=lambda item: -item[1][0]))
         sram_note = ("The SRAM figures count each macro's accesses in the trace of the memory enables from "
                      "the workload's run on the RTL, with the energy of one clock edge for each enable state "
                      "and the leakage from the macros' "
                      "Liberty at this corner. That model has no dependence on data or address, so every "
-                     "SRAM figure is an estimate (e).")
+                     "SRAM figure is an estimate (e). The energy of a read is the rise and fall power of A_CLK "
+                     f"with the macro enabled for a read: {reads}.")
     else:
         sram_note = ("The SRAM figures are the timer's, which takes the macro enables at their mean "
                      "activity as independent and uses the macros' Liberty at this corner, so every SRAM "
@@ -408,6 +414,18 @@ def write_table(path, run, corner, apart, table, verdicts, sram_source, parasiti
     if apart:
         lines += [f"The libraries {', '.join(apart)} are at another corner than the standard cells, so the "
                   f"figures mix corners and the check fails.", ""]
+    memories = table["full"]["sram_by_memory"]
+    if memories:
+        lines += ["SRAM power of each window by memory, in mW (e), with the macro accesses in parentheses.", "",
+                  ".. list-table::", "   :header-rows: 1", "", "   * - Window"]
+        lines += [f"     - {memory}" + (f" ({entry['macros']} macros)" if entry["macros"] > 1 else "")
+                  for memory, entry in memories.items()]
+        for window in WINDOWS:
+            lines.append(f"   * - {WINDOW_NAMES[window]}")
+            for memory in memories:
+                entry = table[window]["sram_by_memory"].get(memory, {"mw": 0.0, "accesses": 0})
+                lines.append(f"     - {entry['mw']:.3f} ({entry['accesses']:,})")
+        lines.append("")
     with open(path, "w") as out:
         out.write("\n".join(lines))
 
@@ -519,6 +537,8 @@ def main():
     # sparse accesses many times over, so the SRAM power is taken from the
     # accesses that the trace counts instead.
     sram = None
+    sram_by_memory = {}
+    energy_source = {}
     if args.trace:
         trace_figures, _ = read_figures(args.trace[1])
         if window_bounds(trace_figures) != bounds:
@@ -529,18 +549,34 @@ def main():
             for cell in set(macro_cells.values()):
                 if os.path.basename(library).startswith(cell + "_"):
                     energy[cell] = access_energy(library)
+                    energy_source[cell] = os.path.basename(library)
         if set(energy) != set(macro_cells.values()):
             raise Failure(f"no library for the macros {', '.join(set(macro_cells.values()) - set(energy))}")
+        for cell in sorted(energy):
+            states, leakage = energy[cell]
+            say(f"{cell}: {states[READ] * 1e12:.1f} pJ a read, {states[WRITE] * 1e12:.1f} pJ a write, "
+                f"{leakage * 1e6:.2f} uW leakage, from the A_CLK power of {energy_source[cell]}")
         say(f"counting the accesses of {len(macro_cells)} macros in {args.trace[0]}")
         counts = count_accesses(args.trace[0], bounds, set(macro_cells))
         sram = {}
         for window in WINDOWS:
             seconds = (bounds[window][1] - bounds[window][0]) * 1e-9
-            joules = sum(count * energy[macro_cells[macro]][0][state]
-                         for (macro, state), count in counts[window].items())
-            accesses = sum(count for (_, state), count in counts[window].items() if state[0])
-            sram[window] = joules / seconds + sum(energy[cell][1] for cell in macro_cells.values())
-            say(f"{window}: {accesses} macro accesses")
+            watts = {}
+            accesses = {}
+            macros = {}
+            for macro, cell in macro_cells.items():
+                memory = re.sub(r"_\d+$", "", macro)
+                macros[memory] = macros.get(memory, 0) + 1
+                joules = sum(count * energy[cell][0][state] for (name, state), count in counts[window].items()
+                             if name == macro)
+                watts[memory] = watts.get(memory, 0.0) + joules / seconds + energy[cell][1]
+                accesses[memory] = accesses.get(memory, 0) + sum(
+                    count for (name, state), count in counts[window].items() if name == macro and state[0])
+            sram[window] = sum(watts.values())
+            sram_by_memory[window] = {memory: {"mw": watts[memory] * 1e3, "accesses": accesses[memory],
+                                               "macros": macros[memory]} for memory in sorted(watts)}
+            shares = ", ".join(f"{memory} {watts[memory] * 1e3:.3f} mW ({accesses[memory]})" for memory in sorted(watts))
+            say(f"{window}: {sum(accesses.values())} macro accesses; {shares}")
     else:
         say("note: no trace of the memory enables, so the SRAM power is the timer's estimate")
 
@@ -554,7 +590,8 @@ def main():
         table[window] = {"cells_mw": cells * 1e3, "sram_mw": memories * 1e3,
                          "total_mw": (cells + memories) * 1e3, "clock_mw": values["clock"] * 1e3,
                          "timer_sram_mw": values["macro"] * 1e3, "window_ns": list(bounds[window]),
-                         "annotated_pins": values["annotated"], "default_pins": values["default_pins"]}
+                         "annotated_pins": values["annotated"], "default_pins": values["default_pins"],
+                         "sram_by_memory": sram_by_memory.get(window, {})}
         say(f"{window:<8} {cells * 1e3:>9.3f} {memories * 1e3:>8.3f} {(cells + memories) * 1e3:>9.3f} "
             f"{values['clock'] * 1e3:>9.3f} {values['macro'] * 1e3:>14.3f}")
     full = table["full"]["cells_mw"]
@@ -583,7 +620,9 @@ def main():
     verdicts = {window: f"at most {limit:.0%}, {'fail' if window in failed else 'pass'}"
                 for window, limit in (("idle", IDLE_LIMIT), ("partial", PARTIAL_LIMIT))}
     table_path = os.path.join(out_dir, "table.rst")
-    write_table(table_path, args.run, corner, apart, table, verdicts, "trace" if sram else "timer", bool(args.spef))
+    reads = {cell: (states[READ], energy_source[cell]) for cell, (states, _) in energy.items()} if sram else {}
+    write_table(table_path, args.run, corner, apart, table, verdicts, "trace" if sram else "timer", bool(args.spef),
+                reads)
     say(f"wrote the table to {table_path}")
     summary = (f"{'corner mixed, ' if apart else ''}idle {idle_ratio:.1%} (limit {IDLE_LIMIT:.0%}), partial {partial_ratio:.1%} "
                f"(limit {PARTIAL_LIMIT:.0%}) of {full:.3f} mW full-pass standard-cell power, "
