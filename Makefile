@@ -389,12 +389,12 @@ early: $(STAMPS)/place.done
 # routed netlist run at full size.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
-	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad check-gds-cells-sram
+	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-placement early
 	$(MAKE) equivalence-bad
-	$(MAKE) finish check-route check-power-sources check-gds-cells
+	$(MAKE) check-gds-cells-sram finish check-route check-power-sources check-gds-cells
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/6_final.v
 
 # Simulation checks
@@ -732,7 +732,7 @@ check-gds-cells-bad:
 # counted here, since this target shows the next work.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
-OWN_CHECKS := check-placement-final scan-shift xcheck power-windows check-gating \
+OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck power-windows check-gating \
   check-mem-enables check-latency check-abstract check-gds-cells
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/full
@@ -745,7 +745,7 @@ signoff: $(LAYOUT_DONE)
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
 	tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(filter-out check-power-sources,$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-map IR_DIR=$(SIGNOFF_OUT)/ir || { echo "signoff: ir-map failed"; status=1; }; \
