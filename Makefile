@@ -179,8 +179,9 @@ $(STAMPS)/finish.sha: $(STAMPS)/eco.done $(FINISH_INPUTS) FORCE
 	$(call hash_inputs,$(FINISH_INPUTS),)
 
 # Memory GDS
-# The final stage reads the two memory libraries as one, merged with each
-# cell that both hold taken once, at the path that flow/config.mk gives.
+# The final stage reads the three memory libraries as one, merged with each
+# cell that more than one holds taken once, at the path that flow/config.mk
+# gives.
 $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 	@mkdir -p $(dir $(SRAM_GDS))
 	$(PYTHON) flow/merge_gds.py --out $(SRAM_GDS) $(SRAM_GDS_FILES)
@@ -307,11 +308,13 @@ check-placement: $(STAMPS)/place.done
 
 # Show that the check fails on a bad placement
 # The check must end with failing rules (exit 1), among them every rule that
-# the case lists, and not with an error.
+# the case lists, and not with an error. The case holds the 2048x64 capture
+# macro, so it names every memory's abstract.
 BAD_CASE := tests/cases/bad_placement
 check-placement-bad:
 	@mkdir -p $(FLOW_DIR); status=0; $(PYTHON) scripts/check_placement.py --def $(BAD_CASE)/3_place.def \
-	  --config $(BAD_CASE)/config.mk > $(FLOW_DIR)/check_placement_bad.log || status=$$?; \
+	  --config $(BAD_CASE)/config.mk --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(SRAM_LEFS)) > $(FLOW_DIR)/check_placement_bad.log || status=$$?; \
 	cat $(FLOW_DIR)/check_placement_bad.log; \
 	if [ $$status -ne 1 ]; then echo "check-placement-bad: exit $$status, expected 1"; exit 1; fi; \
 	while read -r rule; do \
@@ -332,7 +335,7 @@ ROUTE_DRC_REPORTS := $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_eco_drc.rpt
 
 check-route: $(STAMPS)/route_timing.done
 	$(PYTHON) scripts/check_route.py --reports $(FINAL_REPORTS) --drc $(ROUTE_DRC_REPORTS) --modes $(ROUTE_TIMING_MODES) \
-	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 17
+	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 14
 
 # Show that the route check fails on a bad route
 # The check must end with exactly the failures that the case lists (exit 1),
@@ -393,7 +396,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-placement early
 	$(MAKE) equivalence-bad
-	$(MAKE) finish check-route check-power-sources check-gds-cells
+	$(MAKE) check-gds-cells-sram finish check-route check-power-sources check-gds-cells
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/6_final.v
 
 # Simulation checks
@@ -681,9 +684,13 @@ check-gating-bad:
 	$(call expect_failure,check_gating_bad,$(PYTHON) scripts/check_gating.py \
 	  --netlist tests/cases/check_gating_bad/netlist.v --clock clk)
 
+# Every key that the case lists must fail, and no other.
 check-mem-enables-bad:
 	$(call expect_failure,check_mem_enables_bad,$(PYTHON) scripts/check_mem_enables.py \
 	  --trace tests/cases/check_mem_enables_bad/trace.vcd tests/cases/check_mem_enables_bad/run.log)
+	@test "$$(grep -c '^check_mem_enables: FAIL [a-z]*:' $(POWER_DIR)/check_mem_enables_bad.log)" -eq \
+	  "$$(grep -c . tests/cases/check_mem_enables_bad/failing.txt)" || \
+	  { echo "check_mem_enables_bad: other keys failed than the case lists"; exit 1; }
 
 check-latency-bad:
 	$(call expect_failure,check_latency_bad,$(PYTHON) scripts/check_latency.py \
@@ -757,6 +764,18 @@ check-gds-cells: $(LAYOUT_DONE)
 	$(PYTHON) scripts/check_gds_cells.py --gds $(FINAL_RESULTS)/6_final.gds --library $(GDS_LIBRARIES) \
 	  --known flow/same_cells.txt
 
+# The merged memories alone
+# The three memory libraries are merged as the final stage merges them, and
+# the result is checked against them with the same known sets, so that a
+# change of the kit or of the merge shows before any layout exists.
+SRAM_GDS_CHECK := $(BUILD)/sram_gds/sram_macros.gds
+.PHONY: check-gds-cells-sram
+check-gds-cells-sram:
+	@mkdir -p $(dir $(SRAM_GDS_CHECK))
+	$(PYTHON) flow/merge_gds.py --out $(SRAM_GDS_CHECK) $(SRAM_GDS_FILES)
+	$(PYTHON) scripts/check_gds_cells.py --gds $(SRAM_GDS_CHECK) --library $(SRAM_GDS_FILES) \
+	  --known flow/same_cells.txt
+
 # The case's GDS files are written by tests/cases/check_gds_cells_bad/make_gds.py.
 # Every key that the case lists must fail, and no other.
 check-gds-cells-bad:
@@ -768,10 +787,14 @@ check-gds-cells-bad:
 	  { echo "check_gds_cells_bad: other keys failed than the case lists"; exit 1; }
 
 # Whole sign-off
-# Rebuilds the layout to GDS, then runs the sign-off command whole and every
-# own check on the final layout. Every check runs even when one before it
-# fails; the target fails if any did. Misses that signoff/pending lists are
-# still printed and counted here, since this target shows the next work.
+# Rebuilds the layout to GDS and holds the sign-off power sources to its
+# supply pins first, so that a stale source stops the target in seconds,
+# before the views and the sign-off command, whose static drop would fail on
+# it only at the end of the run. Then the views are written and the
+# sign-off command runs whole, followed by every other own check on the
+# final layout. These checks run even when one before them fails; the target
+# fails if any did. Misses that signoff/pending lists are still printed and
+# counted here, since this target shows the next work.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
 OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck bist-capture-netlist power-windows \
@@ -780,11 +803,14 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 .PHONY: signoff
-signoff: $(LAYOUT_DONE) views
+signoff: $(LAYOUT_DONE)
+	@$(MAKE) --no-print-directory check-power-sources || \
+	  { echo "signoff: check-power-sources failed, so the sign-off command was not run"; exit 1; }
+	@$(MAKE) --no-print-directory views
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
 	tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(filter-out check-power-sources,$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory ir-map IR_DIR=$(SIGNOFF_OUT)/ir || { echo "signoff: ir-map failed"; status=1; }; \

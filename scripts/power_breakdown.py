@@ -27,8 +27,8 @@ UNITS = [
     (r"^gen_lane\[(\d+)\]\.u_lane\.gen_group\[\d+\]\.gen_corr\[", "lane {0} correlators"),
     (r"^gen_lane\[(\d+)\]\.u_lane\.gen_group\[", "lane {0} sample copies and readout"),
     (r"^gen_lane\[(\d+)\]\.", "lane {0} carrier NCO and wipe-off"),
-    (r"^u_(capture|replay|cap_mem_\d+)\.u_collar\.", "BIST"),
-    (r"^u_(capture|replay|cap_mem_\d+|cg_capture|cg_replay)\b", "capture and replay"),
+    (r"^u_(capture|replay|cap_mem)\.u_collar\.", "BIST"),
+    (r"^u_(capture|replay|cap_mem|cg_capture|cg_replay)\b", "capture and replay"),
     (r"^u_(codegen|cg_codegen)\b", "code generator and tap line"),
     (r"^u_(energy|cg_energy)\b", "energy unit"),
     (r"^u_scratch_mem\.u_collar\.", "BIST"),
@@ -179,7 +179,7 @@ def main():
     parser.add_argument("--activity", required=True, help="folder of power_windows with WINDOW.pins.saif")
     parser.add_argument("--window", default="full")
     parser.add_argument("--period-ns", type=float, default=7.6368)
-    parser.add_argument("--config", default="signoff/warminster_acq.toml")
+    parser.add_argument("--config", default="signoff/warminster_acq.common.toml", help="for the mode's constraints")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--top", default="warminster_acq")
     parser.add_argument("--sta", default="sta")
