@@ -605,9 +605,11 @@ than half the west pitch, and on a supply tap that leaves its edge or moves
 more than 30 um from its fraction of the width. Only the obstructions and
 the antenna figures may differ.
 
-The kit's two memory libraries share 134 leaf cells. The build merges them
-into one library before the final stage, so the GDS holds each shared cell
-once, and in L43 each of them has exactly the kit's shapes. ``make
+The kit's three memory libraries share 134 leaf cells (the 2048x64 and the
+512x64 share all of them with one content, and the 512x32 keeps renamed
+copies of four). The build merges them into one library before the final
+stage, so the GDS holds each shared cell once, and ``make
+check-gds-cells-sram`` checks the merged libraries alone. ``make
 check-gds-cells`` fails on two cells of the GDS with one content that
 ``flow/same_cells.txt`` does not list.
 

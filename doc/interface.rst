@@ -793,8 +793,9 @@ operation runs.
    * - ``MEM_ADDR``
      - [20:16]
      - memory
-     - 0 to 3 capture (``u_cap_mem[0..3]``), 4 scratch, 5 to 16 grid 0 to
-       11. A write with 17 or more is refused.
+     - 0 to 3 capture (rows 512 x memory to 512 x memory + 511 of
+       ``u_cap_mem``), 4 scratch, 5 to 16 grid 0 to 11. A write with 17 or
+       more is refused.
    * - ``MEM_WDATA_LO``
      - [31:0]
      - data

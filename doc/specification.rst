@@ -292,7 +292,7 @@ A sample has a sign bit (1 for negative) and a magnitude bit (1 for 3, 0 for
 1), so its value is v = (sign ? -1 : +1) x (mag ? 3 : 1). Sample n of a
 capture, counting only the samples taken, is stored in capture word w = n / 16
 at nibble k = n mod 16, as bits [4k+3:4k] = {``fe_i[1]``, ``fe_i[0]``,
-``fe_q[1]``, ``fe_q[0]``}. Word w is row w mod 512 of ``u_cap_mem[w / 512]``.
+``fe_q[1]``, ``fe_q[0]``}. Word w is row w of ``u_cap_mem``.
 A burst has N = burst_ms x 4,092 samples. A last, partly filled word is
 written with its unused nibbles at zero, and words beyond the burst are left
 unchanged.
@@ -566,7 +566,7 @@ clocks must run during a reset, and each reset must stay low for at least 4
 ``rst_n`` to ``clk`` through three flops (s1, s2, s3). The output of s3 is
 ``clk_rst_n``, which drives the asynchronous clear of every ``clk``-domain
 flop. One cycle earlier, ``mem_block`` (the inverse of s2) forces every
-functional and BIST memory enable of all 17 macros low. At the edge at which
+functional and BIST memory enable of all 14 macros low. At the edge at which
 the registers that drive the macros reset, no macro is enabled, so the reset
 cannot change an address or enable next to an access. A write already
 performed stays in its macro, and no word is written in part. The
