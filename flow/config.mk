@@ -36,13 +36,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # Floorplan
-# The derivative's outline was sized by flow/floorplan.tcl for 70%
-# utilization, spare cells included, and is fixed here: a core of
-# 3018.24 x 1999.62 um inside five rows (18.9 um) all round. The step stops
-# above 72%, since placement adds about 3 points of repair and clock cells
-# and the placed design must stay within the placement check's 76%.
-export DIE_AREA = 0 0 3056.04 2037.42
-export CORE_AREA = 18.9 18.9 3037.14 2018.52
+# The outline of release 3.0 was sized by flow/floorplan.tcl for 70%
+# utilization of its netlist, spare cells included, and is fixed here: a core
+# of 2972.64 x 1969.38 um inside five rows (18.9 um) all round. The step
+# stops above 72%, since placement adds about 4.5 points of repair, clock and
+# hold cells and the placed design must stay within the placement check's 77%.
+export DIE_AREA = 0 0 3010.44 2007.18
+export CORE_AREA = 18.9 18.9 2991.54 1988.28
 export FLOORPLAN_TARGET_UTILIZATION = 0.70
 export FLOORPLAN_MAX_UTILIZATION = 0.72
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl

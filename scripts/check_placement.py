@@ -14,8 +14,8 @@ from collections import defaultdict
 # floorplan's 72% stop places at about 76.5%, within the 77% allowed here.
 # Rows may start up to a site or a row inside the core, where the core edge
 # is off the site grid.
-FIXED_DIE_UM = (0.0, 0.0, 3056.04, 2037.42)
-FIXED_CORE_UM = (18.9, 18.9, 3037.14, 2018.52)
+FIXED_DIE_UM = (0.0, 0.0, 3010.44, 2007.18)
+FIXED_CORE_UM = (18.9, 18.9, 2991.54, 1988.28)
 OUTLINE_TOLERANCE_UM = 0.005
 SITE_WIDTH_UM = 0.48
 UTILIZATION_RANGE = (0.68, 0.77)
@@ -46,8 +46,8 @@ SETTINGS = {
     "GPL_TIMING_DRIVEN": "0",
     "REMOVE_ABC_BUFFERS": "1",
     "SKIP_CTS_REPAIR_TIMING": "1",
-    "DIE_AREA": "0 0 3056.04 2037.42",
-    "CORE_AREA": "18.9 18.9 3037.14 2018.52",
+    "DIE_AREA": "0 0 3010.44 2007.18",
+    "CORE_AREA": "18.9 18.9 2991.54 1988.28",
 }
 
 # DEF names of R90 and R270
