@@ -11,7 +11,8 @@ set core_uy [$core yMax]
 # Set the channels and keep-outs
 # A pair of memories faces its pins across a channel that holds the read
 # registers. The backs of two pairs stand two back halos apart, so no row
-# is left between them.
+# is left between them. The capture memory has no partner, and its channel
+# is the strip in front of its pin edge.
 set capture_channel [expr {120 * $dbu}]
 set grid_channel [expr {140 * $dbu}]
 set ::pin_halo [expr {5 * $dbu}]
@@ -32,8 +33,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set wrapper [lindex [split [$inst getName] ./] 0]
-  if {[regexp {^u_cap_mem_(\d+)$} $wrapper -> index]} {
-    lappend capture [list $index $inst]
+  if {$wrapper eq "u_cap_mem"} {
+    set capture $inst
   } elseif {[regexp {^u_grid_mem_(\d+)$} $wrapper -> index]} {
     lappend grid [list $index $inst]
   } elseif {$wrapper eq "u_scratch_mem"} {
@@ -42,11 +43,10 @@ foreach inst [$block getInsts] {
     utl::error FLW 920 "Memory [$inst getName] has no place in the floorplan."
   }
 }
-if {[llength $capture] != 4 || [llength $grid] != 12 || $scratch eq ""} {
-  utl::error FLW 921 "Expected 4 capture, 12 grid and 1 scratch memory, found\
+if {$capture eq "" || [llength $grid] != 12 || $scratch eq ""} {
+  utl::error FLW 921 "Expected 1 capture, 12 grid and 1 scratch memory, found\
     [llength $capture], [llength $grid] and [llength $scratch]."
 }
-set capture [lmap entry [lsort -integer -index 0 $capture] {lindex $entry 1}]
 set grid [lmap entry [lsort -integer -index 0 $grid] {lindex $entry 1}]
 
 # Read the turned sizes
@@ -54,8 +54,7 @@ set grid [lmap entry [lsort -integer -index 0 $grid] {lindex $entry 1}]
 set wide_master [[lindex $grid 0] getMaster]
 set ::memory_width [$wide_master getHeight]
 set ::memory_height [$wide_master getWidth]
-set scratch_width [[$scratch getMaster] getHeight]
-set scratch_height [[$scratch getMaster] getWidth]
+set capture_width [[$capture getMaster] getHeight]
 
 # Place one memory with its keep-out
 # The halo gives the keep-out's widths and a hard placement blockage covers
@@ -104,16 +103,22 @@ proc place_pair {west east x channel y tier} {
 set north_y [expr {$core_uy - $::memory_height}]
 set south_y $core_ly
 
-# Place the capture pairs against the west edge
-place_pair [lindex $capture 0] [lindex $capture 1] $core_lx $capture_channel $north_y north
-place_pair [lindex $capture 2] [lindex $capture 3] $core_lx $capture_channel $south_y south
-set capture_ux [expr {$core_lx + 2 * $::memory_width + $capture_channel}]
+# Place the capture memory against the west edge
+# It fills the north tier's west end with its pins east, so the south tier's
+# west end holds logic. Its read register and collar stand in the channel in
+# front of the pins, which global placement may fill to a quarter.
+place_memory $capture $core_lx $north_y R90 north
+set capture_ux [expr {$core_lx + $capture_width + $capture_channel}]
+create_blockage -region [list [expr {($core_lx + $capture_width) / double($dbu)}] [expr {$north_y / double($dbu)}] \
+  [expr {$capture_ux / double($dbu)}] [expr {$core_uy / double($dbu)}]] -max_density $::channel_density
 
 # Place the grid pairs against the east edge
 # Grids 0 to 5 form the north tier and 6 to 11 the south tier, west to east.
-# The middle pair's channel is 30 um wider, because the grid read data and
-# the phase generators of all twelve grids meet at its mouths.
-set channels [list $grid_channel [expr {$grid_channel + 30 * $dbu}] $grid_channel]
+# The middle pair's channel is 60 um wider, because the grid read data and
+# the phase generators of all twelve grids meet at its mouths. At 30 um
+# wider, as in release 2.0, the shorter band of this outline left the global
+# router 307 tracks over at them (L48), and at 60 um 57 (L50).
+set channels [list $grid_channel [expr {$grid_channel + 60 * $dbu}] $grid_channel]
 set grid_width [expr {6 * $::memory_width + [tcl::mathop::+ {*}$channels] + 2 * $back_gap}]
 set grid_lx [expr {$core_ux - $grid_width}]
 set x $grid_lx
@@ -123,10 +128,12 @@ foreach pair {0 1 2} channel $channels {
   set x [expr {$x + 2 * $::memory_width + $channel + $back_gap}]
 }
 
-# Place the scratch on the array's east side
-# It faces the lanes, back to back with the first grid pair.
-place_memory $scratch [expr {$grid_lx - $back_gap - $scratch_width}] \
-  [expr {$core_uy - $scratch_height}] R270 north
+# Place the scratch in the south tier's west corner
+# It faces the lanes with its pins east. At the array's east end, back to
+# back with the first grid pair, it closed the north tier to the logic that
+# the grid block's middle band sheds westward, and the global router then
+# stalled at the middle grid pair's mouths (L47 to L50).
+place_memory $scratch $core_lx $south_y R90 south
 
 # Report the regions
 set array_lx [expr {$capture_ux + $::back_halo}]
@@ -134,7 +141,8 @@ set array_ux [expr {$grid_lx - $::back_halo}]
 set band_ly [expr {$core_ly + $::memory_height + $::band_halo}]
 set band_uy [expr {$north_y - $::band_halo}]
 set lines [list \
-  [format "capture pairs    x %8.2f to %8.2f um" [expr {$core_lx / double($dbu)}] [expr {$capture_ux / double($dbu)}]] \
+  [format "capture memory   x %8.2f to %8.2f um, channel to %8.2f um" [expr {$core_lx / double($dbu)}] \
+    [expr {($core_lx + $capture_width) / double($dbu)}] [expr {$capture_ux / double($dbu)}]] \
   [format "array region     x %8.2f to %8.2f um" [expr {$array_lx / double($dbu)}] [expr {$array_ux / double($dbu)}]] \
   [format "grid pairs       x %8.2f to %8.2f um" [expr {$grid_lx / double($dbu)}] [expr {$core_ux / double($dbu)}]] \
   [format "middle band      y %8.2f to %8.2f um" [expr {$band_ly / double($dbu)}] [expr {$band_uy / double($dbu)}]]]

@@ -39,12 +39,11 @@ proc spread {names layer edge centre pitch anchor} {
 }
 
 # Find the middle band and the free south edge
-# The band lies between the memory tiers, and the south edge is free between
-# the capture pairs and the grid pairs.
+# The band lies between the memory tiers. The south edge is free in the
+# widest gap between the memories of the south tier, west of the grid pairs.
 set band_ly [$core yMin]
 set band_uy [$core yMax]
-set south_lx [$core xMin]
-set south_ux [$core xMax]
+set south_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -52,14 +51,21 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$box yMin] == [$core yMin]} {
     set band_ly [expr {max($band_ly, [$box yMax])}]
-    if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
-      set south_lx [expr {max($south_lx, [$box xMax])}]
-    } else {
-      set south_ux [expr {min($south_ux, [$box xMin])}]
-    }
+    lappend south_boxes [list [$box xMin] [$box xMax]]
   } else {
     set band_uy [expr {min($band_uy, [$box yMin])}]
   }
+}
+set south_lx [$core xMin]
+set south_ux [$core xMin]
+set edge [$core xMin]
+foreach box [lsort -integer -index 0 $south_boxes] {
+  lassign $box left right
+  if {$left - $edge > $south_ux - $south_lx} {
+    set south_lx $edge
+    set south_ux $left
+  }
+  set edge [expr {max($edge, $right)}]
 }
 set band_centre [expr {($band_ly + $band_uy) / 2.0 / $dbu}]
 set band_height [expr {($band_uy - $band_ly) / double($dbu)}]
@@ -80,15 +86,20 @@ if {[llength $east] * $east_pitch > $band_height} {
 spread $east Metal3 east $band_centre $east_pitch [expr {([llength $east] - 1) / 2.0}]
 
 # Place the test pins on the south edge
-# Each chain's input and output stand side by side.
+# Each chain's input and output stand side by side. The row of pins keeps
+# its centre at the fraction of the width that it had in release 2.0, so
+# that the abstract only scales, unless that would take it past the first
+# south memory, where it then ends.
 set south [ports {test_mode scan_en}]
 foreach bterm [ports {scan_in*}] {
   lappend south $bterm [string map {scan_in scan_out} $bterm]
 }
 lappend south {*}[ports {mbist_start mbist_done mbist_fail}]
 set south_pitch 19.68
-set south_centre [expr {($south_lx + $south_ux) / 2.0 / $dbu}]
-if {[llength $south] * $south_pitch > ($south_ux - $south_lx) / double($dbu)} {
+set south_centre [expr {0.3143 * $::die_width}]
+set south_half [expr {([llength $south] - 1) / 2.0 * $south_pitch}]
+set south_centre [expr {min($south_centre, $south_ux / double($dbu) - $south_pitch - $south_half)}]
+if {$south_centre - $south_half < $south_lx / double($dbu) || $south_centre + $south_half > $south_ux / double($dbu)} {
   utl::error FLW 931 "The south pins do not fit between the memories."
 }
 spread $south Metal2 south $south_centre $south_pitch [expr {([llength $south] - 1) / 2.0}]

@@ -34,8 +34,8 @@ foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   lappend keep_outs [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
     [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
 }
-if {[llength $keep_outs] < 17} {
-  utl::error FLW 970 "Found [llength $keep_outs] keep-outs, fewer than the 17 memories."
+if {[llength $keep_outs] < 14} {
+  utl::error FLW 970 "Found [llength $keep_outs] keep-outs, fewer than the 14 memories."
 }
 
 # Find the lattice points clear of the keep-outs

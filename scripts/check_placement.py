@@ -19,10 +19,11 @@ FIXED_CORE_UM = (18.9, 18.9, 2991.54, 1988.28)
 OUTLINE_TOLERANCE_UM = 0.005
 SITE_WIDTH_UM = 0.48
 UTILIZATION_RANGE = (0.68, 0.77)
-PAIR_CHANNEL_RANGE = (40.0, 180.0)
+PAIR_CHANNEL_RANGE = (40.0, 210.0)
 CLOCK_TOLERANCE_UM = 5.0
-CAPTURE_LIMIT_UM = 560.0
-GRID_LIMIT_FRACTION = 0.45
+WEST_LIMIT_UM = 700.0
+WEST_TIERS = {"u_cap_mem": "north", "u_scratch_mem": "south"}
+GRID_LIMIT_FRACTION = 0.42
 TAP_TOLERANCE_UM = 10.0
 MAX_FANOUT = 8
 
@@ -208,6 +209,7 @@ def main():
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
         sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
         args.lef = [os.path.join(platform, "sg13g2_stdcell.lef"),
+                    os.path.join(sram, "RM_IHPSG13_1P_2048x64_c2_bm_bist.lef"),
                     os.path.join(sram, "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
                     os.path.join(sram, "RM_IHPSG13_1P_512x32_c2_bm_bist.lef")]
     for path in [args.def_file, args.config] + args.lef + ([args.sync] if args.sync else []):
@@ -287,21 +289,23 @@ def main():
     bad_orient = [n for n, m in memories.items() if m["orient"] not in ROTATED]
     off_tier = [n for n, m in memories.items()
                 if not (math.isclose(m["box"][3], core[3], abs_tol=0.01) or math.isclose(m["box"][1], core[1], abs_tol=0.01))]
-    result.item("memories", len(memories) == 17 == len(placed_memories) and not bad_orient and not off_tier,
+    result.item("memories", len(memories) == 14 == len(placed_memories) and not bad_orient and not off_tier,
                 f"{len(memories)} placed of {len(placed_memories)}, not R90/R270: {bad_orient[:3] or 'none'}, "
                 f"off the tiers: {off_tier[:3] or 'none'}")
 
     # Pairs facing across a channel
+    # Only the grid memories stand in pairs. The capture memory faces the
+    # array alone.
     unpaired = []
     for name, memory in memories.items():
-        if memory["orient"] != "W":
+        if memory["orient"] != "W" or not name.startswith("u_grid_mem"):
             continue
         partners = [other for other in memories.values() if other["orient"] == "E"
                     and math.isclose(other["box"][1], memory["box"][1], abs_tol=0.01)
                     and PAIR_CHANNEL_RANGE[0] <= other["box"][0] - memory["box"][2] <= PAIR_CHANNEL_RANGE[1]]
         if not partners:
             unpaired.append(name)
-    result.item("pairs", not unpaired and len(memories) >= 16,
+    result.item("pairs", not unpaired and len(memories) >= 14,
                 f"memories with pins east and no partner across a channel: {unpaired[:3] or 'none'}")
 
     # Regions
@@ -312,14 +316,12 @@ def main():
     for name, memory in memories.items():
         role = re.sub(r"_\d+$", "", re.split(r"[./]", name)[0])
         box = memory["box"]
-        if role == "u_cap_mem" and box[2] > die_lx + CAPTURE_LIMIT_UM:
+        if role in WEST_TIERS and (box[2] > die_lx + WEST_LIMIT_UM or tier_of(box) != WEST_TIERS[role]):
             misplaced_memories.append(name)
         elif role == "u_grid_mem":
             grid_tiers[tier_of(box)] += 1
             if box[0] < die_lx + GRID_LIMIT_FRACTION * die_width:
                 misplaced_memories.append(name)
-        elif role == "u_scratch_mem" and tier_of(box) != "north":
-            misplaced_memories.append(name)
     result.item("regions", not misplaced_memories and grid_tiers == {"north": 6, "south": 6},
                 f"out of their region: {misplaced_memories[:3] or 'none'}, grid memories by tier {dict(grid_tiers)}")
 
