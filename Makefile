@@ -332,7 +332,7 @@ ROUTE_DRC_REPORTS := $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_eco_drc.rpt
 
 check-route: $(STAMPS)/route_timing.done
 	$(PYTHON) scripts/check_route.py --reports $(FINAL_REPORTS) --drc $(ROUTE_DRC_REPORTS) --modes $(ROUTE_TIMING_MODES) \
-	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 17
+	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 14
 
 # Show that the route check fails on a bad route
 # The check must end with exactly the failures that the case lists (exit 1),

@@ -76,22 +76,38 @@ proc ::place_beside_memory_pin {macro buffer {pin_name A_CLK}} {
   $inst setLocation $x $pin_y
 }
 
+# Give each memory its window of lead
+# A memory whose read data enter their register at the next edge needs 0.2
+# to 0.4 ns of lead for that path, and gets the window round 0.28 ns. The
+# capture memory's read register takes its data at the second edge, so the
+# lead serves only its input hold, which is 0.85 ns on the address and
+# 1.05 ns on the data at the slow corner. It gets the window round 0.8 ns,
+# which with a register's 0.35 to 0.4 ns from clock to output covers the
+# address with no delay cell and leaves the data a few tens of ps to find.
+# The lead costs the inputs as much setup, of which they have over 5 ns.
+proc ::lead_window {macro} {
+  if {[string match u_cap_mem.* $macro]} {
+    return {0.76 0.8 0.84 1.0}
+  }
+  return {0.24 0.28 0.32 0.4}
+}
+
 # Delay a memory that the tree clocks too early
-# The plan wants each memory 0.2 to 0.4 ns ahead. Repair and routing after
-# the tree add 0.02 to 0.08 ns to the lead, so a memory more than 0.32 ns
-# ahead here gets buffers on its clock pin, one at a time and each of the
-# size that brings the lead nearest 0.28 ns, up to three. The read data's
-# setup gains with every picosecond of lead, and in L24 a memory balanced
-# to 0.204 ns left its read path 0.271 ns, under the block's 0.30 ns. One
-# that is less than 0.2 ns ahead is left to the report, because it would
-# need an earlier tap.
+# Repair and routing after the tree add 0.02 to 0.08 ns to the lead, so a
+# memory ahead of its window here gets buffers on its clock pin, one at a
+# time and each of the size that brings the lead nearest the window's aim,
+# up to three. The read data's setup gains with every picosecond of lead,
+# and in L24 a memory balanced to 0.204 ns left its read path 0.271 ns,
+# under the block's 0.30 ns. One that is short of its window is left to the
+# report, because it would need an earlier tap.
 proc ::balance_memory_clocks {} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   foreach macro [::memories] {
+    lassign [::lead_window $macro] low aim high most
     set lead [lindex [::memory_clock_lead $macro] 0]
     set start $lead
     set added {}
-    while {$lead > 0.32 && [llength $added] < 3} {
+    while {$lead > $high && [llength $added] < 3} {
       set name [string map {. _} $macro]_clock_delay
       set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [get_pins $macro/A_CLK] \
         -buffer_name $name -net_name ${name}_net]
@@ -102,14 +118,14 @@ proc ::balance_memory_clocks {} {
         ::place_beside_memory_pin $macro $buffer
         estimate_parasitics -placement
         set trial [lindex [::memory_clock_lead $macro] 0]
-        set miss [expr {abs($trial - 0.28) + ($trial < 0.24 || $trial > 0.32 ? 1.0 : 0.0)}]
+        set miss [expr {abs($trial - $aim) + ($trial < $low || $trial > $high ? 1.0 : 0.0)}]
         if {$best eq "" || $miss < [lindex $best 2]} {
           set best [list $size $trial $miss]
         }
       }
       # Take the buffer out again when no size lands in the window and the
-      # lead without it is within the plan's 0.4 ns
-      if {[lindex $best 2] >= 1.0 && $lead <= 0.4} {
+      # lead without it is within the plan's bound
+      if {[lindex $best 2] >= 1.0 && $lead <= $most} {
         remove_buffers [get_cells [get_full_name $buffer]]
         estimate_parasitics -placement
         set lead [lindex [::memory_clock_lead $macro] 0]

@@ -145,6 +145,8 @@ def main():
                         help="number of memories whose clock lead the functional mode's report must give")
     parser.add_argument("--lead", nargs=2, type=float, default=(0.2, 0.4), metavar=("LEAST", "MOST"),
                         help="range of each memory's clock lead on its own registers at the slow corner, in ns")
+    parser.add_argument("--capture-lead", nargs=2, type=float, default=(0.6, 1.0), metavar=("LEAST", "MOST"),
+                        help="range of the capture memory's lead (u_cap_mem), whose reads take two cycles, in ns")
     args = parser.parse_args()
 
     result = Result()
@@ -199,7 +201,9 @@ def main():
 
     # Memory clock lead at the slow corner
     # The plan balances every memory's clock pin ahead of its own registers,
-    # which the read path needs at the slow corner.
+    # which the read path needs at the slow corner. The capture memory's
+    # read register takes its data at the second edge, and its lead is set
+    # for the hold of its inputs instead.
     path = os.path.join(args.reports, "5_memory_clock_func_slow.txt")
     if not os.path.isfile(path):
         result.error(f"missing memory clock report {path}")
@@ -211,8 +215,10 @@ def main():
         elif len(leads) != args.memories:
             result.error(f"{path} lists {len(leads)} memories, not {args.memories}")
         else:
-            least, most = args.lead
-            outside = sorted((lead, name) for name, lead in leads.items() if not least <= lead <= most)
+            def window(name):
+                return args.capture_lead if name.startswith("u_cap_mem") else args.lead
+            outside = sorted((lead, name) for name, lead in leads.items()
+                             if not window(name)[0] <= lead <= window(name)[1])
             detail = f"leads from {min(leads.values()):.3f} to {max(leads.values()):.3f} ns over {len(leads)} memories"
             if outside:
                 detail += ", outside " + ", ".join(f"{name} {lead:.3f}" for lead, name in outside)
