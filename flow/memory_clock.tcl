@@ -78,25 +78,25 @@ proc ::place_beside_memory_pin {macro buffer {pin_name A_CLK}} {
 
 # Give each memory its window of lead
 # A memory whose read data enter their register at the next edge needs 0.2
-# to 0.4 ns of lead for that path, and gets the window round 0.28 ns. The
+# to 0.4 ns of lead at the routed design, and gets the window round 0.22 ns
+# here, because repair and routing added 0.06 to 0.13 ns to it in L59. The
 # capture memory's read register takes its data at the second edge, so the
 # lead serves only its input hold, which is 0.85 ns on the address and
-# 1.05 ns on the data at the slow corner. It gets the window round 0.8 ns,
-# which with a register's 0.35 to 0.4 ns from clock to output covers the
-# address with no delay cell and leaves the data a few tens of ps to find.
-# The lead costs the inputs as much setup, of which they have over 5 ns.
+# 1.05 ns on the data at the slow corner. A register gives 0.35 to 0.4 ns
+# from clock to output, so a lead near 0.8 ns leaves few inputs a delay
+# cell, where 0.28 ns would leave every data input some 0.4 ns short. The
+# lead costs the inputs as much setup, which their full cycle has to spare.
 proc ::lead_window {macro} {
   if {[string match u_cap_mem.* $macro]} {
     return {0.76 0.8 0.84 1.0}
   }
-  return {0.24 0.28 0.32 0.4}
+  return {0.18 0.22 0.26 0.3}
 }
 
 # Delay a memory that the tree clocks too early
-# Repair and routing after the tree add 0.02 to 0.08 ns to the lead, so a
-# memory ahead of its window here gets buffers on its clock pin, one at a
-# time and each of the size that brings the lead nearest the window's aim,
-# up to three. The read data's setup gains with every picosecond of lead,
+# A memory ahead of its window gets buffers on its clock pin, one at a time
+# and each of the size that brings the lead nearest the window's aim, up to
+# three. The read data's setup gains with every picosecond of lead,
 # and in L24 a memory balanced to 0.204 ns left its read path 0.271 ns,
 # under the block's 0.30 ns. One that is short of its window is left to the
 # report, because it would need an earlier tap.

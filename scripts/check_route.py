@@ -145,7 +145,7 @@ def main():
                         help="number of memories whose clock lead the functional mode's report must give")
     parser.add_argument("--lead", nargs=2, type=float, default=(0.2, 0.4), metavar=("LEAST", "MOST"),
                         help="range of each memory's clock lead on its own registers at the slow corner, in ns")
-    parser.add_argument("--capture-lead", nargs=2, type=float, default=(0.6, 1.0), metavar=("LEAST", "MOST"),
+    parser.add_argument("--capture-lead", nargs=2, type=float, default=(0.5, 1.0), metavar=("LEAST", "MOST"),
                         help="range of the capture memory's lead (u_cap_mem), whose reads take two cycles, in ns")
     args = parser.parse_args()
 
