@@ -81,6 +81,20 @@ L46    exp.      global route       n/a          n/a        n/a        39       
 F14    975b01c   sign-off (all)     +0.474 ns    0          +0.117 ns  11        0      die 6.226 mm2          ``signoff-9.rst``
 T7     d66527c   sign-off (ir)      n/a          n/a        n/a        n/a       n/a    die 6.226 mm2          ``signoff-9.rst``
 F15    de42d99   sign-off (all)     +0.474 ns    0          +0.117 ns  11        0      die 6.226 mm2          ``signoff-9.rst``
+L47    exp.      global route       n/a          n/a        n/a        458       n/a    die 6.042 mm2          ``layout-47.rst``
+L48    exp.      global route       n/a          n/a        n/a        307       n/a    die 6.042 mm2          ``layout-47.rst``
+L49    exp.      global route       n/a          n/a        n/a        1,058     n/a    die 6.042 mm2          ``layout-47.rst``
+L50    exp.      global route       n/a          n/a        n/a        57        n/a    die 6.042 mm2          ``layout-47.rst``
+L51    exp.      global route       n/a          n/a        n/a        57        n/a    die 6.042 mm2          ``layout-47.rst``
+L52    exp.      global route       n/a          n/a        n/a        76        n/a    die 6.042 mm2          ``layout-47.rst``
+L53    exp.      global route       n/a          n/a        n/a        146       n/a    die 6.042 mm2          ``layout-47.rst``
+L54    exp.      global route       n/a          n/a        n/a        226       n/a    die 6.042 mm2          ``layout-47.rst``
+L55    exp.      global route       n/a          n/a        n/a        70        n/a    die 6.042 mm2          ``layout-47.rst``
+L56    exp.      global route       n/a          n/a        n/a        112       n/a    die 6.042 mm2          ``layout-47.rst``
+L57    exp.      global route       n/a          n/a        n/a        164       n/a    die 6.042 mm2          ``layout-47.rst``
+L58    exp.      global route       n/a          n/a        n/a        67        n/a    die 6.042 mm2          ``layout-47.rst``
+L59    a119d7b   GDS                -1.808 ns    n/a        +0.110 ns  70        0      die 6.042 mm2          ``layout-47.rst``
+L60    fbf60e0   GDS                -1.808 ns    -114.8 ns  +0.106 ns  54        0      1.954 mm2, 74%         ``layout-47.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -121,7 +135,13 @@ checks on L37. L44 and L45 are the ring and stitch trials of the metal-only ECO 
 slack is the sign-off command's. L43 is the layout of release 2.0. F14 is
 every check on L43 with ``--record``, its static drop stopped on 1.x's power
 sources, and T7 the drop alone once they were moved. F15 is the release run
-of 2.0, which rebuilt L43 from a fresh clone.
+of 2.0, which rebuilt L43 from a fresh clone. L47 to L60 are release 3.0's,
+with one capture macro on a smaller outline again. Runs marked exp. ran in
+copies of the working tree between commits b6374ef and a119d7b with the
+change that their record gives, and stopped after the global route. The
+setup of L59 and L60 is the capture macro's read data timed in one cycle,
+before the constraints give it two. With those two cycles it is +0.369 ns
+and +0.170 ns.
 
 ``signoff.csv`` holds the main figures of run F14 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. Its rows of
