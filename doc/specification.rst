@@ -879,14 +879,14 @@ Floorplan
 Die and utilization
 -------------------
 
-The die is a 3:2 rectangle, wide east to west. Release 2.0 is a derivative
-on a smaller slot, so its core is sized for 70% utilization, against 62% for
-releases 1.0 to 1.2. Utilization is counted as the standard-cell area of the
-scan-inserted netlist, plus the spare cells, plus the macro area, over the
-core area. Synthesis buffers are left out of the count because layout
-removes them, and every flop counts with the area of its scan twin. A margin
-of five rows (18.90 um) is kept round the core for the supply ring, which
-takes 16.5 um, and the pin wiring.
+The die is a 3:2 rectangle, wide east to west. Releases 2.0 and 3.0 are
+derivatives on smaller slots, so their cores are sized for 70% utilization,
+against 62% for releases 1.0 to 1.2. Utilization is counted as the
+standard-cell area of the scan-inserted netlist, plus the spare cells, plus
+the macro area, over the core area. Synthesis buffers are left out of the
+count because layout removes them, and every flop counts with the area of
+its scan twin. A margin of five rows (18.90 um) is kept round the core for
+the supply ring, which takes 16.5 um, and the pin wiring.
 
 The floorplan script solves the 3:2 die for the core that the count needs
 and rounds the core up to whole sites and rows. The outline that it gave is
@@ -894,56 +894,65 @@ fixed in the layout settings, and the placement check holds the layout to it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Item
+     - Release 3.0
      - Release 2.0
      - Releases 1.0 to 1.2
    * - cells without synthesis buffers
+     - 1.448 mm2
      - 1.468 mm2
      - 1.456 mm2
    * - scan increment
+     - 0.251 mm2 (17,287 flops)
      - 0.255 mm2 (17,571 flops)
      - 0.255 mm2 (17,569 flops)
    * - spare cells, with their ties and diodes
      - 0.026 mm2 (100 clusters)
+     - 0.026 mm2 (100 clusters)
      - not counted
    * - memories
+     - 2.373 mm2
      - 2.481 mm2
      - 2.481 mm2
    * - target utilization
      - 70%
+     - 70%
      - 62%
    * - core
+     - 2972.64 x 1969.38 um
      - 3018.24 x 1999.62 um
      - 3194.88 x 2120.58 um
    * - die
+     - 3010.44 x 2007.18 um, 6.042 mm2
      - 3056.04 x 2037.42 um, 6.226 mm2
      - 3232.68 x 2158.38 um, 6.977 mm2
    * - utilization of the netlist at the floorplan
+     - 70.0%
      - 70.1%
      - 62.1%
    * - utilization once placed
+     - 72.2%
      - 72.4%
      - 64.0%
 
-The outline was sized and fixed before each spare output got its antenna
-diode, which added 0.006 mm2 of cells, so the netlist now gives 70.1% in
-it. The die must stay within 6.26 mm2, the slot of the next tag chip. It
-has 0.034 mm2 to spare. The floorplan step stops above 72%, because placement
-adds about 4.5 points of repair, clock and hold cells, and a netlist at 72%
-would then reach the 77% that the placement check allows.
+The die of release 3.0 must stay within 6.115 mm2 and has 0.073 mm2 to
+spare. The floorplan step stops above 72%, because placement adds about 4.5
+points of repair, clock and hold cells, and a netlist at 72% would then
+reach the 77% that the placement check allows.
 
 Macros
 ------
 
 All macros stand in R90 or R270, which makes a 512x64 macro 191.34 um wide
-and 784.48 um tall. They sit in two tiers, flush with the north and south
-core edges, in column pairs whose pin edges face a common vertical channel.
-The channel holds the read registers, the collars and, in the grid block, the
-transport and phase registers. The two tiers take 2 x 784.48 = 1,568.96 um of
-the 1,999.62 um core height and leave 430.66 um between them. With a 10 um
-halo on each tier, 410.66 um of that middle band is placeable. The band
+and the 2048x64 capture macro 626.70 um wide, both 784.48 um tall. They sit
+in two tiers, flush with the north and south core edges. The grid macros
+stand in column pairs whose pin edges face a common vertical channel, which
+holds the read, transport and phase registers, the address registers, the
+phase generators and the collars. The two tiers take 2 x 784.48 = 1,568.96 um
+of the 1,969.38 um core height and leave 400.42 um between them. With a
+10 um halo on each tier, 380.42 um of that middle band is placeable. The band
 carries the data flow from west to east.
 
 The floorplan script derives every position from the macros' LEF sizes, the
@@ -958,46 +967,58 @@ on the core edge.
    * - Region
      - Width (um)
      - Contents
-   * - capture pairs
-     - 2 x 191.34 + 120 = 502.68, from the west core edge
-     - ``u_cap_mem[0..3]`` as one pair in each tier, a 120 um channel with
-       their read registers and collars, the front-end port and capture
-       logic in the middle band
+   * - capture block
+     - 626.70 + 120 = 746.70, from the west core edge
+     - ``u_cap_mem`` in the north tier with its pins east, a 120 um channel
+       in front of them with its read register and collar, the front-end
+       port and capture logic in the middle band
    * - array
-     - 857.22, what the core leaves between the two blocks and their
-       10 um halos
-     - the lanes, tap line, replay and energy unit, ``u_scratch_mem`` in the
-       north tier at the east end, back to back with the first grid pair
+     - 537.42 in the north tier, what the core leaves between the two
+       blocks and their 10 um halos, and the south tier's west end
+     - the lanes, tap line, replay and energy unit, ``u_scratch_mem`` in
+       the south-west corner with its pins east
    * - grid pairs
-     - 6 x 191.34 + 140 + 170 + 140 + 2 x 20 = 1,638.04, to the east core
+     - 6 x 191.34 + 140 + 200 + 140 + 2 x 20 = 1,668.04, to the east core
        edge
      - three pairs of ``u_grid_mem`` in each tier (0 to 5 north, 6 to 11
-       south), with read, transport and phase registers, address registers,
-       phase generators and collars in the channels, then the adder tree,
-       peak list and APB bridge in the middle band
+       south), the registers, phase generators and collars in the channels,
+       then the adder tree, peak list and APB bridge in the middle band
 
 The grid block stands against the east edge, and the array takes what is
 left. Each channel carries the interfaces of two memories to the middle
 band, so its width is set by routing, not by the cells in it. In 1.x the
 channels were kept free of logic during global placement. On the smaller
-core that left the array and the grid block's middle band too full, so in
-2.0 global placement may fill each channel to a quarter of its area. The
-middle grid pair's channel is 30 um wider than the outer ones, because the
-read data and the phase generators of all twelve grids meet at its mouths.
+cores of 2.0 and 3.0 that left the array and the grid block's middle band
+too full, so global placement may fill each channel to a quarter of its
+area. The middle grid pair's channel is 60 um wider than the outer ones,
+because the read data and the phase generators of all twelve grids meet at
+its mouths. The capture macro fills the north tier's west end, and the
+scratch stands in the corner that this leaves free in the south tier, so
+that the array's east end is open in both tiers to the logic that the grid
+block's middle band sheds.
+
+The capture macro's read register takes its data at the second edge after
+the read, so the macro needs no clock lead for its reads. Its inputs need
+0.85 ns of hold on the address and controls and 1.05 ns on the data at the
+slow corner, so it keeps 0.5 to 1.0 ns of lead, against 0.2 to 0.4 ns for
+the other macros, and the delay cells that its data inputs still need stand
+in its channel (53 cells, 0.0006 mm2, in layout L60).
 
 Region budget
 ~~~~~~~~~~~~~
 
-Before the first layout of 2.0, the cells that layout L27 of release 1.2
+Before the first layout of 3.0, the cells that layout L43 of release 2.0
 placed in each region were set against that region's free area in the new
-core. With the arrangement of 1.x the array would reach 71% and the grid
-block's middle band 65%, while the grid channels held 14%. Run L29 confirmed
-it and overflowed by 1,215 tracks in that band. The table gives the free
-area of each region in 2.0 (the core less the macros and their halos), the
-cells placed there and the density, at placement and in the final layout,
-from layout L43. Every region stays under 70% once placed. The grid
-block's middle band ends at 73.5%, with the clock buffers, repair and hold
-cells that the later stages add.
+core, with the capture macro in the north tier and the scratch and grid
+pairs as in 2.0. The array and the capture block's middle band had room
+(66% and 47%), while the grid block's middle band would have placed at 73%
+and ended at 79%. Global placement sheds the excess into the array, and the
+arrangement keeps the array's east end open in both tiers for it. The table
+gives the free area of each region in 3.0 (the core less the macros and
+their halos), the cells placed there and the density, at placement and in
+the final layout, from layout L60. The array includes the south tier's west
+end. Every region stays under 70% once placed, and the grid block's middle
+band ends at 71.9%.
 
 .. list-table::
    :header-rows: 1
@@ -1009,39 +1030,39 @@ cells that the later stages add.
      - Placed density
      - Final density
    * - array
-     - 1.634
-     - 1.077
-     - 65.9%
-     - 69.1%
+     - 1.582
+     - 1.040
+     - 65.7%
+     - 68.6%
    * - grid block, middle band
-     - 0.672
-     - 0.456
-     - 67.8%
-     - 73.5%
+     - 0.642
+     - 0.429
+     - 66.7%
+     - 71.9%
    * - capture block, middle band
-     - 0.206
-     - 0.136
-     - 65.8%
-     - 69.3%
+     - 0.292
+     - 0.188
+     - 64.4%
+     - 66.7%
    * - grid channels and back gaps
-     - 0.620
-     - 0.171
-     - 27.7%
-     - 30.2%
-   * - capture channels
-     - 0.158
-     - 0.049
-     - 31.3%
-     - 33.4%
+     - 0.659
+     - 0.176
+     - 26.8%
+     - 29.2%
+   * - capture channel
+     - 0.086
+     - 0.019
+     - 21.7%
+     - 23.0%
    * - whole core
-     - 3.293
-     - 1.889
-     - 57.3%
-     - 60.8%
+     - 3.262
+     - 1.852
+     - 56.8%
+     - 59.9%
 
 The arrangements that were compared, each at the flow's global route after
-the clock tree and its repair, are recorded in *Layouts 29 to 38* in
-``runs/``.
+the clock tree and its repair, are recorded in *Layouts 29 to 38* for 2.0
+and *Layouts 47 to 60* for 3.0 in ``runs/``.
 
 Every net that spans a region (tap line, wiped samples, readout, grid data) is
 driven by a register at each end of its span and has the whole cycle.
@@ -1051,7 +1072,8 @@ Pins and clock entry
 
 The front-end port and ``clk`` are on the west edge, APB, ``pclk``,
 ``presetn`` and ``irq`` on the east edge in the middle band, and the test and
-BIST pins on the south edge between the capture and grid pairs. The clock
+BIST pins on the south edge between the scratch and the grid pairs, centred
+at the same fraction of the width (0.3143) as in release 2.0. The clock
 enters at the middle of the west edge, and its trunk runs to the die centre,
 where the first-level gates sit. The pin order and positions are given in
 *WARMINSTER-ACQ integration*, section Pins.
