@@ -136,8 +136,10 @@ export SETUP_SLACK_MARGIN = 0.2
 # Memory and register inputs under 0.12 ns of hold on the routed design get
 # a delay cell, as long as their setup slack stays above 0.5 ns. The margin
 # covers the 8 ps by which the flow's routed hold read better than
-# sign-off's.
-export ECO_HOLD_MARGIN = 0.12
+# sign-off's in 2.0. At 0.12 ns the routed hold of L65 ended at 0.095 ns, on
+# the grids whose clock lead routing had shortened, so 3.0 repairs to
+# 0.145 ns.
+export ECO_HOLD_MARGIN = 0.145
 export ECO_SETUP_FLOOR = 0.5
 
 # Setup ECO

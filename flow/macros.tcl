@@ -18,6 +18,7 @@ set grid_channel [expr {140 * $dbu}]
 set ::pin_halo [expr {5 * $dbu}]
 set ::back_halo [expr {10 * $dbu}]
 set ::channel_density 25
+set ::middle_channel_density 12
 set ::band_halo [expr {10 * $dbu}]
 set back_gap [expr {2 * $::back_halo}]
 
@@ -91,13 +92,13 @@ proc place_memory {inst x y orient core_side} {
 # that the logic beside the memories stays there without crowding the
 # memory nets at the channel's mouth. flow/spares.tcl removes the limit
 # before detailed placement.
-proc place_pair {west east x channel y tier} {
+proc place_pair {west east x channel y tier density} {
   place_memory $west $x $y R90 $tier
   place_memory $east [expr {$x + $::memory_width + $channel}] $y R270 $tier
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   create_blockage -region [list [expr {($x + $::memory_width) / double($dbu)}] [expr {$y / double($dbu)}] \
     [expr {($x + $::memory_width + $channel) / double($dbu)}] [expr {($y + $::memory_height) / double($dbu)}]] \
-    -max_density $::channel_density
+    -max_density $density
 }
 
 set north_y [expr {$core_uy - $::memory_height}]
@@ -118,13 +119,24 @@ create_blockage -region [list [expr {($core_lx + $capture_width) / double($dbu)}
 # the phase generators of all twelve grids meet at its mouths. At 30 um
 # wider, as in release 2.0, the shorter band of this outline left the global
 # router 307 tracks over at them (L48), and at 60 um 57 (L50).
+# Every net between a channel and the band crosses the channel's mouth on
+# Metal2 or Metal4, since the memories block both. Filled to a quarter, the
+# middle channel took logic whose nets brought 590 of them to the south
+# mouth (L61), about the mouth's 600 free vertical tracks, against 393 in
+# release 2.0. Its logic is therefore held to 12% of its area, which brought
+# the mouths to 456 and 468 nets (L62). Holding it to 8% or moving the limit
+# to the outer channels put more nets across the band west of the middle
+# channel and raised the overflow (L63, L64, L66, L68).
 set channels [list $grid_channel [expr {$grid_channel + 60 * $dbu}] $grid_channel]
+set densities [list $::channel_density $::middle_channel_density $::channel_density]
 set grid_width [expr {6 * $::memory_width + [tcl::mathop::+ {*}$channels] + 2 * $back_gap}]
 set grid_lx [expr {$core_ux - $grid_width}]
 set x $grid_lx
-foreach pair {0 1 2} channel $channels {
-  place_pair [lindex $grid [expr {2 * $pair}]] [lindex $grid [expr {2 * $pair + 1}]] $x $channel $north_y north
-  place_pair [lindex $grid [expr {2 * $pair + 6}]] [lindex $grid [expr {2 * $pair + 7}]] $x $channel $south_y south
+foreach pair {0 1 2} channel $channels density $densities {
+  place_pair [lindex $grid [expr {2 * $pair}]] [lindex $grid [expr {2 * $pair + 1}]] $x $channel $north_y north \
+    $density
+  place_pair [lindex $grid [expr {2 * $pair + 6}]] [lindex $grid [expr {2 * $pair + 7}]] $x $channel $south_y south \
+    $density
   set x [expr {$x + 2 * $::memory_width + $channel + $back_gap}]
 }
 

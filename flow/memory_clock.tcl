@@ -78,8 +78,11 @@ proc ::place_beside_memory_pin {macro buffer {pin_name A_CLK}} {
 
 # Give each memory its window of lead
 # A memory whose read data enter their register at the next edge needs 0.2
-# to 0.4 ns of lead at the routed design, and gets the window round 0.22 ns
-# here, because repair and routing added 0.06 to 0.13 ns to it in L59. The
+# to 0.4 ns of lead at the routed design, and gets the window round 0.30 ns
+# here. Repair and routing moved the leads by -0.07 to +0.05 ns between the
+# tree and the routed layout (L62 to L65), the south middle grids losing
+# most, so at 0.22 ns four grids ended under 0.2 ns in L62 and at 0.28 ns
+# one did in L65. The
 # capture memory's read register takes its data at the second edge, so the
 # lead serves only its input hold, which is 0.85 ns on the address and
 # 1.05 ns on the data at the slow corner. A register gives 0.35 to 0.4 ns
@@ -90,7 +93,7 @@ proc ::lead_window {macro} {
   if {[string match u_cap_mem.* $macro]} {
     return {0.76 0.8 0.84 1.0}
   }
-  return {0.18 0.22 0.26 0.3}
+  return {0.28 0.30 0.32 0.36}
 }
 
 # Delay a memory that the tree clocks too early
