@@ -718,18 +718,18 @@ check-power-sources-bad:
 # width. Obstructions and antenna figures may change and are not compared.
 ABSTRACT_REFERENCE := views/reference/warminster_acq-1.0.lef
 # Release 3.0 takes the slot of release 2.0 in a smaller outline again, so
-# the built abstract is also held to 2.0's in derivative mode.
+# the built abstract is also held to 2.0's in derivative mode, and to 3.0's
+# own in exact mode.
 ABSTRACT_LAST_REFERENCE := views/reference/warminster_acq-2.0.lef
+ABSTRACT_RELEASE := views/reference/warminster_acq-3.0.lef
 .PHONY: check-abstract check-abstract-bad check-abstract-derivative-bad check-abstract-scaled
 check-abstract: $(STAMPS)/views.done
 	$(PYTHON) scripts/check_abstract.py --mode derivative --lef $(VIEW_DIR)/warminster_acq.lef \
 	  --reference $(ABSTRACT_REFERENCE)
-	@if [ -f $(ABSTRACT_LAST_REFERENCE) ]; then \
-	  $(PYTHON) scripts/check_abstract.py --mode derivative --lef $(VIEW_DIR)/warminster_acq.lef \
-	    --reference $(ABSTRACT_LAST_REFERENCE); \
-	else \
-	  echo "check-abstract: no $(ABSTRACT_LAST_REFERENCE), comparison with 2.0 not run"; \
-	fi
+	$(PYTHON) scripts/check_abstract.py --mode derivative --lef $(VIEW_DIR)/warminster_acq.lef \
+	  --reference $(ABSTRACT_LAST_REFERENCE)
+	$(PYTHON) scripts/check_abstract.py --mode exact --lef $(VIEW_DIR)/warminster_acq.lef \
+	  --reference $(ABSTRACT_RELEASE)
 
 # The case's LEF is written by tests/cases/check_abstract_bad/make_lef.py.
 # Each fault must fail once, and nothing else.
