@@ -443,16 +443,19 @@ runs, and a refused one sets both outputs to 1 at once, so a tester that
 waits for done sees a failure. BIST overwrites every macro. The full rules
 are in *WARMINSTER-ACQ interface*, section Memory BIST.
 
-A test takes 10,262 ``clk`` cycles (78.4 us at 130.944 MHz) from the rising
-edge of ``mbist_start`` to the rise of ``mbist_done``, on the RTL in run F14
-(``bist_fail`` run). The routed netlist of layout L43 gives the same count
-in the four-state simulator (``make bench-netlist BENCH_RUN=bist_fail``),
-and fails on a stuck data bit and on a stuck address bit. The specification
-derives about 10,300 cycles from two March C- passes of 10,240 cycles and
-the switching of the BIST ports. Set your tester's time-out above it. A
-test that finds a fault takes as long, and the same run shows
-``mbist_fail`` rising with ``mbist_done`` for a stuck data bit in a 512x64
-macro and a stuck address bit in the 512x32 macro.
+A test takes 81,941 ``clk`` cycles (0.626 ms at 130.944 MHz) from the rising
+edge of ``mbist_start`` to the rise of ``mbist_done``, on the RTL (the
+``bist_fail`` run, and the capture-fault testbench ``make bist-capture``).
+The specification derives 81,920 cycles of March C- over the 2,048 rows of
+the capture memory at one operation every other cycle, which its access rule
+requires, and the switching of the BIST ports, about eight times release
+2.0's 10,262. Set your tester's time-out to 100,000 cycles (0.76 ms), about
+1.2 times the test. A test that finds a fault takes as long. The locked
+``bist_fail`` run shows ``mbist_fail`` rising with ``mbist_done`` for a stuck
+data bit in a 512x64 grid and a stuck address bit in the 512x32 scratch
+memory, and the capture-fault testbench for a stuck data bit and a stuck
+``A_ADDR[10]`` of the 2048x64 capture memory, on the RTL and on the final
+netlist (``make bist-capture-netlist``).
 
 Power
 =====
