@@ -96,6 +96,14 @@ L57    exp.      global route       n/a          n/a        n/a        164      
 L58    exp.      global route       n/a          n/a        n/a        67        n/a    die 6.042 mm2          ``layout-47.rst``
 L59    a119d7b   GDS                -1.808 ns    n/a        +0.110 ns  70        0      die 6.042 mm2          ``layout-47.rst``
 L60    fbf60e0   GDS                -1.808 ns    -114.8 ns  +0.106 ns  54        0      1.954 mm2, 74%         ``layout-47.rst``
+L61    ca42b82   GDS                +0.352 ns    0          +0.119 ns  369       0      die 6.042 mm2          ``layout-47.rst``
+L62    exp.      GDS                +0.304 ns    0          +0.097 ns  57        0      die 6.042 mm2          ``layout-47.rst``
+L63    exp.      global route       n/a          n/a        n/a        228       n/a    die 6.042 mm2          ``layout-47.rst``
+L64    exp.      global route       n/a          n/a        n/a        176       n/a    die 6.042 mm2          ``layout-47.rst``
+L65    exp.      GDS                +0.340 ns    0          +0.095 ns  49        0      die 6.042 mm2          ``layout-47.rst``
+L66    exp.      global route       n/a          n/a        n/a        77        n/a    die 6.042 mm2          ``layout-47.rst``
+L67    f6922bb   GDS                +0.402 ns    0          +0.123 ns  50        0      1.954 mm2, 74%         ``layout-47.rst``
+L68    exp.      GDS                +0.423 ns    0          +0.113 ns  62        0      die 6.042 mm2          ``layout-47.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -145,7 +153,10 @@ copies of the working tree between commits b6374ef and a119d7b with the
 change that their record gives, and stopped after the global route. The
 setup of L59 and L60 is the capture macro's read data timed in one cycle,
 before the constraints give it two. With those two cycles it is +0.369 ns
-and +0.170 ns.
+and +0.170 ns. L61 to L68 ran at 8 threads with the multicycle in the
+constraints, the runs marked exp. in the working build between commits
+ca42b82 and f6922bb with the change that their record gives. L67 is the
+layout of release 3.0.
 
 ``signoff.csv`` holds the main figures of run F14 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of

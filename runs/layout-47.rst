@@ -196,13 +196,98 @@ multicycle. The placement check passes on the placed and the final DEF
 against the abstracts of 1.0 and 2.0, with the south pins centred at 0.3143
 of the width as in 2.0.
 
+L61 to L68: with the capture multicycle
+---------------------------------------
+
+From L61 on the constraints hold the capture memory's multicycle (commit
+6418d9e), and every run is ``make finish route-timing check-route`` at 8
+threads, the project's count, in the working build (4 to 6 minutes from
+synthesis). The global route changes with the thread count: L61 is L60's
+arrangement at 8 threads with the multicycle, and it ended at 369 tracks,
+all at the mouths of the middle grid channels.
+
+Every net between a channel and the middle band crosses the channel's
+mouth on Metal2 or Metal4, since the memories block both. Counted from the
+placed DEF, 590 nets joined the south middle channel to the band in L61
+(533 in the north one), against 393 and 406 in L43. The mouth of a 200 um
+channel has about 600 vertical tracks after the router's reserve, so the
+middle channels were full. The channel's density limit for global
+placement, not its width, sets that count: filled to a quarter, the wider
+channel took more logic, and its nets leave through the same mouth. L62
+holds the middle channel to 12% and leaves the outer ones at 25%.
+
+=====  ===================================================  ========  ====================  ==============
+Run    Change                                               Overflow  Mouth nets, middle    Setup, hold
+                                                                      channels (S, N)       routed
+=====  ===================================================  ========  ====================  ==============
+L61    L60 at 8 threads, with the multicycle                369       590, 533              +0.352, +0.119
+L62    middle channel limited to 12%                        57        468, 456              +0.304, +0.097
+L63    L62, outer channels 18% (west) and 30% (east),       228                             n/a
+       leads aimed at 0.28 ns
+L64    L63, middle channel 8%                               176                             n/a
+L65    L62, leads aimed at 0.28 ns                          49                              +0.340, +0.095
+L66    L65, east channel 20%                                77                              n/a
+L67    L65, leads aimed at 0.30 ns, hold ECO to 0.145 ns    50                              +0.402, +0.123
+L68    L67, west channel 18%                                62                              +0.423, +0.113
+=====  ===================================================  ========  ====================  ==============
+
+Overflow is the global router's total after the post-tree repair, in
+tracks. Setup and hold are the routed design's worst slack in the flow's
+own timing (slow and fast corner, every mode), in ns. L63, L64 and L66 were
+stopped in detailed routing once their global route had ranked them.
+
+With the middle channels relieved, what is left is horizontal congestion
+on a line across the middle band at x = 2,040 to 2,060 um, the west edge of
+the middle channels, where their nets turn west and meet the band's traffic
+between the grid block and the array, and at the two mouth corners beside
+grids 1 and 2 (7 and 8). Moving logic east of that line (an east channel at
+30%, L63) or out of the channels into the band (L64, L66, L68) raised it.
+
+Routing moved the grids' clock leads between the tree and the routed layout
+by -0.07 to +0.05 ns, the south middle grids losing most. With the aim at
+0.22 ns four grids ended under 0.2 ns in L62, and at 0.28 ns one did in L65.
+L67 aims at 0.30 ns. The hold ECO's margin goes from 0.12 to 0.145 ns,
+since L65 ended at 0.095 ns on the inputs of a grid whose lead routing had
+shortened.
+
+L67 is the layout of release 3.0 (commit f6922bb, views at abefb9b)::
+
+    [INFO GRT-9010] 49 gcell edges exceed the adjusted capacity by 50 tracks; all have free tracks.
+    check_route: pass route_memory_clock_func_slow: leads from 0.225 to 0.835 ns over 14 memories
+    check_route: summary: setup WNS 0.402 ns (func slow), TNS 0.00 ns, hold WNS 0.123 ns (func fast), hold TNS 0.00 ns, DRC 0
+
+===================================  ======================  ======================  ======================
+Figure                               L43 (2.0)               L60                     L67 (3.0)
+===================================  ======================  ======================  ======================
+Global-route overflow                11 tracks               54 tracks               50 tracks
+Router fill, tightest area           112%, 0.5% above 100%   108%, 0.4% above 100%   114%, 0.6% above 100%
+Router DRC, route and hold ECO       0, 0                    0, 0                    0, 0
+Utilization, placed and final        72.4%, 74.3%            72.2%, 73.9%            72.2%, 73.9%
+Array, placed and final              65.9%, 69.1%            65.7%, 68.6%            66.7%, 69.7%
+Capture band                         65.8%, 69.3%            64.4%, 66.7%            65.2%, 67.4%
+Grid band                            67.8%, 73.5%            66.7%, 71.9%            67.6%, 72.7%
+Capture channels                     31.3%, 33.4%            21.7%, 23.0%            22.1%, 23.2%
+Grid channels                        27.7%, 30.2%            26.8%, 29.2%            23.3%, 25.3%
+Slow insertion, min, mean, max       1.639, 1.970, 2.180 ns  1.578, 2.171, 2.341 ns  1.306, 2.067, 2.226 ns
+Memory leads, single-cycle           0.286 to 0.388 ns       0.267 to 0.378 ns       0.225 to 0.372 ns
+Capture macro lead                   n/a                     0.682 ns                0.835 ns
+Setup, slow corner                   +0.470 ns               -1.808 ns (see above)   +0.402 ns
+Hold, fast corner                    +0.120 ns               +0.106 ns               +0.123 ns
+Hold delay cells (ECO)               56                      22                      296
+Spare lattice                        100 clusters            100 of 113 points,      100 of 113 points,
+                                                             164 um pitch            164 um pitch
+===================================  ======================  ======================  ======================
+
+The bars of the slow insertion bind its mean and its latest register, and
+the block's port budgets count from the mean. L67's hold ECO inserted 296 delay cells, most on the memories'
+inputs, against 22 in L60, because its margin is 0.145 ns and the grid
+leads sit nearer 0.3 ns.
+
 Open and not run
 ----------------
 
-* The global-route overflow is 54 tracks, over the bar of 7.
-* Setup at the slow corner is +0.170 ns with the multicycle emulated, under
-  the block's 0.30 ns.
-* The tree's power (``make power-windows``), the sign-off command,
-  equivalence, the ECO trials and ``make ci`` were not run on L60.
-* The hold at the fast corner, +0.106 ns, is on ``scan_out[3]``, an output
-  port that the hold ECO does not treat.
+* The global-route overflow of L67 is 50 tracks, over the bar of 7. It lies
+  on the line across the middle band described above. Detailed routing is
+  clean.
+* The tree's power, the sign-off command, equivalence and the ECO trials on
+  L67 are in the records of run F16 and of the trials.
