@@ -101,7 +101,7 @@ L62    exp.      GDS                +0.304 ns    0          +0.097 ns  57       
 L63    exp.      global route       n/a          n/a        n/a        228       n/a    die 6.042 mm2          ``layout-47.rst``
 L64    exp.      global route       n/a          n/a        n/a        176       n/a    die 6.042 mm2          ``layout-47.rst``
 L65    exp.      GDS                +0.340 ns    0          +0.095 ns  49        0      die 6.042 mm2          ``layout-47.rst``
-L66    exp.      global route       n/a          n/a        n/a        77        n/a    die 6.042 mm2          ``layout-47.rst``
+L66    exp.      GDS                +0.445 ns    0          +0.112 ns  77        0      die 6.042 mm2          ``layout-47.rst``
 L67    f6922bb   GDS                +0.402 ns    0          +0.123 ns  50        0      1.954 mm2, 74%         ``layout-47.rst``
 L68    exp.      GDS                +0.423 ns    0          +0.113 ns  62        0      die 6.042 mm2          ``layout-47.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================

@@ -226,14 +226,14 @@ L63    L62, outer channels 18% (west) and 30% (east),       228                 
        leads aimed at 0.28 ns
 L64    L63, middle channel 8%                               176                             n/a
 L65    L62, leads aimed at 0.28 ns                          49                              +0.340, +0.095
-L66    L65, east channel 20%                                77                              n/a
+L66    L65, east channel 20%                                77                              +0.445, +0.112
 L67    L65, leads aimed at 0.30 ns, hold ECO to 0.145 ns    50                              +0.402, +0.123
 L68    L67, west channel 18%                                62                              +0.423, +0.113
 =====  ===================================================  ========  ====================  ==============
 
 Overflow is the global router's total after the post-tree repair, in
 tracks. Setup and hold are the routed design's worst slack in the flow's
-own timing (slow and fast corner, every mode), in ns. L63, L64 and L66 were
+own timing (slow and fast corner, every mode), in ns. L63 and L64 were
 stopped in detailed routing once their global route had ranked them.
 
 With the middle channels relieved, what is left is horizontal congestion
