@@ -162,16 +162,16 @@ from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
 mode = "func"
 sources.VDD = [
-  ["TopMetal1", 503.81, 2032.42],
-  ["TopMetal1", 1522.43, 2032.42],
-  ["TopMetal1", 2541.05, 2032.42],
-  ["TopMetal1", 758.465, 5.0],
-  ["TopMetal1", 2286.395, 5.0],
+  ["TopMetal1", 496.25, 2002.18],
+  ["TopMetal1", 1499.75, 2002.18],
+  ["TopMetal1", 2503.25, 2002.18],
+  ["TopMetal1", 747.125, 5.0],
+  ["TopMetal1", 2252.375, 5.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 514.81, 2032.42],
-  ["TopMetal1", 1533.43, 2032.42],
-  ["TopMetal1", 2552.05, 2032.42],
-  ["TopMetal1", 769.465, 5.0],
-  ["TopMetal1", 2297.395, 5.0],
+  ["TopMetal1", 507.25, 2002.18],
+  ["TopMetal1", 1510.75, 2002.18],
+  ["TopMetal1", 2514.25, 2002.18],
+  ["TopMetal1", 758.125, 5.0],
+  ["TopMetal1", 2263.375, 5.0],
 ]
