@@ -1069,7 +1069,10 @@ cores of 2.0 and 3.0 that left the array and the grid block's middle band
 too full, so global placement may fill each channel to a quarter of its
 area. The middle grid pair's channel is 60 um wider than the outer ones,
 because the read data and the phase generators of all twelve grids meet at
-its mouths. The capture macro fills the north tier's west end, and the
+its mouths. Every net between a channel and the middle band crosses the
+channel's mouth on Metal2 or Metal4, which the memories block, so the
+middle channel takes logic only to 12% of its area. Filled to a quarter it
+brought 590 nets to a mouth of about 600 free vertical tracks (layout L61). The capture macro fills the north tier's west end, and the
 scratch stands in the corner that this leaves free in the south tier, so
 that the array's east end is open in both tiers to the logic that the grid
 block's middle band sheds.
@@ -1077,9 +1080,11 @@ block's middle band sheds.
 The capture macro's read register takes its data at the second edge after
 the read, so the macro needs no clock lead for its reads. Its inputs need
 0.85 ns of hold on the address and controls and 1.05 ns on the data at the
-slow corner, so it keeps 0.5 to 1.0 ns of lead, against 0.2 to 0.4 ns for
-the other macros, and the delay cells that its data inputs still need stand
-in its channel (53 cells, 0.0006 mm2, in layout L60).
+slow corner, so it keeps 0.5 to 1.0 ns of lead (0.835 ns in layout L67),
+against 0.2 to 0.4 ns for the other macros, and the delay cells that its
+inputs still need stand in its channel. The channel's 0.086 mm2 of free
+area holds 0.020 mm2 of cells in L67, so the delay cells (about 50, under
+0.001 mm2) take under one point of it.
 
 Region budget
 ~~~~~~~~~~~~~
@@ -1093,9 +1098,9 @@ and ended at 79%. Global placement sheds the excess into the array, and the
 arrangement keeps the array's east end open in both tiers for it. The table
 gives the free area of each region in 3.0 (the core less the macros and
 their halos), the cells placed there and the density, at placement and in
-the final layout, from layout L60. The array includes the south tier's west
-end. Every region stays under 70% once placed, and the grid block's middle
-band ends at 71.9%.
+the final layout, from layout L67, the layout of release 3.0. The array
+includes the south tier's west end. Every region stays under 70% once
+placed, and the grid block's middle band ends at 72.7%.
 
 .. list-table::
    :header-rows: 1
@@ -1108,38 +1113,38 @@ band ends at 71.9%.
      - Final density
    * - array
      - 1.582
-     - 1.040
-     - 65.7%
-     - 68.6%
+     - 1.056
+     - 66.7%
+     - 69.7%
    * - grid block, middle band
      - 0.642
-     - 0.429
-     - 66.7%
-     - 71.9%
+     - 0.434
+     - 67.6%
+     - 72.7%
    * - capture block, middle band
      - 0.292
-     - 0.188
-     - 64.4%
-     - 66.7%
+     - 0.190
+     - 65.2%
+     - 67.4%
    * - grid channels and back gaps
      - 0.659
-     - 0.176
-     - 26.8%
-     - 29.2%
+     - 0.154
+     - 23.3%
+     - 25.3%
    * - capture channel
      - 0.086
      - 0.019
-     - 21.7%
-     - 23.0%
+     - 22.1%
+     - 23.2%
    * - whole core
      - 3.262
-     - 1.852
+     - 1.853
      - 56.8%
      - 59.9%
 
 The arrangements that were compared, each at the flow's global route after
 the clock tree and its repair, are recorded in *Layouts 29 to 38* for 2.0
-and *Layouts 47 to 60* for 3.0 in ``runs/``.
+and *Layouts 47 to 68* for 3.0 in ``runs/``.
 
 Every net that spans a region (tap line, wiped samples, readout, grid data) is
 driven by a register at each end of its span and has the whole cycle.
@@ -1229,7 +1234,10 @@ Input hold at the fast corner is 0.34 to 0.41 ns. At the slow corner it is
 0.85 ns on address and control and 1.05 ns on data. A register at the pins
 with about 0.4 ns of clock-to-output and a macro clock 0.2 to 0.4 ns early
 still falls about 0.3 to 0.5 ns short on the data inputs, so data inputs are
-budgeted for delay cells. Hold is closed at both corners in every mode.
+budgeted for delay cells. The capture macro needs no lead for its reads, so
+its lead is set near 0.8 ns for its input hold, and fewer of its inputs
+need a delay cell. Hold is closed at both corners in every mode, with a
+repair margin of 0.145 ns on the routed design.
 
 Power and IR drop
 =================

@@ -1,4 +1,4 @@
-Layouts 47 to 60: the floorplan of release 3.0
+Layouts 47 to 68: the floorplan of release 3.0
 ===============================================
 
 Release 3.0 stores the burst in one 2048x64 macro (``u_cap_mem``) in place of
