@@ -250,7 +250,10 @@ L67 aims at 0.30 ns. The hold ECO's margin goes from 0.12 to 0.145 ns,
 since L65 ended at 0.095 ns on the inputs of a grid whose lead routing had
 shortened.
 
-L67 is the layout of release 3.0 (commit f6922bb, views at abefb9b)::
+L67 is the layout of release 3.0 (commit f6922bb, views at abefb9b).
+``runs/congestion-l67.png`` shows its 50 tracks on 38 edges, at the west
+corners of the middle channels' mouths and the east corners of the west
+channels' mouths::
 
     [INFO GRT-9010] 49 gcell edges exceed the adjusted capacity by 50 tracks; all have free tracks.
     check_route: pass route_memory_clock_func_slow: leads from 0.225 to 0.835 ns over 14 memories
