@@ -1479,3 +1479,12 @@ interface so that the window holds only the sweep.
 Memory BIST must pass in simulation on the final netlist. A short four-state
 simulation checks that no control output is unknown after reset, and a scan
 shift simulation passes a pattern through every chain.
+
+Two benches of the project stand beside the locked one. The capture BIST
+bench (``tests/bist_capture``) runs the BIST through its pins with a data
+bit of the capture macro stuck at 1, then with its ``A_ADDR[10]`` stuck at
+0, then without a fault, and expects ``mbist_fail`` in the first two only,
+on the RTL in ``make ci`` and on the final netlist in ``make signoff``. The
+early-read case (``make early-read-bad``) runs the locked ``full_scale``
+run on a copy of the RTL whose capture read register loads one edge early,
+and expects it to fail (run record *Early read of the capture memory*).
