@@ -108,7 +108,7 @@ signoff`` or ``make ci``.
 The stitched flop takes its scan input from the earlier flop's output and
 drives the later flop's scan input, which leaves the earlier flop's net.
 Its scan enable joins a scan enable net, its clock the clock-tree leaf of
-one of the two chain flops, and its reset a net of the core reset tree,
+the earlier chain flop, and its reset a net of the core reset tree,
 the tree that starts from the synchronizer ``u_clk_reset``. Each of these
 nets must have 7 loads or fewer before the join, since the fanout limit is
 8. The script takes the spare cluster, chain flops and nets with the least

@@ -127,7 +127,7 @@ def main():
     # Choose the chain flops, the clock leaf, the reset and the scan enable
     # The pair must be adjacent in a clk chain with the earlier flop's output
     # straight on the later one's scan input. The flop takes the leaf of
-    # either chain flop where it has room, so that it is clocked as they are.
+    # the earlier chain flop, which must have room for it.
     best = None
     for spare in spares:
         reset = min(reset_candidates, key=lambda net: layout.distance(spare, net))
@@ -148,12 +148,9 @@ def main():
             scan_net = layout.net_of.get((later, "SCD"))
             if scan_net is None or driver(scan_net) != (earlier, "Q") or loads(scan_net) > MAX_LOADS:
                 continue
-            leaves = [(layout.net_of.get((flop, "CLK")), flop) for flop in (earlier, later)]
-            leaves = [(net, flop) for net, flop in leaves
-                      if net and net.startswith("clknet_") and loads(net) <= MAX_LOADS]
-            if not leaves:
+            leaf, leaf_flop = layout.net_of.get((earlier, "CLK")), earlier
+            if not leaf or not leaf.startswith("clknet_") or loads(leaf) > MAX_LOADS:
                 continue
-            leaf, leaf_flop = min(leaves, key=lambda leaf: layout.distance(spare, leaf[0]))
             cost = sum(layout.distance(spare, net) for net in (scan_net, leaf, reset, enable))
             cost += layout.distance(spare, layout.net_of.get((later, "Q"), scan_net))
             if best is None or cost < best[0]:
