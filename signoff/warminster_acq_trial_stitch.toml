@@ -19,8 +19,8 @@ gds = "$build/flow/results/ihp-sg13g2/warminster_acq/trial_stitch/6_final.gds"
 start = "$build/flow/results/ihp-sg13g2/warminster_acq/base/6_final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_072_flop"]
-reason = "spare_072_flop is stitched into chain 13 between flops 76 and 77 and joins clknet_leaf_3__001144_, the leaf of flop 76"
+except = ["spare_086_flop"]
+reason = "spare_086_flop is stitched into chain 9 between flops 121 and 122 and joins clknet_leaf_2__001065_, the leaf of flop 121"
 
 # Trial targets
 # No cell is added, removed, moved or resized, and only the table's 7 nets
