@@ -96,6 +96,8 @@ L57    exp.      global route       n/a          n/a        n/a        164      
 L58    exp.      global route       n/a          n/a        n/a        67        n/a    die 6.042 mm2          ``layout-47.rst``
 L59    a119d7b   GDS                -1.808 ns    n/a        +0.110 ns  70        0      die 6.042 mm2          ``layout-47.rst``
 L60    fbf60e0   GDS                -1.808 ns    -114.8 ns  +0.106 ns  54        0      1.954 mm2, 74%         ``layout-47.rst``
+L69    8467ca8   GDS (metal ECO)    n/a          n/a        n/a        n/a       0      die 6.042 mm2          ``layout-69.rst``
+L70    8467ca8   GDS (metal ECO)    +0.414 ns    0          +0.115 ns  n/a       0      die 6.042 mm2          ``layout-69.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -146,6 +148,10 @@ change that their record gives, and stopped after the global route. The
 setup of L59 and L60 is the capture macro's read data timed in one cycle,
 before the constraints give it two. With those two cycles it is +0.369 ns
 and +0.170 ns.
+
+L69 and L70 are the ring and stitch trials of the metal-only ECO on L67,
+rebuilt at commit f6922bb, with the tables of commit 8467ca8. L70's slack
+is the sign-off command's.
 
 ``signoff.csv`` holds the main figures of run F14 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of
