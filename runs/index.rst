@@ -104,6 +104,8 @@ L65    exp.      GDS                +0.340 ns    0          +0.095 ns  49       
 L66    exp.      GDS                +0.445 ns    0          +0.112 ns  77        0      die 6.042 mm2          ``layout-47.rst``
 L67    f6922bb   GDS                +0.402 ns    0          +0.123 ns  50        0      1.954 mm2, 74%         ``layout-47.rst``
 L68    exp.      GDS                +0.423 ns    0          +0.113 ns  62        0      die 6.042 mm2          ``layout-47.rst``
+L69    8467ca8   GDS (metal ECO)    n/a          n/a        n/a        n/a       0      die 6.042 mm2          ``layout-69.rst``
+L70    8467ca8   GDS (metal ECO)    +0.414 ns    0          +0.115 ns  n/a       0      die 6.042 mm2          ``layout-69.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -157,6 +159,10 @@ and +0.170 ns. L61 to L68 ran at 8 threads with the multicycle in the
 constraints, the runs marked exp. in the working build between commits
 ca42b82 and f6922bb with the change that their record gives. L67 is the
 layout of release 3.0.
+
+L69 and L70 are the ring and stitch trials of the metal-only ECO on L67,
+rebuilt at commit f6922bb, with the tables of commit 8467ca8. L70's slack
+is the sign-off command's.
 
 ``signoff.csv`` holds the main figures of run F14 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of
