@@ -106,6 +106,7 @@ L67    f6922bb   GDS                +0.402 ns    0          +0.123 ns  50       
 L68    exp.      GDS                +0.423 ns    0          +0.113 ns  62        0      die 6.042 mm2          ``layout-47.rst``
 L69    8467ca8   GDS (metal ECO)    n/a          n/a        n/a        n/a       0      die 6.042 mm2          ``layout-69.rst``
 L70    8467ca8   GDS (metal ECO)    +0.414 ns    0          +0.115 ns  n/a       0      die 6.042 mm2          ``layout-69.rst``
+L71    exp.      GDS                +0.522 ns    0          +0.139 ns  66        0      die 6.042 mm2          ``layout-47.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -162,7 +163,9 @@ layout of release 3.0.
 
 L69 and L70 are the ring and stitch trials of the metal-only ECO on L67,
 rebuilt at commit f6922bb, with the tables of commit 8467ca8. L70's slack
-is the sign-off command's.
+is the sign-off command's. L71 is L67 with the middle grid channel at 18%,
+run in the working build after run F16 had started, to lower the sweep's
+power.
 
 ``signoff.csv`` holds the main figures of run F14 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of

@@ -286,11 +286,35 @@ the block's port budgets count from the mean. L67's hold ECO inserted 296 delay 
 inputs, against 22 in L60, because its margin is 0.145 ns and the grid
 leads sit nearer 0.3 ns.
 
+L71: the sweep's power
+----------------------
+
+The full-lane pass of L67 draws 62.38 mW of standard cells and the detector
+sweep 34.86 mW, against 62.68 and 34.54 mW in L43 (``make power-windows``
+and ``make power-breakdown`` on both). In the sweep the registers'
+switching power rose by 0.54 mW, 0.47 mW of it in the detector's phase
+pipeline (``u_detector.stage_phase`` +0.29 mW, ``address_phase`` +0.18 mW),
+whose wires run from the middle band into the grid channels, while the
+clock trunk fell by 0.37 mW. L71 is L67 with the middle channel at 18%
+(8 threads, after run F16 had started on L67):
+
+=====  ========  ==============  ==============  ===================================
+Run    Overflow  Setup, hold     Sweep, full     Memory leads
+=====  ========  ==============  ==============  ===================================
+L67    50        +0.402, +0.123  34.86, 62.38    0.225 to 0.372 ns
+L71    66        +0.522, +0.139  35.18, 61.77    0.308 to 0.520 ns, two grids over
+=====  ========  ==============  ==============  ===================================
+
+The sweep rose again and two south grids' leads left their window, so L67
+stays, and the sweep stays 0.32 mW over 2.0's.
+
 Open and not run
 ----------------
 
 * The global-route overflow of L67 is 50 tracks, over the bar of 7. It lies
   on the line across the middle band described above. Detailed routing is
   clean.
+* The detector sweep of L67 draws 34.86 mW of standard cells, 0.9% over
+  2.0's 34.54 mW (above).
 * The tree's power, the sign-off command, equivalence and the ECO trials on
   L67 are in the records of run F16 and of the trials.
