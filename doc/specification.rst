@@ -688,7 +688,8 @@ above it. Three are case analyses that fix the test pins of each mode. Six
 are path exceptions in ``crossings.sdc``, for the crossings between the two
 clocks and for the reset inputs, and every mode reads them. Two are the
 multicycle of the capture memory's reads in ``capture_memory.sdc``, which the
-``func`` and ``mbist`` modes read. Each bound is one ``clk``
+``func`` and ``mbist`` modes read. In run F16 the sign-off command found a
+reason for each of the eleven and real paths under each. Each bound is one ``clk``
 period of the mode, 7.6368 ns in ``func`` and ``mbist`` and 40 ns in
 ``shift``. The ``func`` and ``mbist`` modes read the same files, so their
 exceptions cover the same endpoints.

@@ -107,6 +107,7 @@ L68    exp.      GDS                +0.423 ns    0          +0.113 ns  62       
 L69    8467ca8   GDS (metal ECO)    n/a          n/a        n/a        n/a       0      die 6.042 mm2          ``layout-69.rst``
 L70    8467ca8   GDS (metal ECO)    +0.414 ns    0          +0.115 ns  n/a       0      die 6.042 mm2          ``layout-69.rst``
 L71    exp.      GDS                +0.522 ns    0          +0.139 ns  66        0      die 6.042 mm2          ``layout-47.rst``
+F16    1b1c613   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-10.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -167,7 +168,9 @@ is the sign-off command's. L71 is L67 with the middle grid channel at 18%,
 run in the working build after run F16 had started, to lower the sweep's
 power.
 
-``signoff.csv`` holds the main figures of run F14 (``warminster_acq``) as
+F16 is every check on L67 with ``--record``.
+
+``signoff.csv`` holds the main figures of run F16 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of
 ``warminster_acq_eco``, run F12's figures from the ECO configuration of
 release 1.2, which 2.0 retired, were taken out for release 3.0. A later whole

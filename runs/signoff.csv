@@ -10,16 +10,17 @@ warminster_acq,bench_pass_cycles,35171
 warminster_acq,bench_sweep_cycles,4100
 warminster_acq,bench_sweep_end_ns,1.00759e+06
 warminster_acq,bench_sweep_start_ns,976260
-warminster_acq,cell_area_um2,2.00392e+06
-warminster_acq,core_area_um2,6.03437e+06
-warminster_acq,die_area_um2,6.22644e+06
-warminster_acq,excepted_endpoints,10174
-warminster_acq,exceptions,9
-warminster_acq,hold_slack_ns,0.117497
+warminster_acq,cell_area_um2,1.95403e+06
+warminster_acq,core_area_um2,5.85331e+06
+warminster_acq,die_area_um2,6.04249e+06
+warminster_acq,excepted_endpoints,9862
+warminster_acq,exceptions,11
+warminster_acq,hold_slack_ns,0.120675
 warminster_acq,max_delays_ns,47.6368
+warminster_acq,multicycles,3
 warminster_acq,period_ns,7.6368
-warminster_acq,power_mw,141.173
-warminster_acq,setup_slack_ns,0.474401
-warminster_acq,synth_cells,83502
-warminster_acq,timed_endpoints,144244
-warminster_acq,wire_length_um,7.35665e+06
+warminster_acq,power_mw,141.474
+warminster_acq,setup_slack_ns,0.413722
+warminster_acq,synth_cells,82477
+warminster_acq,timed_endpoints,140470
+warminster_acq,wire_length_um,6.90534e+06
