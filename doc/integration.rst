@@ -3,7 +3,7 @@ WARMINSTER-ACQ integration
 ==========================
 
 WARMINSTER-ACQ is delivered to the chip as one hard block, ``warminster_acq``,
-laid out flat in IHP SG13G2. The block is 3056.04 x 2037.42 um (6.226 mm2).
+laid out flat in IHP SG13G2. The block is 3010.44 x 2007.18 um (6.042 mm2).
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, which can route
 over the whole block on that layer. The front-end port and ``clk`` are on the
 west edge, the APB slave, ``pclk`` and ``irq`` on the east edge, and the test
@@ -11,11 +11,11 @@ and memory BIST pins on the south edge. The north edge carries supply taps
 only. What each port does is given in *WARMINSTER-ACQ interface*, and the
 derivation of the outline and budgets in *WARMINSTER-ACQ specification*.
 
-The figures in these notes come from layout L43, the layout of release 2.0,
-and from the sign-off run F14 on it, unless they name another run. Release
-2.0 takes a smaller slot than releases 1.0 to 1.2. It keeps the pins of
-1.0 in their order and on their edges, and the supply taps at the same
-fractions of the width. *Runs* in ``runs/index.rst`` lists the commit of
+The figures in these notes come from layout L67, the layout of release 3.0,
+and from the sign-off run F16 on it, unless they name another run. Release
+3.0 takes a smaller slot than release 2.0, as 2.0 did against releases 1.0
+to 1.2. It keeps the pins of 1.0 in their order and on their edges, and the
+supply taps at the same fractions of the width. *Runs* in ``runs/index.rst`` lists the commit of
 each run.
 
 Outline
@@ -26,17 +26,17 @@ Outline
    :widths: 24 40 36
 
    * - Item
+     - Release 3.0
      - Release 2.0
-     - Releases 1.0 to 1.2
    * - die
-     - 3056.04 x 2037.42 um, 6.226 mm2, origin at the south-west corner
-     - 3232.68 x 2158.38 um, 6.977 mm2
+     - 3010.44 x 2007.18 um, 6.042 mm2, origin at the south-west corner
+     - 3056.04 x 2037.42 um, 6.226 mm2
    * - core
-     - 3018.24 x 1999.62 um, 18.90 um (five rows) inside the die edge
-     - 3194.88 x 2120.58 um, the same margin
+     - 2972.64 x 1969.38 um, 18.90 um (five rows) inside the die edge
+     - 3018.24 x 1999.62 um, the same margin
    * - utilization
-     - 70.1% at the floorplan, 74% in the final layout
-     - 62.1% at the floorplan, 66% in layout L27
+     - 70.0% at the floorplan, 74% in the final layout
+     - 70.1% at the floorplan, 74% in layout L43
    * - supply ring
      - Metal5 and TopMetal1, 5 um wide, 4.5 um outside the core
      - the same
@@ -52,9 +52,9 @@ Outline
 
 The outline is sized for 70% utilization of the scan-inserted netlist with
 its spare cells and the macros, and is fixed in the layout settings. The
-final figure counts every placed cell and macro (4.485 mm2). The positions
-below are those of layout L43, and ``make check-abstract`` holds every later
-layout of this outline to them shape by shape.
+final figure counts every placed cell and macro (4.327 mm2, 73.9%). The
+positions below are those of layout L67, and ``make check-abstract`` holds
+every later layout of this outline to them shape by shape.
 
 Pins
 ====
@@ -78,26 +78,26 @@ south edge. Each bus runs from bit 0 up.
        ``fe_capture_en``, ``fe_agc_gain[0..5]``
      - Metal3
      - 5.04
-     - y = 988.68 to 1,054.20, ``clk`` at 1,018.92 (mid-height)
+     - y = 973.56 to 1,039.08, ``clk`` at 1,003.80 (mid-height)
    * - east
      - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr[0..11]``, ``apb_pwdata[0..31]``, ``apb_prdata[0..31]``,
        ``apb_pready``, ``apb_pslverr``, ``irq``
      - Metal3
      - 4.2
-     - y = 844.62 to 1,193.22, centred on the middle band
+     - y = 829.50 to 1,178.10, centred on the middle band
    * - south
      - ``test_mode``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]``
        side by side for i = 0 to 15, then ``mbist_start``, ``mbist_done``,
        ``mbist_fail``
      - Metal2
      - 19.68
-     - x = 606.24 to 1,314.72, between the capture and grid memories
+     - x = 591.84 to 1,300.32, between the scratch and grid memories
 
 The west pins are 14, the east pins 84 and the south pins 37. The east pins
-stand in the middle band between the memory tiers (y = 803.38 to 1,234.04),
+stand in the middle band between the memory tiers (y = 803.38 to 1,203.80),
 and the south pins in the stretch of the edge that no memory touches
-(x = 521.88 to 1,398.92).
+(x = 210.54 to 1,323.32).
 
 Supply
 ======
@@ -118,28 +118,28 @@ every pin with TopVia2.
      - VSS x (um)
    * - 1/6
      - north
-     - 503.810
-     - 514.810
+     - 496.250
+     - 507.250
    * - 1/2
      - north
-     - 1,522.430
-     - 1,533.430
+     - 1,499.750
+     - 1,510.750
    * - 5/6
      - north
-     - 2,541.050
-     - 2,552.050
+     - 2,503.250
+     - 2,514.250
    * - 1/4
      - south
-     - 758.465
-     - 769.465
+     - 747.125
+     - 758.125
    * - 3/4
      - south
-     - 2,286.395
-     - 2,297.395
+     - 2,252.375
+     - 2,263.375
 
-The positions are the pin centres in the abstract of layout L43, and the
-middle of each pair lies within 0.2 um of its fraction of the width. The
-north pins are centred at y = 2,032.42 um and the south pins at y = 5.00 um.
+The positions are the pin centres in the abstract of layout L67, and the
+middle of each pair lies within 0.05 um of its fraction of the width. The
+north pins are centred at y = 2,002.18 um and the south pins at y = 5.00 um.
 You must connect all five pins of each net, because the block's grid is fed
 through these pins only.
 
