@@ -239,7 +239,7 @@ delay from an ideal edge at the clock pin to the clock pin of every
 register, and to the registers behind each port. The port budgets count from
 the mean arrival at the port registers. Your clock tree must add the delay
 of the cell that drives the clock pin (the constraints take a
-``sg13g2_buf_2``) to these figures. The figures are those of layout L43.
+``sg13g2_buf_2``) to these figures. The figures are those of layout L67.
 
 .. list-table::
    :header-rows: 1
@@ -251,31 +251,49 @@ of the cell that drives the clock pin (the constraints take a
      - ``pclk``, all registers (ns)
      - ``pclk``, port registers (ns)
    * - slow, 1.08 V, 125 C
-     - 1.639 to 2.180, mean 1.970
-     - 1.892 to 2.083
-     - 1.066 to 1.106, mean 1.084
-     - 1.066 to 1.106
+     - 1.306 to 2.226, mean 2.067
+     - 1.969 to 2.186
+     - 0.837 to 0.866, mean 0.852
+     - 0.837 to 0.866
    * - typical, 1.20 V, 25 C
-     - 1.073 to 1.400, mean 1.272
-     - 1.222 to 1.346
-     - 0.678 to 0.702, mean 0.691
-     - 0.678 to 0.702
+     - 0.867 to 1.434, mean 1.343
+     - 1.275 to 1.409
+     - 0.522 to 0.543, mean 0.534
+     - 0.522 to 0.543
    * - fast, 1.32 V, -40 C
-     - 0.751 to 0.954, mean 0.876
-     - 0.828 to 0.930
-     - 0.459 to 0.484, mean 0.471
-     - 0.459 to 0.484
+     - 0.623 to 0.996, mean 0.935
+     - 0.886 to 0.979
+     - 0.339 to 0.363, mean 0.353
+     - 0.339 to 0.363
 
 The Liberty views carry the same insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins, against the transition at
 the pin, and their output arcs and input checks include it.
 
-Against release 1.2 the ``clk`` tree arrives about 0.5 ns earlier at the
-slow corner (2.180 ns at the latest register against 2.636 ns), and the
-``pclk`` tree about 0.26 ns later (mean 1.084 ns against 0.827 ns). The
-register counts are unchanged, 17,498 on ``clk`` and 90 on ``pclk``. If your
-floorplan balanced its registers to the block of 1.x, you must balance them
-again to these figures.
+Against release 2.0 the ``clk`` tree arrives about 0.1 ns later at the
+slow corner (mean 2.067 ns against 1.970 ns, 2.226 ns at the latest register
+against 2.180 ns), and the ``pclk`` tree about 0.23 ns earlier (mean
+0.852 ns against 1.084 ns). The registers on ``clk`` number 17,211 against
+17,498, because the one capture memory has fewer wrapper flops than the
+four it replaces. The counts include the clock pins of the memories (14,
+against 17 in 2.0). ``pclk`` keeps its 90 registers. If your floorplan
+balanced its registers to the block of 2.0, you must balance them again to
+these figures.
+
+Memory clocks
+-------------
+
+Inside the block the tree leads each memory's clock pin ahead of its read
+registers. A memory whose read data enter their register at the next edge
+needs 0.2 to 0.4 ns of lead, and the 13 of them lead by 0.225 to 0.372 ns
+in layout L67 (``u_grid_mem_8`` least, ``u_grid_mem_10`` most). The capture
+memory leads by 0.835 ns. Its read register takes ``A_DOUT`` at the second
+edge after the read, so its reads need no lead, and the lead serves its
+input hold instead, which is 0.85 ns on the address and controls and
+1.05 ns on the data at the slow corner. The
+figures are the flow's, at the slow corner in the functional mode
+(``5_memory_clock_func_slow.txt`` in the layout reports). These leads are
+part of the block's own tree and need nothing from yours.
 
 Resets
 ======
