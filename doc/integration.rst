@@ -375,17 +375,18 @@ stitched in layout, and no chain crosses a clock domain.
      - Pins
    * - 0 to 14
      - ``clk``
-     - 1,165, or 1,164 in chains 0 and 7
+     - 1,146, or 1,145 in chain 0
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``pclk``
      - 81
      - ``scan_in[15]``, ``scan_out[15]``
 
-The lengths are those of layout L43, whose netlist has 17,571 flops and
-17,554 of them in the chains, so a shift of 1,165 cycles loads every chain.
-The clamp interrupt's bits are ordinary chained flops, ``irq_status[7]`` and
-``irq_enable[7]`` both in chain 9. The chain order, in shift order, is
+The lengths are those of layout L67, whose netlist has 17,287 flops and
+17,270 of them in the chains, so a shift of 1,146 cycles loads every chain.
+Release 2.0 had 1,164 to 1,165 flops in each ``clk`` chain. The clamp
+interrupt's bits are ordinary chained flops, ``irq_status[7]`` and
+``irq_enable[7]`` both in chain 10. The chain order, in shift order, is
 written to ``3_scan_chains.txt`` in the layout results. Each chain has a
 buffer at its input and output pin. No scan shift simulation of the routed
 netlist is recorded for L43 itself. On layout L45, the stitch trial on L43
@@ -399,11 +400,11 @@ accesses a macro. A test runs as follows:
 
 #. Hold ``rst_n`` and ``presetn`` high, and raise ``test_mode`` and
    ``scan_en``.
-#. Run ``clk`` and ``pclk`` at 25 MHz (40 ns) and shift 1,165 cycles on both,
+#. Run ``clk`` and ``pclk`` at 25 MHz (40 ns) and shift 1,146 cycles on both,
    so chain 15 takes the last 81 bits of its pattern.
 #. Take ``scan_en`` low with ``test_mode`` still high, and give the capture
    pulses.
-#. Raise ``scan_en`` and shift out 1,165 cycles while the next pattern
+#. Raise ``scan_en`` and shift out 1,146 cycles while the next pattern
    shifts in.
 
 The test inputs and outputs have 16 ns of external delay in shift.
