@@ -659,11 +659,11 @@ Later fixes
 ===========
 
 The block carries spare cells for metal-only fixes. They stand in 100
-clusters, taken from 108 points of a 167 um lattice over the core that lie
-at least 40 um clear of every memory. Of the 100 clusters 37 stand in the
-array region, 50 in the middle band between the memory tiers and 13 in the
-channels of the capture pairs and of the eastern grid pair. Each cluster
-holds the following cells.
+clusters, taken from 113 points of a 164 um lattice over the core that lie
+at least 40 um clear of every memory. Of the 100 clusters 47 stand in the
+array region, 32 in the middle band between the memory tiers and 21 in the
+channels, 4 of them in the capture memory's channel and 17 in those of the
+western and eastern grid pairs. Each cluster holds the following cells.
 
 .. list-table::
    :header-rows: 1
@@ -710,12 +710,13 @@ holds the following cells.
      - ``CELL_diode``, 11
      - a diode on the output of each of the cells above
 
-Of the logic cells of layout L43 the clusters carry the most frequent
-kinds: ``sg13g2_a22oi_1`` (10,396, its form of a multiplexer),
-``sg13g2_nand2_1`` (6,737), ``sg13g2_xnor2_1`` (6,346),
-``sg13g2_o21ai_1`` (4,972), ``sg13g2_nor2_1`` (4,734) and
-``sg13g2_a21oi_1`` (2,859). A fix in control logic most often needs a NAND,
-NOR or AND-OR term, and one in the datapath a select or a compare.
+Of the logic cells of layout L67 the clusters carry the most frequent
+kinds: ``sg13g2_a22oi_1`` (10,211, its form of a multiplexer),
+``sg13g2_nand2_1`` (6,619), ``sg13g2_xnor2_1`` (6,241),
+``sg13g2_o21ai_1`` (5,036), ``sg13g2_nor2_1`` (4,769) and
+``sg13g2_a21oi_1`` (2,699), spares left out. A fix in control logic most
+often needs a NAND, NOR or AND-OR term, and one in the datapath a select or
+a compare.
 
 Every input of a spare is tied low by a tie of its own cluster. Each output
 drives its own antenna diode, so the router keeps a way out of every output
@@ -735,7 +736,7 @@ their nets, with NNN from 000 to 099.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Spares placed in layout L43
+   * - Spares placed in layout L67
      - Cells
      - Area (um2)
    * - spare gates and flops
@@ -751,9 +752,9 @@ their nets, with NNN from 000 to 099.
      - 2,600
      - 25,764.5
 
-``doc/spares.csv`` lists every spare of layout L43 with its cluster, cell
+``doc/spares.csv`` lists every spare of layout L67 with its cluster, cell
 and the lower left corner of its placement in um from the die origin.
-``make spare-list SPARE_RUN=L43`` writes it from the final DEF
+``make spare-list SPARE_RUN=L67`` writes it from the final DEF
 (``scripts/spare_list.py``).
 
 A fix is written as a gate table of pin moves and routed by ``make
