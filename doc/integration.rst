@@ -817,9 +817,11 @@ Known limits
 * Scan capture with ``test_mode`` high is not timed, ``scan_en`` has no hold
   check into the ``pclk`` chain, and ``scan_out`` toggles in functional use
   (`Scan test`_).
-* The global router leaves 11 tracks over its reserved capacity in layout
-  L43, against the 7 tracks of 1.x that release 2.0 keeps as its bar. They
-  sit at the west corner of the middle grid pair's mouths. Detailed routing
+* The global router leaves 50 tracks over its reserved capacity in layout
+  L67, against the bar of 7 tracks that release 3.0 keeps from 2.0 (L43 left
+  11). This is open. The overflow lies on a line across the middle band at
+  x = 2,040 to 2,060 um, the west edge of the middle grid channels, and at
+  the two mouth corners beside grids 1 and 2 (7 and 8). Detailed routing
   ends with no violation.
 * The GDS has filler cells but no metal or active fill, and the kit's
   density rules were not run on it. Fill the block's area with the chip's
