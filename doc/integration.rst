@@ -562,7 +562,7 @@ Hand-off views
 Every view is built by ``make`` from the repository root. The layout results
 are in ``build/flow/results/ihp-sg13g2/warminster_acq/base`` and the
 extraction of each corner in ``build/flow/objects/ihp-sg13g2/warminster_acq/base``.
-The committed views in ``views/`` are those of layout L43, and the sign-off
+The committed views in ``views/`` are those of layout L67, and the sign-off
 command holds them equal to the views built from the final layout.
 
 .. list-table::
@@ -616,16 +616,16 @@ The last two are in the layout results,
 the synthesized netlist to ``build/synth/warminster_acq.v``, before scan
 insertion and layout.
 
-The abstract of release 2.0 is kept as
-``views/reference/warminster_acq-2.0.lef``, and a later release takes its
-slot in your floorplan. ``make check-abstract`` holds the built abstract to
-it shape by shape, and to that of release 1.0 with the positions scaled to
-the die. Against 1.0 it fails on a change of a pin's name, direction, use,
-ports, layers or shape sizes, on a signal pin that leaves its edge or its
-order along it, on ``clk`` away from the middle of the west edge by more
-than half the west pitch, and on a supply tap that leaves its edge or moves
-more than 30 um from its fraction of the width. Only the obstructions and
-the antenna figures may differ.
+The abstract of release 3.0 is kept as
+``views/reference/warminster_acq-3.0.lef``, and a later release of this
+outline takes its slot in your floorplan. ``make check-abstract`` holds the
+built abstract to it shape by shape, and to those of releases 1.0 and 2.0
+with the positions scaled to the die. Against 1.0 and 2.0 it fails on a
+change of a pin's name, direction, use, ports, layers or shape sizes, on a
+signal pin that leaves its edge or its order along it, on ``clk`` away from
+the middle of the west edge by more than half the west pitch, and on a
+supply tap that leaves its edge or moves more than 30 um from its fraction
+of the width. Only the obstructions and the antenna figures may differ.
 
 The kit's three memory libraries share 134 leaf cells (the 2048x64 and the
 512x64 share all of them with one content, and the 512x32 keeps renamed
