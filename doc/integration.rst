@@ -355,9 +355,11 @@ The minimum external delay is 0 ns on every port. The block is timed with an
 cells and wires. Every west input is registered in the first flop it meets,
 and every west and east output leaves a register.
 
-In run F14, in the functional mode, the front-end port keeps at least
-1.14 ns of setup at the slow corner (``fe_agc_gain[3]`` out, 1.16 ns on the
-inputs) and 0.20 ns of hold at the fast corner, with the budgets above.
+In run F16, in the functional mode, the front-end port keeps at least
+1.16 ns of setup at the slow corner (``fe_i[1]`` in, 1.25 ns on the
+outputs) and 0.20 ns of hold at the fast corner (``fe_valid`` in), with the
+budgets above. Run F14 on release 2.0 gave 1.14 ns on the outputs, 1.16 ns
+on the inputs and 0.20 ns of hold.
 
 Scan test
 =========
@@ -410,8 +412,10 @@ accesses a macro. A test runs as follows:
 The test inputs and outputs have 16 ns of external delay in shift.
 ``scan_en`` is timed in shift mode to the scan enable of every flop and the
 test enable of every clock gate, at both corners, so you may change it at
-any ``clk`` edge within that budget. In run F14 every shift path, these
-included, keeps at least 11.7 ns of setup at the slow corner. Its paths to
+any ``clk`` edge within that budget. In run F16 every shift path, these
+included, keeps at least 9.7 ns of setup at the slow corner (11.7 ns in
+release 2.0), the least on ``scan_en`` to the scan enable of
+``u_apb.hold_wdata[4]`` in chain 15. Its paths to
 the 81 flops of chain 15 and the two ``pclk`` gates are bounded to one 40 ns
 period with no hold check, because ``scan_en`` is timed against ``clk``, so
 you must change it only between shift and capture, away from any ``pclk``
