@@ -773,7 +773,8 @@ tree. Every net that a fix joins must have seven loads or fewer before the
 join, because the kit's fanout limit is 8, and the timing of the fix must
 be checked on its new wires.
 
-Two trials ran the stage on L43 (*Layouts 40 to 46* in ``runs/``):
+Two trials ran the stage on L67 (*Layouts 69 and 70: the ECO trials on
+release 3.0* in ``runs/``), as two had on L43 of release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -782,22 +783,27 @@ Two trials ran the stage on L43 (*Layouts 40 to 46* in ``runs/``):
    * - Run
      - Change
      - Result
-   * - L44, ring
+   * - L69, ring
      - in each cluster the cells in a ring, each output driving every
        input of the next cell, the flop included (5,000 pins on 2,600 nets)
-     - router clean, 22,627 um of new wire, no cell added, removed,
-       resized or moved and only the table's nets routed again
-   * - L45, stitch
-     - ``spare_072_flop`` into chain 13 between flops 76 and 77, with scan
+     - router clean, 22,717 um of new wire (22,627 um in L44 on L43), no
+       cell added, removed, resized or moved and only the table's nets
+       routed again
+   * - L70, stitch
+     - ``spare_086_flop`` into chain 9 between flops 121 and 122, with scan
        input, output and diode, scan enable, clock leaf and core reset on
        7 nets
-     - router clean, 602 um of new wire, the same goals met, timing of
-       every mode passed (setup +0.474 ns, hold +0.118 ns) and every chain
-       flushed, chain 13 at 1,166
+     - router clean, 326 um of new wire, the same goals met, timing of
+       every mode passed (setup +0.414 ns, hold +0.115 ns) and every chain
+       shifted, chain 9 at 1,147
 
 The ring shows that the router reaches every pin of every spare while the
 other wiring is held, and the stitch that a spare flop can join a chain and
-keep it testable.
+keep it testable. The stitched flop's scan path is the worst hold path of
+L70, at +0.115 ns against the 0.145 ns to which the flow repairs hold,
+because a metal-only fix can add no delay cell. Check the hold of every
+scan path that a fix adds. The ring was not timed, and neither trial ran
+DRC or LVS.
 
 The clamp interrupt of release 1.2
 ----------------------------------
