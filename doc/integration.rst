@@ -392,10 +392,11 @@ Release 2.0 had 1,164 to 1,165 flops in each ``clk`` chain. The clamp
 interrupt's bits are ordinary chained flops, ``irq_status[7]`` and
 ``irq_enable[7]`` both in chain 10. The chain order, in shift order, is
 written to ``3_scan_chains.txt`` in the layout results. Each chain has a
-buffer at its input and output pin. No scan shift simulation of the routed
-netlist is recorded for L43 itself. On layout L45, the stitch trial on L43
-(`Later fixes`_), it passed a pattern through all 16 chains at these
-lengths, with chain 13 one flop longer (1,166).
+buffer at its input and output pin. In run F16 a zero-delay simulation of
+the final netlist (``make scan-shift``) shifted patterns through all 16
+chains for 3,566 cycles and measured every chain at these lengths, with no
+mismatch and no unknown bit. On layout L70, the stitch trial on L67
+(`Later fixes`_), it passed with chain 9 one flop longer (1,147).
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate
 through its test enable. ``test_mode`` bypasses the reset synchronizers and
@@ -470,7 +471,10 @@ are in *WARMINSTER-ACQ interface*, section Memory BIST.
 
 A test takes 81,941 ``clk`` cycles (0.626 ms at 130.944 MHz) from the rising
 edge of ``mbist_start`` to the rise of ``mbist_done``, on the RTL (the
-``bist_fail`` run, and the capture-fault testbench ``make bist-capture``).
+``bist_fail`` run, and the capture-fault testbench ``make bist-capture``)
+and on the final netlist of layout L67 in run F16 (the ``bist_fail`` run in
+the sign-off command's gate-level simulation, and ``make
+bist-capture-netlist``, both without cell delays).
 The specification derives 81,920 cycles of March C- over the 2,048 rows of
 the capture memory at one operation every other cycle, which its access rule
 requires, and the switching of the BIST ports, about eight times release
@@ -480,7 +484,7 @@ requires, and the switching of the BIST ports, about eight times release
 data bit in a 512x64 grid and a stuck address bit in the 512x32 scratch
 memory, and the capture-fault testbench for a stuck data bit and a stuck
 ``A_ADDR[10]`` of the 2048x64 capture memory, on the RTL and on the final
-netlist (``make bist-capture-netlist``).
+netlist of run F16.
 
 Power
 =====
