@@ -491,13 +491,15 @@ Power
 
 The block draws most in the detector sweep, in which the twelve grid
 memories read in every cycle. The table gives the power of the four windows
-of the ``workload`` run, from the routed netlist of layout L43 (release 2.0)
-at the typical corner. The specification's targets bind the standard-cell
-power of the idle window and of the partial pass against the full-lane
-pass, and the SRAM figures stand beside them for your supply planning.
+of the ``workload`` run, from the routed netlist of layout L67 (release 3.0)
+at the typical corner, with release 2.0's figures from layout L43 in the
+last two columns. The specification's targets bind the standard-cell power
+of the idle window and of the partial pass against the full-lane pass, and
+the SRAM figures stand beside them for your supply planning.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 9 11 10 12 10 10 8 8
 
    * - Window
      - Length (us)
@@ -506,65 +508,82 @@ pass, and the SRAM figures stand beside them for your supply planning.
      - Limit
      - SRAM (mW)
      - Of the full pass
+     - 2.0, cells (mW)
+     - 2.0, SRAM (mW)
    * - idle (burst loaded, waiting for a start, APB polling)
      - 5.2
-     - 4.34
-     - 6.9%
+     - 3.94
+     - 6.3%
      - at most 15%, pass
      - 0.007 (e)
-     - 0.9% (e)
+     - 0.6% (e)
+     - 4.34
+     - 0.007 (e)
    * - partial pass (one lane of three)
      - 260.3
-     - 26.90
-     - 42.9%
+     - 26.67
+     - 42.8%
      - at most 45%, pass
+     - 1.055 (e)
+     - 90.0% (e)
+     - 26.90
      - 0.634 (e)
-     - 83.0% (e)
    * - full-lane pass
      - 268.6
-     - 62.68
+     - 62.38
      - 100.0%
      -
-     - 0.764 (e)
+     - 1.172 (e)
      - 100.0% (e)
+     - 62.68
+     - 0.764 (e)
    * - detector sweep
      - 31.3
-     - 34.54
-     - 55.1%
+     - 34.86
+     - 55.9%
      -
      - 107.785 (e)
-     - 14,104% (e)
+     - 9,199% (e)
+     - 34.54
+     - 107.785 (e)
 
-The table is written by ``make power-windows POWER_RUN=L43`` into
-``build/power/windows/table.rst`` and is copied here. Release 1.2 (L28)
-gave 4.35, 27.46, 63.26 and 35.19 mW, so 2.0 draws 0.9% less in the
-full-lane pass and 1.9% less in the sweep, on shorter wires. The clock
-network takes 16.14 mW of the full-lane pass, against 16.80 mW in 1.2. The
-corner is ``typ_1p20V_25C`` (1.20 V, 25 C) for the cells and the memories.
-The standard-cell figures come from the timer with the extracted
-parasitics and the activity of a zero-delay simulation of the routed
-netlist, so glitches are not counted. The timer took the simulated activity
-of every pin, the spare cells' included.
+The first seven columns are written by ``make power-windows`` into
+``build/power/windows/table.rst``, here in run F16 on layout L67, and are
+copied from it. Against release 2.0 the standard cells draw 0.5% less in
+the full-lane pass and 0.9% more in the sweep. The clock network takes
+16.04 mW of the full-lane pass, against 16.14 mW in 2.0. The corner is
+``typ_1p20V_25C`` (1.20 V, 25 C) for the cells and the memories. The
+standard-cell figures come from the timer with the extracted parasitics
+and the activity of a zero-delay simulation of the routed netlist, so
+glitches are not counted. The timer took the simulated activity of every
+pin, the spare cells' included.
 
 Figures marked (e) are estimates. The SRAM figures count each macro's
 accesses in the trace of the memory enables from the workload's run on the
 RTL, and charge each clock edge with the energy that the macros' Liberty
 gives for its enable state, plus the leakage. That model does not depend on
-data, address or slew. With these estimates the sweep totals 142.32 mW and
-the full-lane pass 63.45 mW.
+data, address or slew. With these estimates the sweep totals 142.64 mW and
+the full-lane pass 63.55 mW (142.32 and 63.45 mW in 2.0).
 
 Release 1.1 took the full-lane pass from 84.51 mW of standard cells in
 release 1.0 to 63.24 mW (-25.2%), mainly by clocking each correlator's
 carries and high halves only round a carry. *Power of the full-lane pass*
 in ``runs/`` gives the breakdown.
 
-The SRAM power of the sweep is 140 times that of the full-lane pass, because
+The SRAM power of the sweep is 92 times that of the full-lane pass, because
 the sweep reads all twelve grid memories in every cycle while a pass touches
 a few macros at a time. The specification's ratios bind the standard cells
-only. Against the full-lane pass the SRAM power of the idle window is 0.9%,
-within the 15% of the cells' target, and that of the partial pass 83%,
+only. Against the full-lane pass the SRAM power of the idle window is 0.6%,
+within the 15% of the cells' target, and that of the partial pass 90%,
 above the 45%, since both passes replay the whole burst from the capture
-memories (2,590 and 3,614 macro accesses).
+memory (2,590 and 3,614 macro accesses, 2,046 of them capture reads in
+each).
+
+The passes' SRAM power rose from 2.0 with the same accesses, because a read
+of the 2048x64 capture macro takes more energy than one of a 512x64: 122 pJ
+against 69 pJ at the typical corner, and 92 pJ against 56 pJ at the slow
+corner. The capture reads take 0.93 to 0.96 mW of each pass. The sweep
+reads only the grid memories and is unchanged.
 
 Hand-off views
 ==============
