@@ -15,8 +15,8 @@ The figures in these notes come from layout L67, the layout of release 3.0,
 and from the sign-off run F16 on it, unless they name another run. Release
 3.0 takes a smaller slot than release 2.0, as 2.0 did against releases 1.0
 to 1.2. It keeps the pins of 1.0 in their order and on their edges, and the
-supply taps at the same fractions of the width. *Runs* in ``runs/index.rst`` lists the commit of
-each run.
+supply taps at the same fractions of the width. *Runs* in
+``runs/index.rst`` lists the commit of each run.
 
 Outline
 =======
@@ -276,8 +276,8 @@ Against release 2.0 the ``clk`` tree arrives about 0.1 ns later at the
 slow corner (mean 2.067 ns against 1.970 ns, 2.226 ns at the latest register
 against 2.180 ns), and the ``pclk`` tree about 0.23 ns earlier (mean
 0.852 ns against 1.084 ns). The registers on ``clk`` number 17,211 against
-17,498, because the one capture memory has fewer wrapper flops than the
-four it replaces. The counts include the clock pins of the memories (14,
+17,498, mainly because the one capture memory has fewer wrapper flops than
+the four it replaces. The counts include the clock pins of the memories (14,
 against 17 in 2.0). ``pclk`` keeps its 90 registers. If your floorplan
 balanced its registers to the block of 2.0, you must balance them again to
 these figures.
@@ -292,10 +292,10 @@ in layout L67 (``u_grid_mem_8`` least, ``u_grid_mem_10`` most). The capture
 memory leads by 0.835 ns. Its read register takes ``A_DOUT`` at the second
 edge after the read, so its reads need no lead, and the lead serves its
 input hold instead, which is 0.85 ns on the address and controls and
-1.05 ns on the data at the slow corner. The
-figures are the flow's, at the slow corner in the functional mode
-(``5_memory_clock_func_slow.txt`` in the layout reports). These leads are
-part of the block's own tree and need nothing from yours.
+1.05 ns on the data at the slow corner. The figures are the flow's, at the
+slow corner in the functional mode (``5_memory_clock_func_slow.txt`` in the
+layout reports). These leads are part of the block's own tree and need
+nothing from yours.
 
 Resets
 ======
