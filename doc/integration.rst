@@ -165,9 +165,9 @@ point is circled.
           :width: 320
 
 The maps were drawn from the drop of run F16 on layout L67 by
-``scripts/ir_map.py``, the script behind ``make ir-pictures``, which is
-that target with ``IR_DIR`` set to the run's drop folder and
-``IR_RUN=F16``. They are committed with the script that draws them.
+``scripts/ir_map.py``, as ``make ir-pictures`` draws them with ``IR_DIR``
+set to the run's drop folder and ``IR_RUN=F16``, and are committed with the
+script.
 
 .. list-table::
    :header-rows: 1
