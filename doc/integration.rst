@@ -3,7 +3,7 @@ WARMINSTER-ACQ integration
 ==========================
 
 WARMINSTER-ACQ is delivered to the chip as one hard block, ``warminster_acq``,
-laid out flat in IHP SG13G2. The block is 3056.04 x 2037.42 um (6.226 mm2).
+laid out flat in IHP SG13G2. The block is 3010.44 x 2007.18 um (6.042 mm2).
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip, which can route
 over the whole block on that layer. The front-end port and ``clk`` are on the
 west edge, the APB slave, ``pclk`` and ``irq`` on the east edge, and the test
@@ -11,12 +11,12 @@ and memory BIST pins on the south edge. The north edge carries supply taps
 only. What each port does is given in *WARMINSTER-ACQ interface*, and the
 derivation of the outline and budgets in *WARMINSTER-ACQ specification*.
 
-The figures in these notes come from layout L43, the layout of release 2.0,
-and from the sign-off run F14 on it, unless they name another run. Release
-2.0 takes a smaller slot than releases 1.0 to 1.2. It keeps the pins of
-1.0 in their order and on their edges, and the supply taps at the same
-fractions of the width. *Runs* in ``runs/index.rst`` lists the commit of
-each run.
+The figures in these notes come from layout L67, the layout of release 3.0,
+and from the sign-off run F16 on it, unless they name another run. Release
+3.0 takes a smaller slot than release 2.0, as 2.0 did against releases 1.0
+to 1.2. It keeps the pins of 1.0 in their order and on their edges, and the
+supply taps at the same fractions of the width. *Runs* in
+``runs/index.rst`` lists the commit of each run.
 
 Outline
 =======
@@ -26,17 +26,17 @@ Outline
    :widths: 24 40 36
 
    * - Item
+     - Release 3.0
      - Release 2.0
-     - Releases 1.0 to 1.2
    * - die
-     - 3056.04 x 2037.42 um, 6.226 mm2, origin at the south-west corner
-     - 3232.68 x 2158.38 um, 6.977 mm2
+     - 3010.44 x 2007.18 um, 6.042 mm2, origin at the south-west corner
+     - 3056.04 x 2037.42 um, 6.226 mm2
    * - core
-     - 3018.24 x 1999.62 um, 18.90 um (five rows) inside the die edge
-     - 3194.88 x 2120.58 um, the same margin
+     - 2972.64 x 1969.38 um, 18.90 um (five rows) inside the die edge
+     - 3018.24 x 1999.62 um, the same margin
    * - utilization
-     - 70.1% at the floorplan, 74% in the final layout
-     - 62.1% at the floorplan, 66% in layout L27
+     - 70.0% at the floorplan, 74% in the final layout
+     - 70.1% at the floorplan, 74% in layout L43
    * - supply ring
      - Metal5 and TopMetal1, 5 um wide, 4.5 um outside the core
      - the same
@@ -52,9 +52,9 @@ Outline
 
 The outline is sized for 70% utilization of the scan-inserted netlist with
 its spare cells and the macros, and is fixed in the layout settings. The
-final figure counts every placed cell and macro (4.485 mm2). The positions
-below are those of layout L43, and ``make check-abstract`` holds every later
-layout of this outline to them shape by shape.
+final figure counts every placed cell and macro (4.327 mm2, 73.9%). The
+positions below are those of layout L67, and ``make check-abstract`` holds
+every later layout of this outline to them shape by shape.
 
 Pins
 ====
@@ -78,26 +78,26 @@ south edge. Each bus runs from bit 0 up.
        ``fe_capture_en``, ``fe_agc_gain[0..5]``
      - Metal3
      - 5.04
-     - y = 988.68 to 1,054.20, ``clk`` at 1,018.92 (mid-height)
+     - y = 973.56 to 1,039.08, ``clk`` at 1,003.80 (mid-height)
    * - east
      - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr[0..11]``, ``apb_pwdata[0..31]``, ``apb_prdata[0..31]``,
        ``apb_pready``, ``apb_pslverr``, ``irq``
      - Metal3
      - 4.2
-     - y = 844.62 to 1,193.22, centred on the middle band
+     - y = 829.50 to 1,178.10, centred on the middle band
    * - south
      - ``test_mode``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]``
        side by side for i = 0 to 15, then ``mbist_start``, ``mbist_done``,
        ``mbist_fail``
      - Metal2
      - 19.68
-     - x = 606.24 to 1,314.72, between the capture and grid memories
+     - x = 591.84 to 1,300.32, between the scratch and grid memories
 
 The west pins are 14, the east pins 84 and the south pins 37. The east pins
-stand in the middle band between the memory tiers (y = 803.38 to 1,234.04),
+stand in the middle band between the memory tiers (y = 803.38 to 1,203.80),
 and the south pins in the stretch of the edge that no memory touches
-(x = 521.88 to 1,398.92).
+(x = 210.54 to 1,323.32).
 
 Supply
 ======
@@ -118,36 +118,36 @@ every pin with TopVia2.
      - VSS x (um)
    * - 1/6
      - north
-     - 503.810
-     - 514.810
+     - 496.250
+     - 507.250
    * - 1/2
      - north
-     - 1,522.430
-     - 1,533.430
+     - 1,499.750
+     - 1,510.750
    * - 5/6
      - north
-     - 2,541.050
-     - 2,552.050
+     - 2,503.250
+     - 2,514.250
    * - 1/4
      - south
-     - 758.465
-     - 769.465
+     - 747.125
+     - 758.125
    * - 3/4
      - south
-     - 2,286.395
-     - 2,297.395
+     - 2,252.375
+     - 2,263.375
 
-The positions are the pin centres in the abstract of layout L43, and the
-middle of each pair lies within 0.2 um of its fraction of the width. The
-north pins are centred at y = 2,032.42 um and the south pins at y = 5.00 um.
+The positions are the pin centres in the abstract of layout L67, and the
+middle of each pair lies within 0.05 um of its fraction of the width. The
+north pins are centred at y = 2,002.18 um and the south pins at y = 5.00 um.
 You must connect all five pins of each net, because the block's grid is fed
 through these pins only.
 
 IR drop
 -------
 
-The static drop of run T7 was solved at the power of the detector sweep,
-the heavier workload (141.2 mW at the typical corner, layout L43), with each
+The static drop of run F16 was solved at the power of the detector sweep,
+the heavier workload (141.5 mW at the typical corner, layout L67), with each
 rail fed at its five pins. The specification allows 2% per rail at 1.25
 times that power. The maps show the drop at 1.25 times the power, in bands
 of 0.1% of the supply from blue (0) to red (2%), with north up. The macros
@@ -164,36 +164,38 @@ point is circled.
      - .. image:: ir_vss.png
           :width: 320
 
-The maps are generated by ``make ir-pictures``, with ``IR_DIR`` set to the
-drop folder of run T7 and ``IR_RUN=T7``, from layout L43, and are committed
-with the script that draws them.
+The maps were drawn from the drop of run F16 on layout L67 by
+``scripts/ir_map.py``, as ``make ir-pictures`` draws them with ``IR_DIR``
+set to the run's drop folder and ``IR_RUN=F16``, and are committed with the
+script.
 
 .. list-table::
    :header-rows: 1
    :widths: 8 12 12 20 48
 
    * - Rail
-     - Drop at the sweep (T7)
+     - Drop at the sweep (F16)
      - At 1.25 times
      - Worst point (um)
      - Place
    * - VDD
-     - 14.4 mV, 1.20%
-     - 1.50%
-     - (2,964.02, 411.14)
+     - 13.6 mV, 1.14%
+     - 1.42%
+     - (2,918.42, 411.14)
      - on the ``VDDARRAY!`` pin of ``u_grid_mem_11``, the south-east grid
-       memory, 790 um from the south VDD tap at x = 2,286.39 um
+       memory, 780 um from the south VDD tap at x = 2,252.38 um
    * - VSS
-     - 15.6 mV, 1.30%
-     - 1.62%
-     - (2,941.29, 411.14)
-     - on the ``VSS!`` pin of ``u_grid_mem_11``, 761 um from the south VSS
-       tap at x = 2,297.39 um
+     - 13.4 mV, 1.12%
+     - 1.40%
+     - (2,895.69, 411.14)
+     - on the ``VSS!`` pin of ``u_grid_mem_11``, 752 um from the south VSS
+       tap at x = 2,263.38 um
 
 The drop rises from west to east, because the twelve grid memories, which
 read in every cycle of the sweep, stand in the eastern half, while the
-easternmost taps are about 510 um (north) and 765 um (south) from the east edge.
-Release 1.2 gave 1.55% and 1.68% on its larger die. Your ring and TopVia2
+easternmost taps are about 500 um (north) and 750 um (south) from the east
+edge. Release 2.0 gave 1.50% and 1.62% on its larger die (run T7, layout
+L43). Your ring and TopVia2
 add their own drop to these figures, which assume ideal supplies at the
 pins.
 
@@ -239,7 +241,7 @@ delay from an ideal edge at the clock pin to the clock pin of every
 register, and to the registers behind each port. The port budgets count from
 the mean arrival at the port registers. Your clock tree must add the delay
 of the cell that drives the clock pin (the constraints take a
-``sg13g2_buf_2``) to these figures. The figures are those of layout L43.
+``sg13g2_buf_2``) to these figures. The figures are those of layout L67.
 
 .. list-table::
    :header-rows: 1
@@ -251,31 +253,49 @@ of the cell that drives the clock pin (the constraints take a
      - ``pclk``, all registers (ns)
      - ``pclk``, port registers (ns)
    * - slow, 1.08 V, 125 C
-     - 1.639 to 2.180, mean 1.970
-     - 1.892 to 2.083
-     - 1.066 to 1.106, mean 1.084
-     - 1.066 to 1.106
+     - 1.306 to 2.226, mean 2.067
+     - 1.969 to 2.186
+     - 0.837 to 0.866, mean 0.852
+     - 0.837 to 0.866
    * - typical, 1.20 V, 25 C
-     - 1.073 to 1.400, mean 1.272
-     - 1.222 to 1.346
-     - 0.678 to 0.702, mean 0.691
-     - 0.678 to 0.702
+     - 0.867 to 1.434, mean 1.343
+     - 1.275 to 1.409
+     - 0.522 to 0.543, mean 0.534
+     - 0.522 to 0.543
    * - fast, 1.32 V, -40 C
-     - 0.751 to 0.954, mean 0.876
-     - 0.828 to 0.930
-     - 0.459 to 0.484, mean 0.471
-     - 0.459 to 0.484
+     - 0.623 to 0.996, mean 0.935
+     - 0.886 to 0.979
+     - 0.339 to 0.363, mean 0.353
+     - 0.339 to 0.363
 
 The Liberty views carry the same insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins, against the transition at
 the pin, and their output arcs and input checks include it.
 
-Against release 1.2 the ``clk`` tree arrives about 0.5 ns earlier at the
-slow corner (2.180 ns at the latest register against 2.636 ns), and the
-``pclk`` tree about 0.26 ns later (mean 1.084 ns against 0.827 ns). The
-register counts are unchanged, 17,498 on ``clk`` and 90 on ``pclk``. If your
-floorplan balanced its registers to the block of 1.x, you must balance them
-again to these figures.
+Against release 2.0 the ``clk`` tree arrives about 0.1 ns later at the
+slow corner (mean 2.067 ns against 1.970 ns, 2.226 ns at the latest register
+against 2.180 ns), and the ``pclk`` tree about 0.23 ns earlier (mean
+0.852 ns against 1.084 ns). The registers on ``clk`` number 17,211 against
+17,498, mainly because the one capture memory has fewer wrapper flops than
+the four it replaces. The counts include the clock pins of the memories (14,
+against 17 in 2.0). ``pclk`` keeps its 90 registers. If your floorplan
+balanced its registers to the block of 2.0, you must balance them again to
+these figures.
+
+Memory clocks
+-------------
+
+Inside the block the tree leads each memory's clock pin ahead of its read
+registers. A memory whose read data enter their register at the next edge
+needs 0.2 to 0.4 ns of lead, and the 13 of them lead by 0.225 to 0.372 ns
+in layout L67 (``u_grid_mem_8`` least, ``u_grid_mem_10`` most). The capture
+memory leads by 0.835 ns. Its read register takes ``A_DOUT`` at the second
+edge after the read, so its reads need no lead, and the lead serves its
+input hold instead, which is 0.85 ns on the address and controls and
+1.05 ns on the data at the slow corner. The figures are the flow's, at the
+slow corner in the functional mode (``5_memory_clock_func_slow.txt`` in the
+layout reports). These leads are part of the block's own tree and need
+nothing from yours.
 
 Resets
 ======
@@ -337,9 +357,11 @@ The minimum external delay is 0 ns on every port. The block is timed with an
 cells and wires. Every west input is registered in the first flop it meets,
 and every west and east output leaves a register.
 
-In run F14, in the functional mode, the front-end port keeps at least
-1.14 ns of setup at the slow corner (``fe_agc_gain[3]`` out, 1.16 ns on the
-inputs) and 0.20 ns of hold at the fast corner, with the budgets above.
+In run F16, in the functional mode, the front-end port keeps at least
+1.16 ns of setup at the slow corner (``fe_i[1]`` in, 1.25 ns on the
+outputs) and 0.20 ns of hold at the fast corner (``fe_valid`` in), with the
+budgets above. Run F14 on release 2.0 gave 1.14 ns on the outputs, 1.16 ns
+on the inputs and 0.20 ns of hold.
 
 Scan test
 =========
@@ -357,22 +379,24 @@ stitched in layout, and no chain crosses a clock domain.
      - Pins
    * - 0 to 14
      - ``clk``
-     - 1,165, or 1,164 in chains 0 and 7
+     - 1,146, or 1,145 in chain 0
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``pclk``
      - 81
      - ``scan_in[15]``, ``scan_out[15]``
 
-The lengths are those of layout L43, whose netlist has 17,571 flops and
-17,554 of them in the chains, so a shift of 1,165 cycles loads every chain.
-The clamp interrupt's bits are ordinary chained flops, ``irq_status[7]`` and
-``irq_enable[7]`` both in chain 9. The chain order, in shift order, is
+The lengths are those of layout L67, whose netlist has 17,287 flops and
+17,270 of them in the chains, so a shift of 1,146 cycles loads every chain.
+Release 2.0 had 1,164 to 1,165 flops in each ``clk`` chain. The clamp
+interrupt's bits are ordinary chained flops, ``irq_status[7]`` and
+``irq_enable[7]`` both in chain 10. The chain order, in shift order, is
 written to ``3_scan_chains.txt`` in the layout results. Each chain has a
-buffer at its input and output pin. No scan shift simulation of the routed
-netlist is recorded for L43 itself. On layout L45, the stitch trial on L43
-(`Later fixes`_), it passed a pattern through all 16 chains at these
-lengths, with chain 13 one flop longer (1,166).
+buffer at its input and output pin. In run F16 a zero-delay simulation of
+the final netlist (``make scan-shift``) shifted patterns through all 16
+chains for 3,566 cycles and measured every chain at these lengths, with no
+mismatch and no unknown bit. On layout L70, the stitch trial on L67
+(`Later fixes`_), it passed with chain 9 one flop longer (1,147).
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate
 through its test enable. ``test_mode`` bypasses the reset synchronizers and
@@ -381,18 +405,20 @@ accesses a macro. A test runs as follows:
 
 #. Hold ``rst_n`` and ``presetn`` high, and raise ``test_mode`` and
    ``scan_en``.
-#. Run ``clk`` and ``pclk`` at 25 MHz (40 ns) and shift 1,165 cycles on both,
+#. Run ``clk`` and ``pclk`` at 25 MHz (40 ns) and shift 1,146 cycles on both,
    so chain 15 takes the last 81 bits of its pattern.
 #. Take ``scan_en`` low with ``test_mode`` still high, and give the capture
    pulses.
-#. Raise ``scan_en`` and shift out 1,165 cycles while the next pattern
+#. Raise ``scan_en`` and shift out 1,146 cycles while the next pattern
    shifts in.
 
 The test inputs and outputs have 16 ns of external delay in shift.
 ``scan_en`` is timed in shift mode to the scan enable of every flop and the
 test enable of every clock gate, at both corners, so you may change it at
-any ``clk`` edge within that budget. In run F14 every shift path, these
-included, keeps at least 11.7 ns of setup at the slow corner. Its paths to
+any ``clk`` edge within that budget. In run F16 every shift path, these
+included, keeps at least 9.7 ns of setup at the slow corner (11.7 ns in
+release 2.0), the least on ``scan_en`` to the scan enable of
+``u_apb.hold_wdata[4]`` in chain 15. Its paths to
 the 81 flops of chain 15 and the two ``pclk`` gates are bounded to one 40 ns
 period with no hold check, because ``scan_en`` is timed against ``clk``, so
 you must change it only between shift and capture, away from any ``pclk``
@@ -445,7 +471,10 @@ are in *WARMINSTER-ACQ interface*, section Memory BIST.
 
 A test takes 81,941 ``clk`` cycles (0.626 ms at 130.944 MHz) from the rising
 edge of ``mbist_start`` to the rise of ``mbist_done``, on the RTL (the
-``bist_fail`` run, and the capture-fault testbench ``make bist-capture``).
+``bist_fail`` run, and the capture-fault testbench ``make bist-capture``)
+and on the final netlist of layout L67 in run F16 (the ``bist_fail`` run in
+the sign-off command's gate-level simulation, and ``make
+bist-capture-netlist``, both without cell delays).
 The specification derives 81,920 cycles of March C- over the 2,048 rows of
 the capture memory at one operation every other cycle, which its access rule
 requires, and the switching of the BIST ports, about eight times release
@@ -455,20 +484,22 @@ requires, and the switching of the BIST ports, about eight times release
 data bit in a 512x64 grid and a stuck address bit in the 512x32 scratch
 memory, and the capture-fault testbench for a stuck data bit and a stuck
 ``A_ADDR[10]`` of the 2048x64 capture memory, on the RTL and on the final
-netlist (``make bist-capture-netlist``).
+netlist of run F16.
 
 Power
 =====
 
 The block draws most in the detector sweep, in which the twelve grid
 memories read in every cycle. The table gives the power of the four windows
-of the ``workload`` run, from the routed netlist of layout L43 (release 2.0)
-at the typical corner. The specification's targets bind the standard-cell
-power of the idle window and of the partial pass against the full-lane
-pass, and the SRAM figures stand beside them for your supply planning.
+of the ``workload`` run, from the routed netlist of layout L67 (release 3.0)
+at the typical corner, with release 2.0's figures from layout L43 in the
+last two columns. The specification's targets bind the standard-cell power
+of the idle window and of the partial pass against the full-lane pass, and
+the SRAM figures stand beside them for your supply planning.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 9 11 10 12 10 10 8 8
 
    * - Window
      - Length (us)
@@ -477,65 +508,82 @@ pass, and the SRAM figures stand beside them for your supply planning.
      - Limit
      - SRAM (mW)
      - Of the full pass
+     - 2.0, cells (mW)
+     - 2.0, SRAM (mW)
    * - idle (burst loaded, waiting for a start, APB polling)
      - 5.2
-     - 4.34
-     - 6.9%
+     - 3.94
+     - 6.3%
      - at most 15%, pass
      - 0.007 (e)
-     - 0.9% (e)
+     - 0.6% (e)
+     - 4.34
+     - 0.007 (e)
    * - partial pass (one lane of three)
      - 260.3
-     - 26.90
-     - 42.9%
+     - 26.67
+     - 42.8%
      - at most 45%, pass
+     - 1.055 (e)
+     - 90.0% (e)
+     - 26.90
      - 0.634 (e)
-     - 83.0% (e)
    * - full-lane pass
      - 268.6
-     - 62.68
+     - 62.38
      - 100.0%
      -
-     - 0.764 (e)
+     - 1.172 (e)
      - 100.0% (e)
+     - 62.68
+     - 0.764 (e)
    * - detector sweep
      - 31.3
-     - 34.54
-     - 55.1%
+     - 34.86
+     - 55.9%
      -
      - 107.785 (e)
-     - 14,104% (e)
+     - 9,199% (e)
+     - 34.54
+     - 107.785 (e)
 
-The table is written by ``make power-windows POWER_RUN=L43`` into
-``build/power/windows/table.rst`` and is copied here. Release 1.2 (L28)
-gave 4.35, 27.46, 63.26 and 35.19 mW, so 2.0 draws 0.9% less in the
-full-lane pass and 1.9% less in the sweep, on shorter wires. The clock
-network takes 16.14 mW of the full-lane pass, against 16.80 mW in 1.2. The
-corner is ``typ_1p20V_25C`` (1.20 V, 25 C) for the cells and the memories.
-The standard-cell figures come from the timer with the extracted
-parasitics and the activity of a zero-delay simulation of the routed
-netlist, so glitches are not counted. The timer took the simulated activity
-of every pin, the spare cells' included.
+The first seven columns are written by ``make power-windows`` into
+``build/power/windows/table.rst``, here in run F16 on layout L67, and are
+copied from it. Against release 2.0 the standard cells draw 0.5% less in
+the full-lane pass and 0.9% more in the sweep. The clock network takes
+16.04 mW of the full-lane pass, against 16.14 mW in 2.0. The corner is
+``typ_1p20V_25C`` (1.20 V, 25 C) for the cells and the memories. The
+standard-cell figures come from the timer with the extracted parasitics
+and the activity of a zero-delay simulation of the routed netlist, so
+glitches are not counted. The timer took the simulated activity of every
+pin, the spare cells' included.
 
 Figures marked (e) are estimates. The SRAM figures count each macro's
 accesses in the trace of the memory enables from the workload's run on the
 RTL, and charge each clock edge with the energy that the macros' Liberty
 gives for its enable state, plus the leakage. That model does not depend on
-data, address or slew. With these estimates the sweep totals 142.32 mW and
-the full-lane pass 63.45 mW.
+data, address or slew. With these estimates the sweep totals 142.64 mW and
+the full-lane pass 63.55 mW (142.32 and 63.45 mW in 2.0).
 
 Release 1.1 took the full-lane pass from 84.51 mW of standard cells in
 release 1.0 to 63.24 mW (-25.2%), mainly by clocking each correlator's
 carries and high halves only round a carry. *Power of the full-lane pass*
 in ``runs/`` gives the breakdown.
 
-The SRAM power of the sweep is 140 times that of the full-lane pass, because
+The SRAM power of the sweep is 92 times that of the full-lane pass, because
 the sweep reads all twelve grid memories in every cycle while a pass touches
 a few macros at a time. The specification's ratios bind the standard cells
-only. Against the full-lane pass the SRAM power of the idle window is 0.9%,
-within the 15% of the cells' target, and that of the partial pass 83%,
+only. Against the full-lane pass the SRAM power of the idle window is 0.6%,
+within the 15% of the cells' target, and that of the partial pass 90%,
 above the 45%, since both passes replay the whole burst from the capture
-memories (2,590 and 3,614 macro accesses).
+memory (2,590 and 3,614 macro accesses, 2,046 of them capture reads in
+each).
+
+The passes' SRAM power rose from 2.0 with the same accesses, because a read
+of the 2048x64 capture macro takes more energy than one of a 512x64: 122 pJ
+against 69 pJ at the typical corner, and 92 pJ against 56 pJ at the slow
+corner. The capture reads take 0.93 to 0.96 mW of each pass. The sweep
+reads only the grid memories and is unchanged.
 
 Hand-off views
 ==============
@@ -543,8 +591,9 @@ Hand-off views
 Every view is built by ``make`` from the repository root. The layout results
 are in ``build/flow/results/ihp-sg13g2/warminster_acq/base`` and the
 extraction of each corner in ``build/flow/objects/ihp-sg13g2/warminster_acq/base``.
-The committed views in ``views/`` are those of layout L43, and the sign-off
-command holds them equal to the views built from the final layout.
+The committed views in ``views/`` are those of layout L67, and the sign-off
+command holds them equal to the views built from the final layout, as it
+did in run F16.
 
 .. list-table::
    :header-rows: 1
@@ -597,16 +646,16 @@ The last two are in the layout results,
 the synthesized netlist to ``build/synth/warminster_acq.v``, before scan
 insertion and layout.
 
-The abstract of release 2.0 is kept as
-``views/reference/warminster_acq-2.0.lef``, and a later release takes its
-slot in your floorplan. ``make check-abstract`` holds the built abstract to
-it shape by shape, and to that of release 1.0 with the positions scaled to
-the die. Against 1.0 it fails on a change of a pin's name, direction, use,
-ports, layers or shape sizes, on a signal pin that leaves its edge or its
-order along it, on ``clk`` away from the middle of the west edge by more
-than half the west pitch, and on a supply tap that leaves its edge or moves
-more than 30 um from its fraction of the width. Only the obstructions and
-the antenna figures may differ.
+The abstract of release 3.0 is kept as
+``views/reference/warminster_acq-3.0.lef``, and a later release of this
+outline takes its slot in your floorplan. ``make check-abstract`` holds the
+built abstract to it shape by shape, and to those of releases 1.0 and 2.0
+with the positions scaled to the die. Against 1.0 and 2.0 it fails on a
+change of a pin's name, direction, use, ports, layers or shape sizes, on a
+signal pin that leaves its edge or its order along it, on ``clk`` away from
+the middle of the west edge by more than half the west pitch, and on a
+supply tap that leaves its edge or moves more than 30 um from its fraction
+of the width. Only the obstructions and the antenna figures may differ.
 
 The kit's three memory libraries share 134 leaf cells (the 2048x64 and the
 512x64 share all of them with one content, and the 512x32 keeps renamed
@@ -614,7 +663,9 @@ copies of four). The build merges them into one library before the final
 stage, so the GDS holds each shared cell once, and ``make
 check-gds-cells-sram`` checks the merged libraries alone. ``make
 check-gds-cells`` fails on two cells of the GDS with one content that
-``flow/same_cells.txt`` does not list.
+``flow/same_cells.txt`` does not list. In run F16 it compared 218 cells of
+the GDS of layout L67 with the standard-cell library and the three memory
+libraries and passed.
 
 The SDC of each mode (``func``, ``shift`` and ``mbist``) holds the
 constraints that the sign-off configuration lists for that mode, as the
@@ -640,11 +691,11 @@ Later fixes
 ===========
 
 The block carries spare cells for metal-only fixes. They stand in 100
-clusters, taken from 108 points of a 167 um lattice over the core that lie
-at least 40 um clear of every memory. Of the 100 clusters 37 stand in the
-array region, 50 in the middle band between the memory tiers and 13 in the
-channels of the capture pairs and of the eastern grid pair. Each cluster
-holds the following cells.
+clusters, taken from 113 points of a 164 um lattice over the core that lie
+at least 40 um clear of every memory. Of the 100 clusters 47 stand in the
+array region, 32 in the middle band between the memory tiers and 21 in the
+channels, 4 of them in the capture memory's channel and 17 in those of the
+western and eastern grid pairs. Each cluster holds the following cells.
 
 .. list-table::
    :header-rows: 1
@@ -691,12 +742,13 @@ holds the following cells.
      - ``CELL_diode``, 11
      - a diode on the output of each of the cells above
 
-Of the logic cells of layout L43 the clusters carry the most frequent
-kinds: ``sg13g2_a22oi_1`` (10,396, its form of a multiplexer),
-``sg13g2_nand2_1`` (6,737), ``sg13g2_xnor2_1`` (6,346),
-``sg13g2_o21ai_1`` (4,972), ``sg13g2_nor2_1`` (4,734) and
-``sg13g2_a21oi_1`` (2,859). A fix in control logic most often needs a NAND,
-NOR or AND-OR term, and one in the datapath a select or a compare.
+Of the logic cells of layout L67 the clusters carry the most frequent
+kinds: ``sg13g2_a22oi_1`` (10,211, its form of a multiplexer),
+``sg13g2_nand2_1`` (6,619), ``sg13g2_xnor2_1`` (6,241),
+``sg13g2_o21ai_1`` (5,036), ``sg13g2_nor2_1`` (4,769) and
+``sg13g2_a21oi_1`` (2,699), spares left out. A fix in control logic most
+often needs a NAND, NOR or AND-OR term, and one in the datapath a select or
+a compare.
 
 Every input of a spare is tied low by a tie of its own cluster. Each output
 drives its own antenna diode, so the router keeps a way out of every output
@@ -716,7 +768,7 @@ their nets, with NNN from 000 to 099.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Spares placed in layout L43
+   * - Spares placed in layout L67
      - Cells
      - Area (um2)
    * - spare gates and flops
@@ -732,9 +784,9 @@ their nets, with NNN from 000 to 099.
      - 2,600
      - 25,764.5
 
-``doc/spares.csv`` lists every spare of layout L43 with its cluster, cell
+``doc/spares.csv`` lists every spare of layout L67 with its cluster, cell
 and the lower left corner of its placement in um from the die origin.
-``make spare-list SPARE_RUN=L43`` writes it from the final DEF
+``make spare-list SPARE_RUN=L67`` writes it from the final DEF
 (``scripts/spare_list.py``).
 
 A fix is written as a gate table of pin moves and routed by ``make
@@ -749,7 +801,8 @@ tree. Every net that a fix joins must have seven loads or fewer before the
 join, because the kit's fanout limit is 8, and the timing of the fix must
 be checked on its new wires.
 
-Two trials ran the stage on L43 (*Layouts 40 to 46* in ``runs/``):
+Two trials ran the stage on L67 (*Layouts 69 and 70: the ECO trials on
+release 3.0* in ``runs/``), as two had on L43 of release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -758,22 +811,27 @@ Two trials ran the stage on L43 (*Layouts 40 to 46* in ``runs/``):
    * - Run
      - Change
      - Result
-   * - L44, ring
+   * - L69, ring
      - in each cluster the cells in a ring, each output driving every
        input of the next cell, the flop included (5,000 pins on 2,600 nets)
-     - router clean, 22,627 um of new wire, no cell added, removed,
-       resized or moved and only the table's nets routed again
-   * - L45, stitch
-     - ``spare_072_flop`` into chain 13 between flops 76 and 77, with scan
+     - router clean, 22,717 um of new wire (22,627 um in L44 on L43), no
+       cell added, removed, resized or moved and only the table's nets
+       routed again
+   * - L70, stitch
+     - ``spare_086_flop`` into chain 9 between flops 121 and 122, with scan
        input, output and diode, scan enable, clock leaf and core reset on
        7 nets
-     - router clean, 602 um of new wire, the same goals met, timing of
-       every mode passed (setup +0.474 ns, hold +0.118 ns) and every chain
-       flushed, chain 13 at 1,166
+     - router clean, 326 um of new wire, the same goals met, timing of
+       every mode passed (setup +0.414 ns, hold +0.115 ns) and every chain
+       shifted, chain 9 at 1,147
 
 The ring shows that the router reaches every pin of every spare while the
 other wiring is held, and the stitch that a spare flop can join a chain and
-keep it testable.
+keep it testable. The stitched flop's scan path is the worst hold path of
+L70, at +0.115 ns against the 0.145 ns to which the flow repairs hold,
+because a metal-only fix can add no delay cell. Check the hold of every
+scan path that a fix adds. The ring was not timed, and neither trial ran
+DRC or LVS.
 
 The clamp interrupt of release 1.2
 ----------------------------------
@@ -797,9 +855,11 @@ Known limits
 * Scan capture with ``test_mode`` high is not timed, ``scan_en`` has no hold
   check into the ``pclk`` chain, and ``scan_out`` toggles in functional use
   (`Scan test`_).
-* The global router leaves 11 tracks over its reserved capacity in layout
-  L43, against the 7 tracks of 1.x that release 2.0 keeps as its bar. They
-  sit at the west corner of the middle grid pair's mouths. Detailed routing
+* The global router leaves 50 tracks over its reserved capacity in layout
+  L67, against the bar of 7 tracks that release 3.0 keeps from 2.0 (L43 left
+  11). This is open. The overflow lies on a line across the middle band at
+  x = 2,040 to 2,060 um, the west edge of the middle grid channels, and at
+  the two mouth corners beside grids 1 and 2 (7 and 8). Detailed routing
   ends with no violation.
 * The GDS has filler cells but no metal or active fill, and the kit's
   density rules were not run on it. Fill the block's area with the chip's
