@@ -12,7 +12,7 @@ MCU reads code phases only and solves the coarse-time position itself.
 
 The block is hardened flat in IHP SG13G2 as the single level
 ``warminster_acq``. It runs at 130.944 MHz, 32 times the sample rate of
-4.092 Msps. The synthesized netlist of release 3.0 has 82,757 cells, 17,287
+4.092 Msps. The synthesized netlist of release 3.0 has 82,477 cells, 17,287
 of them flops, beside 14 SRAM macros (release 1.1: 83,553 cells beside 17
 macros, 82,645 cells at RTL freeze). The MCU controls it over APB3. The ports, registers,
 commands and the outcome of every request that can meet another are given in
