@@ -108,6 +108,7 @@ L69    8467ca8   GDS (metal ECO)    n/a          n/a        n/a        n/a      
 L70    8467ca8   GDS (metal ECO)    +0.414 ns    0          +0.115 ns  n/a       0      die 6.042 mm2          ``layout-69.rst``
 L71    exp.      GDS                +0.522 ns    0          +0.139 ns  66        0      die 6.042 mm2          ``layout-47.rst``
 F16    1b1c613   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-10.rst``
+F17    027e7cd   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-10.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -168,7 +169,8 @@ is the sign-off command's. L71 is L67 with the middle grid channel at 18%,
 run in the working build after run F16 had started, to lower the sweep's
 power.
 
-F16 is every check on L67 with ``--record``.
+F16 is every check on L67 with ``--record``, and F17 the release run of
+3.0, which rebuilt L67 from a fresh clone.
 
 ``signoff.csv`` holds the main figures of run F16 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of

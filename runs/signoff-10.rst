@@ -71,3 +71,31 @@ length.
 
 Not run on 3.0: the density rules, since the block has filler cells but no
 metal or active fill, which the chip adds over it.
+
+Run F17
+-------
+
+F17 is the release run of 3.0 at commit 027e7cd (``make signoff
+SIGNOFF_FLAGS=--release NUM_CORES=8``), from a fresh clone beside the
+locked files with an empty build folder, 40 minutes in all. It rebuilt
+L67 bit for bit (the same ``6_final.def`` and ``6_final.v`` as the
+working build) and ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      10 of 10 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 1687 s
+    PASS  mutants      2 of 2 items passed, 1839 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS warminster_acq: 31 passed; not applicable: frozen, levels, faults
+    scan_shift: PASS, all 16 chains shift at their listed lengths (17270 scan flops, 2 s)
+    bist_capture: exit 0 after 26 s, BENCH PASS
+    power_windows: PASS idle 6.3% (limit 15%), partial 42.8% (limit 45%) of 62.379 mW full-pass standard-cell power, 269 s
+    check_abstract: PASS, build/views/warminster_acq.lef keeps the outline, 137 pins and their shapes of views/reference/warminster_acq-3.0.lef
+    ir_map: PASS worst static drop at 1.25 times the workload power: VDD 1.42%, VSS 1.40%, limit 2.0%
+    signoff: own checks passed
+
+Every own check of ``make signoff`` passed on the rebuilt layout, the
+placement, power-source, scan-shift, X (RTL and netlist), capture BIST
+(final netlist), power-window, gating, memory-enable, latency, abstract
+(against 1.0, 2.0 and 3.0), GDS-cell and IR-map checks. The release bars
+run DRC without the kit's extra rules, which F16 ran on the same GDS.
