@@ -24,10 +24,10 @@ modes = ["func", "mbist"]
 period_ns = 7.6368
 uncertainty_ns = [0.05, 0.23]
 
-# Scan shift, 25 MHz on both clocks
+# Scan shift and scan capture, 25 MHz on both clocks
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
 
@@ -40,7 +40,7 @@ uncertainty_ns = [0.05, 0.23]
 
 [[timing.clock]]
 name = "pclk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
 
@@ -56,7 +56,7 @@ load_ff = 20
 # East: APB and interrupt, 45% of the pclk period
 [[timing.port]]
 name = "apb_*"
-modes = ["func", "mbist", "shift"]
+modes = ["func", "mbist", "shift", "capture"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 driver = "sg13g2_buf_2"
@@ -64,7 +64,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "irq"
-modes = ["func", "mbist", "shift"]
+modes = ["func", "mbist", "shift", "capture"]
 output_pct = [0.0, 45.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
@@ -72,7 +72,7 @@ load_ff = 20
 # South: scan and test pins, 40% of the period
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "mbist", "shift"]
+modes = ["func", "mbist", "shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_2"
@@ -80,14 +80,14 @@ load_ff = 20
 
 [[timing.port]]
 name = "test_mode"
-modes = ["func", "mbist", "shift"]
+modes = ["func", "mbist", "shift", "capture"]
 input_pct = [0.0, 40.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "mbist_*"
-modes = ["func", "mbist", "shift"]
+modes = ["func", "mbist", "shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_2"
