@@ -225,7 +225,79 @@ $(STAMPS)/views.done: $(STAMPS)/views.sha
 	@touch $@
 
 .PHONY: views views-sdc-bad
-views: $(STAMPS)/views.done
+views: $(STAMPS)/views.done patterns
+
+# Stuck-at patterns
+# The generator reads the final netlist and the layout's chain order, takes
+# each cell's function from the kit's slow Liberty, and writes the STIL
+# patterns and the coverage report into the views, after them, since the
+# views start from an empty folder. A fixed seed and thread count make a run
+# repeat exactly.
+ATPG_DIR := $(BUILD)/atpg
+ATPG_EXE := $(ATPG_DIR)/acq_atpg
+ATPG_SOURCES := $(sort $(wildcard atpg/*.cpp atpg/*.hpp))
+ATPG_SEED ?= 1
+ATPG_THREADS ?= 8
+ATPG_CONFLICTS ?= 20000
+ATPG_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+ATPG_CHAINS ?= $(RESULTS)/3_scan_chains.txt
+ATPG_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach memory,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+ATPG_BASE = $(ATPG_EXE) $(addprefix --liberty ,$(ATPG_LIBS)) --seed $(ATPG_SEED) --threads $(ATPG_THREADS) \
+  --conflicts $(ATPG_CONFLICTS)
+ATPG_RUN = $(ATPG_BASE) --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS)
+PATTERNS ?= $(VIEW_DIR)/warminster_acq.stil
+COVERAGE ?= $(VIEW_DIR)/warminster_acq_coverage.rpt
+FAULTS ?= $(ATPG_DIR)/faults.tsv
+ATPG_CI_DIR := $(ATPG_DIR)/ci
+PATTERNS_CI := $(ATPG_CI_DIR)/warminster_acq_ci.stil
+ATPG_CI_PATTERNS ?= 8
+CXX ?= g++
+
+$(ATPG_EXE): $(ATPG_SOURCES)
+	@mkdir -p $(@D)
+	$(CXX) -O2 -std=c++17 -pthread -o $@ $(filter %.cpp,$^) -lcadical
+
+$(ATPG_DIR)/patterns.sha: $(LAYOUT_DONE) FORCE
+	$(call hash_inputs,$(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_SOURCES),$(ATPG_SEED) $(ATPG_THREADS) $(ATPG_CONFLICTS))
+
+$(ATPG_DIR)/patterns.done: $(ATPG_DIR)/patterns.sha $(ATPG_EXE) $(STAMPS)/views.done
+	@mkdir -p $(VIEW_DIR)
+	$(ATPG_RUN) --stil $(PATTERNS) --faults $(FAULTS) --report $(COVERAGE) > $(ATPG_DIR)/generate.log 2>&1 || \
+	  { cat $(ATPG_DIR)/generate.log; exit 1; }
+	grep -v ' search [0-9]' $(ATPG_DIR)/generate.log
+	@touch $@
+
+.PHONY: patterns patterns-ci check-coverage check-coverage-bad patterns-bad
+patterns: $(ATPG_DIR)/patterns.done
+
+# Hold the coverage to the specification's targets
+check-coverage: patterns
+	$(PYTHON) scripts/check_coverage.py --report $(COVERAGE)
+
+# Show that the coverage check fails on bad reports
+# Each report of the case must fail, one below the target, one with too many
+# undecided faults, one whose classes do not add up and one cut short.
+COVERAGE_BAD_CASE := tests/cases/check_coverage_bad
+check-coverage-bad:
+	@for report in $(COVERAGE_BAD_CASE)/*.rpt; do \
+	  status=0; $(PYTHON) scripts/check_coverage.py --report $$report || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "check-coverage-bad: $$report passed"; exit 1; fi; \
+	done; echo "check-coverage-bad: every bad report failed as expected"
+
+# Random patterns for the continuous integration, without the search
+patterns-ci: $(LAYOUT_DONE) $(ATPG_EXE)
+	@mkdir -p $(ATPG_CI_DIR)
+	$(ATPG_RUN) --ci-patterns $(ATPG_CI_PATTERNS) --stil $(PATTERNS_CI)
+
+# Show that the generator stops on a broken chain
+# A copy of the netlist with one scan data pin moved and a chain file with
+# two cells swapped must each stop the generator with the case's message.
+PATTERNS_BAD_CASE := tests/cases/patterns_bad
+patterns-bad: $(LAYOUT_DONE) $(ATPG_EXE)
+	$(PYTHON) scripts/patterns_bad.py --case $(PATTERNS_BAD_CASE) --work $(ATPG_DIR)/bad \
+	  --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --generator "$(ATPG_BASE)"
 
 # Show that the read-back fails on bad constraints
 # The check must end with exit 1 and fail exactly the modes and checks that
@@ -398,6 +470,7 @@ ci:
 	$(MAKE) equivalence-bad
 	$(MAKE) check-gds-cells-sram finish check-route check-power-sources check-gds-cells
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) check-coverage-bad patterns-bad patterns-ci
 
 # Simulation checks
 include tools/sim.mk
@@ -798,7 +871,7 @@ check-gds-cells-bad:
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
 OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck bist-capture-netlist power-windows \
-  check-gating check-mem-enables check-latency check-abstract check-gds-cells
+  check-gating check-mem-enables check-latency check-abstract check-gds-cells check-coverage
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
