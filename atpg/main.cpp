@@ -95,6 +95,7 @@ class Generator {
   std::vector<uint64_t> simulate(const std::vector<const Pattern*>& batch, const std::vector<int>& targets,
                                  bool inputs_zero, bool observe_outputs, Batch* good = nullptr);
   int grade(std::vector<Pattern>& candidates);
+  int grade_batch(std::vector<Pattern>& candidates);
   int pin_net(const Fault& fault) const;
   std::string pin_name(const Fault& fault) const;
   std::vector<int> undecided() const;
@@ -367,8 +368,18 @@ std::vector<uint64_t> Generator::simulate(const std::vector<const Pattern*>& bat
   return masks;
 }
 
-// Keep the candidates that first detect a fault, in order
+// Keep the candidates that first detect a fault, in order, 64 at a time
 int Generator::grade(std::vector<Pattern>& candidates) {
+  int found = 0;
+  for (size_t start = 0; start < candidates.size(); start += 64) {
+    std::vector<Pattern> part(candidates.begin() + start,
+                              candidates.begin() + std::min(candidates.size(), start + 64));
+    found += grade_batch(part);
+  }
+  return found;
+}
+
+int Generator::grade_batch(std::vector<Pattern>& candidates) {
   std::vector<int> targets = undecided();
   std::vector<const Pattern*> batch;
   for (auto& pattern : candidates) batch.push_back(&pattern);
@@ -402,7 +413,7 @@ void Generator::random_phase() {
   auto begin = elapsed();
   const Frame kinds[4] = {FRAME_CLK, FRAME_PCLK, FRAME_RST, FRAME_PRESET};
   int limits[4] = {options_.random_batches, 8, 4, 4};
-  int stop_below[4] = {200, 5, 5, 5};
+  int stop_below[4] = {1000, 5, 5, 5};
   for (int k = 0; k < 4; k++) {
     for (int round = 0; round < limits[k]; round++) {
       std::vector<Pattern> candidates;
@@ -438,7 +449,7 @@ void Generator::search_phase() {
 
 void Generator::search_pass(const std::vector<int>& targets) {
   const Frame order[4] = {FRAME_CLK, FRAME_PCLK, FRAME_RST, FRAME_PRESET};
-  size_t chunk = static_cast<size_t>(options_.threads) * 64;
+  size_t chunk = 8192;
   for (size_t start = 0; start < targets.size(); start += chunk) {
     std::vector<int> work;
     for (size_t i = start; i < std::min(targets.size(), start + chunk); i++)
@@ -487,7 +498,7 @@ void Generator::search_pass(const std::vector<int>& targets) {
         placed = true;
         break;
       }
-      if (!placed && list.size() < 64) {
+      if (!placed && list.size() < 512) {
         Pattern pattern;
         pattern.frame = cube.frame;
         pattern.load.assign(model_.chain_flops.size(), 2);
