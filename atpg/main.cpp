@@ -261,6 +261,7 @@ void Generator::classify_structure() {
   }
 
   std::vector<Status> label(faults_.size(), UNDECIDED);
+  std::vector<int> kind(faults_.size(), 0);
   std::vector<char> sync_clock(faults_.size(), 0);
   for (size_t index = 0; index < faults_.size(); index++) {
     const Fault& fault = faults_[index];
@@ -283,25 +284,26 @@ void Generator::classify_structure() {
       if (!live[out]) result = UU;
       else if (!output && model_.tie_value[out] >= 0) result = BL;
       else if (model_.clock_net[out]) {
-        if (clock_reach[out]) result = DI;
+        if (clock_reach[out]) result = DI, kind[index] = 1;
         else sync_clock[index] = 1;
       } else if (model_.scan_path_flop[out] == -2 ||
                  (model_.scan_path_flop[out] >= 0 && model_.scan_path_only[out]))
-        result = DI;
+        result = DI, kind[index] = 2;
       else if (model_.scan_enable_net[out] && fault.stuck != model_.scan_enable_value[net])
-        result = DI;
+        result = DI, kind[index] = 3;
     } else if (type.kind == CELL_FLOP) {
       const Flop& flop = model_.flops[model_.flop_of_instance[fault.instance]];
       if (flop.chain >= 0) {
-        if (fault.pin == type.pin_clk || fault.pin == type.pin_scd) result = DI;
-        else if (fault.pin == type.pin_sce && fault.stuck == 0) result = DI;
-        else if (output && model_.scan_path_only[net]) result = DI;
+        if (fault.pin == type.pin_clk) result = DI, kind[index] = 1;
+        else if (fault.pin == type.pin_scd) result = DI, kind[index] = 2;
+        else if (fault.pin == type.pin_sce && fault.stuck == 0) result = DI, kind[index] = 3;
+        else if (output && model_.scan_path_only[net]) result = DI, kind[index] = 2;
       } else if (flop.sync && fault.pin == type.pin_clk) {
         sync_clock[index] = 1;
       }
     } else if (type.kind == CELL_GATE) {
-      if (output || fault.pin == type.pin_clk) result = DI;
-      else if (fault.pin == type.pin_sce && fault.stuck == 0) result = DI;
+      if (output || fault.pin == type.pin_clk) result = DI, kind[index] = 1;
+      else if (fault.pin == type.pin_sce && fault.stuck == 0) result = DI, kind[index] = 3;
     }
   }
 
@@ -311,7 +313,10 @@ void Generator::classify_structure() {
   std::vector<char> class_sync_clock(faults_.size(), 0);
   for (size_t f = 0; f < faults_.size(); f++) {
     int r = representative_[f];
-    if (rank(label[f]) > rank(class_label[r])) class_label[r] = label[f];
+    if (rank(label[f]) > rank(class_label[r])) {
+      class_label[r] = label[f];
+      if (label[f] == DI) cause_[r] = kind[f] == 1 ? "clock" : kind[f] == 2 ? "scan data" : "scan enable";
+    }
     if (sync_clock[f]) class_sync_clock[r] = 1;
   }
   std::map<Status, int> counts;
@@ -955,6 +960,12 @@ void Generator::write_report(const std::string& path) {
       << percent(causes["macro inputs"], testable) << " points\n";
   out << "  inputs held at 0, outputs unobserved  " << percent(zero_input_detected_ + count[DI], testable)
       << "% test coverage (" << zero_input_detected_ << " of the DT faults still detected)\n";
+  std::map<std::string, int> chain_kinds;
+  for (int r : classes_)
+    if (status_[r] == DI) chain_kinds[cause_[r]]++;
+  out << "\nDetected by the chain test (DI) by kind\n";
+  for (const auto& [kind, n] : chain_kinds)
+    out << "  " << std::left << std::setw(24) << kind << std::right << std::setw(7) << n << "\n";
   out << "\nUntestable under the protocol (AU) by cause\n";
   for (const auto& [cause, n] : causes)
     out << "  " << std::left << std::setw(24) << cause << std::right << std::setw(7) << n << "  "
@@ -1031,6 +1042,7 @@ int main(int argc, char** argv) {
   Model model(netlist);
   model.trace_chains(options.chains);
   model.derive_sync_states();
+  model.check_resets();
   int syncs = 0, known = 0;
   for (const auto& flop : model.flops)
     if (flop.sync) {

@@ -532,6 +532,30 @@ void Model::trace_chains(const std::string& chain_file) {
       fail("scan flop " + netlist.instances[flops[f].instance].name + " is on no chain");
 }
 
+// Hold resets to the pins: a reset cone that reads a flop or scan_en would break the shift model
+void Model::check_resets() const {
+  std::vector<char> seen(nets, 0);
+  std::vector<int> stack;
+  for (const Flop& flop : flops)
+    if (flop.chain >= 0 && flop.reset >= 0 && !seen[flop.reset]) {
+      seen[flop.reset] = 1;
+      stack.push_back(flop.reset);
+    }
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    if (source[net] == SOURCE_FLOP && !flops[source_index[net]].sync)
+      fail("a reset pin depends on flop " + netlist.instances[flops[source_index[net]].instance].name);
+    if (source[net] == SOURCE_INPUT && source_index[net] == port_scan_en) fail("a reset pin depends on scan_en");
+    if (driver_gate[net] < 0) continue;
+    for (int input : gates[driver_gate[net]].inputs)
+      if (!seen[input]) {
+        seen[input] = 1;
+        stack.push_back(input);
+      }
+  }
+}
+
 // Synchronizer states after a shift
 void Model::derive_sync_states() {
   Simulator sim(*this);

@@ -84,6 +84,7 @@ class Model {
   Model(Netlist& netlist);
   void trace_chains(const std::string& chain_file);
   void derive_sync_states();
+  void check_resets() const;
 
   Netlist& netlist;
   int nets = 0;
