@@ -31,6 +31,15 @@ endif
 
 RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# Constraints of sign-off alone
+# The capture mode is timed at sign-off and in the routed timing only. Its
+# own file and its constraint list enter no layout stage's hash, so that
+# adding or changing them redoes no part of a finished layout.
+SIGNOFF_ONLY_SDC := constraints/test_capture.sdc
+SIGNOFF_ONLY_MODES := capture
+LAYOUT_CONSTRAINTS := $(filter-out $(SIGNOFF_ONLY_SDC),$(CONSTRAINTS))
+
 SRAM_LIBS := $(foreach memory,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_typ_1p20V_25C.lib)
 
@@ -54,7 +63,7 @@ endef
 all: place
 
 # Synthesis
-SYNTH_INPUTS := $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_INPUTS := $(RTL) $(LAYOUT_CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS),$(SYNTH_CMD))
@@ -70,7 +79,7 @@ synth: $(STAMPS)/synth.done
 FLOORPLAN_SCRIPTS := flow/config.mk flow/flow.sdc flow/floorplan.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/scan_swap.tcl flow/sync_instances.py flow/macros.tcl \
   flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/layer_rc.tcl tools/tools.mk
-FLOORPLAN_INPUTS := $(NETLIST) $(RTL) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS)
+FLOORPLAN_INPUTS := $(NETLIST) $(RTL) $(LAYOUT_CONSTRAINTS) $(FLOORPLAN_SCRIPTS)
 
 $(STAMPS)/floorplan.sha: $(NETLIST_STAMP) $(FLOORPLAN_INPUTS) FORCE
 	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(abspath $(NETLIST)) $(OPENROAD_EXE))
@@ -115,15 +124,16 @@ MODE_SDC_LISTS := $(shell $(PYTHON) -c '$(MODE_SDC_ALL)' $(SIGNOFF_SETTINGS))
 ifeq ($(MODE_SDC_LISTS),)
   $(error no modes read from $(SIGNOFF_SETTINGS))
 endif
+LAYOUT_MODE_SDC_LISTS := $(filter-out $(addsuffix =%,$(SIGNOFF_ONLY_MODES)),$(MODE_SDC_LISTS))
 
 # Placement
 # This covers the pre-placed cells, global placement, the scan stitch, repair
 # and detailed placement, then the picture and the timing by mode.
 PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/config.mk flow/preplace.tcl flow/scan_stitch.tcl flow/spares.tcl \
-  flow/place_repair.tcl flow/placed.tcl flow/place_timing.tcl flow/picture.tcl $(CONSTRAINTS)
+  flow/place_repair.tcl flow/placed.tcl flow/place_timing.tcl flow/picture.tcl $(LAYOUT_CONSTRAINTS)
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.done $(PLACE_INPUTS) FORCE
-	$(call hash_inputs,$(PLACE_INPUTS),$(MODE_SDC_LISTS))
+	$(call hash_inputs,$(PLACE_INPUTS),$(LAYOUT_MODE_SDC_LISTS))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha
 	$(ORFS) do-place
@@ -147,7 +157,7 @@ SRAM_GDS := $(FLOW_DIR)/sram/sram_macros.gds
 CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/post_cts.tcl flow/memory_clock.tcl flow/flow.sdc tools/tools.mk
 ROUTE_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/fastroute.tcl flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route.sha flow/config.mk flow/eco_hold.tcl flow/memory_clock.tcl flow/layer_rc.tcl \
-  flow/scale_spef.py flow/fastroute.tcl flow/flow.sdc $(CONSTRAINTS)
+  flow/scale_spef.py flow/fastroute.tcl flow/flow.sdc $(LAYOUT_CONSTRAINTS)
 FINISH_INPUTS := $(STAMPS)/eco.sha flow/config.mk flow/merge_gds.py $(SRAM_GDS_FILES)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done $(CTS_INPUTS) FORCE
