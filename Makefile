@@ -286,7 +286,7 @@ finish: $(STAMPS)/finish.done
 # Every sign-off mode is timed at both corners on the extracted wires, one
 # session for each pair. Old reports are removed first, so that a failed
 # session leaves none behind for the route check.
-ROUTE_TIMING_MODES := func mbist shift
+ROUTE_TIMING_MODES := func mbist shift capture
 ROUTE_TIMING_CORNERS := slow fast
 ROUTE_TIMING_INPUTS := $(STAMPS)/eco.sha flow/route_timing.tcl flow/layer_rc.tcl flow/scale_spef.py \
   flow/memory_clock.tcl $(CONSTRAINTS)

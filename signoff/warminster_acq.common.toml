@@ -43,9 +43,25 @@ sdc = [
   "constraints/capture_memory.sdc",
 ]
 
+# Capture takes the shift clocks with scan_en held low. The capture memory's
+# multicycle stays out, since no macro is accessed under test_mode and its
+# reads then meet one 40 ns period.
+[[mode]]
+name = "capture"
+sdc = [
+  "constraints/clocks_shift.sdc",
+  "constraints/test_capture.sdc",
+  "constraints/environment.sdc",
+  "constraints/west.sdc",
+  "constraints/east.sdc",
+  "constraints/south.sdc",
+  "constraints/crossings.sdc",
+]
+
 # Pins that the specification's budgets leave out
-# The clock and reset pins get the same driver as the other pins. Shift mode
-# keeps the front-end budget of functional use, so every pin is timed there too.
+# The clock and reset pins get the same driver as the other pins. Shift and
+# capture keep the front-end budget of functional use, so every pin is timed
+# there too.
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_2"
@@ -64,7 +80,7 @@ driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "fe_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.96]
 output_ns = [0.0, 4.96]
 driver = "sg13g2_buf_2"
@@ -104,6 +120,12 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "With test_mode high both resets bypass their synchronizers and drive the reset trees directly, and the tester holds them released during shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["capture"]
+reason = "With test_mode high both resets bypass their synchronizers and drive the reset trees directly. A reset capture pulses one of them low for 40 ns with both clocks stopped, at least one 40 ns period from any clock edge, and the other captures hold both released"
 
 # Bus to core
 [[crossing]]
