@@ -56,7 +56,7 @@ needs them imports the package, and no instance overrides a parameter.
      - longest burst in milliseconds
    * - ``CAP_WORDS``
      - 2,048
-     - capture words, in four macros of 512
+     - capture words, in one 2048x64 macro
    * - ``PHASE_MOD``
      - 2046 x 2^11 = 4,190,208
      - detector phase modulus, 22 bits with 11 fractional
@@ -544,13 +544,14 @@ Clocks
      - APB slave, ``pclk`` half of the bridge, ``irq`` register
 
 The two clocks are asynchronous. The tester drives both at 25 MHz (40 ns) in
-scan shift. Every signal that crosses between them passes an ``acq_sync`` or
-is a bus held stable by the handshake while its control crosses. The held
-buses are bounded by a maximum delay of one ``clk`` period with no hold check,
-so they have settled before the synchronized control reaches the receiving
-side. The crossings are the bridge request and acknowledge, the held address,
-write data, read data and error, ``irq_pending``, the ``rst_n`` flag and the
-``presetn`` synchronizer into ``clk``.
+scan shift and capture. Every signal that crosses between them passes an
+``acq_sync`` or is a bus held stable by the handshake while its control
+crosses. The held buses are bounded by a maximum delay of one ``clk`` period
+with no hold check, so they have settled before the synchronized control
+reaches the receiving side. The crossings are the bridge request and
+acknowledge, the held address, write data, read data and error,
+``irq_pending``, the ``rst_n`` flag and the ``presetn`` synchronizer into
+``clk``.
 
 Resets
 ======
@@ -658,7 +659,11 @@ Modes
    * - ``shift``
      - 40 ns
      - 40 ns
-     - ``test_mode`` 1, ``scan_en`` 1
+     - ``test_mode`` 1, ``scan_en`` free
+   * - ``capture``
+     - 40 ns
+     - 40 ns
+     - ``test_mode`` 1, ``scan_en`` 0
    * - ``mbist``
      - 7.6368 ns
      - 31.25 ns
@@ -672,27 +677,44 @@ no access may take place in the cycle before or after ``A_BIST_EN`` changes is
 kept by design (see `Memories`_) and checked by an assertion in every
 simulation.
 
-Every flop except the 17 synchronizer flops is a scan flop. From release 1.2
-the two spare flops that hold ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7 are
-excepted too, because a spare flop has no scan input. There are 16
-chains, 15 on ``clk`` and one on ``pclk``, and no chain crosses a clock
-domain. The chains are stitched in layout, so ``scan_out`` is tied low in the
-RTL and driven by the last flop of each chain in the laid-out netlist. In
-``shift`` the scan enable opens every clock gate through its test enable.
+The ``shift`` mode holds only ``test_mode``. It leaves ``scan_en`` free,
+because the tester changes it between shift and capture, so it times the
+scan input and the data input of every flop, the scan enables and the test
+enables of the clock gates. The ``capture`` mode also holds ``scan_en`` low,
+as the tester does around a capture pulse. It times the paths of that pulse
+at the shift rate, which are the data inputs, the clock gate enables, the
+reset pins through the bypass and the port paths. Each of these is also a
+path of the ``shift`` mode, with the same slack, so ``capture`` adds no path
+but judges the capture cycle without the paths of ``scan_en``. The timer
+still checks the scan inputs, which the pulse does not use. The mode does
+not read the capture memory's multicycle, since no macro is accessed under
+``test_mode``.
+
+Every flop except the 17 synchronizer flops is a scan flop. The 100 spare
+flops of the later-fix clusters stay outside the chains, and every other
+scan flop is in one. The flops of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7,
+which release 1.2 added as spare flops outside the chains, are ordinary scan
+flops since release 2.0 and both stand in chain 10. There are 16 chains, 15
+on ``clk`` and one on ``pclk``, and no chain crosses a clock domain. The
+chains are stitched in layout, so ``scan_out`` is tied low in the RTL and
+driven by the last flop of each chain in the laid-out netlist. In ``shift``
+the scan enable opens every clock gate through its test enable. In
+``capture`` a gate passes the pulse only where its functional enable is 1.
 
 Timing exceptions
 =================
 
-The constraints hold eleven exceptions, each with its reason in a comment
-above it. Three are case analyses that fix the test pins of each mode. Six
+The constraints hold thirteen exceptions, each with its reason in a comment
+above it. Five are case analyses that fix the test pins of each mode. Six
 are path exceptions in ``crossings.sdc``, for the crossings between the two
 clocks and for the reset inputs, and every mode reads them. Two are the
 multicycle of the capture memory's reads in ``capture_memory.sdc``, which the
 ``func`` and ``mbist`` modes read. In run F16 the sign-off command found a
-reason for each of the eleven and real paths under each. Each bound is one ``clk``
-period of the mode, 7.6368 ns in ``func`` and ``mbist`` and 40 ns in
-``shift``. The ``func`` and ``mbist`` modes read the same files, so their
-exceptions cover the same endpoints.
+reason for each of the eleven of release 3.0 and real paths under each, and
+release 3.1 adds the two case analyses of ``test_capture.sdc``. Each bound
+is one ``clk`` period of the mode, 7.6368 ns in ``func`` and ``mbist`` and
+40 ns in ``shift`` and ``capture``. The ``func`` and ``mbist`` modes read
+the same files, so their exceptions cover the same endpoints.
 
 Run F7 counts 10,170 excepted endpoints of 143,460 timed ones: 172 in
 ``func``, 172 in ``mbist`` and 9,826 in ``shift``. The endpoints and their
@@ -724,6 +746,12 @@ Case analyses
        ``scan_en`` is not held, since the tester changes it between shift
        and capture, so it is timed as a south-edge input to every scan
        enable and clock-gate test enable.
+   * - ``test_capture.sdc``, 10 and 11
+     - ``set_case_analysis 1`` on ``test_mode`` and ``0`` on ``scan_en``
+     - ``capture``
+     - The tester keeps ``test_mode`` high and ``scan_en`` low around each
+       capture pulse, so every flop takes its data input and every clock
+       gate passes the pulse only where its functional enable is 1.
 
 A case analysis removes paths rather than bounding them, so it adds no
 endpoint to the count.
@@ -794,6 +822,16 @@ reset trees through the bypass. Recovery to every asynchronous clear is then
 bounded by one 40 ns period, and removal is not checked. This matches the
 test procedure, in which the tester holds ``rst_n`` and ``presetn`` high
 through every shift.
+
+The ``capture`` mode reads the same ``crossings.sdc``. With ``scan_en``
+held, lines 13 and 14 lose the scan enables of chain 15 and the test
+enables of the two ``pclk`` gates and cover what they cover in ``func``,
+less the flag of the core reset. Lines 22 and 23 cover the same endpoints
+as in ``shift``. On layout L67 at the slow corner that is 35, 44 and 4,469
+endpoints for the three pairs. A reset capture releases ``rst_n`` or
+``presetn`` at least one 40 ns period from any clock edge, so the bound of
+one period holds recovery and the unchecked removal has that period to
+spare.
 
 Multicycle paths
 ----------------
@@ -1200,7 +1238,7 @@ insertion therefore cancels out of the budget.
      - 31.25 - 14.06 - 0.23 = 16.96 ns
    * - south
      - 40% of the capturing clock's period (3.05 ns on ``clk``, 16 ns in
-       ``shift``)
+       ``shift`` and ``capture``)
      - every mode
      - 7.6368 - 3.05 - 0.23 = 4.35 ns on ``clk``
 
