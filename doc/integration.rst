@@ -313,7 +313,8 @@ with at most one ``clk`` period to its first flop and no hold check.
 
 With ``test_mode`` high both reset pins bypass their synchronizers and drive
 the reset trees directly. The tester must therefore hold ``rst_n`` and
-``presetn`` high through every scan shift.
+``presetn`` high through every scan shift and capture pulse, and pulse them
+only in a reset capture (`Scan test`_).
 
 Port timing
 ===========
@@ -407,23 +408,80 @@ accesses a macro. A test runs as follows:
    ``scan_en``.
 #. Run ``clk`` and ``pclk`` at 25 MHz (40 ns) and shift 1,146 cycles on both,
    so chain 15 takes the last 81 bits of its pattern.
-#. Take ``scan_en`` low with ``test_mode`` still high, and give the capture
-   pulses.
+#. Take ``scan_en`` low with ``test_mode`` still high, apply the inputs and
+   strobe the outputs, and give one pulse on ``clk`` or on ``pclk``, never
+   on both, at the 40 ns rate. A clock gate passes the pulse only where its
+   functional enable is 1.
 #. Raise ``scan_en`` and shift out 1,146 cycles while the next pattern
    shifts in.
 
-The test inputs and outputs have 16 ns of external delay in shift.
+A reset capture takes the place of the pulse. You stop both clocks and pulse
+``rst_n`` or ``presetn`` low for 40 ns, at least one 40 ns period from any
+clock edge.
+
+The test inputs and outputs have 16 ns of external delay in shift and capture.
 ``scan_en`` is timed in shift mode to the scan enable of every flop and the
-test enable of every clock gate, at both corners, so you may change it at
-any ``clk`` edge within that budget. In run F16 every shift path, these
-included, keeps at least 9.7 ns of setup at the slow corner (11.7 ns in
-release 2.0), the least on ``scan_en`` to the scan enable of
-``u_apb.hold_wdata[4]`` in chain 15. Its paths to
-the 81 flops of chain 15 and the two ``pclk`` gates are bounded to one 40 ns
-period with no hold check, because ``scan_en`` is timed against ``clk``, so
-you must change it only between shift and capture, away from any ``pclk``
-edge. Only shift is timed as a test mode. Capture with ``test_mode`` high is
-timed in no mode, at the functional rate or at the shift rate.
+test enable of every clock gate, at both corners, so you may change it at any
+``clk`` edge within that budget. In run F16 every shift path, these included,
+keeps at least 9.7 ns of setup at the slow corner (11.7 ns in release 2.0),
+the least on ``scan_en`` to the scan enable of ``u_apb.hold_wdata[4]`` in
+chain 15. Its paths to the 81 flops of chain 15 and the two ``pclk`` gates are
+bounded to one 40 ns period with no hold check, because ``scan_en`` is timed
+against ``clk``, so you must change it only between shift and capture, away
+from any ``pclk`` edge.
+
+The ``shift`` mode leaves ``scan_en`` free, so its analysis also times every
+path of a capture pulse at the 40 ns rate. These are the data input of each
+flop from the registers and macros before it, the enable of each clock gate,
+the reset pins through the bypass to every asynchronous clear, and the paths
+from the inputs to the registers and from the registers to the outputs.
+Release 3.1 adds the ``capture`` mode, which holds ``scan_en`` low as well, so
+that the sign-off command judges these paths without those of ``scan_en``. On
+layout L67 each class has the same endpoints in both modes, with the same
+slack to within 0.4 ps at every corner. The table gives the capture mode's
+least slack in each class, setup at the slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Class
+     - Setup
+     - Hold
+     - Least setup, least hold
+   * - register to data input
+     - 30.64 ns
+     - 0.145 ns
+     - ``u_cap_mem.u_macro`` to ``u_cap_mem.rdata[15]``,
+       ``u_mbist.bist_wen`` to ``u_cap_mem.u_collar.wen_q``
+   * - register to clock gate enable
+     - 33.70 ns
+     - 0.236 ns
+     - ``u_seq.state[0]`` to ``u_regs.gen_sat[5].gen_kind[1].u_cg_phase``,
+       ``u_grid_mem_8.read_pending`` to ``u_grid_mem_8.u_cg_pending``
+   * - reset pin to asynchronous clear
+     - 34.04 ns
+     - not checked
+     - ``rst_n`` to ``u_regs.phase_select[32]``
+   * - input to register
+     - 18.90 ns
+     - 0.149 ns
+     - ``apb_pwrite`` to ``u_apb.hold_wdata[23]``,
+       ``apb_paddr[8]`` to ``u_apb.hold_addr[8]``
+   * - register to output
+     - 20.11 ns
+     - 0.223 ns
+     - ``u_apb.irq`` to ``irq``, chain 3's last flop to ``scan_out[3]``
+
+The reset pins are bounded to one 40 ns period with no hold check, as in
+``shift``, so recovery is checked against that bound and removal is not
+checked. A reset capture keeps one period from any clock edge, which covers
+removal. The timer still checks the scan inputs in ``capture``, although
+the pulse does not use them, and their hold of 0.143 ns at the fast corner
+is the mode's least. Thirty-four data inputs are untimed in both modes.
+Twenty of them are constant in every mode, and the read flags of the 14
+memory wrappers are constant under ``test_mode``, since no macro is accessed
+in test.
 
 The spare flops are ``sg13g2_sdfrbpq_1``, the design's own scan flop, with
 data, scan input, scan enable, clock and reset tied low and the output on an
@@ -630,7 +688,8 @@ did in run F16.
      - built and committed
    * - SDC, per mode
      - ``make views``
-     - ``views/warminster_acq_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - ``views/warminster_acq_func.sdc``, ``_shift.sdc``, ``_capture.sdc``,
+       ``_mbist.sdc``
      - built, read back and committed
    * - placed and routed design
      - ``make finish``
@@ -667,15 +726,15 @@ check-gds-cells`` fails on two cells of the GDS with one content that
 the GDS of layout L67 with the standard-cell library and the three memory
 libraries and passed.
 
-The SDC of each mode (``func``, ``shift`` and ``mbist``) holds the
-constraints that the sign-off configuration lists for that mode, as the
+The SDC of each mode (``func``, ``shift``, ``capture`` and ``mbist``) holds
+the constraints that the sign-off configuration lists for that mode, as the
 timer read them onto the final layout, with every port budget as a number
 against a reference register of the block. It reads on its own, without the
 sign-off installation or the flow, and ``make views`` reads each file back
 onto the final netlist and stops if a constraint matches nothing. The source
 files stay in ``constraints/``. The flow also writes ``6_final.sdc``, which
-holds the layout's own constraints with the test pins left free and belongs
-to no mode.
+holds the layout's own constraints with the test pins left free and belongs to
+no mode.
 
 The timing views hold the block's own delays on its extracted wires, with
 the functional clocks and exceptions. Port budgets, drivers, loads and
@@ -852,9 +911,9 @@ Known limits
   block's pins. Dynamic drop and current density were not analysed.
 * The fast corner pairs the cells at -40 C with the memories' fast model at
   -55 C, the nearest corner that the kit provides.
-* Scan capture with ``test_mode`` high is not timed, ``scan_en`` has no hold
-  check into the ``pclk`` chain, and ``scan_out`` toggles in functional use
-  (`Scan test`_).
+* The reset pins have no removal check in scan capture, ``scan_en`` has no
+  hold check into the ``pclk`` chain, and ``scan_out`` toggles in functional
+  use (`Scan test`_).
 * The global router leaves 50 tracks over its reserved capacity in layout
   L67, against the bar of 7 tracks that release 3.0 keeps from 2.0 (L43 left
   11). This is open. The overflow lies on a line across the middle band at
