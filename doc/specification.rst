@@ -691,15 +691,16 @@ not read the capture memory's multicycle, since no macro is accessed under
 ``test_mode``.
 
 Every flop except the 17 synchronizer flops is a scan flop. The 100 spare
-flops of the later-fix clusters stay outside the chains, and every other
-scan flop is in one. The flops of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7,
-which release 1.2 added as spare flops outside the chains, are ordinary scan
-flops since release 2.0 and both stand in chain 10. There are 16 chains, 15
-on ``clk`` and one on ``pclk``, and no chain crosses a clock domain. The
-chains are stitched in layout, so ``scan_out`` is tied low in the RTL and
-driven by the last flop of each chain in the laid-out netlist. In ``shift``
-the scan enable opens every clock gate through its test enable. In
-``capture`` a gate passes the pulse only where its functional enable is 1.
+flops for metal-only fixes stay outside the chains (*WARMINSTER-ACQ
+integration*, section Later fixes), and every other scan flop is in one. The
+flops of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 7, which release 1.2 added as
+spare flops outside the chains, are ordinary scan flops since release 2.0 and
+both stand in chain 10. There are 16 chains, 15 on ``clk`` and one on
+``pclk``, and no chain crosses a clock domain. The chains are stitched in
+layout, so ``scan_out`` is tied low in the RTL and driven by the last flop of
+each chain in the laid-out netlist. In ``shift`` the scan enable opens every
+clock gate through its test enable. In ``capture`` a gate passes the pulse
+only where its functional enable is 1.
 
 Timing exceptions
 =================
