@@ -1528,3 +1528,169 @@ on the RTL in ``make ci`` and on the final netlist in ``make signoff``. The
 early-read case (``make early-read-bad``) runs the locked ``full_scale``
 run on a copy of the RTL whose capture read register loads one edge early,
 and expects it to fail (run record *Early read of the capture memory*).
+
+Stuck-at test
+=============
+
+The block is tested for stuck-at faults through its 16 scan chains. Each
+pattern loads every chain, applies one capture with ``scan_en`` low and
+unloads the result while the next pattern loads. The patterns, their test
+protocol and the coverage report are built from the final netlist by the
+project's own generator (``atpg/``, ``make patterns``) and written in STIL
+(IEEE 1450) beside the hand-off views. *WARMINSTER-ACQ integration*, section
+Scan test, gives the pattern set and its tester time.
+
+Protocol
+--------
+
+Every cycle is 40 ns. Inputs change at 0 ns, outputs are strobed at 15 ns,
+and a clock pulse is high from 20 to 30 ns. ``test_mode`` stays high
+throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Procedure
+     - Cycles
+     - Pins
+   * - ``load_unload``
+     - 1,146
+     - ``scan_en`` 1, ``rst_n`` and ``presetn`` high, functional inputs 0,
+       both clocks pulse in every cycle. A chain shorter than 1,146 takes its
+       load in the last cycles and gives its unload in the first ones.
+   * - ``capture_clk``
+     - 2
+     - ``scan_en`` 0, ``scan_in`` 0. The functional inputs are applied and
+       the functional outputs strobed in the first cycle, with no pulse.
+       ``clk`` pulses once in the second cycle.
+   * - ``capture_pclk``
+     - 2
+     - as ``capture_clk``, with one ``pclk`` pulse
+   * - ``reset_rst_n``
+     - 3
+     - ``scan_en`` 0, clocks stopped. The inputs are applied in the first
+       cycle, ``rst_n`` is low for the second and high again in the third.
+   * - ``reset_presetn``
+     - 3
+     - as ``reset_rst_n``, with ``presetn``
+
+A capture pulses ``clk`` or ``pclk``, never both, because the paths between
+the two clocks have no hold check in any mode. The flops of the other clock
+hold their load. A reset edge is at least 60 ns from any clock edge, since
+recovery is bounded to one 40 ns period and removal is not checked. A chain
+test (0011 repeated, shifted in and out with no capture) comes first.
+
+Test model
+----------
+
+The generator reads the final netlist and the layout's chain order, and
+takes every cell's function from the kit's slow Liberty at run time. It
+traces each chain from ``scan_in[i]`` to ``scan_out[i]`` through the
+buffers and inverter pairs of the shift path, and stops unless the order
+equals the layout's ``3_scan_chains.txt``.
+
+* A flop takes its scan input or its data input by its scan enable, and an
+  asserted reset clears it. A clock gate (``sg13g2_slgcp_1``) passes the
+  pulse where ``GATE`` or ``SCE`` is 1 before the pulse, so in a capture a
+  gated flop loads only where its functional enable is 1.
+* ``test_mode`` holds both enables of every macro low, so every ``A_DOUT``
+  bit is unknown in a capture and the macros' inputs are not observed.
+* The 17 synchronizer flops are not scanned. Their state after a shift is
+  derived from their inputs with the chains unknown. The nine flops of the
+  three reset synchronizers take a constant, and the two of the reset flag's
+  synchronizer take ``mem_block``, which is 0 under ``test_mode``, so 11 are
+  known. The six flops of the request, acknowledge and interrupt
+  synchronizers follow chained flops and are unknown. A fault that can
+  change a known synchronizer's state makes it unknown.
+* The 100 spare clusters, their tie cells included, are unused, found by
+  their ``spare_*`` names.
+* A fault that holds a chained flop's output, or a net of its shift path, at
+  a constant is seen only in that flop's own unloaded bit, since every bit
+  behind it shifts through the stuck net. A fault that holds a reset pin low
+  is seen only in the flops that it clears.
+
+Fault classes
+-------------
+
+The fault list holds a stuck-at 0 and a stuck-at 1 on every input and
+output pin of every logic cell, 751,774 in L67, collapsed by equivalence
+(a gate input at its controlling value with the output it forces, and a net
+with one load with that load) to 547,353 faults. Every fault ends in one
+class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Class
+     - Meaning
+   * - DT
+     - detected by a pattern, found by fault simulation of the final set
+   * - DI
+     - detected by the chain test: the clock pins of chained flops and clock
+       gates and the clock tree that drives them, the scan inputs and every
+       net that loads only the shift path, and the scan enables and the
+       ``scan_en`` tree stuck at the value that stops the shift. A scan
+       enable stuck at the shifting value is not DI, since the chain test
+       holds ``scan_en`` at 1, and is targeted like any other fault.
+   * - UU
+     - unused: spare cells and pins that reach no observed pin
+   * - TI
+     - tied, for the polarity that a tie cell holds only
+   * - BL
+     - blocked by a tied value
+   * - RE
+     - redundant: no test exists even with ``test_mode``, ``scan_en``,
+       ``rst_n`` and ``presetn`` free, every ``A_DOUT`` bit and
+       synchronizer free, every flop's next state, every macro input and
+       every output observed
+   * - AU
+     - untestable only under the protocol, with the constraint that blocks
+       it named: behind a macro (its inputs unobserved, or its outputs
+       unknown), ``test_mode``, a held reset, an unknown synchronizer, or
+       several together
+   * - ND
+     - undecided, where the search gave up at its conflict limit
+
+Test coverage is (DT + DI) / (all - UU - TI - BL - RE), and AU and ND count
+against it. Fault coverage is (DT + DI) / all. The test coverage must be at
+least 95% and the undecided faults at most 0.1% of all. The report gives the
+ceiling that AU leaves, the faults behind the macros with the gain that
+observing the macros' inputs in test mode would bring, the coverage by
+top-level unit, and the coverage of the same patterns with the functional
+inputs held at 0 and the outputs unobserved.
+
+Generation
+----------
+
+Random patterns are graded 64 at a time by a parallel-pattern fault
+simulator in three-valued logic, and a pattern is kept only where it is the
+first to detect a fault. Each fault left is then searched by a SAT solver on
+its cone: the good circuit behind every observed point that the fault can
+reach, and a faulty copy of the cone, both in three-valued logic, so that a
+test found holds with every unknown at either value. The test cubes are
+merged into open patterns where they agree, their free bits filled at
+random, and every pattern is fault-simulated with fault dropping. A fault
+with no test under the protocol is searched again without it (class RE or
+AU), and then with one constraint lifted at a time to name its cause. The
+set is compacted by simulating it in reverse order and dropping patterns
+that detect nothing new, and the final set is simulated once more to give
+each DT fault its first pattern and each pattern its responses. A fixed seed
+makes a run repeat exactly.
+
+Proof
+-----
+
+The patterns are simulated on the final netlist with the kit's cell models,
+comparing every bit that the generator expects known. The chain test and
+the first 16 patterns run with the full serial shift through all 16
+chains. Every pattern runs with a one-cycle load: each chained flop's scan
+input is forced to its bit, and the clocks pulse three times with
+``scan_en`` high before the forces are released, as the last cycles of a
+shift do, which also settles the gate latches and synchronizers. A force on
+a flop's output would not hold, since the kit's model keeps the state inside
+a primitive. Copies of the netlist, each with one fault that the generator
+reports detected, drawn by a fixed seed across units and classes, must each
+fail that simulation. A drawn RE fault is shown redundant by the equivalence
+of its faulty copy with the netlist, flops as cut points.
