@@ -497,6 +497,130 @@ You must connect ``scan_out`` only to the test logic and must not use it as a
 constant. In functional use and in memory BIST you hold ``test_mode`` and
 ``scan_en`` low.
 
+
+Stuck-at patterns
+-----------------
+
+``make patterns`` writes the stuck-at patterns of the final layout into
+``build/views``, and ``make views`` includes it. The generator is the
+project's own (``atpg/``) and runs in about 90 s at 8 threads. A fixed seed
+(``ATPG_SEED``, 1) and thread count (``ATPG_THREADS``, 8) make a run repeat
+exactly, and the patterns follow the netlist, so you rebuild them whenever
+the layout changes rather than editing them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``warminster_acq.stil``
+     - signals, the 40 ns waveform table, the 16 scan chains with their
+       cells in order from ``scan_in``, the procedures ``load_unload``,
+       ``capture_clk``, ``capture_pclk``, ``reset_rst_n`` and
+       ``reset_presetn``, the chain test and the patterns (about 80 MB)
+   * - ``warminster_acq_coverage.rpt``
+     - faults by class, coverage, the causes of untestable faults, coverage
+       by unit, pattern count and tester time
+   * - ``build/atpg/faults.tsv``
+     - every collapsed fault with its class, cause, unit and first pattern
+
+The protocol is the one above and is given in full in *WARMINSTER-ACQ
+specification*, section Stuck-at test. In a pattern file each scan string
+holds exactly its chain's length. A chain shorter than 1,146 is padded with
+0 at the start of its load, and its unload is compared only in the first
+cycles. The first character of a load ends in the cell next to
+``scan_out``, and the first character of an unload is that cell's value.
+
+Layout L67 gives the following set (run P1, ``runs/patterns-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - L67
+   * - collapsed faults
+     - 547,353 (751,774 pin faults)
+   * - test coverage
+     - 97.05%, against a target of 95%
+   * - fault coverage
+     - 92.76%
+   * - ceiling under the protocol
+     - 97.05%, so every fault that has a test is detected
+   * - undecided faults
+     - 0, against at most 0.1%
+   * - with the functional inputs at 0 and the outputs unobserved
+     - 96.99%
+   * - patterns
+     - 2,080: 2,044 on ``clk``, 18 on ``pclk``, 10 reset captures on
+       ``rst_n`` and 8 on ``presetn``
+   * - tester cycles at 25 MHz
+     - 2,390,150 (95.6 ms), the chain test's 1,146 included
+
+The tester time is ((2,080 + 1) x 1,146 + 4,178 capture cycles + 1,146) x
+40 ns. A capture takes two cycles and a reset capture three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Class
+     - Faults
+     - Content
+   * - DT
+     - 407,720
+     - detected by a pattern
+   * - DI
+     - 99,981
+     - detected by the chain test: 44,146 on clocks, 34,818 on the shift
+       path and 21,017 on scan enables stuck at the value that stops the
+       shift
+   * - UU
+     - 7,400
+     - the spare clusters
+   * - TI
+     - 16,258
+     - pins driven by tie cells, at the tied value, such as the reset pins
+       of flops without a reset and the macros' fixed pins
+   * - BL
+     - 0
+     -
+   * - RE
+     - 585
+     - redundant logic, for example clock-gate test enables stuck at 1
+       where the gated flops' data equals their state whenever the gate is
+       closed
+   * - AU
+     - 15,409
+     - untestable only under the protocol: 11,840 whose effect reaches only
+       macro inputs, 2,711 behind the unknown ``A_DOUT``, 465 on the
+       synchronizers, 327 held by ``test_mode`` and 66 by several together
+   * - ND
+     - 0
+     -
+
+Faults behind the macros cost 2.78 points of test coverage, and faults on
+the reset synchronizers and the bypass, the macros' enables and the
+synchronizers make up the rest. By unit, every datapath unit (lanes,
+detector, energy, grid update, replay, capture, code generator, sequencer,
+BIST engine and register file) reaches at least 99.9% of its testable
+faults, while the memory wrappers reach 58% (grid memories), 63% (capture
+memory) and 70% (scratch memory), the APB bridge 84% and the reset
+synchronizers 0% to 26%. Observing the macros' inputs in test mode, for
+example by an XOR tree of each macro's address, data and enable pins into
+its read data in a test bypass, would make 11,840 faults testable (2.26
+points) and most of the 2,711 behind ``A_DOUT`` as well. It costs about
+150 XOR and 64 multiplexer cells a macro, some 3,000 cells and 0.03 mm2 in
+all (estimates, not synthesized), and one multiplexer in every read path,
+which the grid memories' single-cycle reads would have to absorb at the
+core clock. This change is not made in release 3.1.
+
+The patterns test stuck-at faults only. They hold no transition or at-speed
+patterns, since the capture runs at the 40 ns shift rate, no IDDQ
+measurement, and no test of the macros' shadow logic beyond what the
+coverage shows, and the memories themselves are tested by the memory BIST.
+
 Memory BIST
 ===========
 
