@@ -13,8 +13,8 @@ warminster_acq,bench_sweep_start_ns,976260
 warminster_acq,cell_area_um2,1.95403e+06
 warminster_acq,core_area_um2,5.85331e+06
 warminster_acq,die_area_um2,6.04249e+06
-warminster_acq,excepted_endpoints,9862
-warminster_acq,exceptions,11
+warminster_acq,excepted_endpoints,18958
+warminster_acq,exceptions,13
 warminster_acq,hold_slack_ns,0.120675
 warminster_acq,max_delays_ns,47.6368
 warminster_acq,multicycles,3
@@ -22,5 +22,5 @@ warminster_acq,period_ns,7.6368
 warminster_acq,power_mw,141.474
 warminster_acq,setup_slack_ns,0.413722
 warminster_acq,synth_cells,82477
-warminster_acq,timed_endpoints,140470
+warminster_acq,timed_endpoints,179989
 warminster_acq,wire_length_um,6.90534e+06
