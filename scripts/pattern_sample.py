@@ -142,8 +142,8 @@ class Sample:
         with open(path, "w") as stream:
             stream.write("\n".join(lines))
 
-    def fill(self, stil, serial_path, parallel_path):
-        """Take as expected the values that a serial and a parallel run both saw.
+    def fill(self, stil, serial_path, parallel_paths):
+        """Take as expected the values that the serial and both parallel runs saw alike.
 
         The non-scan synchronizers settle differently after a full shift and
         after a load through the scan data pins, so a bit that they reach is
@@ -151,11 +151,12 @@ class Sample:
         """
         program = Program(stil)
         serial = self.seen_serial(program, read_record(serial_path))
-        parallel = self.seen_parallel(program, read_record(parallel_path))
+        parallel = [self.seen_parallel(program, read_record(path)) for path in parallel_paths]
         agreed = 0
         for key in serial:
-            first, second = serial[key], parallel.get(key)
-            value = {"0": "L", "1": "H"}.get(first, "X") if first == second else "X"
+            first = serial[key]
+            alike = all(seen.get(key) == first for seen in parallel)
+            value = {"0": "L", "1": "H"}.get(first, "X") if alike else "X"
             agreed += value != "X"
             if key[0] == "unload":
                 _, unit, chain, position = key
@@ -166,7 +167,7 @@ class Sample:
                 _, unit, index = key
                 row = self.strobes[unit]
                 self.strobes[unit] = row[:index] + value + row[index + 1:]
-        say(f"sample: {agreed} of {len(serial)} expected bits seen alike in both runs")
+        say(f"sample: {agreed} of {len(serial)} expected bits seen alike in every run")
 
     def seen_serial(self, program, seen):
         stil = program.stil
@@ -255,20 +256,21 @@ def main():
         sample.write(blank, digest)
         say(f"sample: {args.patterns} patterns drawn with seed {args.seed}")
 
-        # Simulate the shifts and captures both ways
+        # Simulate the shifts and captures in every mode
         records = {}
-        for mode in ("serial", "parallel"):
-            records[mode] = os.path.abspath(os.path.join(args.work, f"seen_{mode}.txt"))
+        for mode, load in (("serial", "pins"), ("parallel", "pins"), ("parallel", "force")):
+            name = mode if mode == "serial" else f"{mode}_{load}"
+            records[name] = os.path.abspath(os.path.join(args.work, f"seen_{name}.txt"))
             command = [sys.executable, os.path.join(HERE, "pattern_sim.py"), "--simulator", args.simulator,
                        "--netlist", args.netlist, "--chains", args.chains, "--patterns", blank,
-                       "--work", os.path.join(args.work, mode), "--mode", mode, "--serial-patterns", "0",
-                       "--record", records[mode]]
-            say(f"sample: recording a {mode} run")
+                       "--work", os.path.join(args.work, name), "--mode", mode, "--load", load,
+                       "--serial-patterns", "0", "--record", records[name]]
+            say(f"sample: recording the {name.replace('_', ' load by ')} run")
             if subprocess.run(command).returncode != 0:
-                raise CannotRun(f"the {mode} recording run failed")
+                raise CannotRun(f"the {name} recording run failed")
 
         # Fill in the expected values
-        sample.fill(Stil(blank), records["serial"], records["parallel"])
+        sample.fill(Stil(blank), records["serial"], [records["parallel_pins"], records["parallel_force"]])
         sample.write(args.output, digest)
         say(f"sample: wrote {args.output}")
     except (CannotRun, StilError, OSError) as error:

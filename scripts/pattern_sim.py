@@ -24,6 +24,8 @@ SERIAL_PATTERNS = 16
 
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+) \(")
+SCAN_DATA = re.compile(r"\.SCD\((\\\S+ |[^\s()]+)\s*\)")
+CELL_OUTPUT = re.compile(r"\.Q\((\\\S+ |[^\s()]+)\s*\)")
 MISMATCH = re.compile(r"^pattern_sim_tb: mismatch record (\d+) (output|cell) (\d+) expected (\S) got (\S)$")
 DONE = re.compile(r"^pattern_sim_tb: done, (\d+) records, (\d+) bits compared, (\d+) mismatches(, stopped .*)?$")
 
@@ -158,11 +160,11 @@ class Program:
         self.load_procedures = {name for name, steps in stil.procedures.items()
                                 if any(step.kind == "Shift" for step in steps)}
         self.cell_offset = {}
-        offset = 0
+        self.cell_names = []
         for chain in stil.chains:
-            self.cell_offset[chain.name] = offset
-            offset += chain.length
-        self.cells = offset
+            self.cell_offset[chain.name] = len(self.cell_names)
+            self.cell_names.extend(chain.cells)
+        self.cells = len(self.cell_names)
         self.units = self.split_units()
 
     def split_units(self):
@@ -364,8 +366,56 @@ def write_parallel(program, stimulus):
 
 
 # Design wrapper
-def write_design(path, stil, program, netlist, parallel):
-    """Write the sizes, the instance and the hierarchical references to every chain cell."""
+def write_load_netlist(source, path, program):
+    """Copy the netlist with a load multiplexer in front of each chain cell's scan data pin.
+
+    The copy gains three ports. While pattern_loading is 1 every chain cell
+    sees its bit of pattern_load at its scan data pin, and at 0 the net it
+    has in the layout. pattern_unload carries the net on each cell's Q pin.
+    """
+    index = {verilog_name(cell): i for i, cell in enumerate(program.cell_names)}
+    scan_data = [None] * program.cells
+    outputs = [None] * program.cells
+    instance = None
+    with open(source) as stream:
+        lines = stream.readlines()
+    for number, line in enumerate(lines):
+        match = INSTANCE.match(line)
+        if match:
+            instance = index.get(match.group(2))
+        if instance is None:
+            continue
+        found = SCAN_DATA.search(line)
+        if found:
+            scan_data[instance] = found.group(1)
+            lines[number] = SCAN_DATA.sub(f".SCD(pattern_scan_data[{instance}])", line)
+        found = CELL_OUTPUT.search(line)
+        if found:
+            outputs[instance] = found.group(1)
+        if line.rstrip().endswith(");"):
+            instance = None
+    for i in range(program.cells):
+        if scan_data[i] is None or outputs[i] is None:
+            raise CannotRun(f"chain cell {program.cell_names[i]} has no connected SCD or Q pin in {source}")
+
+    # Add the ports and the multiplexers
+    last = program.cells - 1
+    header = next(i for i, line in enumerate(lines) if line.startswith(f"module {DESIGN} ("))
+    lines[header] = lines[header].replace("(", "(pattern_loading,\n    pattern_load,\n    pattern_unload,\n    ", 1)
+    first_port = next(i for i, line in enumerate(lines) if PORT.match(line))
+    lines[first_port:first_port] = [" input pattern_loading;\n", f" input [{last}:0] pattern_load;\n",
+                                    f" output [{last}:0] pattern_unload;\n",
+                                    f" wire [{last}:0] pattern_scan_data;\n"]
+    end = max(i for i, line in enumerate(lines) if line.startswith("endmodule"))
+    lines[end:end] = ([f" assign pattern_scan_data[{i}] = pattern_loading ? pattern_load[{i}] : {net};\n"
+                       for i, net in enumerate(scan_data)]
+                      + [f" assign pattern_unload[{i}] = {net};\n" for i, net in enumerate(outputs)])
+    with open(path, "w") as stream:
+        stream.writelines(lines)
+
+
+def write_design(path, stil, program, netlist, load):
+    """Write the sizes, the instance and the load and unload of every chain cell."""
     lines = ["// Pattern simulation wiring of the routed netlist", "",
              "package pattern_sim_sizes;",
              f"  localparam int INPUTS = {len(stil.inputs)};",
@@ -377,10 +427,13 @@ def write_design(path, stil, program, netlist, parallel):
              f"  output wire  [{len(stil.outputs) - 1}:0] sense,",
              f"  input  logic [{program.cells - 1}:0] load,",
              f"  output wire  [{program.cells - 1}:0] unload",
-             ");", ""]
+             ");", "",
+             "  logic loading = 1'b0;", ""]
 
     # Connect the ports bit by bit
     connections = []
+    if load == "pins":
+        connections += ["    .pattern_loading(loading)", "    .pattern_load(load)", "    .pattern_unload(unload)"]
     for name, (direction, high, low) in netlist.ports.items():
         source = "drive" if direction == "input" else "sense"
         index = program.input_index if direction == "input" else program.output_index
@@ -391,29 +444,28 @@ def write_design(path, stil, program, netlist, parallel):
             bits = ", ".join(f"{source}[{index[f'{name}[{i}]']}]" for i in range(high, low + step, step))
             connections.append(f"    .{name}({{{bits}}})")
     lines += [f"  {DESIGN} dut (", ",\n".join(connections), "  );", ""]
-
-    names = []
-    for chain in stil.chains:
-        names.extend(verilog_name(cell) for cell in chain.cells)
+    names = [verilog_name(cell) for cell in program.cell_names]
 
     # Read every chain cell
     # The serial mode reads the cells through scan_out alone and leaves the
     # references out, since each one slows every cycle of the simulation.
-    if parallel:
+    if load == "force":
         lines += [f"  assign unload[{i}] = dut.{name}.Q;" for i, name in enumerate(names)]
-    else:
+    elif load == "serial":
         lines.append("  assign unload = '0;")
     lines.append("")
 
-    # Force and release the scan data pins
+    # Load and release the scan data pins
     # The cell models keep their state in a primitive, so a load goes in
-    # through the scan data pin and a clock edge, never by forcing Q. Only
-    # the parallel mode forces, since every net that a force names makes
-    # each cycle of the simulator slower.
-    lines.append("  task force_load();")
-    lines += [f"    force dut.{name}.SCD = load[{i}];" for i, name in enumerate(names) if parallel]
-    lines += ["  endtask", "", "  task release_load();"]
-    lines += [f"    release dut.{name}.SCD;" for name in names if parallel]
+    # through the scan data pin and a clock edge, never by forcing Q. Every
+    # net that a force names slows each cycle of the simulator, and the
+    # simulator joins a port to the net outside it, so a force on a scan
+    # data pin also holds the Q net of the cell before. The load multiplexers
+    # of the netlist copy do the same at the pin alone and ten times faster.
+    lines += ["  task force_load();", "    loading = 1'b1;"]
+    lines += [f"    force dut.{name}.SCD = load[{i}];" for i, name in enumerate(names) if load == "force"]
+    lines += ["  endtask", "", "  task release_load();", "    loading = 1'b0;"]
+    lines += [f"    release dut.{name}.SCD;" for name in names if load == "force"]
     lines += ["  endtask", "", "endmodule", ""]
     with open(path, "w") as stream:
         stream.write("\n".join(lines))
@@ -597,6 +649,8 @@ def main():
     parser.add_argument("--mode", choices=("serial", "parallel"), required=True)
     parser.add_argument("--serial-patterns", type=int, default=SERIAL_PATTERNS,
                         help="patterns shifted in serial mode, 0 for all")
+    parser.add_argument("--load", choices=("pins", "force"), default="pins",
+                        help="parallel load by multiplexers at the scan data pins of a netlist copy, or by forces")
     parser.add_argument("--agree", help="serial result to compare a parallel run with")
     parser.add_argument("--record", help="write the values seen at every compare to this file")
     parser.add_argument("--stop-at-first", action="store_true", help="stop after the first failing record")
@@ -643,17 +697,22 @@ def main():
             units = write_parallel(program, stimulus)
         stimulus.close()
         units_run = len([unit for unit in units if unit.number is not None])
+        load = "serial" if args.mode == "serial" else args.load
         design = os.path.join(args.work, "pattern_sim_design.sv")
-        write_design(design, stil, program, netlist, args.mode == "parallel")
+        write_design(design, stil, program, netlist, load)
+        simulated = args.netlist
+        if load == "pins":
+            simulated = os.path.join(args.work, "netlist_load.v")
+            write_load_netlist(args.netlist, simulated, program)
         file_list = os.path.join(args.work, "files.f")
-        write_file_list(file_list, args.netlist, design)
+        write_file_list(file_list, simulated, design)
         say(f"{args.mode}: {len(stimulus.records)} records written ({time.monotonic() - start:.0f} s)")
 
         # Simulate
         results = os.path.join(args.work, f"{args.mode}.results")
         command = simulator_command(args.simulator, stil, file_list, stimulus, results, args.record,
                                     args.stop_at_first)
-        say(f"{args.mode}: simulating {args.netlist}")
+        say(f"{args.mode}: simulating {simulated}")
         output, seconds = simulate(command, os.path.join(args.work, f"{args.mode}.log"), args.timeout)
         result = collect(output, results, stimulus, program, stil)
 
