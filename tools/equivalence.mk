@@ -13,6 +13,12 @@ EQ_BUDGET ?= 1200
 EQ_RTL ?= rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 EQ_OPTIONS = --stages $(EQ_STAGES) --threads $(EQ_THREADS) --budget $(EQ_BUDGET)
 
+# Netlist against netlist
+# The redundant-fault proof compares a copy of a netlist with the netlist
+# itself, registers paired by name, on two threads a proof.
+EQ_PAIR_BUDGET ?= 600
+EQ_PAIR_CMD = tools/eqcheck/compare_netlists.sh --threads 2 --budget $(EQ_PAIR_BUDGET)
+
 .PHONY: eqcheck eqcheck-bad equivalence equivalence-bad
 
 # The project's own names of the two targets
