@@ -516,6 +516,87 @@ scan-shift-bad:
 	grep -q "^scan_shift: FAIL, chains $$chains failed" $$log || { echo "scan-shift-bad: expected chains $$chains to fail, and no others"; exit 1; }; \
 	echo "scan-shift-bad: the broken chains failed as expected"
 
+# Stuck-at patterns
+# The pattern generator's file is simulated on the routed netlist: the
+# chain test and the first 16 patterns shifted through the chains as the
+# tester does, then every pattern loaded through the scan data pins, and
+# both must compare the same bits alike. Copies of the netlist with a
+# detected fault must fail, and those with a redundant fault must stay
+# equivalent to it.
+PATTERNS ?= $(BUILD)/views/warminster_acq.stil
+FAULTS ?= $(BUILD)/atpg/faults.tsv
+PATTERNS_CI ?= $(BUILD)/atpg/ci/warminster_acq_ci.stil
+PATTERN_NETLIST ?= $(SCAN_NETLIST)
+PATTERN_CHAINS ?= $(SCAN_CHAINS)
+PATTERN_DIR ?= $(BUILD)/pattern_sim
+PATTERN_SEED ?= 31
+PATTERN_FAULT_COUNT ?= 56
+PATTERN_REDUNDANT_COUNT ?= 12
+PATTERN_EQ_JOBS = $(shell expr $(SIM_THREADS) / 2 \| 1)
+PATTERN_BAD_CASE := tests/cases/pattern_sim_bad
+PATTERN_SIM = $(PYTHON) scripts/pattern_sim.py --simulator "$(SIM_NETLIST_CMD)" \
+  --netlist $(PATTERN_NETLIST) --chains $(PATTERN_CHAINS)
+
+.PHONY: pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-sim-ci pattern-proof
+
+ifeq ($(PATTERN_NETLIST),$(FINAL_RESULTS)/6_final.v)
+pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-sim-ci: $(LAYOUT_DONE)
+endif
+
+pattern-sim-serial:
+	$(PATTERN_SIM) --patterns $(PATTERNS) --mode serial --work $(PATTERN_DIR)/serial
+
+# Run the parallel mode after the serial one
+# The parallel run compares its counts with the serial run's, so the serial
+# run goes first even when it fails, and either failure fails the target.
+pattern-sim:
+	@status=0; $(PATTERN_SIM) --patterns $(PATTERNS) --mode serial --work $(PATTERN_DIR)/serial || status=$$?; \
+	$(PATTERN_SIM) --patterns $(PATTERNS) --mode parallel --work $(PATTERN_DIR)/parallel \
+	  --agree $(PATTERN_DIR)/serial/serial.json || status=$$?; \
+	exit $$status
+
+# Simulate fault copies
+# Each copy runs on one thread, and SIM_THREADS copies run at once.
+pattern-faults:
+	$(PYTHON) scripts/fault_copy.py --simulator "$(SIM_NETLIST_JOB_CMD)" --jobs $(SIM_THREADS) \
+	  --netlist $(PATTERN_NETLIST) --chains $(PATTERN_CHAINS) --patterns $(PATTERNS) --faults $(FAULTS) \
+	  --count $(PATTERN_FAULT_COUNT) --seed $(PATTERN_SEED) --work $(PATTERN_DIR)/faults
+
+# Prove redundant faults
+# Each proof takes two threads, so SIM_THREADS / 2 run at once.
+pattern-redundant:
+	$(PYTHON) scripts/fault_redundant.py --checker "$(EQ_PAIR_CMD)" --jobs $(PATTERN_EQ_JOBS) \
+	  --netlist $(PATTERN_NETLIST) --faults $(FAULTS) --count $(PATTERN_REDUNDANT_COUNT) --seed $(PATTERN_SEED) \
+	  --work $(PATTERN_DIR)/redundant
+
+pattern-proof: pattern-sim pattern-faults pattern-redundant
+
+# Shift the few patterns of the continuous integration
+pattern-sim-ci:
+	$(PATTERN_SIM) --patterns $(PATTERNS_CI) --mode serial --serial-patterns 0 --work $(PATTERN_DIR)/ci
+
+# Show that the pattern check fails on broken pattern files
+# Copies of the good file are written as the case lists. The copy with one
+# expected bit flipped must fail in both modes at that bit alone (exit 1),
+# and the copy with a chain one cell short must fail its structure check.
+pattern-sim-bad:
+	@dir=$(PATTERN_DIR)/bad; rm -rf $$dir; mkdir -p $$dir; \
+	$(PYTHON) scripts/stil_bad.py --patterns $(PATTERNS) --case $(PATTERN_BAD_CASE)/changes.txt --output $$dir || exit 1; \
+	for mode in serial parallel; do \
+	  log=$$dir/flipped_$$mode.log; status=0; \
+	  $(PATTERN_SIM) --patterns $$dir/flipped.stil --mode $$mode --work $$dir/flipped_$$mode > $$log 2>&1 || status=$$?; \
+	  cat $$log; \
+	  if [ $$status -ne 1 ]; then echo "pattern-sim-bad: flipped bit, $$mode: exit $$status, expected 1"; exit 1; fi; \
+	  grep -q "FAIL, $$mode: 1 of " $$log && grep -qF "$$(cat $$dir/flipped.expected)" $$log || \
+	    { echo "pattern-sim-bad: flipped bit, $$mode: expected that bit alone to fail"; exit 1; }; \
+	done; \
+	log=$$dir/short.log; status=0; \
+	$(PATTERN_SIM) --patterns $$dir/short.stil --mode serial --work $$dir/short > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "pattern-sim-bad: short chain: exit $$status, expected 1"; exit 1; fi; \
+	grep -qF "$$(cat $$dir/short.expected)" $$log || { echo "pattern-sim-bad: the short chain was not reported"; exit 1; }; \
+	echo "pattern-sim-bad: the flipped bit failed in both modes and the short chain failed, as expected"
+
 # Reset X check
 # The RTL and then the routed netlist start from X and must drive no X or Z
 # on a control output from 4 cycles of each clock after the reset release.

@@ -331,7 +331,7 @@ def run_fault(bench, cells, fault, work, keep):
     if result["mismatches"] == 0:
         return {"fault": fault, "outcome": "PASSED", "detail": f"{result['compared']} bits matched",
                 "seconds": seconds}
-    first = result["listed"][0] if result["listed"] else ("?", "?", "?", "?")
+    first = result["listed"][0] if result["listed"] else ("?", "?", "?", "?", "")
     return {"fault": fault, "outcome": "detected", "first": first[0], "place": first[1], "seconds": seconds,
             "detail": f"{result['mismatches']} bits differ in the first failing record"}
 

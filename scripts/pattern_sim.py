@@ -17,6 +17,7 @@ from scan_shift import CannotRun, read_chains, verilog_name
 from stil_reader import OUTPUT_STATES, Stil, StilError, pattern_number
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+PROGRAM = os.path.splitext(os.path.basename(sys.argv[0]))[0]
 TESTBENCH = os.path.join(HERE, "pattern_sim_tb.sv")
 DESIGN = "warminster_acq"
 LISTED = 20
@@ -35,7 +36,7 @@ class Mismatch(Exception):
 
 
 def say(message):
-    print(f"pattern_sim: {message}", flush=True)
+    print(f"{PROGRAM}: {message}", flush=True)
 
 
 def file_digest(path):
@@ -580,6 +581,7 @@ def collect(output, results_path, stimulus, program, stil):
         record, where, bit, expected, got = match.groups()
         unit, context = stimulus.records[int(record)]
         bit = int(bit)
+        note = ""
         if where == "cell":
             place = program.cell_name(bit)
         else:
@@ -587,10 +589,12 @@ def collect(output, results_path, stimulus, program, stil):
             chain = program.chain_of_pin.get(signal_name)
             if chain is not None and context[0] == "shift":
                 position = chain.length - 1 - context[1]
-                place = f"{chain.name} cell {position} {chain.cells[position]} at {signal_name}"
+                place = f"{chain.name} cell {position} {chain.cells[position]}"
+                note = f"at {signal_name} in shift {context[1]}"
             else:
-                place = f"pin {signal_name} in {context[1]}"
-        listed.append((unit.name if unit else "none", place, expected, got))
+                place = f"pin {signal_name}"
+                note = f"in {context[1]}"
+        listed.append((unit.name if unit else "none", place, expected, got, note))
     return {"records": records, "compared": compared, "mismatches": mismatches, "stopped": stopped,
             "by_unit": by_unit, "listed": listed}
 
@@ -614,8 +618,8 @@ def report(mode, result, units_run, seconds):
         f"{result['mismatches']} mismatches ({seconds:.0f} s)")
     if result["listed"]:
         say(f"{mode}: first mismatches (pattern, place, expected, got)")
-        for unit, place, expected, got in result["listed"][:LISTED]:
-            say(f"  {unit:12s}  {place}  expected {expected} got {got}")
+        for unit, place, expected, got, note in result["listed"][:LISTED]:
+            say(f"  {unit:12s}  {place}  expected {expected} got {got}{'  ' + note if note else ''}")
 
 
 def compare_modes(serial_path, parallel, stil_digest):
