@@ -390,6 +390,7 @@ def main():
     say("faults:  id        stuck  frame    listed       first fail   result    drawn as                 "
         "verdict  instance/pin")
     failures = 0
+    earlier = 0
     later = 0
     for outcome in outcomes:
         fault = outcome["fault"]
@@ -397,14 +398,25 @@ def main():
         listed = f"pattern {fault.pattern}"
         verdict = "pass" if outcome["outcome"] == "detected" else "FAIL"
         if outcome["outcome"] == "detected" and first != listed:
-            later += 1
+            if first.startswith("pattern ") and int(first.split()[1]) > fault.pattern:
+                later += 1
+                verdict = "FAIL"
+            else:
+                earlier += 1
         failures += verdict == "FAIL"
         say(f"faults:  {fault.id:8s}  {fault.stuck:5s}  {fault.frame:7s}  {listed:11s}  {first:11s}  "
             f"{outcome['outcome']:8s}  {reasons[fault.id]:23s}  {verdict:7s}  {fault.instance}/{fault.pin}")
+    # Hold the first failing pattern against the fault list
+    # A copy may fail before its listed pattern, at the chain test or where
+    # the generator's fault model is coarser than the cells, but the listed
+    # pattern itself must fail it.
+    if earlier:
+        say(f"faults: {earlier} copies fail before the pattern that the fault list gives")
     if later:
-        say(f"faults: {later} copies first fail at another pattern than the fault list gives")
+        say(f"faults: {later} copies pass the pattern that the fault list says detects them")
     if failures:
-        say(f"FAIL, {failures} of {len(outcomes)} fault copies were not detected by the patterns ({elapsed:.0f} s)")
+        say(f"FAIL, {failures} of {len(outcomes)} fault copies were not detected as the fault list says "
+            f"({elapsed:.0f} s)")
         return 1
     say(f"PASS, all {len(outcomes)} fault copies fail the pattern simulation ({elapsed:.0f} s)")
     return 0

@@ -26,7 +26,6 @@ SERIAL_PATTERNS = 16
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+) \(")
 SCAN_DATA = re.compile(r"\.SCD\((\\\S+ |[^\s()]+)\s*\)")
-CELL_OUTPUT = re.compile(r"\.Q\((\\\S+ |[^\s()]+)\s*\)")
 MISMATCH = re.compile(r"^pattern_sim_tb: mismatch record (\d+) (output|cell) (\d+) expected (\S) got (\S)$")
 DONE = re.compile(r"^pattern_sim_tb: done, (\d+) records, (\d+) bits compared, (\d+) mismatches(, stopped .*)?$")
 
@@ -268,6 +267,14 @@ class Program:
                 bits[offset + position] = OUTPUT_STATES[character] if role == "ScanOut" else character
         return bits
 
+    def unload_points(self):
+        """Name where each cell's bit leaves it: the next cell's index, or the chain's scan_out."""
+        points = []
+        for chain in self.stil.chains:
+            offset = self.cell_offset[chain.name]
+            points += [offset + position + 1 for position in range(chain.length - 1)] + [chain.scan_out]
+        return points
+
     def cell_name(self, index):
         for chain in self.stil.chains:
             offset = self.cell_offset[chain.name]
@@ -310,24 +317,45 @@ class Stimulus:
         self.stream.close()
 
 
+def serial_units(program, patterns):
+    """Pick the chain test and the first patterns, then the first pattern of each procedure they lack."""
+    first = program.units[:patterns + 1]
+    seen = {call.procedure for unit in first for call in unit.procedure_calls}
+    added = []
+    for unit in program.units[patterns + 1:]:
+        procedures = {call.procedure for call in unit.procedure_calls}
+        if procedures - seen:
+            added.append(unit)
+            seen |= procedures
+    return first, added
+
+
 def write_serial(program, stimulus, patterns):
-    """Shift every load and unload through the chains, as the tester does."""
+    """Shift every load and unload through the chains, as the tester does.
+
+    A pattern added for its procedure starts from the unload of the pattern
+    before it, which this run never loaded, so that unload is not compared.
+    """
     stil = program.stil
     inputs = [None] * len(stil.inputs)
-    units = program.units[:patterns + 1]
-    for index, unit in enumerate(units):
-        calls = [(unit.load_call, units[index - 1] if index else None)]
-        calls += [(call, unit) for call in unit.procedure_calls]
-        if index == len(units) - 1:
-            calls.append((unit.unload_call, unit))
-        for call, owner in calls:
-            for step, shift, inputs_now, outputs in program.cycles(call, inputs):
-                level, pulse = input_vectors(inputs_now)
-                care, value = output_vectors(outputs)
-                stimulus.add(2, (level, pulse, care, value), owner, ("shift", shift) if shift is not None
-                             else ("cycle", f"{call.procedure} V{step}"))
-                inputs = list(inputs_now)
-    return units
+    first, added = serial_units(program, patterns)
+    for run in [first] + [[unit] for unit in added]:
+        for index, unit in enumerate(run):
+            calls = [(unit.load_call, run[index - 1] if index else None)]
+            calls += [(call, unit) for call in unit.procedure_calls]
+            if index == len(run) - 1:
+                calls.append((unit.unload_call, unit))
+            for call, owner in calls:
+                for step, shift, inputs_now, outputs in program.cycles(call, inputs):
+                    level, pulse = input_vectors(inputs_now)
+                    care, value = output_vectors(outputs if owner is not None else "X" * len(outputs))
+                    stimulus.add(2, (level, pulse, care, value), owner, ("shift", shift) if shift is not None
+                                 else ("cycle", f"{call.procedure} V{step}"))
+                    inputs = list(inputs_now)
+    for unit in added:
+        say(f"serial: pattern {unit.number} added, the first to call "
+            f"{' and '.join(call.procedure for call in unit.procedure_calls)}")
+    return first + added
 
 
 def write_parallel(program, stimulus):
@@ -372,11 +400,12 @@ def write_load_netlist(source, path, program):
 
     The copy gains three ports. While pattern_loading is 1 every chain cell
     sees its bit of pattern_load at its scan data pin, and at 0 the net it
-    has in the layout. pattern_unload carries the net on each cell's Q pin.
+    has in the layout. pattern_unload carries each cell's bit where the
+    shift would take it, at the next cell's scan data pin or at scan_out,
+    so a fault on the cell's output or on its shift path shows in that bit.
     """
     index = {verilog_name(cell): i for i, cell in enumerate(program.cell_names)}
     scan_data = [None] * program.cells
-    outputs = [None] * program.cells
     instance = None
     with open(source) as stream:
         lines = stream.readlines()
@@ -390,14 +419,12 @@ def write_load_netlist(source, path, program):
         if found:
             scan_data[instance] = found.group(1)
             lines[number] = SCAN_DATA.sub(f".SCD(pattern_scan_data[{instance}])", line)
-        found = CELL_OUTPUT.search(line)
-        if found:
-            outputs[instance] = found.group(1)
         if line.rstrip().endswith(");"):
             instance = None
     for i in range(program.cells):
-        if scan_data[i] is None or outputs[i] is None:
-            raise CannotRun(f"chain cell {program.cell_names[i]} has no connected SCD or Q pin in {source}")
+        if scan_data[i] is None:
+            raise CannotRun(f"chain cell {program.cell_names[i]} has no connected SCD pin in {source}")
+    observed = [scan_data[point] if isinstance(point, int) else point for point in program.unload_points()]
 
     # Add the ports and the multiplexers
     last = program.cells - 1
@@ -410,7 +437,7 @@ def write_load_netlist(source, path, program):
     end = max(i for i, line in enumerate(lines) if line.startswith("endmodule"))
     lines[end:end] = ([f" assign pattern_scan_data[{i}] = pattern_loading ? pattern_load[{i}] : {net};\n"
                        for i, net in enumerate(scan_data)]
-                      + [f" assign pattern_unload[{i}] = {net};\n" for i, net in enumerate(outputs)])
+                      + [f" assign pattern_unload[{i}] = {net};\n" for i, net in enumerate(observed)])
     with open(path, "w") as stream:
         stream.writelines(lines)
 
@@ -451,7 +478,9 @@ def write_design(path, stil, program, netlist, load):
     # The serial mode reads the cells through scan_out alone and leaves the
     # references out, since each one slows every cycle of the simulation.
     if load == "force":
-        lines += [f"  assign unload[{i}] = dut.{name}.Q;" for i, name in enumerate(names)]
+        for i, point in enumerate(program.unload_points()):
+            source = f"dut.{names[point]}.SCD" if isinstance(point, int) else f"dut.{point}"
+            lines.append(f"  assign unload[{i}] = {source};")
     elif load == "serial":
         lines.append("  assign unload = '0;")
     lines.append("")
