@@ -534,13 +534,17 @@ PATTERN_FAULT_COUNT ?= 56
 PATTERN_REDUNDANT_COUNT ?= 12
 PATTERN_EQ_JOBS = $(shell expr $(SIM_THREADS) / 2 \| 1)
 PATTERN_BAD_CASE := tests/cases/pattern_sim_bad
+PATTERN_FAULTS_BAD_CASE := tests/cases/pattern_faults_bad
+PATTERN_REDUNDANT_BAD_CASE := tests/cases/pattern_redundant_bad
 PATTERN_SIM = $(PYTHON) scripts/pattern_sim.py --simulator "$(SIM_NETLIST_CMD)" \
   --netlist $(PATTERN_NETLIST) --chains $(PATTERN_CHAINS)
 
-.PHONY: pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-sim-ci pattern-proof
+.PHONY: pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-faults-bad \
+  pattern-redundant-bad pattern-sim-ci pattern-proof
 
 ifeq ($(PATTERN_NETLIST),$(FINAL_RESULTS)/6_final.v)
-pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-sim-ci: $(LAYOUT_DONE)
+pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-faults-bad \
+  pattern-redundant-bad pattern-sim-ci: $(LAYOUT_DONE)
 endif
 
 pattern-sim-serial:
@@ -570,6 +574,36 @@ pattern-redundant:
 	  --work $(PATTERN_DIR)/redundant
 
 pattern-proof: pattern-sim pattern-faults pattern-redundant
+
+# Show that the fault check fails on faults that no pattern detects
+# The case lists faults on spare cells as detected. Every copy passes the
+# patterns, so the check must fail (exit 1) on each of them.
+pattern-faults-bad:
+	@mkdir -p $(PATTERN_DIR); log=$(PATTERN_DIR)/faults_bad.log; status=0; \
+	count=$$(( $$(wc -l < $(PATTERN_FAULTS_BAD_CASE)/faults.tsv) - 1 )); \
+	$(PYTHON) scripts/fault_copy.py --simulator "$(SIM_NETLIST_JOB_CMD)" --jobs $(SIM_THREADS) --listed \
+	  --netlist $(PATTERN_NETLIST) --chains $(PATTERN_CHAINS) --patterns $(PATTERNS) \
+	  --faults $(PATTERN_FAULTS_BAD_CASE)/faults.tsv --work $(PATTERN_DIR)/faults_bad > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "pattern-faults-bad: exit $$status, expected 1"; exit 1; fi; \
+	grep -q "^fault_copy: FAIL, $$count of $$count fault copies" $$log || \
+	  { echo "pattern-faults-bad: expected all $$count copies to pass the patterns"; exit 1; }; \
+	echo "pattern-faults-bad: the $$count undetectable faults failed the check, as expected"
+
+# Show that the redundancy proof fails on a detectable fault
+# The case lists a flop's data pin stuck at 1 as redundant, beside a
+# detected fault. Its proof must find a difference, so the check fails
+# (exit 1) on that fault alone.
+pattern-redundant-bad:
+	@mkdir -p $(PATTERN_DIR); log=$(PATTERN_DIR)/redundant_bad.log; status=0; \
+	$(PYTHON) scripts/fault_redundant.py --checker "$(EQ_PAIR_CMD)" --jobs $(PATTERN_EQ_JOBS) --listed \
+	  --netlist $(PATTERN_NETLIST) --faults $(PATTERN_REDUNDANT_BAD_CASE)/faults.tsv \
+	  --work $(PATTERN_DIR)/redundant_bad > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "pattern-redundant-bad: exit $$status, expected 1"; exit 1; fi; \
+	grep -q "^fault_redundant: FAIL, 1 of 2 proofs" $$log && grep -Eq "^fault_redundant: redundant:  clear_d .* FAIL " $$log || \
+	  { echo "pattern-redundant-bad: expected the listed redundant fault alone to fail"; exit 1; }; \
+	echo "pattern-redundant-bad: the detectable fault listed as redundant failed its proof, as expected"
 
 # Shift the few patterns of the continuous integration
 pattern-sim-ci:

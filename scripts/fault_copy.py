@@ -349,6 +349,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="copies simulated at once")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one copy")
     parser.add_argument("--keep", action="store_true", help="keep the netlist copies")
+    parser.add_argument("--listed", action="store_true", help="simulate every detected fault of the list, undrawn")
     args = parser.parse_args()
 
     try:
@@ -357,10 +358,14 @@ def main():
         faults = read_faults(args.faults)
         say(f"faults: {len(faults)} in {args.faults}, {sum(f.kind == 'DT' for f in faults)} detected")
         cells = Cells(args.netlist)
-        chosen, reasons = draw(faults, cells, args.count, args.seed)
-        if len(chosen) < 50:
-            raise CannotRun(f"only {len(chosen)} detected faults could be drawn, 50 are needed")
-        say(f"faults: drew {len(chosen)} with seed {args.seed}, "
+        if args.listed:
+            chosen = [fault for fault in faults if fault.kind == "DT"]
+            reasons = {fault.id: "listed" for fault in chosen}
+        else:
+            chosen, reasons = draw(faults, cells, args.count, args.seed)
+            if len(chosen) < 50:
+                raise CannotRun(f"only {len(chosen)} detected faults could be drawn, 50 are needed")
+        say(f"faults: took {len(chosen)}{'' if args.listed else f' with seed {args.seed}'}, "
             f"{len({f.unit for f in chosen})} units, frames "
             + " ".join(f"{frame} {sum(f.frame == frame for f in chosen)}" for frame in sorted(FRAMES)))
 

@@ -159,6 +159,7 @@ def main():
     parser.add_argument("--seed", type=int, default=31)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one proof")
+    parser.add_argument("--listed", action="store_true", help="prove every redundant and detected fault listed")
     parser.add_argument("--cut", choices=("next-state", "pins"), default="next-state",
                         help="compare each flip-flop's next state with clock gates as enables, "
                              "or every register pin with the gate latches as registers")
@@ -174,12 +175,18 @@ def main():
         generator = random.Random(args.seed)
         redundant = [fault for fault in faults if fault.kind == "RE"]
         detected = [fault for fault in faults if fault.kind == "DT"]
-        if len(redundant) < 10 or not detected:
-            raise CannotRun(f"the fault list has {len(redundant)} redundant and {len(detected)} detected faults, "
-                            f"at least 10 and 1 are needed")
-        chosen = generator.sample(redundant, min(args.count, len(redundant))) + [generator.choice(detected)]
-        say(f"redundant: {len(redundant)} redundant faults in {args.faults}, drew {len(chosen) - 1} and one "
-            f"detected fault with seed {args.seed}")
+        if args.listed:
+            chosen = redundant + detected
+            say(f"redundant: taking all {len(redundant)} redundant and {len(detected)} detected faults listed")
+        else:
+            if len(redundant) < 10 or not detected:
+                raise CannotRun(f"the fault list has {len(redundant)} redundant and {len(detected)} detected "
+                                f"faults, at least 10 and 1 are needed")
+            chosen = generator.sample(redundant, min(args.count, len(redundant))) + [generator.choice(detected)]
+            say(f"redundant: {len(redundant)} redundant faults in {args.faults}, drew {len(chosen) - 1} and one "
+                f"detected fault with seed {args.seed}")
+        if not redundant or not detected:
+            raise CannotRun("a proof needs at least one redundant and one detected fault")
 
         # Cut the netlist
         os.makedirs(args.work, exist_ok=True)
@@ -226,8 +233,9 @@ def main():
     if failures:
         say(f"FAIL, {failures} of {len(outcomes)} proofs did not end as the fault class says ({elapsed:.0f} s)")
         return 1
-    say(f"PASS, {len(outcomes) - 1} redundant faults proven equal to the netlist and the detected fault found "
-        f"different ({elapsed:.0f} s)")
+    proven = sum(outcome["fault"].kind == "RE" for outcome in outcomes)
+    say(f"PASS, {proven} redundant faults proven equal to the netlist and {len(outcomes) - proven} detected "
+        f"found different ({elapsed:.0f} s)")
     return 0
 
 
