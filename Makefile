@@ -523,9 +523,6 @@ scan-shift-bad:
 # both must compare the same bits alike. Copies of the netlist with a
 # detected fault must fail, and those with a redundant fault must stay
 # equivalent to it.
-PATTERNS ?= $(BUILD)/views/warminster_acq.stil
-FAULTS ?= $(BUILD)/atpg/faults.tsv
-PATTERNS_CI ?= $(BUILD)/atpg/ci/warminster_acq_ci.stil
 PATTERN_NETLIST ?= $(SCAN_NETLIST)
 PATTERN_CHAINS ?= $(SCAN_CHAINS)
 PATTERN_DIR ?= $(BUILD)/pattern_sim
@@ -545,6 +542,14 @@ PATTERN_SIM = $(PYTHON) scripts/pattern_sim.py --simulator "$(SIM_NETLIST_CMD)" 
 ifeq ($(PATTERN_NETLIST),$(FINAL_RESULTS)/6_final.v)
 pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-faults-bad \
   pattern-redundant-bad pattern-sim-ci: $(LAYOUT_DONE)
+endif
+
+# Generate the patterns first for the default files
+ifeq ($(PATTERNS),$(VIEW_DIR)/warminster_acq.stil)
+pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-faults-bad: patterns
+endif
+ifeq ($(PATTERNS_CI),$(ATPG_CI_DIR)/warminster_acq_ci.stil)
+pattern-sim-ci: patterns-ci
 endif
 
 pattern-sim-serial:
