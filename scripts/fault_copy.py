@@ -6,13 +6,12 @@ import concurrent.futures
 import os
 import random
 import re
-import shlex
 import sys
 import time
 
 import pattern_sim
 from pattern_sim import Netlist, Program, Stimulus, say
-from scan_shift import CannotRun, read_chains
+from scan_shift import CannotRun, read_chains, write_file_list
 from stil_reader import Stil, StilError
 
 FAULT_COLUMNS = ["id", "instance", "pin", "stuck", "class", "cause", "unit", "pattern", "frame"]
@@ -304,7 +303,7 @@ class Bench:
         loaded = os.path.join(work, "netlist_load.v")
         pattern_sim.write_load_netlist(netlist, loaded, self.program)
         file_list = os.path.join(work, "files.f")
-        pattern_sim.write_file_list(file_list, loaded, self.design)
+        write_file_list(file_list, loaded, (self.design, pattern_sim.TESTBENCH))
         results = os.path.join(work, "parallel.results")
         command = pattern_sim.simulator_command(self.simulator, self.stil, file_list, self.stimulus, results,
                                                 stop_at_first=True)

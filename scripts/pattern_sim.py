@@ -13,7 +13,7 @@ import sys
 import threading
 import time
 
-from scan_shift import CannotRun, read_chains, verilog_name
+from scan_shift import CannotRun, read_chains, verilog_name, write_file_list
 from stil_reader import OUTPUT_STATES, Stil, StilError, pattern_number
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -501,29 +501,6 @@ def write_design(path, stil, program, netlist, load):
         stream.write("\n".join(lines))
 
 
-def write_file_list(path, netlist, design):
-    kit = os.environ.get("PDK_ROOT")
-    if not kit:
-        raise CannotRun("PDK_ROOT is not set")
-    library = os.path.join(kit, "ihp-sg13g2", "libs.ref")
-    models = [
-        "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-        "sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v",
-        "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-        "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-        "sg13g2_stdcell/verilog/sg13g2_udp.v",
-        "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    ]
-    with open(path, "w") as stream:
-        stream.write("+define+FUNCTIONAL\n")
-        for model in models:
-            model_path = os.path.join(library, model)
-            if not os.path.isfile(model_path):
-                raise CannotRun(f"cell model {model_path} is missing")
-            stream.write(f"-v {model_path}\n")
-        stream.write(f"{os.path.abspath(netlist)}\n{os.path.abspath(design)}\n{TESTBENCH}\n")
-
-
 # Simulation
 def simulate(command, log_path, timeout, echo=True):
     """Run the simulator and return its output and the seconds it took."""
@@ -738,7 +715,7 @@ def main():
             simulated = os.path.join(args.work, "netlist_load.v")
             write_load_netlist(args.netlist, simulated, program)
         file_list = os.path.join(args.work, "files.f")
-        write_file_list(file_list, simulated, design)
+        write_file_list(file_list, simulated, (design, TESTBENCH))
         say(f"{args.mode}: {len(stimulus.records)} records written ({time.monotonic() - start:.0f} s)")
 
         # Simulate

@@ -129,7 +129,7 @@ def write_faulty_netlist(netlist, chains, faults, output):
         stream.writelines(lines)
 
 
-def write_file_list(path, netlist):
+def write_file_list(path, netlist, sources=(TESTBENCH,)):
     kit = os.environ.get("PDK_ROOT")
     if not kit:
         raise CannotRun("PDK_ROOT is not set")
@@ -149,7 +149,8 @@ def write_file_list(path, netlist):
             if not os.path.isfile(model_path):
                 raise CannotRun(f"cell model {model_path} is missing")
             stream.write(f"-v {model_path}\n")
-        stream.write(f"{os.path.abspath(netlist)}\n{TESTBENCH}\n")
+        stream.write(f"{os.path.abspath(netlist)}\n")
+        stream.writelines(f"{os.path.abspath(source)}\n" for source in sources)
 
 
 def simulate(command, log_path, timeout):

@@ -3,7 +3,6 @@
 import re
 
 OUTPUT_STATES = {"L": "0", "H": "1", "X": "x"}
-INPUT_STATES = {"0": "0", "1": "1"}
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
