@@ -22,7 +22,6 @@ BUFFERS = re.compile(r"^sg13g2_(buf|dlygate\w+)_\d+$")
 INVERTERS = re.compile(r"^sg13g2_inv_\d+$")
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+) \(")
 NET = re.compile(r"\\\S+ |[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'b[01]")
-SCAN_ENABLE_QUOTA = 3
 FRAME_QUOTA = 3
 PIN_QUOTA = 3
 
@@ -216,7 +215,11 @@ def scan_path_only(cells, fault):
 
 
 def draw(faults, cells, count, seed):
-    """Draw detected faults across units and frames, with each required kind."""
+    """Draw detected faults across units and frames, with each required kind.
+
+    The three scan enables stuck at 1 are one on a flop, one on a clock
+    gate and one in the scan_en tree.
+    """
     generator = random.Random(seed)
     tree = cells.scan_enable_tree()
     detected = [fault for fault in faults if fault.kind == "DT" and fault.instance in cells.spans
@@ -224,20 +227,18 @@ def draw(faults, cells, count, seed):
     if not detected:
         raise CannotRun("the fault list holds no detected fault on a cell of the netlist")
 
-    def scan_enable_high(fault):
-        if fault.stuck != "1":
+    def scan_enable_tree_high(fault):
+        if fault.stuck != "1" or fault.instance not in tree:
             return False
-        if fault.pin == "SCE" and (cells.is_flop(fault.instance) or cells.is_gate(fault.instance)):
-            return True
-        if fault.instance in tree:
-            inverted = tree[fault.instance]
-            if cells.is_output(fault.instance, fault.pin):
-                inverted ^= INVERTERS.match(cells.types[fault.instance]) is not None
-            return not inverted
-        return False
+        inverted = tree[fault.instance]
+        if cells.is_output(fault.instance, fault.pin):
+            inverted ^= INVERTERS.match(cells.types[fault.instance]) is not None
+        return not inverted
 
     kinds = [
-        ("scan enable stuck at 1", scan_enable_high, SCAN_ENABLE_QUOTA),
+        ("flop SCE stuck at 1", lambda f: f.stuck == "1" and f.pin == "SCE" and cells.is_flop(f.instance), 1),
+        ("gate SCE stuck at 1", lambda f: f.stuck == "1" and f.pin == "SCE" and cells.is_gate(f.instance), 1),
+        ("scan_en tree at 1", scan_enable_tree_high, 1),
         ("reset frame", lambda f: f.frame in ("rst_n", "presetn"), FRAME_QUOTA),
         ("pclk frame", lambda f: f.frame == "pclk", FRAME_QUOTA),
         ("flop D", lambda f: f.pin == "D" and cells.is_flop(f.instance), PIN_QUOTA),
@@ -391,7 +392,7 @@ def main():
     # Report
     order = {fault.id: i for i, fault in enumerate(chosen)}
     outcomes.sort(key=lambda outcome: order[outcome["fault"].id])
-    say("faults:  id        stuck  frame    listed       first fail   result    drawn as                 "
+    say("faults:  id        stuck  frame    listed       first fail   result    drawn as              "
         "verdict  instance/pin")
     failures = 0
     earlier = 0
@@ -409,7 +410,7 @@ def main():
                 earlier += 1
         failures += verdict == "FAIL"
         say(f"faults:  {fault.id:8s}  {fault.stuck:5s}  {fault.frame:7s}  {listed:11s}  {first:11s}  "
-            f"{outcome['outcome']:8s}  {reasons[fault.id]:23s}  {verdict:7s}  {fault.instance}/{fault.pin}")
+            f"{outcome['outcome']:8s}  {reasons[fault.id]:20s}  {verdict:7s}  {fault.instance}/{fault.pin}")
     # Hold the first failing pattern against the fault list
     # A copy may fail before its listed pattern, at the chain test or where
     # the generator's fault model is coarser than the cells, but the listed
