@@ -616,6 +616,75 @@ all (estimates, not synthesized), and one multiplexer in every read path,
 which the grid memories' single-cycle reads would have to absorb at the
 core clock. This change is not made in release 3.1.
 
+Proof of the patterns
+---------------------
+
+``make pattern-proof`` checks a pattern file against the final netlist as
+*WARMINSTER-ACQ specification*, section Stuck-at test, Proof, asks. It
+takes ``PATTERNS`` and ``FAULTS``, which default to the generator's files,
+and ``SIM_THREADS`` simulations or ``SIM_THREADS`` / 2 proofs at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Passes when
+   * - ``pattern-sim-serial``
+     - every expected bit of the chain test, the first 16 patterns and the
+       first pattern of each other procedure matches with the full shift
+   * - ``pattern-sim``
+     - the serial run passes, every pattern passes with the load through
+       the scan inputs, and both runs compare the same bits alike
+   * - ``pattern-faults``
+     - each of 56 drawn fault copies fails no later than its listed pattern
+   * - ``pattern-redundant``
+     - 12 drawn RE faults prove equal to the netlist and one DT fault
+       differs
+   * - ``pattern-sim-ci``
+     - the CI pattern file (``make patterns-ci``) passes the serial run in
+       full
+   * - ``pattern-sim-bad``, ``pattern-faults-bad``,
+       ``pattern-redundant-bad``
+     - a flipped expected bit, a chain one cell short, undetectable faults
+       listed as detected and a detectable fault listed as redundant each
+       fail (``tests/cases``)
+
+On L67 with run P1's files and ``SIM_THREADS`` = 4, every target passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Target
+     - Result
+     - Wall
+   * - ``pattern-sim``
+     - serial 19 patterns and 339,174 bits, parallel 2,080 patterns and
+       35,120,529 bits, no mismatch, and the 19 alike in both
+     - 55 s
+   * - ``pattern-faults``
+     - 56 copies failed, 48 at the listed pattern and 8 before it
+     - 115 s
+   * - ``pattern-redundant``
+     - 12 RE equal, the DT fault different
+     - 103 s
+   * - ``pattern-sim-ci``
+     - 8 patterns, 154,880 bits, no mismatch
+     - 9 s
+
+``make pattern-proof``, the first three together, took 304 s. The three
+bad cases took 87 s, 44 s and 25 s. The parallel run with forces
+on the scan inputs in place of the multiplexers (``scripts/pattern_sim.py
+--load force``) gave the same 35,120,529 bits with no mismatch in 1,347 s
+of simulation on one thread, against 9 s. Reading the 80 MB pattern
+file and writing the stimulus take most of each simulation's time, and a fault copy takes 1 to 10 s once the stimulus is
+written. The eight copies that fail early fail at the chain test or at an
+earlier pattern: a chained flop's output stuck at 0 shows in the chain test,
+and a reset pin held low or an output stuck also changes what the capture
+reads, which the generator's fault model leaves out. Both only make the
+listed pattern later than the first that fails.
+
 The patterns test stuck-at faults only. They hold no transition or at-speed
 patterns, since the capture runs at the 40 ns shift rate, no IDDQ
 measurement, and no test of the macros' shadow logic beyond what the

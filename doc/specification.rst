@@ -1683,14 +1683,40 @@ Proof
 -----
 
 The patterns are simulated on the final netlist with the kit's cell models,
-comparing every bit that the generator expects known. The chain test and
-the first 16 patterns run with the full serial shift through all 16
-chains. Every pattern runs with a one-cycle load: each chained flop's scan
-input is forced to its bit, and the clocks pulse three times with
-``scan_en`` high before the forces are released, as the last cycles of a
-shift do, which also settles the gate latches and synchronizers. A force on
-a flop's output would not hold, since the kit's model keeps the state inside
-a primitive. Copies of the netlist, each with one fault that the generator
-reports detected, drawn by a fixed seed across units and classes, must each
-fail that simulation. A drawn RE fault is shown redundant by the equivalence
-of its faulty copy with the netlist, flops as cut points.
+comparing every bit that the generator expects known. An unknown where a
+value is expected is a mismatch. The chain test and the first 16 patterns
+run with the full serial shift through all 16 chains, and so does the first
+pattern of each procedure that those 16 do not call.
+
+Every pattern also runs with a load through the scan inputs. A copy of the
+netlist puts a multiplexer before each chained flop's scan input, which
+gives the flop its bit during the load and the layout's net otherwise. The
+clocks pulse three times with ``scan_en`` high, as the last cycles of a
+shift do, which also settles the gate latches. Each flop's unload is read
+where the shift takes it, at the next flop's scan input or at ``scan_out``,
+so a fault on its output or on its shift path shows in its own bit. Both
+runs must compare the same bits with the same result on the patterns that
+the serial run takes.
+
+A force on a flop's output would not load it, since the kit's model keeps
+the state inside a primitive. A force on its scan input does, but the
+simulator joins a port to the net outside it, so the force also holds the
+output of the flop before, and every forced net slows each simulated cycle.
+The multiplexers act at the pin alone and run far faster, and a run with
+the forces gives the same result.
+
+Copies of the netlist, each with one fault that the generator reports
+detected, are drawn by a fixed seed across units and frames. The draw holds
+at least three scan enables stuck at 1 (a flop's or clock gate's ``SCE`` or
+the ``scan_en`` tree), three faults first detected by a reset capture, three
+by a ``pclk`` capture, and three on each of the flops' ``D`` and
+``RESET_B`` and the clock gates' ``GATE``. Each copy must fail the load
+through the scan inputs no later than the pattern that the fault list
+gives.
+
+A drawn RE fault is shown redundant by the equivalence of its faulty copy
+with the netlist. Both are cut at every flop, whose output becomes a free
+input and whose next state is compared, with each clock gate taken as the
+enable of the flops behind it and the macros as boxes, so the comparison
+holds the definition of RE above. One drawn DT fault must come out
+different.
