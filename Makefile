@@ -469,7 +469,9 @@ early: $(STAMPS)/place.done
 # the capture BIST bench and the bench on an early capture read are first
 # seen to fail on their bad cases, then the bench, the capture BIST on the
 # RTL, the flow through routing, the early sign-off on the placed design and
-# the equivalence of the routed netlist run at full size.
+# the equivalence of the routed netlist run at full size. The stuck-at
+# checks run last on the few patterns of the CI set, which the pattern
+# checks' bad cases break and which the serial shift must pass.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
 	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad bist-capture-bad \
@@ -481,6 +483,7 @@ ci:
 	$(MAKE) check-gds-cells-sram finish check-route check-power-sources check-gds-cells
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) check-coverage-bad patterns-bad patterns-ci
+	$(MAKE) pattern-sim-bad pattern-faults-bad pattern-redundant-bad pattern-sim-ci PATTERNS=$(PATTERNS_CI)
 
 # Simulation checks
 include tools/sim.mk
