@@ -1004,7 +1004,7 @@ check-gds-cells-bad:
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
 OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck bist-capture-netlist power-windows \
-  check-gating check-mem-enables check-latency check-abstract check-gds-cells check-coverage
+  check-gating check-mem-enables check-latency check-abstract check-gds-cells check-coverage pattern-proof
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
