@@ -623,6 +623,7 @@ Proof of the patterns
 *WARMINSTER-ACQ specification*, section Stuck-at test, Proof, asks. It
 takes ``PATTERNS`` and ``FAULTS``, which default to the generator's files,
 and ``SIM_THREADS`` simulations or ``SIM_THREADS`` / 2 proofs at once.
+``make signoff`` runs it among its own checks.
 
 .. list-table::
    :header-rows: 1
