@@ -521,9 +521,9 @@ scan-shift-bad:
 
 # Stuck-at patterns
 # The pattern generator's file is simulated on the routed netlist: the
-# chain test and the first 16 patterns shifted through the chains as the
-# tester does, then every pattern loaded through the scan data pins, and
-# both must compare the same bits alike. Copies of the netlist with a
+# chain test, the first 16 patterns and the first of each other procedure
+# shifted through the chains as the tester does, then every pattern loaded
+# through the scan data pins, and both must compare the same bits alike. Copies of the netlist with a
 # detected fault must fail, and those with a redundant fault must stay
 # equivalent to it.
 PATTERN_NETLIST ?= $(SCAN_NETLIST)
