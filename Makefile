@@ -469,7 +469,9 @@ early: $(STAMPS)/place.done
 # the capture BIST bench and the bench on an early capture read are first
 # seen to fail on their bad cases, then the bench, the capture BIST on the
 # RTL, the flow through routing, the early sign-off on the placed design and
-# the equivalence of the routed netlist run at full size.
+# the equivalence of the routed netlist run at full size. The stuck-at
+# checks run last on the few patterns of the CI set, which the pattern
+# checks' bad cases break and which the serial shift must pass.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
 	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad bist-capture-bad \
@@ -481,6 +483,7 @@ ci:
 	$(MAKE) check-gds-cells-sram finish check-route check-power-sources check-gds-cells
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) check-coverage-bad patterns-bad patterns-ci
+	$(MAKE) pattern-sim-bad pattern-faults-bad pattern-redundant-bad pattern-sim-ci PATTERNS=$(PATTERNS_CI)
 
 # Simulation checks
 include tools/sim.mk
@@ -515,6 +518,126 @@ scan-shift-bad:
 	chains="$$(tr '\n' ' ' < $(SCAN_SHIFT_BAD_CASE)/failing_chains.txt | sed 's/ *$$//')"; \
 	grep -q "^scan_shift: FAIL, chains $$chains failed" $$log || { echo "scan-shift-bad: expected chains $$chains to fail, and no others"; exit 1; }; \
 	echo "scan-shift-bad: the broken chains failed as expected"
+
+# Stuck-at patterns
+# The pattern generator's file is simulated on the routed netlist: the
+# chain test, the first 16 patterns and the first of each other procedure
+# shifted through the chains as the tester does, then every pattern loaded
+# through the scan data pins, and both must compare the same bits alike. Copies of the netlist with a
+# detected fault must fail, and those with a redundant fault must stay
+# equivalent to it.
+PATTERN_NETLIST ?= $(SCAN_NETLIST)
+PATTERN_CHAINS ?= $(SCAN_CHAINS)
+PATTERN_DIR ?= $(BUILD)/pattern_sim
+PATTERN_SEED ?= 31
+PATTERN_FAULT_COUNT ?= 56
+PATTERN_REDUNDANT_COUNT ?= 12
+PATTERN_EQ_JOBS = $(shell expr $(SIM_THREADS) / 2 \| 1)
+PATTERN_BAD_CASE := tests/cases/pattern_sim_bad
+PATTERN_FAULTS_BAD_CASE := tests/cases/pattern_faults_bad
+PATTERN_REDUNDANT_BAD_CASE := tests/cases/pattern_redundant_bad
+PATTERN_SIM = $(PYTHON) scripts/pattern_sim.py --simulator "$(SIM_NETLIST_CMD)" \
+  --netlist $(PATTERN_NETLIST) --chains $(PATTERN_CHAINS)
+
+.PHONY: pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-faults-bad \
+  pattern-redundant-bad pattern-sim-ci pattern-proof
+
+ifeq ($(PATTERN_NETLIST),$(FINAL_RESULTS)/6_final.v)
+pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-faults-bad \
+  pattern-redundant-bad pattern-sim-ci: $(LAYOUT_DONE)
+endif
+
+# Generate the patterns first for the default files
+ifeq ($(PATTERNS),$(VIEW_DIR)/warminster_acq.stil)
+pattern-sim-serial pattern-sim pattern-faults pattern-redundant pattern-sim-bad pattern-faults-bad: patterns
+endif
+ifeq ($(PATTERNS_CI),$(ATPG_CI_DIR)/warminster_acq_ci.stil)
+pattern-sim-ci: patterns-ci
+endif
+
+pattern-sim-serial:
+	$(PATTERN_SIM) --patterns $(PATTERNS) --mode serial --work $(PATTERN_DIR)/serial
+
+# Run the parallel mode after the serial one
+# The parallel run compares its counts with the serial run's, so the serial
+# run goes first even when it fails, and either failure fails the target.
+pattern-sim:
+	@status=0; $(PATTERN_SIM) --patterns $(PATTERNS) --mode serial --work $(PATTERN_DIR)/serial || status=$$?; \
+	$(PATTERN_SIM) --patterns $(PATTERNS) --mode parallel --work $(PATTERN_DIR)/parallel \
+	  --agree $(PATTERN_DIR)/serial/serial.json || status=$$?; \
+	exit $$status
+
+# Simulate fault copies
+# Each copy runs on one thread, and SIM_THREADS copies run at once.
+pattern-faults:
+	$(PYTHON) scripts/fault_copy.py --simulator "$(SIM_NETLIST_JOB_CMD)" --jobs $(SIM_THREADS) \
+	  --netlist $(PATTERN_NETLIST) --chains $(PATTERN_CHAINS) --patterns $(PATTERNS) --faults $(FAULTS) \
+	  --count $(PATTERN_FAULT_COUNT) --seed $(PATTERN_SEED) --work $(PATTERN_DIR)/faults
+
+# Prove redundant faults
+# Each proof takes two threads, so SIM_THREADS / 2 run at once.
+pattern-redundant:
+	$(PYTHON) scripts/fault_redundant.py --checker "$(EQ_PAIR_CMD)" --jobs $(PATTERN_EQ_JOBS) \
+	  --netlist $(PATTERN_NETLIST) --faults $(FAULTS) --count $(PATTERN_REDUNDANT_COUNT) --seed $(PATTERN_SEED) \
+	  --work $(PATTERN_DIR)/redundant
+
+pattern-proof: pattern-sim pattern-faults pattern-redundant
+
+# Show that the fault check fails on faults that no pattern detects
+# The case lists faults on spare cells as detected. Every copy passes the
+# patterns, so the check must fail (exit 1) on each of them.
+pattern-faults-bad:
+	@mkdir -p $(PATTERN_DIR); log=$(PATTERN_DIR)/faults_bad.log; status=0; \
+	count=$$(( $$(wc -l < $(PATTERN_FAULTS_BAD_CASE)/faults.tsv) - 1 )); \
+	$(PYTHON) scripts/fault_copy.py --simulator "$(SIM_NETLIST_JOB_CMD)" --jobs $(SIM_THREADS) --listed \
+	  --netlist $(PATTERN_NETLIST) --chains $(PATTERN_CHAINS) --patterns $(PATTERNS) \
+	  --faults $(PATTERN_FAULTS_BAD_CASE)/faults.tsv --work $(PATTERN_DIR)/faults_bad > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "pattern-faults-bad: exit $$status, expected 1"; exit 1; fi; \
+	grep -q "^fault_copy: FAIL, $$count of $$count fault copies" $$log || \
+	  { echo "pattern-faults-bad: expected all $$count copies to pass the patterns"; exit 1; }; \
+	echo "pattern-faults-bad: the $$count undetectable faults failed the check, as expected"
+
+# Show that the redundancy proof fails on a detectable fault
+# The case lists a flop's data pin stuck at 1 as redundant, beside a
+# detected fault. Its proof must find a difference, so the check fails
+# (exit 1) on that fault alone.
+pattern-redundant-bad:
+	@mkdir -p $(PATTERN_DIR); log=$(PATTERN_DIR)/redundant_bad.log; status=0; \
+	$(PYTHON) scripts/fault_redundant.py --checker "$(EQ_PAIR_CMD)" --jobs $(PATTERN_EQ_JOBS) --listed \
+	  --netlist $(PATTERN_NETLIST) --faults $(PATTERN_REDUNDANT_BAD_CASE)/faults.tsv \
+	  --work $(PATTERN_DIR)/redundant_bad > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "pattern-redundant-bad: exit $$status, expected 1"; exit 1; fi; \
+	grep -q "^fault_redundant: FAIL, 1 of 2 proofs" $$log && grep -Eq "^fault_redundant: redundant:  clear_d .* FAIL " $$log || \
+	  { echo "pattern-redundant-bad: expected the listed redundant fault alone to fail"; exit 1; }; \
+	echo "pattern-redundant-bad: the detectable fault listed as redundant failed its proof, as expected"
+
+# Shift the few patterns of the continuous integration
+pattern-sim-ci:
+	$(PATTERN_SIM) --patterns $(PATTERNS_CI) --mode serial --serial-patterns 0 --work $(PATTERN_DIR)/ci
+
+# Show that the pattern check fails on broken pattern files
+# Copies of the good file are written as the case lists. The copy with one
+# expected bit flipped must fail in both modes at that bit alone (exit 1),
+# and the copy with a chain one cell short must fail its structure check.
+pattern-sim-bad:
+	@dir=$(PATTERN_DIR)/bad; rm -rf $$dir; mkdir -p $$dir; \
+	$(PYTHON) scripts/stil_bad.py --patterns $(PATTERNS) --case $(PATTERN_BAD_CASE)/changes.txt --output $$dir || exit 1; \
+	for mode in serial parallel; do \
+	  log=$$dir/flipped_$$mode.log; status=0; \
+	  $(PATTERN_SIM) --patterns $$dir/flipped.stil --mode $$mode --work $$dir/flipped_$$mode > $$log 2>&1 || status=$$?; \
+	  cat $$log; \
+	  if [ $$status -ne 1 ]; then echo "pattern-sim-bad: flipped bit, $$mode: exit $$status, expected 1"; exit 1; fi; \
+	  grep -q "FAIL, $$mode: 1 of " $$log && grep -qF "$$(cat $$dir/flipped.expected)" $$log || \
+	    { echo "pattern-sim-bad: flipped bit, $$mode: expected that bit alone to fail"; exit 1; }; \
+	done; \
+	log=$$dir/short.log; status=0; \
+	$(PATTERN_SIM) --patterns $$dir/short.stil --mode serial --work $$dir/short > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "pattern-sim-bad: short chain: exit $$status, expected 1"; exit 1; fi; \
+	grep -qF "$$(cat $$dir/short.expected)" $$log || { echo "pattern-sim-bad: the short chain was not reported"; exit 1; }; \
+	echo "pattern-sim-bad: the flipped bit failed in both modes and the short chain failed, as expected"
 
 # Reset X check
 # The RTL and then the routed netlist start from X and must drive no X or Z
@@ -881,7 +1004,7 @@ check-gds-cells-bad:
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
 OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck bist-capture-netlist power-windows \
-  check-gating check-mem-enables check-latency check-abstract check-gds-cells check-coverage
+  check-gating check-mem-enables check-latency check-abstract check-gds-cells check-coverage pattern-proof
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
