@@ -396,3 +396,92 @@ ceiling is 6,115,000 um2, the grid block's middle band is rearranged before
 the first run, the capture macro's clock lead is set by its input hold, the
 indirect access's busy signal covers the extra cycle, and the read energy of
 the new macro goes into the power table.
+
+Release 3.1
+===========
+
+Release 3.1 adds the block's stuck-at test to 3.0 without changing its
+layout. Its plan was reviewed once in the same way, against the
+requirements, the plan, the released specification's test, mode and
+exception sections, the integration notes' scan test section, the
+constraints, the clock-gate, SRAM-wrapper, synchronizer and top-level RTL,
+3.0's final netlist, the kit's Liberty and cell models, and a structural
+count of the netlist's faults. Rows T1 to T5 are the faults that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - About 20,200 of some 544,000 collapsed faults have no test with the
+       resets held high and ``test_mode`` holding every macro enable low:
+       about 13,700 behind the macros, 4,466 reset pins stuck at 1 on flops
+       cleared through the reset bypass, and about 2,000 held by
+       ``test_mode``. A coverage aim of 98% was out of reach.
+     - serious
+     - Reset-capture patterns pulse ``rst_n`` or ``presetn`` with the clocks
+       stopped, one period from any clock edge. The target stays 95%, and the
+       report gives the ceiling under the protocol and the gain of observing
+       the macros' inputs as a later change.
+     - the coverage report by class and cause (run P1: 18 reset captures,
+       ceiling 97.05%, 2.26 points behind the macro inputs), and the reset
+       captures in the netlist simulation (``make pattern-sim``)
+   * - T2
+     - A fault with no test only because the protocol ties ``rst_n`` high
+       (``RESET_B`` stuck at 1 on ``u_regs.irq_status[7]``) would be called
+       redundant and leave the denominator, so up to 3.7 points could move
+       from AU to RE, and passing every pattern, the only check planned on a
+       redundant fault, holds for an untestable one too.
+     - serious
+     - RE only where no test exists with the test pins and resets free,
+       ``A_DOUT`` and the synchronizers free and every next state, macro
+       input and output observed. Otherwise AU with its cause named. Drawn RE
+       faults are proved redundant by equivalence.
+     - ``make pattern-redundant`` (12 drawn RE faults equal to the netlist,
+       one DT fault different) and its bad case
+       ``make pattern-redundant-bad``
+   * - T3
+     - The chain test holds ``scan_en`` at 1, so a scan enable stuck at 1 on
+       a flop or a clock gate shifts exactly as the good circuit does.
+       17,270 flop and 471 gate scan enables would be counted DI with no
+       pattern finding them.
+     - serious
+     - DI takes scan enables and the ``scan_en`` tree only stuck at the value
+       that stops the shift. Stuck at 1 they are targeted and simulated like
+       any fault.
+     - the fault copies of ``make pattern-faults``, whose draw holds a flop's
+       ``SCE``, a clock gate's ``SCE`` and a ``scan_en`` tree fault stuck at
+       1, each failing the simulation
+   * - T4
+     - The kit's scan flop keeps its state in a primitive and drives Q
+       through a buffer, so a force on Q is lost at release, and a flop that
+       the capture does not clock (``u_grid_mem_2.rdata[52]`` behind a
+       closed gate) reads back the previous pattern's bit.
+     - serious
+     - Every pattern is loaded through the flops' scan inputs with three
+       pulses at ``scan_en`` 1, as the last shift cycles do. In the
+       simulator a force on a scan input also held the flop before it, so
+       the load goes through a multiplexer at each scan input of a netlist
+       copy, and each bit is read where the shift takes it.
+     - the serial simulation of the chain test and 19 patterns, which agrees
+       bit for bit with the parallel one (``make pattern-sim``), and one
+       parallel run with forces that gave the same result
+   * - T5
+     - Patterns were to be generated only in ``make signoff``, so CI's serial
+       simulation had nothing to run.
+     - serious
+     - CI generates eight random patterns from its own routed netlist
+       without the solver and shifts them serially through all 16 chains.
+     - ``make patterns-ci`` and ``make pattern-sim-ci`` in ``make ci``
+
+The review also moved lesser points into the plan: the tester time counts
+one more unload, the reset and reset-flag synchronizers are known after a
+shift while the request, acknowledge and interrupt synchronizers are not,
+spare cells and their tie cells are unused by name, a tie makes only its own
+polarity TI, and the specification's Modes section no longer calls the
+interrupt's bit-7 flops spare flops outside the chains.
