@@ -109,6 +109,8 @@ L70    8467ca8   GDS (metal ECO)    +0.414 ns    0          +0.115 ns  n/a      
 L71    exp.      GDS                +0.522 ns    0          +0.139 ns  66        0      die 6.042 mm2          ``layout-47.rst``
 F16    1b1c613   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-10.rst``
 F17    027e7cd   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-10.rst``
+P1     7e9d944   stuck-at patterns  n/a          n/a        n/a        n/a       n/a    2,080 patterns         ``patterns-1.rst``
+F18    d7e441b   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-11.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -170,9 +172,11 @@ run in the working build after run F16 had started, to lower the sweep's
 power.
 
 F16 is every check on L67 with ``--record``, and F17 the release run of
-3.0, which rebuilt L67 from a fresh clone.
+3.0, which rebuilt L67 from a fresh clone. P1 is the stuck-at pattern
+generation on L67's netlist, and F18 every check on L67 with ``--record``
+after the capture mode of release 3.1 was added.
 
-``signoff.csv`` holds the main figures of run F16 (``warminster_acq``) as
+``signoff.csv`` holds the main figures of run F18 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of
 ``warminster_acq_eco``, run F12's figures from the ECO configuration of
 release 1.2, which 2.0 retired, were taken out for release 3.0. A later whole
