@@ -885,6 +885,10 @@ did in run F16.
      - ``views/warminster_acq_func.sdc``, ``_shift.sdc``, ``_capture.sdc``,
        ``_mbist.sdc``
      - built, read back and committed
+   * - stuck-at patterns and coverage
+     - ``make views`` or ``make patterns``
+     - ``warminster_acq.stil``, ``warminster_acq_coverage.rpt``
+     - built (`Stuck-at patterns`_)
    * - placed and routed design
      - ``make finish``
      - ``6_final.def``
