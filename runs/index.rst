@@ -111,6 +111,7 @@ F16    1b1c613   sign-off (all)     +0.414 ns    0          +0.121 ns  50       
 F17    027e7cd   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-10.rst``
 P1     7e9d944   stuck-at patterns  n/a          n/a        n/a        n/a       n/a    2,080 patterns         ``patterns-1.rst``
 F18    d7e441b   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-11.rst``
+F19    3124ee0   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-11.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -174,7 +175,8 @@ power.
 F16 is every check on L67 with ``--record``, and F17 the release run of
 3.0, which rebuilt L67 from a fresh clone. P1 is the stuck-at pattern
 generation on L67's netlist, and F18 every check on L67 with ``--record``
-after the capture mode of release 3.1 was added.
+after the capture mode of release 3.1 was added. F19 is the release run of
+3.1, which rebuilt L67 from a fresh clone.
 
 ``signoff.csv`` holds the main figures of run F18 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of

@@ -48,3 +48,26 @@ checks, which were read when the run started. It ran on the same build
 after F18: the serial and parallel simulations matched every compared bit
 (339,174 and 35,120,529), all 56 fault copies failed, and the 12 drawn RE
 faults proved equal to the netlist with one DT fault found different.
+
+Run F19
+-------
+
+F19 is the release run of 3.1, ``make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8`` at commit 3124ee0 from a fresh clone beside the locked files,
+with an empty build folder (61 minutes, beside a CI run). It rebuilt L67
+bit for bit (the same final DEF and netlist sums) and the same pattern
+file, and its figures agreed with F18's (``record`` 27 of 27)::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS warminster_acq: 31 passed; not applicable: frozen, levels, faults
+    check_coverage: 547353 faults, test coverage 97.05% (at least 95.0%), undecided 0.000% (at most 0.1%), 2080 patterns
+    pattern_sim: PASS, serial: 19 patterns, all 339174 compared bits match
+    pattern_sim: PASS, parallel: 2080 patterns, all 35120529 compared bits match
+    fault_copy: PASS, all 56 fault copies fail the pattern simulation (96 s)
+    fault_redundant: PASS, 12 redundant faults proven equal to the netlist and 1 detected found different (80 s)
+    power_windows: PASS idle 6.3% (limit 15%), partial 42.8% (limit 45%) of 62.379 mW full-pass standard-cell power
+    ir_map: PASS worst static drop at 1.25 times the workload power: VDD 1.42%, VSS 1.40%, limit 2.0%
+    signoff: own checks passed
+
+A ``.ci/run`` from a fresh clone of 3124ee0 with an empty HOME passed in
+24.9 minutes, run beside F19.
