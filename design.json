@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.6368,
-      "target_ns": 7.6368
+      "period_ns": 6.9823,
+      "target_ns": 6.9823
     },
     {
       "port": "pclk",

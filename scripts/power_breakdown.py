@@ -178,7 +178,7 @@ def main():
     parser.add_argument("--spef")
     parser.add_argument("--activity", required=True, help="folder of power_windows with WINDOW.pins.saif")
     parser.add_argument("--window", default="full")
-    parser.add_argument("--period-ns", type=float, default=7.6368)
+    parser.add_argument("--period-ns", type=float, default=6.9823)
     parser.add_argument("--config", default="signoff/warminster_acq.common.toml", help="for the mode's constraints")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--top", default="warminster_acq")

@@ -3,7 +3,7 @@
 
 module xcheck_tb;
 
-  localparam realtime CLK_PERIOD = 7.6368ns;
+  localparam realtime CLK_PERIOD = 6.9823ns;
   localparam realtime PCLK_PERIOD = 31.25ns;
   localparam realtime PCLK_OFFSET = 3.1ns;
   localparam int OUTPUTS = 9;

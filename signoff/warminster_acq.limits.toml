@@ -17,11 +17,11 @@ ir_drop_pct = 1.6
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
-# Core clock, 130.944 MHz
+# Core clock, 143.22 MHz, 35 times the sample rate
 [[timing.clock]]
 name = "clk"
 modes = ["func", "mbist"]
-period_ns = 7.6368
+period_ns = 6.9823
 uncertainty_ns = [0.05, 0.23]
 
 # Scan shift and scan capture, 25 MHz on both clocks
@@ -44,7 +44,8 @@ modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
 
-# West: front-end sample port, 65% of the core period in and out
+# West: front-end sample port, 4.96 ns in and out, since the front end's
+# late launch is a delay, not a share of the period (71% of 6.9823 ns)
 [[timing.port]]
 name = "fe_*"
 modes = ["func", "mbist"]

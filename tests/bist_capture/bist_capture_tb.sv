@@ -4,7 +4,7 @@ module bist_capture_tb;
   import acq_tb_pkg::*;
   import acq_tb_sram_pkg::*;
 
-  localparam real CLK_PERIOD = 7.6368;
+  localparam real CLK_PERIOD = 6.9823;
   localparam int DOUT_BIT = 58;
   localparam int ADDR_BIT = 10;
 
