@@ -81,8 +81,10 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/flow.sdc flow/floorplan.tcl flow/tracks
   flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/layer_rc.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(RTL) $(LAYOUT_CONSTRAINTS) $(FLOORPLAN_SCRIPTS)
 
+# The netlist enters by content alone, so a clone at another path keeps its
+# floorplan.
 $(STAMPS)/floorplan.sha: $(NETLIST_STAMP) $(FLOORPLAN_INPUTS) FORCE
-	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(abspath $(NETLIST)) $(OPENROAD_EXE))
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(OPENROAD_EXE))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 	@mkdir -p $(OBJECTS)
