@@ -1,17 +1,22 @@
 # Memory clock offsets
 
 # Measure how far each memory's clock pin leads its own registers
-# Its own registers are those that its read data enter and those that drive
-# its address, data and enables. The lead is their mean clock arrival less
-# the arrival at A_CLK, both rising and late.
+# A single-cycle memory's own registers are those that its read data enter,
+# since their setup is what the lead buys. The capture memory's read register
+# loads at the second edge, so its lead serves the hold of its inputs, and
+# its own registers also count those that drive its address, data and
+# enables. The lead is their mean clock arrival less the arrival at A_CLK,
+# both rising and late.
 proc ::memory_clock_lead {macro} {
   set clock [get_property [get_pins $macro/A_CLK] arrival_max_rise]
-  set reads [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat]
-  set inputs [get_pins "$macro/A_ADDR* $macro/A_DIN* $macro/A_MEN $macro/A_WEN $macro/A_REN"]
-  set writes [get_fanin -to $inputs -startpoints_only -flat]
+  set pins [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat]
+  if {[::is_capture_memory $macro]} {
+    set inputs [get_pins "$macro/A_ADDR* $macro/A_DIN* $macro/A_MEN $macro/A_WEN $macro/A_REN"]
+    set pins [concat $pins [get_fanin -to $inputs -startpoints_only -flat]]
+  }
   set sum 0.0
   set count 0
-  foreach pin [concat $reads $writes] {
+  foreach pin $pins {
     if {[get_property $pin is_port]} {
       continue
     }
@@ -27,6 +32,10 @@ proc ::memory_clock_lead {macro} {
     error "memory_clock: no registers found for $macro"
   }
   return [list [expr {$sum / $count - $clock}] $count $clock]
+}
+
+proc ::is_capture_memory {macro} {
+  return [string match u_cap_mem.* $macro]
 }
 
 proc ::memories {} {
@@ -77,23 +86,107 @@ proc ::place_beside_memory_pin {macro buffer {pin_name A_CLK}} {
 }
 
 # Give each memory its window of lead
-# A memory whose read data enter their register at the next edge needs 0.2
-# to 0.4 ns of lead at the routed design, and gets the window round 0.30 ns
-# here. Repair and routing moved the leads by -0.07 to +0.05 ns between the
-# tree and the routed layout (L62 to L65), the south middle grids losing
-# most, so at 0.22 ns four grids ended under 0.2 ns in L62 and at 0.28 ns
-# one did in L65. The
-# capture memory's read register takes its data at the second edge, so the
-# lead serves only its input hold, which is 0.85 ns on the address and
+# A single-cycle memory's read register needs about 0.45 ns of lead at the
+# slow corner, and more by the early derate on the registers' own branch
+# (the specification, section Memories). The routed layout must show 0.6 to
+# 0.85 ns. Repair and routing moved the leads by -0.08 to +0.05 ns between
+# the tree and the routed layout (L62 to L65, L74), so the tree holds them
+# to 0.68 to 0.84 ns. A delay buffer at the pin moves a lead by 0.1 to
+# 0.17 ns, more than a narrower window, so only a lead past it gets one.
+# The capture memory's read register takes its data at the second edge, so
+# the lead serves only its input hold, which is 0.85 ns on the address and
 # 1.05 ns on the data at the slow corner. A register gives 0.35 to 0.4 ns
 # from clock to output, so a lead near 0.8 ns leaves few inputs a delay
 # cell, where 0.28 ns would leave every data input some 0.4 ns short. The
 # lead costs the inputs as much setup, which their full cycle has to spare.
 proc ::lead_window {macro} {
-  if {[string match u_cap_mem.* $macro]} {
+  if {[::is_capture_memory $macro]} {
     return {0.76 0.8 0.84 1.0}
   }
-  return {0.28 0.30 0.32 0.36}
+  return {0.68 0.74 0.84 0.84}
+}
+
+# Find the clock net that drives a memory's clock pin from a level higher
+# Each step goes up through one tree buffer, or through two inverters so
+# that the edge keeps its sense, and stops at a clock gate or a port.
+proc ::clock_net_above {net} {
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    set name [$master getName]
+    if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name]} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[string match sg13g2_inv_* $name]} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted} {
+      return $net
+    }
+  }
+}
+
+# Take out tree cells whose output drives nothing
+proc ::remove_unloaded_clock_cells {net} {
+  while {$net ne "" && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    set above [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net [expr {$above eq "NULL" ? "" : $above}]
+  }
+}
+
+# Tap a memory that the tree clocks too late higher up its branch
+# A single-cycle memory short of its window is moved one level up its
+# branch at a time, up to its gate, until the lead reaches the window. The
+# leaf that it leaves is removed when nothing else hangs on it. A lead past
+# the window is then brought back by the delay buffers beside the pin.
+proc ::tap_memory_clocks {} {
+  set block [ord::get_db_block]
+  foreach macro [::memories] {
+    lassign [::lead_window $macro] low aim high most
+    set lead [lindex [::memory_clock_lead $macro] 0]
+    set start $lead
+    set steps 0
+    set clock_pin [[$block findInst $macro] findITerm A_CLK]
+    while {$lead < $low} {
+      set leaf [$clock_pin getNet]
+      set above [::clock_net_above $leaf]
+      if {$above eq ""} {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $above
+      ::remove_unloaded_clock_cells $leaf
+      estimate_parasitics -placement
+      set lead [lindex [::memory_clock_lead $macro] 0]
+      incr steps
+    }
+    if {$steps > 0} {
+      puts [format "memory_clock: %s led by %.3f ns, %.3f ns from %d level(s) higher on its branch" \
+        $macro $start $lead $steps]
+    }
+  }
 }
 
 # Delay a memory that the tree clocks too early
@@ -101,8 +194,8 @@ proc ::lead_window {macro} {
 # and each of the size that brings the lead nearest the window's aim, up to
 # three. The read data's setup gains with every picosecond of lead,
 # and in L24 a memory balanced to 0.204 ns left its read path 0.271 ns,
-# under the block's 0.30 ns. One that is short of its window is left to the
-# report, because it would need an earlier tap.
+# under the block's 0.30 ns. One still short of its window after the tap is
+# left to the report.
 proc ::balance_memory_clocks {} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   foreach macro [::memories] {
@@ -170,43 +263,29 @@ proc ::memory_read_arrival {macro} {
   return [expr {$sum / $count}]
 }
 
-# Delay the read registers of every memory
-# The read registers sit behind the wrapper's own gate, whose short branch
-# the tree clocks about 0.5 ns ahead of the registers that drive the memory.
-# Balanced to their mean, the routed memory then trailed its read registers
-# by 0.10 to 0.12 ns in L24 and L25, which came off the read data's setup
-# (0.271 and 0.299 ns). A buffer on the read gate's output, of the size
-# nearest 0.15 ns, moves them later. Their own paths onward keep over 2 ns
-# of setup. The buffer switches in every cycle that reads the memory, so
-# the sizes stop at sg13g2_buf_4: with sg13g2_buf_16 on the twelve grid
-# memories the sweep drew 0.35 mW more. This runs before the memories are balanced, since the read
-# registers count among their own.
-proc ::delay_read_registers {} {
-  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-  set block [ord::get_db_block]
+# Write each memory's access at its routed clock
+# The access is the latest A_DOUT arrival less the A_CLK arrival, with the
+# late derate of the constraints. The slew is A_CLK's and the load is the
+# largest A_DOUT net's, pins and wire. A single-cycle memory's access must
+# end inside one clk period, the capture memory's inside two.
+proc ::report_memory_access {path} {
+  set stream [open $path w]
+  puts $stream [format "%-24s %6s %8s %8s %8s %9s %9s %8s" memory cycles clock_ns slew_ns load_ff access_ns \
+    reads_ns lead_ns]
   foreach macro [::memories] {
-    set wrapper [regsub {\.u_macro$} $macro {}]
-    set before [::memory_read_arrival $macro]
-    set gate [get_cells $wrapper.u_cg_rdata.u_cell]
-    set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
-    set name [string map {. _} $wrapper]_read_clock_delay
-    set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -net $net -buffer_name $name -net_name ${name}_net]
-    lassign [[$block findInst [get_full_name $gate]] getLocation] x y
-    set inst [$block findInst [get_full_name $buffer]]
-    set best {}
-    foreach size $sizes {
-      replace_cell $buffer $size
-      $inst setLocation $x $y
-      estimate_parasitics -placement
-      set delay [expr {[::memory_read_arrival $macro] - $before}]
-      if {$best eq "" || abs($delay - 0.15) < abs([lindex $best 1] - 0.15)} {
-        set best [list $size $delay]
-      }
+    set clock_pin [get_pins $macro/A_CLK]
+    set clock [get_property $clock_pin arrival_max_rise]
+    set slew [get_property $clock_pin slew_max_rise]
+    set latest 0.0
+    set load 0.0
+    foreach pin [get_pins $macro/A_DOUT*] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      set load [expr {max($load, [get_property [get_nets -of_objects $pin] capacitance])}]
     }
-    replace_cell $buffer [lindex $best 0]
-    $inst setLocation $x $y
-    estimate_parasitics -placement
-    puts [format "memory_clock: read registers of %s %.3f ns later after %s on their gate" \
-      $macro [lindex $best 1] [lindex $best 0]]
+    set cycles [expr {[::is_capture_memory $macro] ? 2 : 1}]
+    set reads [::memory_read_arrival $macro]
+    puts $stream [format "%-24s %6d %8.3f %8.3f %8.2f %9.3f %9.3f %8.3f" $macro $cycles $clock $slew \
+      [expr {$load * 1000.0}] [expr {$latest - $clock}] $reads [expr {$reads - $clock}]]
   }
+  close $stream
 }

@@ -8,12 +8,13 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] flow.sdc]
 set_propagated_clock [all_clocks]
 
-# Balance the memory clocks ahead of their registers
+# Balance the memory clocks ahead of their read registers
 estimate_parasitics -placement
 source [file join [file dirname [info script]] memory_clock.tcl]
-delay_read_registers
+tap_memory_clocks
 balance_memory_clocks
 report_memory_clocks $::env(REPORTS_DIR)/4_memory_clock.txt
+report_memory_access $::env(REPORTS_DIR)/4_memory_access.txt
 
 # Repair setup and hold, then legalize
 repair_timing_helper

@@ -2,6 +2,10 @@
 
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
+set run ${mode}_$corner
+if {[info exists ::env(TIMING_RUN)]} {
+  set run $::env(TIMING_RUN)_$run
+}
 if {$corner ni $::env(CORNERS)} {
   error "route_timing: corner $corner is not one of the flow's corners ($::env(CORNERS))"
 }
@@ -43,7 +47,7 @@ foreach sdc $::env(TIMING_SDC) {
 set_propagated_clock [all_clocks]
 
 # Summarize setup and hold
-set report $::env(REPORTS_DIR)/5_timing_${mode}_${corner}.txt
+set report $::env(REPORTS_DIR)/5_timing_${run}.txt
 set stream [open $report w]
 puts $stream "mode $mode corner $corner"
 puts $stream "parasitics [file tail $::env(RCX_RULES)] extracted from $::env(TIMING_DB), capacitance scaled by $factor"
@@ -71,10 +75,11 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew c
 
 # Report the memory clock leads
 source [file join [file dirname $::env(DESIGN_CONFIG)] memory_clock.tcl]
-report_memory_clocks $::env(REPORTS_DIR)/5_memory_clock_${mode}_${corner}.txt
+report_memory_clocks $::env(REPORTS_DIR)/5_memory_clock_${run}.txt
+report_memory_access $::env(REPORTS_DIR)/5_memory_access_${run}.txt
 
 # Show the result in the log
 set setup_wns [sta::format_time [sta::worst_slack_cmd max] 3]
 set hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]
-puts "route_timing: $mode $corner: setup WNS $setup_wns ns ($setup_count failing),\
+puts "route_timing: [string map {_ { }} $run]: setup WNS $setup_wns ns ($setup_count failing),\
   hold WNS $hold_wns ns ($hold_count failing)"

@@ -143,11 +143,14 @@ def main():
     parser.add_argument("--pending", help="pending list, one key and its reason a line")
     parser.add_argument("--memories", type=int, required=True,
                         help="number of memories whose clock lead the functional mode's report must give")
-    parser.add_argument("--lead", nargs=2, type=float, default=(0.2, 0.4), metavar=("LEAST", "MOST"),
-                        help="range of each memory's clock lead on its own registers at the slow corner, in ns")
+    parser.add_argument("--lead", nargs=2, type=float, default=(0.6, 0.85), metavar=("LEAST", "MOST"),
+                        help="range of each single-cycle memory's clock lead on its read registers at the slow corner, in ns")
     parser.add_argument("--capture-lead", nargs=2, type=float, default=(0.5, 1.0), metavar=("LEAST", "MOST"),
                         help="range of the capture memory's lead (u_cap_mem), whose reads take two cycles, in ns")
+    parser.add_argument("--run", default="",
+                        help="name of a timing run whose reports carry it before the mode, such as grade")
     args = parser.parse_args()
+    run = f"{args.run}_" if args.run else ""
 
     result = Result()
     result.pending = read_pending(args.pending, result)
@@ -176,7 +179,7 @@ def main():
     timing = {}
     for mode in args.modes:
         for corner in args.corners:
-            path = os.path.join(args.reports, f"5_timing_{mode}_{corner}.txt")
+            path = os.path.join(args.reports, f"5_timing_{run}{mode}_{corner}.txt")
             if not os.path.isfile(path):
                 result.error(f"missing timing report {path}")
                 continue
@@ -194,9 +197,9 @@ def main():
                 detail = f"WNS {wns:.3f} ns, TNS {tns:.3f} ns, {count} violating endpoints"
                 if worst:
                     detail += ", worst " + ", ".join(f"{name} {slack:.3f}" for slack, name in worst)
-                result.item(f"route_{side}_{mode}_{corner}", wns >= 0 and tns >= 0 and count == 0, detail)
+                result.item(f"route_{side}_{run}{mode}_{corner}", wns >= 0 and tns >= 0 and count == 0, detail)
             counts = [figures[f"{kind}_count"] for kind in ("slew", "capacitance", "fanout")]
-            result.item(f"route_electrical_{mode}_{corner}", sum(counts) == 0,
+            result.item(f"route_electrical_{run}{mode}_{corner}", sum(counts) == 0,
                         "pins over the limit of slew {}, capacitance {}, fanout {}".format(*counts))
 
     # Memory clock lead at the slow corner
@@ -204,7 +207,7 @@ def main():
     # which the read path needs at the slow corner. The capture memory's
     # read register takes its data at the second edge, and its lead is set
     # for the hold of its inputs instead.
-    path = os.path.join(args.reports, "5_memory_clock_func_slow.txt")
+    path = os.path.join(args.reports, f"5_memory_clock_{run}func_slow.txt")
     if not os.path.isfile(path):
         result.error(f"missing memory clock report {path}")
     else:
@@ -222,7 +225,7 @@ def main():
             detail = f"leads from {min(leads.values()):.3f} to {max(leads.values()):.3f} ns over {len(leads)} memories"
             if outside:
                 detail += ", outside " + ", ".join(f"{name} {lead:.3f}" for lead, name in outside)
-            result.item("route_memory_clock_func_slow", not outside, detail)
+            result.item(f"route_memory_clock_{run}func_slow", not outside, detail)
 
     # Report pending entries that no longer apply
     for key in sorted(result.pending):
