@@ -420,6 +420,32 @@ ROUTE_DRC_REPORTS := $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_eco_drc.rpt
 check-route: $(STAMPS)/route_timing.done
 	$(PYTHON) scripts/check_route.py --reports $(FINAL_REPORTS) --drc $(ROUTE_DRC_REPORTS) --modes $(ROUTE_TIMING_MODES) \
 	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 14
+	$(MAKE) --no-print-directory check-memory-access
+
+# Memory access check
+# Each memory's clock-to-output, with its routed clock slew and A_DOUT load
+# and the late derate, must end inside one clk period of the specification's
+# limits, the capture memory's inside two. The clock slew and load of the
+# single-cycle memories are held to the bounds that the specification
+# derives from their Liberty.
+MEMORY_ACCESS_LIMITS := signoff/warminster_acq.limits.toml
+MEMORY_ACCESS_BAD_CASE := tests/cases/memory_access_bad
+.PHONY: check-memory-access check-memory-access-bad
+check-memory-access: $(STAMPS)/route_timing.done
+	$(PYTHON) scripts/check_memory_access.py --reports $(FINAL_REPORTS) --limits $(MEMORY_ACCESS_LIMITS) \
+	  --memories 14
+
+# Show that the check fails on four bad accesses
+check-memory-access-bad:
+	@mkdir -p $(FLOW_DIR); log=$(FLOW_DIR)/check_memory_access_bad.log; status=0; \
+	$(PYTHON) scripts/check_memory_access.py --reports $(MEMORY_ACCESS_BAD_CASE) --limits $(MEMORY_ACCESS_LIMITS) \
+	  --memories 5 > $$log || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "check-memory-access-bad: exit $$status, expected 1"; exit 1; fi; \
+	grep '^FAIL ' $$log | sed -e 's/^FAIL //' -e 's/:.*//' | sort > $(FLOW_DIR)/check_memory_access_bad.txt; \
+	sort $(MEMORY_ACCESS_BAD_CASE)/failing.txt | diff - $(FLOW_DIR)/check_memory_access_bad.txt || \
+	  { echo "check-memory-access-bad: other accesses failed than the case lists"; exit 1; }; \
+	echo "check-memory-access-bad: the bad accesses failed as expected"
 
 # Show that the route check fails on a bad route
 # The check must end with exactly the failures that the case lists (exit 1),
@@ -477,7 +503,7 @@ early: $(STAMPS)/place.done
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
 	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad bist-capture-bad \
-	  early-read-bad
+	  early-read-bad check-memory-access-bad
 	$(MAKE) function bist-capture
 	$(MAKE) place
 	$(MAKE) check-placement early
@@ -1005,7 +1031,7 @@ check-gds-cells-bad:
 # counted here, since this target shows the next work.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
-OWN_CHECKS := check-placement-final check-power-sources scan-shift xcheck bist-capture-netlist power-windows \
+OWN_CHECKS := check-placement-final check-power-sources check-memory-access scan-shift xcheck bist-capture-netlist power-windows \
   check-gating check-mem-enables check-latency check-abstract check-gds-cells check-coverage pattern-proof
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/full
