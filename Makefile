@@ -385,6 +385,32 @@ $(STAMPS)/route_timing.done: $(STAMPS)/route_timing.sha
 route-timing: $(STAMPS)/route_timing.done
 route: route-timing
 
+# Routed timing at the 130.944 MHz grade
+# The final layout is timed again in every mode and corner with clk at
+# GRADE_PERIOD in place of the functional period, from a copy of the clock
+# constraints. Its reports carry the run name grade before the mode.
+GRADE_PERIOD ?= 7.6368
+GRADE_DIR := $(FLOW_DIR)/grade
+.PHONY: grade-timing
+grade-timing: $(STAMPS)/route_timing.done
+	@mkdir -p $(GRADE_DIR)
+	sed 's/^create_clock -name clk -period [0-9.]*/create_clock -name clk -period $(GRADE_PERIOD)/' \
+	  constraints/clocks_func.sdc > $(GRADE_DIR)/clocks_func.sdc
+	grep -q '^create_clock -name clk -period $(GRADE_PERIOD) ' $(GRADE_DIR)/clocks_func.sdc || \
+	  { echo "grade-timing: no clk period to replace in constraints/clocks_func.sdc"; exit 1; }
+	rm -f $(FINAL_REPORTS)/5_timing_grade_*.txt
+	for mode in $(ROUTE_TIMING_MODES); do \
+	  sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) $$mode | \
+	    sed 's|constraints/clocks_func.sdc|$(GRADE_DIR)/clocks_func.sdc|')" || exit 1; \
+	  for corner in $(ROUTE_TIMING_CORNERS); do \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC="$$sdc" TIMING_DB=5_route.odb TIMING_RUN=grade \
+	      $(ORFS) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/route_timing.tcl RUN_LOG_NAME_STEM=5_timing_grade_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+	$(PYTHON) scripts/check_route.py --reports $(FINAL_REPORTS) --run grade --modes $(ROUTE_TIMING_MODES) \
+	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 14
+
 # Placement check
 check-placement: $(STAMPS)/place.done
 	$(PYTHON) scripts/check_placement.py --def $(RESULTS)/3_place.def --config flow/config.mk \
