@@ -520,17 +520,18 @@ early: $(STAMPS)/place.done
 
 # Continuous integration
 # The checks of the project's own scripts, the testbench's SRAM pin checks,
-# the capture BIST bench and the bench on an early capture read are first
-# seen to fail on their bad cases, then the bench, the capture BIST on the
-# RTL, the flow through routing, the early sign-off on the placed design and
-# the equivalence of the routed netlist run at full size. The stuck-at
+# the capture BIST bench, the sample spacing bench and the bench on an early
+# capture read are first seen to fail on their bad cases, then the bench, the
+# capture BIST and the sample spacing bench on the RTL, the flow through
+# routing, the early sign-off on the placed design and the equivalence of
+# the routed netlist run at full size. The stuck-at
 # checks run last on the few patterns of the CI set, which the pattern
 # checks' bad cases break and which the serial shift must pass.
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
 	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad bist-capture-bad \
-	  early-read-bad check-memory-access-bad
-	$(MAKE) function bist-capture
+	  sample-spacing-bad early-read-bad check-memory-access-bad
+	$(MAKE) function bist-capture sample-spacing
 	$(MAKE) place
 	$(MAKE) check-placement early
 	$(MAKE) equivalence-bad
@@ -781,6 +782,41 @@ bist-capture-bad:
 	sort $(BIST_CAPTURE_BAD_CASE)/failing.txt | diff - $$dir/failed.txt || \
 	  { echo "bist-capture-bad: other checks failed than the case lists"; exit 1; }; \
 	echo "bist-capture-bad: the collar without compares failed as expected"
+
+# Sample spacing
+# The bench of tests/sample_spacing captures a burst with one strobe every 35
+# cycles at a fixed phase, then one with the spacing drifting over 34 to 36
+# cycles, and compares every stored word with the model's packing. It runs
+# on the RTL in Verilator, and on a netlist in the four-state simulator.
+SAMPLE_SPACING := tests/sample_spacing/run.sh
+SAMPLE_SPACING_DIR := $(BUILD)/sample_spacing
+SAMPLE_SPACING_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SAMPLE_SPACING_BAD_CASE := tests/cases/sample_spacing_bad
+
+.PHONY: sample-spacing sample-spacing-netlist sample-spacing-bad
+sample-spacing:
+	JOBS=$(SIM_THREADS) $(SAMPLE_SPACING) $(SAMPLE_SPACING_DIR)/rtl rtl
+
+ifeq ($(SAMPLE_SPACING_NETLIST),$(FINAL_RESULTS)/6_final.v)
+sample-spacing-netlist: $(LAYOUT_DONE)
+endif
+
+sample-spacing-netlist:
+	$(SAMPLE_SPACING) $(SAMPLE_SPACING_DIR)/netlist $(SAMPLE_SPACING_NETLIST) $(SIM_NETLIST_CMD)
+
+# Show that the bench fails on sample data one cycle late
+# A copy of the RTL whose capture unit takes fe_i and fe_q one cycle after
+# fe_valid must fail (exit 1) exactly the checks that the case lists.
+sample-spacing-bad:
+	@dir=$(SAMPLE_SPACING_DIR)/bad; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	patch -s -d $$dir -p1 < $(SAMPLE_SPACING_BAD_CASE)/late_data.patch || \
+	  { echo "sample-spacing-bad: the patch does not apply"; exit 1; }; \
+	status=0; JOBS=$(SIM_THREADS) $(SAMPLE_SPACING) $$dir $$dir/rtl || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "sample-spacing-bad: exit $$status, expected 1"; exit 1; fi; \
+	grep '^BENCH FAIL at' $$dir/run.log | sed -e 's/^BENCH FAIL at [^:]*: //' -e 's/ (.*//' | sort > $$dir/failed.txt; \
+	sort $(SAMPLE_SPACING_BAD_CASE)/failing.txt | diff - $$dir/failed.txt || \
+	  { echo "sample-spacing-bad: other checks failed than the case lists"; exit 1; }; \
+	echo "sample-spacing-bad: the late sample data failed as expected"
 
 # Early read of the capture word
 # A copy of the RTL whose capture read register loads at the first edge
