@@ -521,17 +521,30 @@ early: $(STAMPS)/place.done
 # Continuous integration
 # The checks of the project's own scripts, the testbench's SRAM pin checks,
 # the capture BIST bench, the sample spacing bench and the bench on an early
-# capture read are first seen to fail on their bad cases, then the bench, the
-# capture BIST and the sample spacing bench on the RTL, the flow through
-# routing, the early sign-off on the placed design and the equivalence of
-# the routed netlist run at full size. The stuck-at
-# checks run last on the few patterns of the CI set, which the pattern
-# checks' bad cases break and which the serial shift must pass.
+# capture read are first seen to fail on their bad cases. The bench with its
+# coverage and mutants, the capture BIST and the sample spacing bench on the
+# RTL then run beside the flow through routing, the early sign-off on the
+# placed design and the equivalence of the routed netlist, since they share
+# no file. The stuck-at checks run last on the few patterns of the CI set,
+# which the pattern checks' bad cases break and which the serial shift must
+# pass.
+CI_FUNCTION_CORES ?= 6
+CI_FUNCTION_LOG := $(BUILD)/logs/ci_function.log
+.PHONY: ci-function ci-layout
 ci:
 	$(MAKE) check-placement-bad check-route-bad check-power-sources-bad floorplan-bad views-sdc-bad sram-checker-bad \
 	  check-abstract-bad check-abstract-derivative-bad check-abstract-scaled check-gds-cells-bad bist-capture-bad \
 	  sample-spacing-bad early-read-bad check-memory-access-bad
+	@mkdir -p $(BUILD)/logs; echo "ci: the bench and the RTL benches run beside the layout, log in $(CI_FUNCTION_LOG)"; \
+	$(MAKE) --no-print-directory ci-function NUM_CORES=$(CI_FUNCTION_CORES) > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-layout || status=1; \
+	wait $$function || { echo "ci: the bench or an RTL bench failed"; status=1; }; \
+	cat $(CI_FUNCTION_LOG); exit $$status
+
+ci-function:
 	$(MAKE) function bist-capture sample-spacing
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) check-placement early
 	$(MAKE) equivalence-bad
