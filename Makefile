@@ -976,7 +976,8 @@ define expect_failure
 	echo "$(1): the bad case failed as expected"
 endef
 
-# The table must still be written, with both ratios marked as failing.
+# The table must still be written, with both ratios and both energies marked
+# as failing. The case's bars of 0.1 pJ a cycle lie under its netlist's.
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 power-windows-bad:
 	$(call expect_failure,power_windows_bad,$(PYTHON) scripts/power_windows.py \
@@ -984,10 +985,10 @@ power-windows-bad:
 	  --sdc tests/cases/power_windows_bad/clocks.sdc --activity tests/cases/power_windows_bad \
 	  --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --liberty $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-	  --run bad --out $(POWER_DIR)/power_windows_bad)
-	@test "$$(grep -c ', fail$$' $(POWER_DIR)/power_windows_bad/table.rst)" -eq 2 || \
-	  { echo "power_windows_bad: the table does not mark both ratios as failing"; exit 1; }
-	@echo "power_windows_bad: the table marks both ratios as failing"
+	  --energy-limits 0.1 0.1 --run bad --out $(POWER_DIR)/power_windows_bad)
+	@test "$$(grep -c ', fail$$' $(POWER_DIR)/power_windows_bad/table.rst)" -eq 4 || \
+	  { echo "power_windows_bad: the table does not mark both ratios and both energies as failing"; exit 1; }
+	@echo "power_windows_bad: the table marks both ratios and both energies as failing"
 
 check-gating-bad:
 	$(call expect_failure,check_gating_bad,$(PYTHON) scripts/check_gating.py \

@@ -18,6 +18,9 @@ WINDOW_NAMES = {"idle": "idle (burst loaded, waiting for a start, APB polling)",
                 "sweep": "detector sweep"}
 IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.45
+# Standard-cell energy per cycle of the full-lane pass and the sweep: 5%
+# over release 3.0's 476.4 and 266.2 pJ (62.38 and 34.86 mW at 7.6368 ns)
+ENERGY_LIMITS_PJ = {"full": 476.4 * 1.05, "sweep": 266.2 * 1.05}
 MIN_ANNOTATED = 0.95
 # Enable states (A_MEN, A_WEN, A_REN) of a read and a write
 READ, WRITE = (1, 0, 1), (1, 1, 0)
@@ -388,14 +391,14 @@ def write_table(path, run, corner, apart, table, verdicts, sram_source, parasiti
         lines += [f"     - {cell}".rstrip() for cell in row[1:]]
     lines.append("")
     if sram_source == "trace":
-        reads = ", ".join(f"{read * 1e12:.1f} pJ in {cell} ({library})"
-                          for cell, (read, library) in sorted(energies.items(), key=lambda item: -item[1][0]))
+        reads = ", ".join(f"{read * 1e12:.1f} pJ a read and {write * 1e12:.1f} pJ a write in {cell} ({library})"
+                          for cell, (read, write, library) in sorted(energies.items(), key=lambda item: -item[1][0]))
         sram_note = ("The SRAM figures count each macro's accesses in the trace of the memory enables from "
                      "the workload's run on the RTL, with the energy of one clock edge for each enable state "
                      "and the leakage from the macros' "
                      "Liberty at this corner. That model has no dependence on data or address, so every "
-                     "SRAM figure is an estimate (e). The energy of a read is the rise and fall power of A_CLK "
-                     f"with the macro enabled for a read: {reads}.")
+                     "SRAM figure is an estimate (e). The energy of a read or a write is the rise and fall "
+                     f"power of A_CLK with the macro enabled for it: {reads}.")
     else:
         sram_note = ("The SRAM figures are the timer's, which takes the macro enables at their mean "
                      "activity as independent and uses the macros' Liberty at this corner, so every SRAM "
@@ -450,11 +453,21 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--run", help="name of the run for the table")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period-ns", type=float, help="clk period of the windows (default: the design's)")
+    parser.add_argument("--energy-limits", nargs=2, type=float, metavar=("FULL", "SWEEP"),
+                        default=(ENERGY_LIMITS_PJ["full"], ENERGY_LIMITS_PJ["sweep"]),
+                        help="standard-cell energy a cycle of the full pass and the sweep, pJ")
     args = parser.parse_args()
 
     out_dir = os.path.abspath(args.out)
     os.makedirs(out_dir, exist_ok=True)
     started = time.time()
+    period_ns = args.period_ns
+    if period_ns is None:
+        with open(args.design) as stream:
+            period_ns = float(json.load(stream)["clocks"][0]["period_ns"])
+    say(f"clk period {period_ns} ns")
+    energy_limits = dict(zip(("full", "sweep"), args.energy_limits))
     for path in [args.netlist, args.spef]:
         if path and not os.path.isfile(path):
             raise Failure(f"missing {path}")
@@ -601,8 +614,11 @@ def main():
     say(f"total power of the partial pass {table['partial']['total_mw'] / table['full']['total_mw']:.1%} "
         f"of the full pass")
     say(f"heavier of the full pass and the sweep: {heavier} ({table[heavier]['total_mw']:.3f} mW)")
+    energies = {window: table[window]["cells_mw"] * period_ns for window in ENERGY_LIMITS_PJ}
+    for window, energy_pj in energies.items():
+        table[window]["cells_pj_per_cycle"] = energy_pj
     with open(os.path.join(out_dir, "power_windows.json"), "w") as out:
-        json.dump({"run": args.run, "corner": corner, "windows": table, "idle_ratio": idle_ratio,
+        json.dump({"run": args.run, "corner": corner, "period_ns": period_ns, "windows": table, "idle_ratio": idle_ratio,
                    "partial_ratio": partial_ratio, "heavier": heavier}, out, indent=2)
 
     failed = []
@@ -615,17 +631,29 @@ def main():
     if partial_ratio > PARTIAL_LIMIT:
         failed.append("partial")
         say(f"FAIL partial: standard-cell power {partial_ratio:.1%} of the full pass, limit {PARTIAL_LIMIT:.0%}")
+    for window, limit in energy_limits.items():
+        if energies[window] > limit:
+            failed.append(window)
+            say(f"FAIL {window}: standard-cell energy {energies[window]:.1f} pJ a cycle "
+                f"({table[window]['cells_mw']:.3f} mW at {period_ns} ns), limit {limit:.1f} pJ "
+                f"({limit / period_ns:.3f} mW)")
 
     # Write the table
     verdicts = {window: f"at most {limit:.0%}, {'fail' if window in failed else 'pass'}"
                 for window, limit in (("idle", IDLE_LIMIT), ("partial", PARTIAL_LIMIT))}
+    verdicts.update({window: f"at most {limit / period_ns:.2f} mW ({limit:.1f} pJ a cycle), "
+                             f"{'fail' if window in failed else 'pass'}"
+                     for window, limit in energy_limits.items()})
     table_path = os.path.join(out_dir, "table.rst")
-    reads = {cell: (states[READ], energy_source[cell]) for cell, (states, _) in energy.items()} if sram else {}
+    reads = {cell: (states[READ], states[WRITE], energy_source[cell]) for cell, (states, _) in energy.items()} \
+        if sram else {}
     write_table(table_path, args.run, corner, apart, table, verdicts, "trace" if sram else "timer", bool(args.spef),
                 reads)
     say(f"wrote the table to {table_path}")
     summary = (f"{'corner mixed, ' if apart else ''}idle {idle_ratio:.1%} (limit {IDLE_LIMIT:.0%}), partial {partial_ratio:.1%} "
                f"(limit {PARTIAL_LIMIT:.0%}) of {full:.3f} mW full-pass standard-cell power, "
+               f"{energies['full']:.1f} and {energies['sweep']:.1f} pJ a cycle in the full pass and the sweep "
+               f"(limits {energy_limits['full']:.1f} and {energy_limits['sweep']:.1f}), "
                f"{time.time() - started:.0f} s")
     say(f"{'FAIL' if failed else 'PASS'} {summary}")
     return 1 if failed else 0
