@@ -411,6 +411,23 @@ grade-timing: $(STAMPS)/route_timing.done
 	$(PYTHON) scripts/check_route.py --reports $(FINAL_REPORTS) --run grade --modes $(ROUTE_TIMING_MODES) \
 	  --corners $(ROUTE_TIMING_CORNERS) --pending signoff/pending --memories 14
 
+# Failing paths by class
+# The worst path to every endpoint under CLASS_SLACK in one mode and corner
+# of the routed layout, on the wires of the routed timing, sorted into the
+# classes of the timing record.
+CLASS_MODE ?= func
+CLASS_CORNER ?= slow
+CLASS_SLACK ?= 0.0
+CLASS_PATHS = $(FINAL_REPORTS)/5_paths_$(CLASS_MODE)_$(CLASS_CORNER).tsv
+.PHONY: timing-classes
+timing-classes: $(STAMPS)/route_timing.done
+	sdc="$$($(PYTHON) -c '$(MODE_SDC)' $(SIGNOFF_SETTINGS) $(CLASS_MODE))" || exit 1; \
+	TIMING_MODE=$(CLASS_MODE) TIMING_CORNER=$(CLASS_CORNER) TIMING_SDC="$$sdc" TIMING_DB=5_route.odb \
+	  TIMING_SLACK_LIMIT=$(CLASS_SLACK) TIMING_PATHS=$(abspath $(CLASS_PATHS)) \
+	  TIMING_SPEF=$(abspath $(OBJECTS))/5_route_timing_$(CLASS_CORNER).spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_paths.tcl RUN_LOG_NAME_STEM=5_paths_$(CLASS_MODE)_$(CLASS_CORNER)
+	$(PYTHON) scripts/timing_classes.py $(CLASS_PATHS) --slack $(CLASS_SLACK)
+
 # Placement check
 check-placement: $(STAMPS)/place.done
 	$(PYTHON) scripts/check_placement.py --def $(RESULTS)/3_place.def --config flow/config.mk \
