@@ -529,6 +529,26 @@ function:
 	  tee $(BUILD)/logs/function.log
 	$(call signoff_verdict,$(BUILD)/logs/function.log)
 
+# The testbench at the 130.944 MHz grade
+# The locked bench's refusals run cannot pass at 6.9823 ns (signoff/pending),
+# and the coverage and mutant checks run only on a bench whose every run
+# passes. This runs the three on the same RTL with clk at GRADE_PERIOD, from
+# a copy of the design's description, and fails unless they pass.
+GRADE_DESIGN := $(BUILD)/grade/design.json
+GRADE_DESCRIPTION := import json, sys; design = json.load(open(sys.argv[1])); \
+  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; assert len(clocks) == 1, "no clk"; \
+  clocks[0].update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); print(json.dumps(design, indent=2))
+.PHONY: function-grade
+function-grade:
+	@mkdir -p $(dir $(GRADE_DESIGN)) $(BUILD)/logs
+	$(PYTHON) -c '$(GRADE_DESCRIPTION)' design.json $(GRADE_PERIOD) > $(GRADE_DESIGN).new
+	@mv $(GRADE_DESIGN).new $(GRADE_DESIGN)
+	signoff run signoff/warminster_acq_grade.toml -D build=$(BUILD) -j $(NUM_CORES) --only bench,coverage,mutants \
+	  --out $(BUILD)/signoff/function_grade 2>&1 | tee $(BUILD)/logs/function_grade.log
+	@tail -1 $(BUILD)/logs/function_grade.log | grep -q '^SIGNOFF PARTIAL' && \
+	  ! grep -Eq '^(FAIL|ERROR|OPEN) ' $(BUILD)/logs/function_grade.log || \
+	  { echo "function-grade: the bench, coverage or mutants did not pass at $(GRADE_PERIOD) ns"; exit 1; }
+
 early: $(STAMPS)/place.done
 	@mkdir -p $(BUILD)/logs
 	$(SIGNOFF_RUN) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early 2>&1 | tee $(BUILD)/logs/early.log
@@ -1124,7 +1144,7 @@ check-gds-cells-bad:
 # counted here, since this target shows the next work.
 # SIGNOFF_FLAGS passes more options to the sign-off command, such as
 # --release or --record.
-OWN_CHECKS := check-placement-final check-power-sources check-memory-access scan-shift xcheck bist-capture-netlist power-windows \
+OWN_CHECKS := check-placement-final check-power-sources check-memory-access function-grade scan-shift xcheck bist-capture-netlist power-windows \
   check-gating check-mem-enables check-latency check-abstract check-gds-cells check-coverage pattern-proof
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/full
