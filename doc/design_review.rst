@@ -485,3 +485,82 @@ shift while the request, acknowledge and interrupt synchronizers are not,
 spare cells and their tie cells are unused by name, a tie makes only its own
 polarity TI, and the specification's Modes section no longer calls the
 interrupt's bit-7 flops spare flops outside the chains.
+
+Release 4.0
+===========
+
+Release 4.0 closes 3.1's design at 143.22 MHz on a new layout with the same
+outline, pins and supply taps. Its plan was reviewed once in the same way,
+against the requirements, the plan, the locked limits, and the kit's SRAM
+and standard-cell Liberty and datasheets, with the budgets recomputed by
+hand. The plan under review asked for 147.312 MHz, 36 times the sample
+rate, and the first finding moved it to 35 times. Rows G1 to G5 are the
+faults that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 6.7883 ns the 512x64 grid macro's clock-to-output is 6.4675 ns at
+       0.107 ns of clock slew and 5 fF (6.79 ns derated) and 6.4957 ns at
+       0.19 ns and 10 fF (6.82 ns), both past the period, while the
+       datasheet gives a one-cycle access.
+     - serious
+     - The grade is 35 times the sample rate (6.9823 ns). The clock slew and
+       ``A_DOUT`` load of the 13 single-cycle macros are held to 0.192 ns
+       and 10 fF, under which the derated access is at most 6.821 ns, and a
+       script reads each macro's derated access from the routed timing.
+     - ``make check-memory-access`` in the route check and in ``make
+       signoff`` (L77: 6.75 to 6.81 ns), and its bad case
+       ``make check-memory-access-bad``
+   * - G2
+     - The read register is ``sg13g2_sdfrbpq_1`` with 0.31 ns of setup at
+       the slow corner, not 0.1 ns. At 6.7883 ns with a 0.6 ns lead the read
+       path needed 7.448 ns against 7.358 ns, -0.09 ns.
+     - serious
+     - The lead on the read registers is derived in the specification (at
+       least 0.41 ns plus the early derate on their branch, about 0.5 ns)
+       and aimed at 0.6 to 0.85 ns, from a higher tap in the memory's own
+       branch where the tree leaves it short.
+     - the route check's lead window (L77: 0.668 to 0.791 ns) and the
+       sign-off timing of the read paths
+   * - G3
+     - The plan gave the sweep as 34.86 mW and called it the heavier
+       workload, while twelve grid reads a cycle at 68.9 pJ are about
+       108 mW of macro power alone, so the IR workload and the sweep target
+       were undefined.
+     - serious
+     - Every figure is split into standard cells and macros. The pass and
+       sweep bars are standard-cell energy a cycle (at most 500.2 and
+       279.5 pJ), idle and partial are ratios of standard-cell power, and IR
+       is taken at 1.25 times the sweep's total power.
+     - ``make power-windows`` with its energy bars and their bad case, and
+       ``make ir-map`` at 143.22 MHz
+   * - G4
+     - "No worse than 3.0's 50 tracks" let a route with 30 tracks of
+       overflow meet the target, 23 over the specification's bar of 7.
+     - serious
+     - The target is the bar of 7 tracks, a miss listed with its figure and
+       never above 50.
+     - the route record of each layout (*Layouts 72 to 78*: L77 has 46
+       tracks, listed as missed)
+   * - G5
+     - "Regenerated at 95% test coverage" let a set with 0.8% of undecided
+       faults pass, against 3.1's 0.1%.
+     - serious
+     - All of 3.1's stuck-at targets and reports carry over.
+     - ``make check-coverage`` in ``make signoff`` (test coverage and
+       undecided faults) and the coverage report
+
+The review also moved lesser points into the plan: both resets' 125 ns is
+18 ``clk`` periods, the capture macro's derated access of 9.76 ns stays
+about 4 ns inside its two cycles, L67's tree was measured first because the
+macro branches had to lead by more under the same insertion, the idle and
+partial ratios are of standard-cell power, and the sweep's bar is per
+cycle.

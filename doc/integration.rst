@@ -11,11 +11,13 @@ and memory BIST pins on the south edge. The north edge carries supply taps
 only. What each port does is given in *WARMINSTER-ACQ interface*, and the
 derivation of the outline and budgets in *WARMINSTER-ACQ specification*.
 
-The figures in these notes come from layout L67, the layout of release 3.0,
-and from the sign-off run F16 on it, unless they name another run. Release
-3.0 takes a smaller slot than release 2.0, as 2.0 did against releases 1.0
-to 1.2. It keeps the pins of 1.0 in their order and on their edges, and the
-supply taps at the same fractions of the width. *Runs* in
+The figures in these notes come from layout L77, the layout of release 4.0
+at 143.22 MHz, and from the sign-off run F20 on it, unless they name another
+run. Release 4.0 is the fast grade of release 3.1 in the same slot: the
+outline, pins, supply taps and function are 3.1's, and the layout is new.
+Release 3.0 took a smaller slot than release 2.0, as 2.0 did against
+releases 1.0 to 1.2, and keeps the pins of 1.0 in their order and on their
+edges, and the supply taps at the same fractions of the width. *Runs* in
 ``runs/index.rst`` lists the commit of each run.
 
 Outline
@@ -213,9 +215,9 @@ Clocks
      - Source
    * - ``clk``
      - west
-     - 130.944 MHz (7.6368 ns)
+     - 143.22 MHz (6.9823 ns)
      - 25 MHz
-     - the chip's clock of the RF front end's sample port, 32 times the
+     - the chip's clock of the RF front end's sample port, 35 times the
        sample rate of 4.092 Msps
    * - ``pclk``
      - east
@@ -232,6 +234,16 @@ only. The block's constraints allow 230 ps of setup and 50 ps of hold
 uncertainty on each clock, which must cover the jitter of the chip's clock
 sources. In scan shift the tester drives both clocks.
 
+The block of release 4.0 also meets 130.944 MHz, the clock of releases 1.0
+to 3.1, since the west budget is an absolute delay and hold does not depend
+on the period. ``make grade-timing`` times the final layout in every mode
+and corner with ``clk`` at 7.6368 ns. On L77 it gives +0.808 ns of setup at
+the slow corner and +0.137 ns of hold at the fast corner, with no violation
+of slew, capacitance or fanout (the flow's extraction, scaled as sign-off
+scales it). If your chip runs the slow grade, you can take release 4.0's
+views with the clock constraint of ``views/warminster_acq_func.sdc`` set to
+7.6368 ns.
+
 Insertion delay
 ---------------
 
@@ -241,7 +253,7 @@ delay from an ideal edge at the clock pin to the clock pin of every
 register, and to the registers behind each port. The port budgets count from
 the mean arrival at the port registers. Your clock tree must add the delay
 of the cell that drives the clock pin (the constraints take a
-``sg13g2_buf_2``) to these figures. The figures are those of layout L67.
+``sg13g2_buf_2``) to these figures. The figures are those of layout L77.
 
 .. list-table::
    :header-rows: 1
@@ -253,43 +265,46 @@ of the cell that drives the clock pin (the constraints take a
      - ``pclk``, all registers (ns)
      - ``pclk``, port registers (ns)
    * - slow, 1.08 V, 125 C
-     - 1.306 to 2.226, mean 2.067
-     - 1.969 to 2.186
-     - 0.837 to 0.866, mean 0.852
-     - 0.837 to 0.866
+     - 1.401 to 2.384, mean 2.187
+     - 2.101 to 2.305
+     - 0.688 to 0.758, mean 0.726
+     - 0.688 to 0.758
    * - typical, 1.20 V, 25 C
-     - 0.867 to 1.434, mean 1.343
-     - 1.275 to 1.409
-     - 0.522 to 0.543, mean 0.534
-     - 0.522 to 0.543
+     - 0.894 to 1.508, mean 1.393
+     - 1.330 to 1.487
+     - 0.434 to 0.478, mean 0.456
+     - 0.434 to 0.478
    * - fast, 1.32 V, -40 C
-     - 0.623 to 0.996, mean 0.935
-     - 0.886 to 0.979
-     - 0.339 to 0.363, mean 0.353
-     - 0.339 to 0.363
+     - 0.607 to 1.029, mean 0.943
+     - 0.890 to 1.017
+     - 0.292 to 0.323, mean 0.307
+     - 0.292 to 0.323
 
 The Liberty views carry the same insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the clock pins, against the transition at
 the pin, and their output arcs and input checks include it.
 
-Against release 2.0 the ``clk`` tree arrives about 0.1 ns later at the
-slow corner (mean 2.067 ns against 1.970 ns, 2.226 ns at the latest register
-against 2.180 ns), and the ``pclk`` tree about 0.23 ns earlier (mean
-0.852 ns against 1.084 ns). The registers on ``clk`` number 17,211 against
-17,498, mainly because the one capture memory has fewer wrapper flops than
-the four it replaces. The counts include the clock pins of the memories (14,
-against 17 in 2.0). ``pclk`` keeps its 90 registers. If your floorplan
-balanced its registers to the block of 2.0, you must balance them again to
-these figures.
+Against release 3.x (layout L67) the ``clk`` tree arrives 0.12 ns later on
+average at the slow corner (mean 2.187 ns against 2.067 ns) and 0.16 ns
+later at the latest register (2.384 ns against 2.226 ns), which misses
+release 4.0's aim of keeping 3.x's insertion. The ``pclk`` tree arrives
+0.13 ns earlier (mean 0.726 ns against 0.852 ns). If your floorplan balanced
+its registers to the block of release 3.x, you must balance them again to
+these figures, and at 6.9823 ns the 5% of OCV on the longer insertion costs
+your paths into and out of the block about 6 ps more. The registers on
+``clk`` number 17,211, memory clock pins included, and ``pclk`` keeps its
+90.
 
 Memory clocks
 -------------
 
 Inside the block the tree leads each memory's clock pin ahead of its read
 registers. A memory whose read data enter their register at the next edge
-needs 0.2 to 0.4 ns of lead, and the 13 of them lead by 0.225 to 0.372 ns
-in layout L67 (``u_grid_mem_8`` least, ``u_grid_mem_10`` most). The capture
-memory leads by 0.835 ns. Its read register takes ``A_DOUT`` at the second
+needs about 0.5 ns of lead at 6.9823 ns and is held to 0.6 to 0.85 ns, and
+the 13 of them lead by 0.668 to 0.791 ns in layout L77 (``u_grid_mem_11``
+least, ``u_grid_mem_9`` most). Each such memory's access, with its clock
+slew and load and the late derate, is 6.75 to 6.81 ns against the period
+(``make check-memory-access``). The capture memory leads by 0.719 ns. Its read register takes ``A_DOUT`` at the second
 edge after the read, so its reads need no lead, and the lead serves its
 input hold instead, which is 0.85 ns on the address and controls and
 1.05 ns on the data at the slow corner. The figures are the flow's, at the
@@ -338,7 +353,8 @@ arrival, which `Insertion delay`_ gives for each corner.
      - ``fe_valid``, ``fe_i``, ``fe_q`` in, ``fe_agc_gain``,
        ``fe_capture_en`` out
      - ``clk``
-     - 4.96 ns (65% of the functional period)
+     - 4.96 ns (71% of the functional period at 143.22 MHz, 65% at
+       130.944 MHz)
    * - east
      - ``apb_*`` in and out, ``irq`` out
      - ``pclk``
@@ -347,7 +363,7 @@ arrival, which `Insertion delay`_ gives for each corner.
      - ``test_mode``, ``scan_en``, ``mbist_start``, ``scan_in[14:0]`` in,
        ``mbist_done``, ``mbist_fail``, ``scan_out[14:0]`` out
      - ``clk``
-     - 40% of the period, 3.05 ns (16 ns in shift)
+     - 40% of the period, 2.79 ns (16 ns in shift)
    * - south
      - ``scan_in[15]`` in, ``scan_out[15]`` out
      - ``pclk``

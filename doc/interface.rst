@@ -31,8 +31,8 @@ registers.
      - 1
      - west
      -
-     - 7.6368 ns period
-     - core clock, 130.944 MHz
+     - 6.9823 ns period
+     - core clock, 143.22 MHz (release 4.0; 130.944 MHz in 1.0 to 3.1)
    * - ``rst_n``
      - in
      - 1
@@ -173,21 +173,21 @@ registers.
      - 1
      - south
      - ``clk``
-     - 3.05 ns in (40%)
+     - 2.79 ns in (40%)
      - memory BIST request, registered at the pin
    * - ``mbist_done``
      - out
      - 1
      - south
      - ``clk``
-     - 3.05 ns out
+     - 2.79 ns out
      - BIST finished or request refused, from a register
    * - ``mbist_fail``
      - out
      - 1
      - south
      - ``clk``
-     - 3.05 ns out
+     - 2.79 ns out
      - BIST found a fault or request refused, from a register
 
 The west budgets apply in the ``func`` and ``mbist`` modes, the east and south
@@ -205,7 +205,9 @@ which the N-th sample is presented. Samples presented in between are ignored,
 as is every sample presented while no capture runs or while ``rst_n`` is in
 effect. The first sample taken is the first one presented in a cycle in which
 ``fe_capture_en`` is high, so a sample presented in the cycle just before it
-rises is never taken.
+rises is never taken. ``fe_valid`` may be high in any cycle, so the spacing
+of the samples is free. At 143.22 MHz the front end delivers one sample in
+35 cycles.
 
 ``fe_agc_gain`` follows the gain register within one cycle. The gain changes
 when you write ``CAPTURE_CFG``, which loads its gain field, and at the end of
@@ -949,12 +951,12 @@ macro clock from the fourth cycle after the first release of ``rst_n``.
        at the edge after an access. Its read data are taken at the second
        edge after the read.
      - design, the slow clock-to-output (8.9 to 9.3 ns) outlasts the
-       7.6368 ns period and the datasheet gives a one-cycle access
+       6.9823 ns period and the datasheet gives a one-cycle access
 
 The first three rules apply to the functional pins while ``A_BIST_EN`` is 0
 and to the BIST pins while it is 1. The memory BIST tests every word of
 every macro once in each March C- element, with both backgrounds, in about
-82,000 ``clk`` cycles (0.63 ms). The hold of the enables ahead of a reset
+82,000 ``clk`` cycles (0.57 ms at 143.22 MHz). The hold of the enables ahead of a reset
 is described in *WARMINSTER-ACQ specification*, section Resets.
 
 Requests that meet
@@ -1008,8 +1010,8 @@ Resets
 ======
 
 ``rst_n`` and ``presetn`` are asynchronous inputs. Each must stay low for at
-least 4 ``pclk`` periods (125 ns, 17 ``clk`` periods) with both clocks
-running. A shorter pulse has no defined effect. The derivation of this length
+least 4 ``pclk`` periods (125 ns, 18 ``clk`` periods at 143.22 MHz) with
+both clocks running. A shorter pulse has no defined effect. The derivation of this length
 is in *WARMINSTER-ACQ specification*, section Resets.
 
 .. list-table::

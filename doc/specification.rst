@@ -11,10 +11,11 @@ over all twelve grids at one hypothesis a cycle and keeps the best eight. The
 MCU reads code phases only and solves the coarse-time position itself.
 
 The block is hardened flat in IHP SG13G2 as the single level
-``warminster_acq``. It runs at 130.944 MHz, 32 times the sample rate of
-4.092 Msps. The synthesized netlist of release 3.0 has 82,477 cells, 17,287
-of them flops, beside 14 SRAM macros (release 1.1: 83,553 cells beside 17
-macros, 82,645 cells at RTL freeze). The MCU controls it over APB3. The ports, registers,
+``warminster_acq``. Release 4.0 runs at 143.22 MHz, 35 times the sample
+rate of 4.092 Msps (releases 1.0 to 3.1: 130.944 MHz, 32 times). The
+synthesized netlist of release 4.0 has 82,523 cells, 17,287 of them flops,
+beside 14 SRAM macros (release 3.0: 82,477 cells, release 1.1: 83,553 cells
+beside 17 macros, 82,645 cells at RTL freeze). The MCU controls it over APB3. The ports, registers,
 commands and the outcome of every request that can meet another are given in
 *WARMINSTER-ACQ interface*. How the block is placed in the chip is given in
 *WARMINSTER-ACQ integration*.
@@ -125,8 +126,10 @@ Capture
 ``acq_capture`` registers the front-end inputs in the first flop they meet.
 While a capture runs it takes each sample marked by ``fe_valid``, packs 16
 samples into a 64-bit word and writes the word into the capture memory. The
-front end delivers one sample in 32 cycles, so an 8 ms burst of 32,736 samples
-takes 1,047,552 cycles and fills 2,046 of the 2,048 capture words. The burst
+front end delivers one sample in 35 cycles at 143.22 MHz, so an 8 ms burst of
+32,736 samples takes 1,145,760 cycles and fills 2,046 of the 2,048 capture
+words. The capture takes whatever cycles ``fe_valid`` marks, so the spacing
+is free. The burst
 length is 1 to 8 ms by register, and the length of the last completed capture
 is kept for replay. The AGC counts the large-magnitude samples of each window
 and steps the gain shown on ``fe_agc_gain``.
@@ -478,7 +481,8 @@ millisecond the samples, the readout of 64 correlators per
 active lane and about 8 cycles of pipeline. The grid update reads 32 scratch
 words per active lane and needs about 38 more cycles for its pipeline and the
 16 grid read-modify-writes. For a full-lane pass over an 8 ms burst this is
-T = 33,990 + 544 x ``LANES`` = 35,622 cycles, against the limit of 40,000.
+T = 33,990 + 544 x ``LANES`` = 35,622 cycles, against the limit of 40,000,
+which is 248.7 us at 143.22 MHz (272.0 us at 130.944 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -516,12 +520,15 @@ A satellite job runs 32 x ``NUM_GROUPS`` = 384 passes. The 36 bins make
 exactly 12 groups of 3, so with every lane enabled each pass of a job has
 three active lanes. Each pass of a job starts one cycle after the previous
 one ends, so a job over an 8 ms burst takes at most 384 x 35,623 =
-13,679,232 cycles (104.5 ms), and twelve jobs take at most 1.25 s.
+13,679,232 cycles, 95.5 ms at 143.22 MHz (104.5 ms at 130.944 MHz), and
+twelve jobs take at most 1.15 s (1.25 s).
 
 A sweep takes NA x NB x NC cycles plus the 6-cycle pipeline and a few cycles
-to start, at most 2^24 cycles (128 ms). The ``workload`` run measured 4,101
+to start, at most 2^24 cycles (117.1 ms at 143.22 MHz, 128 ms at
+130.944 MHz). The ``workload`` run measured 4,101
 cycles for a sweep of 4,096 hypotheses, counted as for a pass. A grid clear
-takes 512 cycles and a BIST about 82,000 (see `Memory BIST`_).
+takes 512 cycles (3.6 us) and a BIST about 82,000 (572 us, see `Memory
+BIST`_).
 
 Clocks
 ======
@@ -536,7 +543,7 @@ Clocks
      - Contents
    * - ``clk``
      - west
-     - 130.944 MHz (7.6368 ns)
+     - 143.22 MHz (6.9823 ns)
      - everything except the APB front end
    * - ``pclk``
      - east
@@ -553,12 +560,41 @@ acknowledge, the held address, write data, read data and error,
 ``irq_pending``, the ``rst_n`` flag and the ``presetn`` synchronizer into
 ``clk``.
 
+Speed grade
+-----------
+
+Release 4.0 is the fast grade of the block, at 35 times the sample rate. Each
+pass, job and sweep takes as many cycles as at 130.944 MHz and 8.6% less
+time. The grade is set by the single-cycle macros. Their data access ends
+inside one cycle only while the derated clock-to-output of the 512x64 grids
+(6.70 to 6.89 ns over the slews and loads that the layout allows) stays
+under the period, and at 36 times the sample rate (6.7883 ns) it does not.
+The block also meets 130.944 MHz, since the west budget is an absolute
+delay, the other budgets belong to clocks that do not change and hold does
+not depend on the period. The final layout is timed at 7.6368 ns too
+(``make grade-timing``).
+
+Synchronizers
+-------------
+
+Each crossing ends in two flops of the receiving clock, so a metastable
+first flop has one period less the second flop's setup and the first one's
+clock-to-output to resolve: about 6.98 - 0.32 - 0.40 = 6.26 ns in ``clk``
+and 30.5 ns in ``pclk`` at the slow corner. The kit gives no resolution time
+constant for its flops. With the usual model, MTBF = exp(t / tau) /
+(T0 x f_clock x f_data), a time constant tau of 0.1 ns, taken large since
+no figure is given, T0 of 1 ns, ``clk`` at 143.22 MHz and a request or
+reset edge at most every 100 ns gives exp(62.6) / (1.43e6 per second),
+about 3 x 10^13 years for each ``clk`` synchronizer. This is an estimate,
+and it stays above 10^9 years for any tau up to 0.12 ns.
+
 Resets
 ======
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 clocks must run during a reset, and each reset must stay low for at least 4
-``pclk`` periods (125 ns), which is 17 ``clk`` periods (129.8 ns).
+``pclk`` periods (125 ns), which is 18 ``clk`` periods at 143.22 MHz
+(125.7 ns, 17 periods at 130.944 MHz).
 
 ``rst_n``
 ---------
@@ -601,10 +637,10 @@ Minimum length
 
 The minimum length follows from the ``rst_n`` flag, which must be set and
 must have cleared a waiting request while the ``clk`` domain is still in
-reset. ``clk_rst_n`` asserts within 3 ``clk`` edges (22.9 ns), the flag is set
+reset. ``clk_rst_n`` asserts within 3 ``clk`` edges (20.9 ns), the flag is set
 within 2 more ``pclk`` edges, and the request register clears at the next
-``pclk`` edge, 22.9 + 3 x 31.25 = 116.7 ns after ``rst_n`` falls. A reset of
-125 ns covers this, and 17 ``clk`` periods is the shortest whole number of
+``pclk`` edge, 20.9 + 3 x 31.25 = 114.7 ns after ``rst_n`` falls. A reset of
+125 ns covers this, and 18 ``clk`` periods is the shortest whole number of
 ``clk`` periods that covers 125 ns. For ``presetn`` the ``pclk`` synchronizer
 asserts within 3 ``pclk`` edges (93.75 ns), so the request is cleared, and
 seen low in ``clk``, before the ``clk`` half of the bridge leaves reset. A
@@ -653,7 +689,7 @@ Modes
      - ``pclk``
      - Case analysis
    * - ``func``
-     - 7.6368 ns
+     - 6.9823 ns
      - 31.25 ns
      - ``test_mode`` 0, ``scan_en`` 0
    * - ``shift``
@@ -665,7 +701,7 @@ Modes
      - 40 ns
      - ``test_mode`` 1, ``scan_en`` 0
    * - ``mbist``
-     - 7.6368 ns
+     - 6.9823 ns
      - 31.25 ns
      - ``test_mode`` 0, ``scan_en`` 0
 
@@ -710,18 +746,17 @@ above it. Five are case analyses that fix the test pins of each mode. Six
 are path exceptions in ``crossings.sdc``, for the crossings between the two
 clocks and for the reset inputs, and every mode reads them. Two are the
 multicycle of the capture memory's reads in ``capture_memory.sdc``, which the
-``func`` and ``mbist`` modes read. In run F16 the sign-off command found a
-reason for each of the eleven of release 3.0 and real paths under each, and
-release 3.1 adds the two case analyses of ``test_capture.sdc``. Each bound
-is one ``clk`` period of the mode, 7.6368 ns in ``func`` and ``mbist`` and
-40 ns in ``shift`` and ``capture``. The ``func`` and ``mbist`` modes read
-the same files, so their exceptions cover the same endpoints.
+``func`` and ``mbist`` modes read. The sign-off command finds a reason for
+each of the thirteen and real paths under each. Each bound is one ``clk``
+period of the mode, 6.9823 ns in ``func`` and ``mbist`` and 40 ns in
+``shift`` and ``capture``. The ``func`` and ``mbist`` modes read the same
+files, so their exceptions cover the same endpoints.
 
-Run F7 counts 10,170 excepted endpoints of 143,460 timed ones: 172 in
-``func``, 172 in ``mbist`` and 9,826 in ``shift``. The endpoints and their
-numbers in the tables were listed by timing the routed netlist of layout L18
-with each mode's constraints at the slow corner, and they add up to the
-run's count.
+On layout L77 the exceptions cover 9,479 endpoints: 150 in ``func``, 150 in
+``mbist``, 4,631 in ``shift`` and 4,548 in ``capture``. The sign-off command
+counts each command of a pair, 18,958 in all. The endpoints and their
+numbers in the tables were listed by timing L77's routed netlist with each
+mode's constraints at the slow corner.
 
 Case analyses
 -------------
@@ -768,7 +803,7 @@ command.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 38 6 6 6
+   :widths: 14 28 34 6 6 6 6
 
    * - Lines of ``crossings.sdc``
      - Reason
@@ -776,6 +811,7 @@ command.
      - ``func``
      - ``mbist``
      - ``shift``
+     - ``capture``
    * - 13 and 14, ``clk`` to ``pclk``
      - ``clk`` and ``pclk`` are asynchronous. Every path between them ends in
        a two-flop synchronizer or in a register that a synchronized
@@ -791,11 +827,13 @@ command.
      - 36
      - 36
      - 118
+     - 35
    * - 15 and 16, ``pclk`` to ``clk``
      - as for lines 13 and 14
      - ``u_apb.reg_addr[11:2]``, ``u_apb.reg_wdata[31:0]`` and
        ``u_apb.reg_write``, loaded from the held transfer, and the first flop
        of ``u_apb.u_req_sync``
+     - 44
      - 44
      - 44
      - 44
@@ -806,18 +844,19 @@ command.
      - In ``func`` and ``mbist``, the first flops of ``u_clk_reset``,
        ``u_pclk_reset`` and ``u_apb.u_bridge_reset`` and the bypass inputs of
        the three reset-tree muxes, which end there while ``test_mode`` is 0.
-       In ``shift``, the asynchronous clear of each of the 4,748 flops that
-       have one, and the same three synchronizer flops.
+       In ``shift`` and ``capture``, the asynchronous clear of every flop
+       that has one, and the same three synchronizer flops.
      - 6
      - 6
-     - 4,751
+     - 4,469
+     - 4,469
 
 In ``shift`` the flag of the core reset is held by ``test_mode`` (it comes
 from ``mem_block``), so the path into ``u_apb.u_reset_flag_sync`` is not
 timed. ``scan_en`` is timed against ``clk`` in ``shift``, so its paths to
 the bus-clock chain are crossings that lines 13 and 14 bound to one 40 ns
 period, and the tester changes it only between shift and capture. Lines 22
-and 23 cover 93% of all excepted endpoints, because in ``shift`` the reset
+and 23 cover 94% of all excepted endpoints, because in ``shift`` the reset
 pins drive the
 reset trees through the bypass. Recovery to every asynchronous clear is then
 bounded by one 40 ns period, and removal is not checked. This matches the
@@ -828,8 +867,7 @@ The ``capture`` mode reads the same ``crossings.sdc``. With ``scan_en``
 held, lines 13 and 14 lose the scan enables of chain 15 and the test
 enables of the two ``pclk`` gates and cover what they cover in ``func``,
 less the flag of the core reset. Lines 22 and 23 cover the same endpoints
-as in ``shift``. On layout L67 at the slow corner that is 35, 44 and 4,469
-endpoints for the three pairs. A reset capture releases ``rst_n`` or
+as in ``shift``. A reset capture releases ``rst_n`` or
 ``presetn`` at least one 40 ns period from any clock edge, so the bound of
 one period holds recovery and the unchecked removal has that period to
 spare.
@@ -839,7 +877,7 @@ Multicycle paths
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 38 6 6 6
+   :widths: 14 28 34 6 6 6 6
 
    * - Lines of ``capture_memory.sdc``
      - Reason
@@ -847,6 +885,7 @@ Multicycle paths
      - ``func``
      - ``mbist``
      - ``shift``
+     - ``capture``
    * - 13 and 14, ``set_multicycle_path -setup 2`` and ``-hold 1`` from
        ``u_cap_mem.u_macro``
      - The capture macro's clock-to-output at the slow corner (8.9 to
@@ -858,6 +897,7 @@ Multicycle paths
        register and nothing else
      - 64
      - 64
+     - 0
      - 0
 
 A multicycle inside one clock needs a proof. The testbench's model of the
@@ -926,7 +966,7 @@ tied to 1. A unit requests an access at edge t, the macro performs it at edge
 t+1, and a 512-word wrapper's read register holds the data after edge t+2.
 
 The capture macro's clock-to-output at the slow corner is 8.9 to 9.3 ns,
-above the 7.6368 ns period, and its datasheet gives a one-cycle access with
+above the 6.9823 ns period, and its datasheet gives a one-cycle access with
 no minimum cycle time. It therefore takes at most one access, read or write,
 in any two consecutive cycles, with ``A_MEN`` and ``A_BIST_MEN`` both low in
 the cycle after an access, and its read register takes the data at edge t+3.
@@ -938,6 +978,65 @@ fails on an access in the cycle after an access.
 
 Each memory enable follows the access strobe, so a macro is enabled only in
 the cycles in which it is accessed, and none is enabled in idle.
+
+Access and clock lead
+---------------------
+
+The datasheet gives the macros a one-cycle data access and no minimum cycle
+time, so a single-cycle macro's clock-to-output, with its clock slew and
+``A_DOUT`` load at the slow corner and the 5% late derate, must end inside
+the 6.9823 ns period. The Liberty's ``A_CLK`` to ``A_DOUT`` rise, the later
+edge, gives these points at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - 0.107 ns, 10 fF
+     - 0.192 ns, 10 fF
+     - 0.192 ns, 33.9 fF
+     - 0.350 ns, 33.9 fF
+   * - 512x64
+     - 6.481 ns
+     - 6.496 ns
+     - 6.548 ns
+     - 6.582 ns
+   * - 512x32
+     - 6.447 ns
+     - 6.461 ns
+     - 6.514 ns
+     - 6.547 ns
+
+The 13 single-cycle macros are held to a clock slew of at most 0.192 ns
+and an ``A_DOUT`` load of at most 10 fF, under which the derated access is
+at most 1.05 x 6.496 = 6.821 ns, 0.16 ns inside the period. The read
+register is a ``sg13g2_sdfrbpq_1`` with about 0.32 ns of setup at the slow
+corner, and the read data reach it over about 0.02 ns of wire. A macro
+whose clock arrives at A and whose read registers' clock arrives at R, both
+late, therefore needs
+
+    A + 6.821 + 0.02 + 0.32 + 0.23 <= 6.9823 + R - 0.1 x b
+
+where b is the late delay of the registers' own branch after the point that
+it shares with the macro's, which the early derate shortens by 0.1 x b. The
+lead R - A must be at least 0.41 ns plus 0.1 x b. The registers' own branch
+holds their wrapper's read gate and the buffers under the point where the
+macro taps the tree, b of 0.6 to 0.9 ns, so the lead must reach about
+0.5 ns. The layout aims at 0.6 to 0.85 ns.
+Above that the lead takes the time of the paths into the macro, which have
+6.9823 - 0.23 - 0.85 - 0.45 = 5.45 ns from their registers to the pins
+(``A_MEN`` has 0.45 ns of setup). ``make check-memory-access`` reads each
+macro's derated access, clock slew and load from the routed timing and
+fails above the period or the bounds, and the route check holds each lead
+to the window.
+
+The lead comes from the tree. A memory that the tree builder leaves short of
+0.68 ns is moved up its own branch, one buffer or two inverters at a time,
+and one that ends past 0.84 ns gets a delay buffer beside its clock pin. In
+layout L77 the leads are 0.668 to 0.791 ns, the accesses 6.75 to 6.81 ns,
+the clock slews 0.064 to 0.172 ns and the loads 4.5 to 7.7 fF. The capture
+macro keeps its one access in two cycles, 13.96 ns against its 9.48 ns of
+derated access.
 
 Ownership
 ---------
@@ -1120,8 +1219,8 @@ block's middle band sheds.
 The capture macro's read register takes its data at the second edge after
 the read, so the macro needs no clock lead for its reads. Its inputs need
 0.85 ns of hold on the address and controls and 1.05 ns on the data at the
-slow corner, so it keeps 0.5 to 1.0 ns of lead (0.835 ns in layout L67),
-against 0.2 to 0.4 ns for the other macros, and the delay cells that its
+slow corner, so it keeps 0.5 to 1.0 ns of lead (0.719 ns in layout L77),
+against 0.6 to 0.85 ns for the other macros, and the delay cells that its
 inputs still need stand in its channel. The channel's 0.086 mm2 of free
 area holds 0.020 mm2 of cells in L67, so the delay cells (about 50, under
 0.001 mm2) take under one point of it.
@@ -1140,7 +1239,8 @@ gives the free area of each region in 3.0 (the core less the macros and
 their halos), the cells placed there and the density, at placement and in
 the final layout, from layout L67, the layout of release 3.0. The array
 includes the south tier's west end. Every region stays under 70% once
-placed, and the grid block's middle band ends at 72.7%.
+placed, and the grid block's middle band ends at 72.7%. Release 4.0 keeps
+this floorplan, since its timing record called for no change to it.
 
 .. list-table::
    :header-rows: 1
@@ -1200,6 +1300,20 @@ enters at the middle of the west edge, and its trunk runs to the die centre,
 where the first-level gates sit. The pin order and positions are given in
 *WARMINSTER-ACQ integration*, section Pins.
 
+The chip balances its clock to the block's insertion, and OCV on the
+insertion costs more at the shorter period, so release 4.0 aims to keep
+the insertion at the registers at release 3.0's, 2.07 ns mean and 2.23 ns
+at the latest register at the slow corner, as the hand-off views give it.
+Layout L77 reaches 2.187 ns mean and 2.384 ns at the latest register (a
+read register of the peak list), which misses that aim. The tree builder
+balances every register to the latest branch of its tree, and in L77 the
+second-level gates across the die receive the clock at 1.6 to 2.0 ns, 0.11
+ns later on average than in L67. A tree built without regard to the data
+paths came out at 2.48 ns mean, a skew bound changed nothing, and a
+non-default rule on every level of the tree gained 7 ps and raised the
+global router's overflow to 90 tracks (*Layouts 72 to 78* in ``runs/``).
+The miss is listed in the README.
+
 Routing and power grid
 ----------------------
 
@@ -1230,20 +1344,23 @@ insertion therefore cancels out of the budget.
      - Modes
      - Left inside, at 230 ps uncertainty
    * - west
-     - 4.96 ns in and out (65%)
+     - 4.96 ns in and out (71% of the period)
      - ``func``, ``mbist``
-     - 7.6368 - 4.96 - 0.23 = 2.45 ns
+     - 6.9823 - 4.96 - 0.23 = 1.79 ns
    * - east
      - 45% of the ``pclk`` period (14.06 ns)
      - every mode
      - 31.25 - 14.06 - 0.23 = 16.96 ns
    * - south
-     - 40% of the capturing clock's period (3.05 ns on ``clk``, 16 ns in
+     - 40% of the capturing clock's period (2.79 ns on ``clk``, 16 ns in
        ``shift`` and ``capture``)
      - every mode
-     - 7.6368 - 3.05 - 0.23 = 4.35 ns on ``clk``
+     - 6.9823 - 2.79 - 0.23 = 3.96 ns on ``clk``
 
-The west budget of 2.45 ns covers the clock-to-output, the skew from the mean
+The front end launches late from the synthesizer's clock branch, and that
+lateness is a delay, not a share of the period, so the west budget stays
+4.96 ns at 143.22 MHz (65% of the period at 130.944 MHz). The budget of
+1.79 ns covers the clock-to-output, the skew from the mean
 and the pin route, and nothing more. Every west input is therefore registered
 in the first flop it meets, every west output leaves a register, and these
 registers are placed at the pins. The east outputs (``apb_prdata``,
@@ -1253,13 +1370,14 @@ registers.
 SRAM read path
 --------------
 
-At the slow corner the 512-word macros' clock-to-output is 6.42 to 6.56 ns.
-With the 5% derate the worst case is 6.89 ns, and with 230 ps of uncertainty
-and the read register's setup about 0.4 ns is left for the route. Read data
+At the slow corner the 512-word macros' clock-to-output is 6.42 to 6.56 ns,
+and with the 5% derate up to 6.82 ns under the slew and load bounds (see
+`Access and clock lead`_). With 230 ps of uncertainty and the read
+register's setup that leaves no time for logic at 6.9823 ns. Read data
 therefore go straight into read registers beside the pins, with no logic in
-front. The clock pins of the grid and scratch macros are balanced 0.2 to
-0.4 ns ahead of their own registers, which moves that much slack from the
-paths into the macro to the read path.
+front, and the clock pins of the grid and scratch macros lead their read
+registers by 0.6 to 0.85 ns, which moves that much time from the paths
+into the macro to the read path.
 
 The capture macro's clock-to-output is 8.9 to 9.3 ns at the slow corner
 (9.44 ns with its load on the synthesized netlist), so its read register
@@ -1272,9 +1390,10 @@ SRAM hold
 
 Input hold at the fast corner is 0.34 to 0.41 ns. At the slow corner it is
 0.85 ns on address and control and 1.05 ns on data. A register at the pins
-with about 0.4 ns of clock-to-output and a macro clock 0.2 to 0.4 ns early
-still falls about 0.3 to 0.5 ns short on the data inputs, so data inputs are
-budgeted for delay cells. The capture macro needs no lead for its reads, so
+with about 0.4 ns of clock-to-output and a macro clock 0.6 to 0.85 ns early
+meets the fast corner's hold with margin. At the slow corner, where the
+hold is 0.85 to 1.05 ns, the lead covers most inputs, and those that still
+fall short get delay cells. The capture macro needs no lead for its reads, so
 its lead is set near 0.8 ns for its input hold, and fewer of its inputs
 need a delay cell. Hold is closed at both corners in every mode, with a
 repair margin of 0.145 ns on the routed design.
@@ -1288,6 +1407,12 @@ Power and IR drop
 
    * - Target
      - Limit
+   * - full-lane pass
+     - standard-cell energy at most 500.2 pJ a cycle (71.64 mW at
+       143.22 MHz), 5% over release 3.0's 476.4 pJ
+   * - detector sweep
+     - standard-cell energy at most 279.5 pJ a cycle (40.03 mW), 5% over
+       release 3.0's 266.2 pJ
    * - idle (burst loaded, waiting for a command, APB polling)
      - standard-cell power at most 15% of full load
    * - partial load (floor(``LANES`` / 3) lanes and at least one, so one
@@ -1303,10 +1428,22 @@ Power and IR drop
    * - detector latency
      - at most 6 cycles from address register to peak list
 
-Full load is a full-lane pass. Static drop is linear in current, so 2% at 1.25
-times the heavier workload is 2 / 1.25 = 1.6% at that workload's own power.
-The heavier of a full-lane pass and the sweep is expected to be the sweep, in
-which the twelve grid macros read every cycle at about 12 mW each.
+Full load is a full-lane pass. Every power figure is split into standard
+cells and macros, and the energy, idle and partial targets are on standard
+cells alone. Dynamic power rises with the clock, so the pass and the sweep
+are held to their energy a cycle, which does not. Static drop is linear in
+current, so 2% at 1.25 times the heavier workload is 2 / 1.25 = 1.6% at
+that workload's own power, cells and macros together. The heavier is the
+sweep, in which the twelve grid macros read every cycle at about 68 pJ a
+read, some 118 mW at 143.22 MHz.
+
+The power of each window comes from the testbench's ``workload`` run on the
+RTL at the design's period of 6.9823 ns. The toggles of each window are
+mapped onto the routed netlist, and the timer turns them into power at the
+typical corner with the extracted parasitics, so the rates are those of
+143.22 MHz. The macros' power counts the accesses in the trace of their
+enables, each at the energy that the Liberty gives for one clock edge in
+that enable state, and their leakage (``make power-windows``).
 
 Sizing
 ======
@@ -1450,6 +1587,17 @@ BIST length and the count of macros at the end of each run).
        against 0.600 mm2 of capture macros), and the macro's slow
        clock-to-output of 8.9 to 9.3 ns outlasts the period
 
+Release 4.0 changes no RTL. The timing of layout L67 at 6.9823 ns (*Timing
+of layout L67 at 143.22 MHz* in ``runs/``) failed in two classes: the
+single-cycle memory reads, which have no logic and are fixed by the clock
+lead, and the register read multiplexer behind the bridge, 41 ps short at a
+depth of 13, which placement and sizing close. Every other class kept
+0.15 ns or more, so no register stage is needed, and every cycle count,
+port and result stays 3.1's. The front end's one sample in 35 cycles is
+shown by the sample spacing bench (``tests/sample_spacing``), which
+captures bursts at fixed and drifting spacing and compares every stored
+word with the model.
+
 Verification
 ============
 
@@ -1528,6 +1676,12 @@ on the RTL in ``make ci`` and on the final netlist in ``make signoff``. The
 early-read case (``make early-read-bad``) runs the locked ``full_scale``
 run on a copy of the RTL whose capture read register loads one edge early,
 and expects it to fail (run record *Early read of the capture memory*).
+The sample spacing bench (``tests/sample_spacing``) captures a 2 ms burst
+with ``fe_valid`` high in one cycle of every 35, then a 1 ms burst with
+spacings of 34 to 36 cycles drawn at random, and random samples in every
+other cycle, and compares every stored word and the gain trace with the
+model. It runs on the RTL in ``make ci``, and ``make sample-spacing-bad``
+expects it to fail on a capture that takes the sample one cycle late.
 
 Stuck-at test
 =============
@@ -1614,9 +1768,9 @@ Fault classes
 -------------
 
 The fault list holds a stuck-at 0 and a stuck-at 1 on every input and
-output pin of every logic cell, 751,774 in L67, collapsed by equivalence
-(a gate input at its controlling value with the output it forces, and a net
-with one load with that load) to 547,353 faults. Every fault ends in one
+output pin of every logic cell, 758,176 in L77 (751,774 in L67), collapsed
+by equivalence (a gate input at its controlling value with the output it
+forces, and a net with one load with that load) to 550,671 faults. Every fault ends in one
 class.
 
 .. list-table::
