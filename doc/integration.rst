@@ -54,9 +54,10 @@ Outline
 
 The outline is sized for 70% utilization of the scan-inserted netlist with
 its spare cells and the macros, and is fixed in the layout settings. The
-final figure counts every placed cell and macro (4.327 mm2, 73.9%). The
-positions below are those of layout L67, and ``make check-abstract`` holds
-every later layout of this outline to them shape by shape.
+final figure counts every placed cell and macro (4.343 mm2, 74.2% in L77,
+73.9% in L67). The positions below are those of layout L67, which L77
+keeps, and ``make check-abstract`` holds every later layout of this outline
+to them shape by shape.
 
 Pins
 ====
@@ -139,7 +140,8 @@ every pin with TopVia2.
      - 2,252.375
      - 2,263.375
 
-The positions are the pin centres in the abstract of layout L67, and the
+The positions are the pin centres in the abstract of layout L77, equal to
+those of L67 (``make check-abstract``), and the
 middle of each pair lies within 0.05 um of its fraction of the width. The
 north pins are centred at y = 2,002.18 um and the south pins at y = 5.00 um.
 You must connect all five pins of each net, because the block's grid is fed
@@ -148,9 +150,9 @@ through these pins only.
 IR drop
 -------
 
-The static drop of run F16 was solved at the power of the detector sweep,
-the heavier workload (141.5 mW at the typical corner, layout L67), with each
-rail fed at its five pins. The specification allows 2% per rail at 1.25
+The static drop of run F20 was solved at the power of the detector sweep at
+143.22 MHz, the heavier workload (155 mW of cells and macros at the typical
+corner, layout L77), with each rail fed at its five pins. The specification allows 2% per rail at 1.25
 times that power. The maps show the drop at 1.25 times the power, in bands
 of 0.1% of the supply from blue (0) to red (2%), with north up. The macros
 are outlined in grey, the taps of the rail are white squares and the worst
@@ -166,9 +168,9 @@ point is circled.
      - .. image:: ir_vss.png
           :width: 320
 
-The maps were drawn from the drop of run F16 on layout L67 by
+The maps were drawn from the drop of run F20 on layout L77 by
 ``scripts/ir_map.py``, as ``make ir-pictures`` draws them with ``IR_DIR``
-set to the run's drop folder and ``IR_RUN=F16``, and are committed with the
+set to the run's drop folder and ``IR_RUN=F20``, and are committed with the
 script.
 
 .. list-table::
@@ -176,19 +178,19 @@ script.
    :widths: 8 12 12 20 48
 
    * - Rail
-     - Drop at the sweep (F16)
+     - Drop at the sweep (F20)
      - At 1.25 times
      - Worst point (um)
      - Place
    * - VDD
-     - 13.6 mV, 1.14%
-     - 1.42%
+     - 15.3 mV, 1.27%
+     - 1.59%
      - (2,918.42, 411.14)
      - on the ``VDDARRAY!`` pin of ``u_grid_mem_11``, the south-east grid
        memory, 780 um from the south VDD tap at x = 2,252.38 um
    * - VSS
-     - 13.4 mV, 1.12%
-     - 1.40%
+     - 15.3 mV, 1.28%
+     - 1.60%
      - (2,895.69, 411.14)
      - on the ``VSS!`` pin of ``u_grid_mem_11``, 752 um from the south VSS
        tap at x = 2,263.38 um
@@ -196,8 +198,8 @@ script.
 The drop rises from west to east, because the twelve grid memories, which
 read in every cycle of the sweep, stand in the eastern half, while the
 easternmost taps are about 500 um (north) and 750 um (south) from the east
-edge. Release 2.0 gave 1.50% and 1.62% on its larger die (run T7, layout
-L43). Your ring and TopVia2
+edge. Release 3.x gave 1.42% and 1.40% at 130.944 MHz (run F16, layout
+L67), and the drop rises with the sweep's power at the faster clock. Your ring and TopVia2
 add their own drop to these figures, which assume ideal supplies at the
 pins.
 
@@ -403,16 +405,17 @@ stitched in layout, and no chain crosses a clock domain.
      - 81
      - ``scan_in[15]``, ``scan_out[15]``
 
-The lengths are those of layout L67, whose netlist has 17,287 flops and
-17,270 of them in the chains, so a shift of 1,146 cycles loads every chain.
+The lengths are those of layout L77, as of L67, whose netlist has 17,287
+flops and 17,270 of them in the chains, so a shift of 1,146 cycles loads
+every chain.
 Release 2.0 had 1,164 to 1,165 flops in each ``clk`` chain. The clamp
 interrupt's bits are ordinary chained flops, ``irq_status[7]`` and
 ``irq_enable[7]`` both in chain 10. The chain order, in shift order, is
 written to ``3_scan_chains.txt`` in the layout results. Each chain has a
-buffer at its input and output pin. In run F16 a zero-delay simulation of
-the final netlist (``make scan-shift``) shifted patterns through all 16
-chains for 3,566 cycles and measured every chain at these lengths, with no
-mismatch and no unknown bit. On layout L70, the stitch trial on L67
+buffer at its input and output pin. On L77 a zero-delay simulation of the
+final netlist (``make scan-shift``) shifted patterns through all 16 chains
+and measured every chain at these lengths, with no mismatch and no unknown
+bit, as in run F16 on L67. On layout L70, the stitch trial on L67
 (`Later fixes`_), it passed with chain 9 one flop longer (1,147).
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate
@@ -455,7 +458,9 @@ Release 3.1 adds the ``capture`` mode, which holds ``scan_en`` low as well, so
 that the sign-off command judges these paths without those of ``scan_en``. On
 layout L67 each class has the same endpoints in both modes, with the same
 slack to within 0.4 ps at every corner. The table gives the capture mode's
-least slack in each class, setup at the slow corner and hold at the fast one.
+least slack in each class on L67, setup at the slow corner and hold at the
+fast one. On L77 the capture mode keeps +18.75 ns of setup at the slow
+corner and +0.137 ns of hold at the fast one (the flow's routed timing).
 
 .. list-table::
    :header-rows: 1
@@ -548,33 +553,43 @@ holds exactly its chain's length. A chain shorter than 1,146 is padded with
 cycles. The first character of a load ends in the cell next to
 ``scan_out``, and the first character of an unload is that cell's value.
 
-Layout L67 gives the following set (run P1, ``runs/patterns-1.rst``).
+Layout L77 gives the following set (run P2, ``runs/patterns-2.rst``), with
+L67's set of release 3.1 (run P1) beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - L67
+     - L77 (4.0)
+     - L67 (3.1)
    * - collapsed faults
+     - 550,671 (758,176 pin faults)
      - 547,353 (751,774 pin faults)
    * - test coverage
-     - 97.05%, against a target of 95%
+     - 97.08%, against a target of 95%
+     - 97.05%
    * - fault coverage
+     - 92.80%
      - 92.76%
    * - ceiling under the protocol
-     - 97.05%, so every fault that has a test is detected
+     - 97.08%, so every fault that has a test is detected
+     - 97.05%
    * - undecided faults
      - 0, against at most 0.1%
+     - 0
    * - with the functional inputs at 0 and the outputs unobserved
+     - 97.02%
      - 96.99%
    * - patterns
-     - 2,080: 2,044 on ``clk``, 18 on ``pclk``, 10 reset captures on
-       ``rst_n`` and 8 on ``presetn``
+     - 2,085: 2,045 on ``clk``, 21 on ``pclk``, 12 reset captures on
+       ``rst_n`` and 7 on ``presetn``
+     - 2,080: 2,044, 18, 10 and 8
    * - tester cycles at 25 MHz
-     - 2,390,150 (95.6 ms), the chain test's 1,146 included
+     - 2,395,891 (95.8 ms), the chain test's 1,146 included
+     - 2,390,150 (95.6 ms)
 
-The tester time is ((2,080 + 1) x 1,146 + 4,178 capture cycles + 1,146) x
+The tester time is ((patterns + 1) x 1,146 + the capture cycles + 1,146) x
 40 ns. A capture takes two cycles and a reset capture three.
 
 .. list-table::
@@ -585,38 +600,39 @@ The tester time is ((2,080 + 1) x 1,146 + 4,178 capture cycles + 1,146) x
      - Faults
      - Content
    * - DT
-     - 407,720
+     - 410,832
      - detected by a pattern
    * - DI
-     - 99,981
-     - detected by the chain test: 44,146 on clocks, 34,818 on the shift
-       path and 21,017 on scan enables stuck at the value that stops the
+     - 100,203
+     - detected by the chain test: 43,734 on clocks, 34,776 on the shift
+       path and 21,693 on scan enables stuck at the value that stops the
        shift
    * - UU
      - 7,400
      - the spare clusters
    * - TI
-     - 16,258
+     - 16,233
      - pins driven by tie cells, at the tied value, such as the reset pins
        of flops without a reset and the macros' fixed pins
    * - BL
      - 0
      -
    * - RE
-     - 585
+     - 649
      - redundant logic, for example clock-gate test enables stuck at 1
        where the gated flops' data equals their state whenever the gate is
        closed
    * - AU
-     - 15,409
-     - untestable only under the protocol: 11,840 whose effect reaches only
-       macro inputs, 2,711 behind the unknown ``A_DOUT``, 465 on the
-       synchronizers, 327 held by ``test_mode`` and 66 by several together
+     - 15,354
+     - untestable only under the protocol: 11,827 whose effect reaches only
+       macro inputs, 2,715 behind the unknown ``A_DOUT``, 426 on the
+       synchronizers, 320 held by ``test_mode`` and 66 by several together
    * - ND
      - 0
      -
 
-Faults behind the macros cost 2.78 points of test coverage, and faults on
+The classes are those of L77. Faults behind the macros cost 2.76 points of
+test coverage, and faults on
 the reset synchronizers and the bypass, the macros' enables and the
 synchronizers make up the rest. By unit, every datapath unit (lanes,
 detector, energy, grid update, replay, capture, code generator, sequencer,
@@ -625,12 +641,13 @@ faults, while the memory wrappers reach 58% (grid memories), 63% (capture
 memory) and 70% (scratch memory), the APB bridge 84% and the reset
 synchronizers 0% to 26%. Observing the macros' inputs in test mode, for
 example by an XOR tree of each macro's address, data and enable pins into
-its read data in a test bypass, would make 11,840 faults testable (2.26
-points) and most of the 2,711 behind ``A_DOUT`` as well. It costs about
+its read data in a test bypass, would make 11,827 faults testable (2.25
+points) and most of the 2,715 behind ``A_DOUT`` as well. It costs about
 150 XOR and 64 multiplexer cells a macro, some 3,000 cells and 0.03 mm2 in
 all (estimates, not synthesized), and one multiplexer in every read path,
 which the grid memories' single-cycle reads would have to absorb at the
-core clock. This change is not made in release 3.1.
+core clock, and at 143.22 MHz they have no time for it. This change is not
+made in release 3.1 or 4.0.
 
 Proof of the patterns
 ---------------------
@@ -667,7 +684,8 @@ and ``SIM_THREADS`` simulations or ``SIM_THREADS`` / 2 proofs at once.
        listed as detected and a detectable fault listed as redundant each
        fail (``tests/cases``)
 
-On L67 with run P1's files and ``SIM_THREADS`` = 4, every target passed.
+On L77 with run P2's files and ``SIM_THREADS`` = 4, every target passed,
+as on L67 with run P1's.
 
 .. list-table::
    :header-rows: 1
@@ -677,26 +695,27 @@ On L67 with run P1's files and ``SIM_THREADS`` = 4, every target passed.
      - Result
      - Wall
    * - ``pattern-sim``
-     - serial 19 patterns and 339,174 bits, parallel 2,080 patterns and
-       35,120,529 bits, no mismatch, and the 19 alike in both
-     - 55 s
+     - serial 19 patterns and 339,361 bits, parallel 2,085 patterns and
+       35,209,718 bits, no mismatch, and the 19 alike in both
+     - 55 s on L67
    * - ``pattern-faults``
-     - 56 copies failed, 48 at the listed pattern and 8 before it
-     - 115 s
+     - 56 copies failed, 45 at the listed pattern and 11 before it
+     - 64 s
    * - ``pattern-redundant``
      - 12 RE equal, the DT fault different
-     - 103 s
+     - 52 s
    * - ``pattern-sim-ci``
      - 8 patterns, 154,880 bits, no mismatch
      - 9 s
 
-``make pattern-proof``, the first three together, took 304 s. The three
+On L67 ``make pattern-proof``, the first three together, took 304 s. The three
 bad cases took 87 s, 44 s and 25 s. The parallel run with forces
 on the scan inputs in place of the multiplexers (``scripts/pattern_sim.py
---load force``) gave the same 35,120,529 bits with no mismatch in 1,347 s
+--load force``) gave L67's 35,120,529 bits with no mismatch in 1,347 s
 of simulation on one thread, against 9 s. Reading the 80 MB pattern
 file and writing the stimulus take most of each simulation's time, and a fault copy takes 1 to 10 s once the stimulus is
-written. The eight copies that fail early fail at the chain test or at an
+written. The copies that fail early (eight on L67, eleven on L77) fail at
+the chain test or at an
 earlier pattern: a chained flop's output stuck at 0 shows in the chain test,
 and a reset pin held low or an output stuck also changes what the capture
 reads, which the generator's fault model leaves out. Both only make the
@@ -737,37 +756,40 @@ runs, and a refused one sets both outputs to 1 at once, so a tester that
 waits for done sees a failure. BIST overwrites every macro. The full rules
 are in *WARMINSTER-ACQ interface*, section Memory BIST.
 
-A test takes 81,941 ``clk`` cycles (0.626 ms at 130.944 MHz) from the rising
-edge of ``mbist_start`` to the rise of ``mbist_done``, on the RTL (the
-``bist_fail`` run, and the capture-fault testbench ``make bist-capture``)
-and on the final netlist of layout L67 in run F16 (the ``bist_fail`` run in
-the sign-off command's gate-level simulation, and ``make
-bist-capture-netlist``, both without cell delays).
+A test takes 81,941 ``clk`` cycles (0.572 ms at 143.22 MHz, 0.626 ms at
+130.944 MHz) from the rising edge of ``mbist_start`` to the rise of
+``mbist_done``, on the RTL (the ``bist_fail`` run, and the capture-fault
+testbench ``make bist-capture``) and on the final netlist of layout L77 in
+run F20 (the ``bist_fail`` run in the sign-off command's gate-level
+simulation, and ``make bist-capture-netlist``, both without cell delays and
+with ``clk`` at 6.9823 ns).
 The specification derives 81,920 cycles of March C- over the 2,048 rows of
 the capture memory at one operation every other cycle, which its access rule
 requires, and the switching of the BIST ports, about eight times release
-2.0's 10,262. Set your tester's time-out to 100,000 cycles (0.76 ms), about
-1.2 times the test. A test that finds a fault takes as long. The locked
+2.0's 10,262. Set your tester's time-out to 100,000 cycles (0.70 ms at
+143.22 MHz), about 1.2 times the test. A test that finds a fault takes as long. The locked
 ``bist_fail`` run shows ``mbist_fail`` rising with ``mbist_done`` for a stuck
 data bit in a 512x64 grid and a stuck address bit in the 512x32 scratch
 memory, and the capture-fault testbench for a stuck data bit and a stuck
 ``A_ADDR[10]`` of the 2048x64 capture memory, on the RTL and on the final
-netlist of run F16.
+netlist of run F20.
 
 Power
 =====
 
 The block draws most in the detector sweep, in which the twelve grid
 memories read in every cycle. The table gives the power of the four windows
-of the ``workload`` run, from the routed netlist of layout L67 (release 3.0)
-at the typical corner, with release 2.0's figures from layout L43 in the
-last two columns. The specification's targets bind the standard-cell power
-of the idle window and of the partial pass against the full-lane pass, and
-the SRAM figures stand beside them for your supply planning.
+of the ``workload`` run at 143.22 MHz, from the routed netlist of layout L77
+(release 4.0) at the typical corner, with release 3.x's standard-cell
+figures at 130.944 MHz from layout L67 in the last column. The
+specification's targets bind the standard-cell energy a cycle of the
+full-lane pass and the sweep, and the standard-cell power of the idle window
+and of the partial pass against the full-lane pass. The SRAM figures stand
+beside them for your supply planning.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 9 11 10 12 10 10 8 8
+   :widths: 20 8 10 9 17 10 10 8
 
    * - Window
      - Length (us)
@@ -776,62 +798,80 @@ the SRAM figures stand beside them for your supply planning.
      - Limit
      - SRAM (mW)
      - Of the full pass
-     - 2.0, cells (mW)
-     - 2.0, SRAM (mW)
+     - 3.x, cells (mW)
    * - idle (burst loaded, waiting for a start, APB polling)
      - 5.2
-     - 3.94
+     - 4.26
      - 6.3%
      - at most 15%, pass
      - 0.007 (e)
-     - 0.6% (e)
-     - 4.34
-     - 0.007 (e)
+     - 0.5% (e)
+     - 3.94
    * - partial pass (one lane of three)
-     - 260.3
-     - 26.67
-     - 42.8%
+     - 238.0
+     - 28.99
+     - 43.0%
      - at most 45%, pass
-     - 1.055 (e)
+     - 1.153 (e)
      - 90.0% (e)
-     - 26.90
-     - 0.634 (e)
+     - 26.67
    * - full-lane pass
-     - 268.6
-     - 62.38
+     - 245.6
+     - 67.44
      - 100.0%
-     -
-     - 1.172 (e)
+     - at most 71.64 mW (500.2 pJ a cycle), pass
+     - 1.281 (e)
      - 100.0% (e)
-     - 62.68
-     - 0.764 (e)
+     - 62.38
    * - detector sweep
-     - 31.3
+     - 28.6
+     - 37.93
+     - 56.2%
+     - at most 40.03 mW (279.5 pJ a cycle), pass
+     - 117.868 (e)
+     - 9,202% (e)
      - 34.86
-     - 55.9%
-     -
-     - 107.785 (e)
-     - 9,199% (e)
-     - 34.54
-     - 107.785 (e)
 
 The first seven columns are written by ``make power-windows`` into
-``build/power/windows/table.rst``, here in run F16 on layout L67, and are
-copied from it. Against release 2.0 the standard cells draw 0.5% less in
-the full-lane pass and 0.9% more in the sweep. The clock network takes
-16.04 mW of the full-lane pass, against 16.14 mW in 2.0. The corner is
-``typ_1p20V_25C`` (1.20 V, 25 C) for the cells and the memories. The
-standard-cell figures come from the timer with the extracted parasitics
-and the activity of a zero-delay simulation of the routed netlist, so
-glitches are not counted. The timer took the simulated activity of every
-pin, the spare cells' included.
+``build/power/windows/table.rst``, here on layout L77, and are copied from
+it. The windows take the same cycles as at 130.944 MHz and 8.6% less time,
+so the power rises while the energy a cycle does not: 470.9 pJ in the
+full-lane pass and 264.9 pJ in the sweep, against 476.4 and 266.2 pJ on
+L67. The clock network takes 16.71 mW of the full-lane pass (116.7 pJ a
+cycle), against 16.04 mW (122.5 pJ) in 3.x (``make power-breakdown``). The
+corner is ``typ_1p20V_25C`` (1.20 V, 25 C) for the cells and the memories.
+The standard-cell figures come from the timer with the extracted parasitics
+and the activity of a zero-delay simulation of the routed netlist at
+6.9823 ns, so glitches are not counted. The timer took the simulated
+activity of every pin, the spare cells' included.
 
 Figures marked (e) are estimates. The SRAM figures count each macro's
 accesses in the trace of the memory enables from the workload's run on the
 RTL, and charge each clock edge with the energy that the macros' Liberty
 gives for its enable state, plus the leakage. That model does not depend on
-data, address or slew. With these estimates the sweep totals 142.64 mW and
-the full-lane pass 63.55 mW (142.32 and 63.45 mW in 2.0).
+data, address or slew. With these estimates the sweep totals 155.80 mW and
+the full-lane pass 68.72 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro, typical corner
+     - Read (pJ)
+     - Write (pJ)
+     - Instances
+   * - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+     - 122.4
+     - 155.4
+     - 1
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 68.9
+     - 80.0
+     - 12
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 36.0
+     - 42.3
+     - 1
 
 Release 1.1 took the full-lane pass from 84.51 mW of standard cells in
 release 1.0 to 63.24 mW (-25.2%), mainly by clocking each correlator's
@@ -841,17 +881,11 @@ in ``runs/`` gives the breakdown.
 The SRAM power of the sweep is 92 times that of the full-lane pass, because
 the sweep reads all twelve grid memories in every cycle while a pass touches
 a few macros at a time. The specification's ratios bind the standard cells
-only. Against the full-lane pass the SRAM power of the idle window is 0.6%,
+only. Against the full-lane pass the SRAM power of the idle window is 0.5%,
 within the 15% of the cells' target, and that of the partial pass 90%,
 above the 45%, since both passes replay the whole burst from the capture
 memory (2,590 and 3,614 macro accesses, 2,046 of them capture reads in
 each).
-
-The passes' SRAM power rose from 2.0 with the same accesses, because a read
-of the 2048x64 capture macro takes more energy than one of a 512x64: 122 pJ
-against 69 pJ at the typical corner, and 92 pJ against 56 pJ at the slow
-corner. The capture reads take 0.93 to 0.96 mW of each pass. The sweep
-reads only the grid memories and is unchanged.
 
 Hand-off views
 ==============
@@ -859,9 +893,9 @@ Hand-off views
 Every view is built by ``make`` from the repository root. The layout results
 are in ``build/flow/results/ihp-sg13g2/warminster_acq/base`` and the
 extraction of each corner in ``build/flow/objects/ihp-sg13g2/warminster_acq/base``.
-The committed views in ``views/`` are those of layout L67, and the sign-off
-command holds them equal to the views built from the final layout, as it
-did in run F16.
+The committed views in ``views/`` are those of layout L77 with ``clk`` at
+6.9823 ns, and the sign-off command holds them equal to the views built from
+the final layout, as it did in run F20.
 
 .. list-table::
    :header-rows: 1
@@ -936,9 +970,9 @@ copies of four). The build merges them into one library before the final
 stage, so the GDS holds each shared cell once, and ``make
 check-gds-cells-sram`` checks the merged libraries alone. ``make
 check-gds-cells`` fails on two cells of the GDS with one content that
-``flow/same_cells.txt`` does not list. In run F16 it compared 218 cells of
-the GDS of layout L67 with the standard-cell library and the three memory
-libraries and passed.
+``flow/same_cells.txt`` does not list. On L77 it compared 218 cells of the
+GDS with the standard-cell library and the three memory libraries and
+passed, as in run F16 on L67.
 
 The SDC of each mode (``func``, ``shift``, ``capture`` and ``mbist``) holds
 the constraints that the sign-off configuration lists for that mode, as the
@@ -1015,7 +1049,7 @@ western and eastern grid pairs. Each cluster holds the following cells.
      - ``CELL_diode``, 11
      - a diode on the output of each of the cells above
 
-Of the logic cells of layout L67 the clusters carry the most frequent
+Of the logic cells of layout L67 (3.0) the clusters carry the most frequent
 kinds: ``sg13g2_a22oi_1`` (10,211, its form of a multiplexer),
 ``sg13g2_nand2_1`` (6,619), ``sg13g2_xnor2_1`` (6,241),
 ``sg13g2_o21ai_1`` (5,036), ``sg13g2_nor2_1`` (4,769) and
@@ -1041,7 +1075,7 @@ their nets, with NNN from 000 to 099.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Spares placed in layout L67
+   * - Spares placed in layout L77
      - Cells
      - Area (um2)
    * - spare gates and flops
@@ -1057,9 +1091,9 @@ their nets, with NNN from 000 to 099.
      - 2,600
      - 25,764.5
 
-``doc/spares.csv`` lists every spare of layout L67 with its cluster, cell
+``doc/spares.csv`` lists every spare of layout L77 with its cluster, cell
 and the lower left corner of its placement in um from the die origin.
-``make spare-list SPARE_RUN=L67`` writes it from the final DEF
+``make spare-list SPARE_RUN=L77`` writes it from the final DEF
 (``scripts/spare_list.py``).
 
 A fix is written as a gate table of pin moves and routed by ``make
@@ -1075,7 +1109,9 @@ join, because the kit's fanout limit is 8, and the timing of the fix must
 be checked on its new wires.
 
 Two trials ran the stage on L67 (*Layouts 69 and 70: the ECO trials on
-release 3.0* in ``runs/``), as two had on L43 of release 2.0:
+release 3.0* in ``runs/``), as two had on L43 of release 2.0. They were not
+run again on L77, whose spares stand elsewhere, so their tables name L67's
+nets:
 
 .. list-table::
    :header-rows: 1
@@ -1128,12 +1164,19 @@ Known limits
 * The reset pins have no removal check in scan capture, ``scan_en`` has no
   hold check into the ``pclk`` chain, and ``scan_out`` toggles in functional
   use (`Scan test`_).
-* The global router leaves 50 tracks over its reserved capacity in layout
-  L67, against the bar of 7 tracks that release 3.0 keeps from 2.0 (L43 left
-  11). This is open. The overflow lies on a line across the middle band at
-  x = 2,040 to 2,060 um, the west edge of the middle grid channels, and at
-  the two mouth corners beside grids 1 and 2 (7 and 8). Detailed routing
-  ends with no violation.
+* The global router leaves 46 tracks over its reserved capacity in layout
+  L77, against the bar of 7 tracks (L67 left 50, L43 11). This is open. The
+  overflow lies on 36 gcells, most of them on a line across the middle band
+  at x = 2,020 to 2,080 um, the west edge of the middle grid channels.
+  Detailed routing ends with no violation.
+* The clock insertion at the registers is 0.12 ns (mean) and 0.16 ns
+  (latest) later than in release 3.x (`Insertion delay`_), against release
+  4.0's aim of keeping it.
+* The locked testbench's ``refusals`` run fails at 143.22 MHz, because a
+  grid clear of 512 cycles ends before its third refused write, so the
+  sign-off command's coverage and mutant checks are open at that clock. The
+  run, the coverage and the mutants pass at 130.944 MHz on the same RTL
+  (``make function-grade``).
 * The GDS has filler cells but no metal or active fill, and the kit's
   density rules were not run on it. Fill the block's area with the chip's
   fill, and run the density rules on the chip.
