@@ -1664,6 +1664,13 @@ full-lane pass, partial pass and sweep) for the power scripts. The partial
 pass enables one lane. The sweep's grids are loaded through the register
 interface so that the window holds only the sweep.
 
+At 143.22 MHz the ``refusals`` run fails, with the design unchanged: a grid
+clear lasts its 512 cycles, 3.58 us, and the run's three refused writes with
+their STATUS reads take 3.75 us of APB transfers, so its last read finds the
+clear done. The bench is locked, so the run is listed as open. It passes at
+130.944 MHz, where the clear lasts 3.91 us, and ``make function-grade`` runs
+the whole bench with its coverage and mutants there.
+
 Memory BIST must pass in simulation on the final netlist. A short four-state
 simulation checks that no control output is unknown after reset, and a scan
 shift simulation passes a pattern through every chain.

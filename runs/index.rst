@@ -112,6 +112,17 @@ F17    027e7cd   sign-off (all)     +0.414 ns    0          +0.121 ns  50       
 P1     7e9d944   stuck-at patterns  n/a          n/a        n/a        n/a       n/a    2,080 patterns         ``patterns-1.rst``
 F18    d7e441b   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-11.rst``
 F19    3124ee0   sign-off (all)     +0.414 ns    0          +0.121 ns  50        0      die 6.042 mm2          ``signoff-11.rst``
+T8     132665c   sign-off (slack)   -0.241 ns    -85.23 ns  +0.121 ns  n/a       n/a    die 6.042 mm2          ``timing-67.rst``
+L72    exp.      GDS                -0.278 ns    -37.41 ns  +0.138 ns  55        0      die 6.042 mm2          ``layout-72.rst``
+L73    exp.      GDS                +0.004 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``layout-72.rst``
+L74    exp.      GDS                -0.567 ns    n/a        +0.113 ns  n/a       0      die 6.042 mm2          ``layout-72.rst``
+L75    exp.      GDS                +0.004 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``layout-72.rst``
+L76    exp.      GDS                +0.035 ns    0          +0.136 ns  48        0      die 6.042 mm2          ``layout-72.rst``
+L77    cd26194   GDS                +0.154 ns    0          +0.137 ns  46        0      1.970 mm2, 74%         ``layout-72.rst``
+L78    exp.      GDS                +0.196 ns    0          +0.145 ns  90        0      die 6.042 mm2          ``layout-72.rst``
+P2     cd26194   stuck-at patterns  n/a          n/a        n/a        n/a       n/a    2,085 patterns         ``patterns-2.rst``
+F20    cd26194   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-12.rst``
+F21    efe53f3   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-12.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -178,7 +189,17 @@ generation on L67's netlist, and F18 every check on L67 with ``--record``
 after the capture mode of release 3.1 was added. F19 is the release run of
 3.1, which rebuilt L67 from a fresh clone.
 
-``signoff.csv`` holds the main figures of run F18 (``warminster_acq``) as
+T8 is the sign-off command's slack check on L67 with ``clk`` at 6.9823 ns,
+the timing record of release 4.0. L72 to L78 are release 4.0's, at the new
+period on 3.0's floorplan. The runs marked exp. ran in the working build
+(L74, L75 and L78 in copies of it at 4 threads) between commits 0da98e0 and
+cd26194 with the change that their record gives. L77 is the layout of
+release 4.0. P2 is the stuck-at pattern generation on L77's netlist. F20 is
+every check on L77 with ``--record``, started before ``signoff/pending``
+listed the bench's ``refusals`` run, and F21 the release run of 4.0, which
+rebuilt L77 from a fresh clone.
+
+``signoff.csv`` holds the main figures of run F20 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of
 ``warminster_acq_eco``, run F12's figures from the ECO configuration of
 release 1.2, which 2.0 retired, were taken out for release 3.0. A later whole
