@@ -1154,15 +1154,15 @@ signoff: $(LAYOUT_DONE)
 	@$(MAKE) --no-print-directory check-power-sources || \
 	  { echo "signoff: check-power-sources failed, so the sign-off command was not run"; exit 1; }
 	@$(MAKE) --no-print-directory views
-	@mkdir -p $(BUILD)/logs; status=0; \
+	@mkdir -p $(BUILD)/logs; status=0; own=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
 	tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || status=1; \
 	for check in $(filter-out check-power-sources,$(OWN_CHECKS)); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; own=1; }; \
 	done; \
-	$(MAKE) --no-print-directory ir-map IR_DIR=$(SIGNOFF_OUT)/ir || { echo "signoff: ir-map failed"; status=1; }; \
-	echo "signoff: own checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
-	tail -1 $(SIGNOFF_LOG); exit $$status
+	$(MAKE) --no-print-directory ir-map IR_DIR=$(SIGNOFF_OUT)/ir || { echo "signoff: ir-map failed"; own=1; }; \
+	echo "signoff: own checks $$([ $$own -eq 0 ] && echo passed || echo failed)"; \
+	tail -1 $(SIGNOFF_LOG); [ $$status -eq 0 ] && [ $$own -eq 0 ]
 
 # Metal-only ECO
 # The ECO starts from the final layout as it stands. It moves the pins that
