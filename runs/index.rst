@@ -122,7 +122,9 @@ L77    cd26194   GDS                +0.154 ns    0          +0.137 ns  46       
 L78    exp.      GDS                +0.196 ns    0          +0.145 ns  90        0      die 6.042 mm2          ``layout-72.rst``
 P2     cd26194   stuck-at patterns  n/a          n/a        n/a        n/a       n/a    2,085 patterns         ``patterns-2.rst``
 F20    cd26194   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-12.rst``
-F21    efe53f3   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-12.rst``
+T9     98c7d27   sign-off (bench)   n/a          n/a        n/a        n/a       n/a    OPEN                   ``signoff-12.rst``
+T10    98c7d27   sign-off (bench)   n/a          n/a        n/a        n/a       n/a    at 7.6368 ns           ``signoff-12.rst``
+F21    7d1fff7   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-12.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -196,8 +198,11 @@ period on 3.0's floorplan. The runs marked exp. ran in the working build
 cd26194 with the change that their record gives. L77 is the layout of
 release 4.0. P2 is the stuck-at pattern generation on L77's netlist. F20 is
 every check on L77 with ``--record``, started before ``signoff/pending``
-listed the bench's ``refusals`` run, and F21 the release run of 4.0, which
-rebuilt L77 from a fresh clone.
+listed the bench's ``refusals`` run. T9 is the bench and its coverage at
+6.9823 ns with that run listed, T10 the bench, coverage and mutants at
+7.6368 ns (``make function-grade``), both in the working tree that commit
+98c7d27 took, and F21 the release run of 4.0, which rebuilt L77 from a fresh
+clone.
 
 ``signoff.csv`` holds the main figures of run F20 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of

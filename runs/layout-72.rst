@@ -68,6 +68,27 @@ A memory tapped high in its branch sees up to 0.172 ns of clock slew,
 against 0.04 to 0.08 ns in L67, which adds up to 35 ps to its access. The
 specification's bound of 0.192 ns keeps the derated access under 6.82 ns.
 
+L77 by class (``make timing-classes CLASS_SLACK=1.0``, func, slow corner,
+the flow's extraction), against the timing record of L67:
+
+===================================  ===========  ===========  =========
+Class                                L77 worst    L67 worst    Depth
+===================================  ===========  ===========  =========
+single-cycle memory reads            +0.154 ns    -0.252 ns    0
+register to register, ``u_regs``     +0.329 ns    -0.041 ns    10-18
+west ports                           +0.386 ns    +0.433 ns    1-4
+memory inputs                        +0.440 ns    +0.361 ns    8-10
+register to register, detector       +0.649 ns    +0.151 ns    12-33
+register to register, grid update    +0.652 ns    +0.187 ns    18-20
+clock-gate enables                   +0.715 ns    +0.625 ns    6-15
+BIST collars                         over 1 ns    +0.734 ns    n/a
+===================================  ===========  ===========  =========
+
+The paths into the memories keep 0.44 ns at the slow corner with the leads
+of 0.67 to 0.79 ns, the least on the capture memory's indirect write data,
+and their hold at the fast corner is the layout's least, +0.137 ns (a BIST
+collar's write enable into ``u_grid_mem_0``, sign-off run F20).
+
 Insertion
 ---------
 
