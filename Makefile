@@ -528,12 +528,13 @@ function:
 	$(SIGNOFF_RUN) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function 2>&1 | \
 	  tee $(BUILD)/logs/function.log
 	$(call signoff_verdict,$(BUILD)/logs/function.log)
+	@if grep -Eq '^OPEN ' $(BUILD)/logs/function.log; then \
+	  echo "function: a check is open, and the bench, coverage and mutants must pass"; exit 1; fi
 
 # The testbench at the 130.944 MHz grade
-# The locked bench's refusals run cannot pass at 6.9823 ns (signoff/pending),
-# and the coverage and mutant checks run only on a bench whose every run
-# passes. This runs the three on the same RTL with clk at GRADE_PERIOD, from
-# a copy of the design's description, and fails unless they pass.
+# This runs the bench, its coverage and the mutants on the same RTL with clk
+# at GRADE_PERIOD, from a copy of the design's description, and fails unless
+# they pass.
 GRADE_DESIGN := $(BUILD)/grade/design.json
 GRADE_DESCRIPTION := import json, sys; design = json.load(open(sys.argv[1])); \
   clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; assert len(clocks) == 1, "no clk"; \

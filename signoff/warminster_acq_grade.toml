@@ -5,7 +5,6 @@ design = "$build/grade/design.json"
 # The testbench at the 130.944 MHz grade
 # make function-grade writes the design's description with clk at
 # 7.6368 ns into the build folder, and this configuration runs the bench,
-# its coverage and the mutants on it. It serves the bench's refusals run,
-# which cannot pass at 6.9823 ns (signoff/pending), and judges nothing else.
+# its coverage and the mutants on it, and judges nothing else.
 [vars]
 build = "build"

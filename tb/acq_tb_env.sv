@@ -1551,8 +1551,10 @@ package acq_tb_env_pkg;
       bit busy;
       longint cycles;
       int attempt = 0;
-      // A clear is too short for the whole list, so it is started again
-      int per_run = (op == OP_CLEAR) ? 3 : ATTEMPTS + 1;
+      // A clear is too short for the whole list, so it is started again. Two
+      // attempts of up to five transfers take 2.5 us, inside the 512 cycles
+      // of a clear at the fastest clock (3.58 us at 6.9823 ns).
+      int per_run = (op == OP_CLEAR) ? 2 : ATTEMPTS + 1;
       while (attempt < ATTEMPTS + ((op == OP_BIST) ? 0 : 1)) begin
         start_op(op);
         for (int n = 0; n < per_run && attempt < ATTEMPTS + ((op == OP_BIST) ? 0 : 1); n++) begin
