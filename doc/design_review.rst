@@ -383,7 +383,7 @@ that it showed.
      - The 512-word collars drop the rows above 511, the capture collar
        compares at the second edge after its read, the engine issues one
        operation every other cycle, and the specification derives the
-       length (2 x 10 x 2,048 x 2 = 81,920 cycles of March, 81,956 in all).
+       length (2 x 10 x 2,048 x 2 = 81,920 cycles of March, 81,941 in all).
        ``BIST_CYCLES`` is 82,000 and the integration notes give the tester's
        time-out.
      - the locked ``bist`` and ``bist_fail`` runs, and the own

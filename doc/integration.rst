@@ -320,9 +320,10 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are active low and asynchronous, and the block synchronizes their assertion
 and release itself. Each must stay low for at least 125 ns (4 ``pclk``
-periods, 17 ``clk`` periods) while both clocks run, and a shorter pulse has
-no defined effect. Either can be asserted alone, in any order, and
-*WARMINSTER-ACQ interface*, section Resets, gives the effect of each. After
+periods, 18 ``clk`` periods at 143.22 MHz) while both clocks run, and a
+shorter pulse has no defined effect. Either can be asserted alone, in any
+order, and *WARMINSTER-ACQ interface*, section Resets, gives the effect of
+each. After
 power-up you must assert both before the first APB transfer.
 
 ``rst_n`` keeps the memory contents. Inside the block each reset pin is timed

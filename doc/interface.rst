@@ -80,8 +80,9 @@ registers.
      - 1
      - east
      -
-     - 31.25 ns period
-     - APB clock, 32 MHz, asynchronous to ``clk``
+     - 31.25 ns period or longer
+     - APB clock, up to 32 MHz, asynchronous to ``clk``, with each reset
+       held for at least 4 of its periods
    * - ``presetn``
      - in
      - 1
@@ -199,11 +200,11 @@ Front-end port
 
 A capture takes the samples that the front end presents with ``fe_valid`` = 1
 while ``fe_capture_en`` is high, in order, until N = burst_ms x 4,092 have
-been taken. ``fe_capture_en`` rises in the cycle after the CAPTURE command is
-executed, and it is low again no later than the third cycle after the one in
-which the N-th sample is presented. Samples presented in between are ignored,
-as is every sample presented while no capture runs or while ``rst_n`` is in
-effect. The first sample taken is the first one presented in a cycle in which
+been taken. ``fe_capture_en`` rises in the third cycle after the one in which
+the CAPTURE command is executed, and it is low again no later than the third
+cycle after the one in which the N-th sample is presented. Samples presented
+in between are ignored, as is every sample presented while no capture runs or
+while ``rst_n`` is in effect. The first sample taken is the first one presented in a cycle in which
 ``fe_capture_en`` is high, so a sample presented in the cycle just before it
 rises is never taken. ``fe_valid`` may be high in any cycle, so the spacing
 of the samples is free. At 143.22 MHz the front end delivers one sample in
@@ -211,7 +212,9 @@ of the samples is free. At 143.22 MHz the front end delivers one sample in
 
 ``fe_agc_gain`` follows the gain register within one cycle. The gain changes
 when you write ``CAPTURE_CFG``, which loads its gain field, and at the end of
-each full AGC window of a capture with ``agc_enable`` set. It resets to 32.
+each full AGC window of a capture with ``agc_enable`` set, in the third cycle
+after the one in which the window's last sample is presented. It resets to
+32.
 
 APB transfers
 =============
@@ -226,10 +229,11 @@ with ``apb_pready`` low. A transfer that finds the bridge idle has 4 wait
 states in simulation. A ``MEM_CMD`` transfer has 5, because the indirect
 access takes 4 more ``clk`` cycles than a register access. A transfer whose
 setup phase directly follows the previous transfer has 2 more, for the
-handshake to return to idle. In silicon each crossing of the request or the
-acknowledge can take one cycle more than in simulation, so allow up to 2 more
-wait states than these, and 2 more again after a directly following
-transfer. Outside a reset, every transfer ends within 16 ``pclk`` cycles of
+handshake to return to idle, and one whose setup phase follows it after
+exactly one idle cycle has 1 more (5, and 6 for ``MEM_CMD``). In silicon each
+crossing of the request or the acknowledge can take one cycle more than in
+simulation, so allow up to 2 more wait states than these, and 2 more again
+after a directly following transfer. Outside a reset, every transfer ends within 16 ``pclk`` cycles of
 its setup phase.
 
 ``apb_pready`` is high for exactly one cycle per transfer. ``apb_pslverr`` and
@@ -530,7 +534,8 @@ execution cycle.
      - runs every pass of slot ``PASS_CFG`` slot with ``PASS_CFG`` lane mask,
        for p = 0 to 31 (outer) and g = 0 to ``NUM_GROUPS`` - 1 (inner),
        skipping groups with no active lane. The block and group fields are not
-       used. When done it sets IRQ job done.
+       used. When done it sets IRQ job done, and the scratch holds the sums of
+       the job's last pass.
    * - 4
      - CLEAR
      - writes zero to every word of all twelve grids in 512 cycles. When done
@@ -545,10 +550,11 @@ execution cycle.
      - stops the running operation, see `Abort`_. While no operation runs, or
        while only BIST runs, it is accepted with OKAY and has no effect.
 
-When an operation ends, its busy bit clears in the cycle in which its done bit
-is set in ``IRQ_STATUS``, and the next command can be accepted from the
-following cycle. One full-lane pass over an 8 ms burst takes at most 40,000
-cycles from its execution to pass done.
+An operation ends in one cycle D in which its done event occurs and its busy
+bit clears. A command executed in D is accepted, the done bit reads 1 in
+``IRQ_STATUS`` from D+1, and a write of 1 to clear it executed in D leaves it
+set. One full-lane pass over an 8 ms burst takes at most 40,000 cycles from
+its execution to pass done.
 
 IRQ_STATUS (0x010) and IRQ_ENABLE (0x014)
 -----------------------------------------
@@ -568,7 +574,9 @@ ignores writes.
      - Set when
    * - [0]
      - capture done
-     - a capture has taken its last sample and written its last word
+     - a capture has taken its last sample and written its last word; the
+       bit reads 1 at most 17 cycles after the cycle in which the last sample
+       is presented
    * - [1]
      - pass done
      - a PASS command has finished its grid update
@@ -598,8 +606,10 @@ ignores writes.
 ``irq`` is the OR over the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, passed through a
 synchronizer and a ``pclk`` register. It rises within 4 ``pclk`` cycles of
 the event, and it falls within 2 ``pclk`` cycles after the end of the
-transfer that clears the last enabled bit. If an event sets a bit in the same
-cycle as a write clears it, the bit stays set. The same holds for the sticky
+transfer that clears the last enabled bit. The same 4 and 2 ``pclk`` cycles
+apply to an ``IRQ_ENABLE`` write that enables a set bit or disables the last
+one. If an event sets a bit in the same cycle as a write clears it, the bit
+stays set. The same holds for the sticky
 bits of ``STATUS``.
 
 The clamp bit lets you stop a job as soon as its gain proves too high. Enable
@@ -882,11 +892,12 @@ value is a request. The pin register resets to 0, so a pin held high while
 
 A request is served only when no operation runs and no ``COMMAND`` or
 ``MEM_CMD`` write is executed, and no indirect access is in progress, in the
-cycle in which the request arrives. BIST then starts. ``mbist_done`` falls,
-STATUS BIST busy is set, and every command but ABORT and every indirect access
-is refused until BIST ends, about 82,000 cycles later. At the end
-``mbist_done`` rises, ``mbist_fail`` and STATUS ``BIST_FAIL`` show whether any
-macro miscompared, IRQ BIST done is set and STATUS burst loaded is cleared.
+cycle in which the request arrives. BIST then starts. From the next cycle
+``mbist_done`` is 0, STATUS BIST busy is set and STATUS burst loaded is
+cleared, and every command but ABORT and every indirect access is refused
+until BIST ends, about 82,000 cycles later. At the end ``mbist_done`` rises,
+``mbist_fail`` and STATUS ``BIST_FAIL`` show whether any macro miscompared,
+and IRQ BIST done is set.
 BIST overwrites every macro.
 
 Any other request is refused. Nothing starts, STATUS ``BIST_REFUSED`` is set,
@@ -1037,8 +1048,11 @@ is in *WARMINSTER-ACQ specification*, section Resets.
 The ``clk`` domain enters reset within 3 ``clk`` cycles of ``rst_n`` falling,
 and ``pclk`` sees it as a flag 2 to 3 ``pclk`` cycles later. While the flag is
 set, every transfer ends with ``apb_pready`` = 1, ``apb_pslverr`` = 1 and
-``apb_prdata`` = 0. A new transfer ends with no wait state, and a transfer
-that is waiting ends in the next cycle. A request that the register file has
+``apb_prdata`` = 0. A new transfer ends with no wait state, except one that
+follows a transfer set up before the flag, which waits for that transfer's
+handshake to return to idle: 2 wait states when its setup phase directly
+follows, and 1 after one idle cycle (in simulation). A transfer that is
+waiting ends in the next cycle. A request that the register file has
 not yet executed is dropped and never executed after the reset.
 
 A transfer in progress when ``rst_n`` falls therefore ends either with OKAY
@@ -1046,12 +1060,13 @@ A transfer in progress when ``rst_n`` falls therefore ends either with OKAY
 effect is erased by the reset in both cases. An indirect write has either
 written its whole word or none of it, and no other word of any macro is
 changed. A running operation stops, its memory contents are undefined and no
-done bit is set. ``irq`` falls within 4 ``pclk`` cycles, because
-``IRQ_STATUS`` is cleared.
+done bit is set. ``irq`` falls within 4 ``pclk`` cycles of ``rst_n``
+falling, because ``IRQ_STATUS`` is cleared.
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset within 3 ``clk`` cycles
 and the flag clears within 3 ``pclk`` cycles. A transfer whose setup phase
-falls in those first 3 ``pclk`` cycles ends either with ``apb_pslverr`` and no
+falls in those first 3 ``pclk`` cycles, counted from the first ``pclk`` edge
+after ``rst_n`` rises, ends either with ``apb_pslverr`` and no
 effect, or with OKAY and its normal effect. From the fourth cycle every
 transfer is served normally, with every register at its reset value. A
 capture can be started at once, and PASS and JOB are refused until a capture
@@ -1062,11 +1077,12 @@ has completed.
 
 The APB slave enters reset within 3 ``pclk`` cycles of ``presetn`` falling,
 and ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` stay 0 until
-it leaves. The ``clk`` half of the bridge resets as well. A request that had
-reached the register file before that is executed once, and any other is
-dropped, so a write in flight may or may not take effect but is never
+it leaves. The ``clk`` half of the bridge resets as well. A request that the
+register file has executed before the ``clk`` half of the bridge enters reset
+has taken effect once, and any other is dropped, so a write in flight may or may not take effect but is never
 repeated. The ``clk`` domain keeps running. An operation continues and sets
-its done bit as usual, and the configuration stays.
+its done bit as usual, and the configuration stays. ``presetn`` resets the
+APB master too, so ``apb_psel`` is low while ``presetn`` is low.
 
 The slave leaves reset within 3 ``pclk`` cycles after ``presetn`` rises. A
 transfer that starts in the first cycle after the release waits with

@@ -273,8 +273,9 @@ operations per row, so the two backgrounds take
 
 and with the switching of ``A_BIST_EN`` on and off (6 cycles each), the
 drain of the compare pipeline (6 cycles) and the request and done
-synchronization a test takes 81,956 cycles on the RTL, about eight times the
-10,262 of release 2.0. The testbench expects about 82,000 (``BIST_CYCLES``).
+synchronization a test takes 81,941 cycles on the RTL from the rise of
+``mbist_start`` to the rise of ``mbist_done``, about eight times the 10,262
+of release 2.0. The testbench expects about 82,000 (``BIST_CYCLES``).
 Each collar expands the two-bit background into the macro's data width,
 registers the broadcast bus at the macro and compares the wrapper's read
 register after each read, two cycles after the read in a 512-word collar and
@@ -383,7 +384,9 @@ c / 4 of grid s, with e = c mod 4, and holds {energy[9:0], bin[5:0]}. Group 0
 writes {best e, best bin} unconditionally, as whole words, because the four
 entries of a word all belong to block p. A group g > 0 replaces an entry only
 if best e is strictly larger than the stored energy. The sticky bit
-``GRID_SAT`` is set whenever an e is clamped to 1,023. The entries for
+``GRID_SAT`` is set whenever an e is clamped to 1,023. A value is clamped
+when it exceeds its limit, and one equal to its limit sets no flag, for
+``SCRATCH_SAT``, ``GRID_SAT`` and ``IRQ_STATUS`` bit 7 alike. The entries for
 c = 2046 and 2047 are written by block 31 like any other and are never read
 by the detector.
 
@@ -523,12 +526,12 @@ one ends, so a job over an 8 ms burst takes at most 384 x 35,623 =
 13,679,232 cycles, 95.5 ms at 143.22 MHz (104.5 ms at 130.944 MHz), and
 twelve jobs take at most 1.15 s (1.25 s).
 
-A sweep takes NA x NB x NC cycles plus the 6-cycle pipeline and a few cycles
-to start, at most 2^24 cycles (117.1 ms at 143.22 MHz, 128 ms at
-130.944 MHz). The ``workload`` run measured 4,101
-cycles for a sweep of 4,096 hypotheses, counted as for a pass. A grid clear
-takes 512 cycles (3.6 us) and a BIST about 82,000 (572 us, see `Memory
-BIST`_).
+Sweep done reads 1 in ``IRQ_STATUS`` N + 11 cycles after the cycle in which
+the SWEEP is executed, with N = NA x NB x NC hypotheses, at most 2^24
+(117.1 ms at 143.22 MHz, 128 ms at 130.944 MHz). The ``workload`` run
+measured 4,101 cycles for a sweep of 4,096 hypotheses, counted as for a
+pass. A grid clear takes 512 cycles (3.6 us) and a BIST about 82,000
+(572 us, see `Memory BIST`_).
 
 Clocks
 ======
