@@ -1173,11 +1173,6 @@ Known limits
 * The clock insertion at the registers is 0.12 ns (mean) and 0.16 ns
   (latest) later than in release 3.x (`Insertion delay`_), against release
   4.0's aim of keeping it.
-* The locked testbench's ``refusals`` run fails at 143.22 MHz, because a
-  grid clear of 512 cycles ends before its third refused write, so the
-  sign-off command's coverage and mutant checks are open at that clock. The
-  run, the coverage and the mutants pass at 130.944 MHz on the same RTL
-  (``make function-grade``).
 * The GDS has filler cells but no metal or active fill, and the kit's
   density rules were not run on it. Fill the block's area with the chip's
   fill, and run the density rules on the chip.

@@ -125,6 +125,9 @@ F20    cd26194   sign-off (all)     +0.143 ns    0          +0.137 ns  46       
 T9     98c7d27   sign-off (bench)   n/a          n/a        n/a        n/a       n/a    OPEN                   ``signoff-12.rst``
 T10    98c7d27   sign-off (bench)   n/a          n/a        n/a        n/a       n/a    at 7.6368 ns           ``signoff-12.rst``
 F21    7d1fff7   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-12.rst``
+T11    1b8564a   sign-off (bench)   n/a          n/a        n/a        n/a       n/a    PARTIAL, 5 passed      ``signoff-13.rst``
+F22    1b8564a   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-13.rst``
+F23    ab73fe2   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-13.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -203,6 +206,12 @@ listed the bench's ``refusals`` run. T9 is the bench and its coverage at
 7.6368 ns (``make function-grade``), both in the working tree that commit
 98c7d27 took, and F21 the release run of 4.0, which rebuilt L77 from a fresh
 clone.
+
+T11 is the sign-off command's ``lock``, ``design``, ``bench``, ``coverage``
+and ``mutants`` checks at 6.9823 ns (``make function``) with the locked
+testbench of release 4.1, in the working tree that commit 1b8564a took.
+F22 is the release run of 4.1 and F23 that of 4.2, each of which rebuilt
+L77 from a fresh clone.
 
 ``signoff.csv`` holds the main figures of run F20 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of
