@@ -66,3 +66,41 @@ DEF 890ee259b33a1817189e5e5315dbf33a, netlist
     signoff: own checks passed
 
 Setup +0.143 ns (slow corner) and hold +0.137 ns (fast corner), as in F20.
+
+Run F23
+-------
+
+F23 is the release run of 4.2, the same command at commit ab73fe2 from
+another fresh clone and empty build folder (69 minutes). It rebuilt L77 bit
+for bit (the same final DEF and netlist sums) and passed every check as F22
+did::
+
+    PASS  bench        16 of 16 items passed, 164 s
+    PASS  coverage     3 of 3 items passed, 330 s
+    PASS  slack        78 of 78 items passed, 676 s
+    PASS  gatesim      24 of 24 items passed, 1572 s
+    PASS  ir           2 of 2 items passed, 1928 s
+    PASS  drc          3 of 3 items passed, 2128 s
+    PASS  lvs          12 of 12 items passed, 2331 s
+    PASS  mutants      2 of 2 items passed, 2364 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS warminster_acq: 31 passed; not applicable: frozen, levels, faults
+    check_memory_access: every memory's access ends inside its cycles
+    PASS  bench        16 of 16 items passed, 52 s      (function-grade, at 7.6368 ns)
+    PASS  coverage     3 of 3 items passed, 66 s
+    PASS  mutants      2 of 2 items passed, 537 s
+    power_windows: PASS idle 6.3% (limit 15%), partial 43.0% (limit 45%) of 67.438 mW full-pass standard-cell power, 470.9 and 264.9 pJ a cycle in the full pass and the sweep (limits 500.2 and 279.5), 346 s
+    check_coverage: 550671 faults, test coverage 97.08% (at least 95.0%), undecided 0.000% (at most 0.1%), 2085 patterns
+    pattern_sim: PASS, parallel: 2085 patterns, all 35209718 compared bits match
+    fault_copy: PASS, all 56 fault copies fail the pattern simulation (89 s)
+    fault_redundant: PASS, 12 redundant faults proven equal to the netlist and 1 detected found different (79 s)
+    ir_map: PASS worst static drop at 1.25 times the workload power: VDD 1.59%, VSS 1.60%, limit 2.0%
+    signoff: own checks passed
+
+A first start of F23 beside F22 was stopped by the machine's memory limit
+(47 GB): the kernel ended its sign-off process at 14.5 GB while F22's ran,
+and its result is not used. F23 ran again alone from a new clone.
+
+A ``.ci/run`` of commit ab73fe2 from a fresh clone with an empty HOME passed
+in 18.3 minutes, run beside F23. Its bench, coverage and mutant checks ran
+at 6 threads: 16 of 16 runs, coverage passed, mutants passed in 748 s.
