@@ -230,11 +230,12 @@ states in simulation. A ``MEM_CMD`` transfer has 5, because the indirect
 access takes 4 more ``clk`` cycles than a register access. A transfer whose
 setup phase directly follows the previous transfer has 2 more, for the
 handshake to return to idle, and one whose setup phase follows it after
-exactly one idle cycle has 1 more (5, and 6 for ``MEM_CMD``). In silicon each
-crossing of the request or the acknowledge can take one cycle more than in
-simulation, so allow up to 2 more wait states than these, and 2 more again
-after a directly following transfer. Outside a reset, every transfer ends within 16 ``pclk`` cycles of
-its setup phase.
+exactly one idle cycle has 1 more (5, and 6 for ``MEM_CMD``). These figures
+are for ``pclk`` at 32 MHz, and a slower ``pclk`` gives as many wait states or
+fewer. In silicon each crossing of the request or the acknowledge can take one
+cycle more than in simulation, so allow up to 2 more wait states than these,
+and 2 more again after a directly following transfer. Outside a reset, every
+transfer ends within 16 ``pclk`` cycles of its setup phase.
 
 ``apb_pready`` is high for exactly one cycle per transfer. ``apb_pslverr`` and
 ``apb_prdata`` are valid in that cycle and 0 in every other cycle. A refused
