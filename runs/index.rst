@@ -128,6 +128,7 @@ F21    7d1fff7   sign-off (all)     +0.143 ns    0          +0.137 ns  46       
 T11    1b8564a   sign-off (bench)   n/a          n/a        n/a        n/a       n/a    PARTIAL, 5 passed      ``signoff-13.rst``
 F22    1b8564a   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-13.rst``
 F23    ab73fe2   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-13.rst``
+F24    7d40aa2   sign-off (all)     +0.143 ns    0          +0.137 ns  46        0      die 6.042 mm2          ``signoff-14.rst``
 =====  ========  =================  ===========  =========  =========  ========  =====  =====================  ========================
 
 Runs F1 to F9 are the sign-off command on the layouts of runs L2, L5, L6,
@@ -210,8 +211,8 @@ clone.
 T11 is the sign-off command's ``lock``, ``design``, ``bench``, ``coverage``
 and ``mutants`` checks at 6.9823 ns (``make function``) with the locked
 testbench of release 4.1, in the working tree that commit 1b8564a took.
-F22 is the release run of 4.1 and F23 that of 4.2, each of which rebuilt
-L77 from a fresh clone.
+F22 is the release run of 4.1, F23 that of 4.2 and F24 that of 4.3, each
+of which rebuilt L77 from a fresh clone.
 
 ``signoff.csv`` holds the main figures of run F20 (``warminster_acq``) as
 the sign-off command wrote them with ``--record``. The rows of
